@@ -47,7 +47,7 @@ Clocks and resets
      - Scan chain inputs.
    * - ``scan_out[15:0]``
      - out
-     - Scan chain outputs. They are 0 in functional operation.
+     - Scan chain outputs. They have no function outside scan shift.
 
 Receive stream (``rx_``)
 ------------------------
@@ -223,8 +223,8 @@ return in any order.
        the line number.
    * - ``ctx_rsp_valid``, ``ctx_rsp_ready``
      - in, out
-     - Response handshake. Ready is low while ``rst_n`` is low and high from the
-       first cycle after it rises.
+     - Response handshake. Ready is low while ``rst_n`` is low and in the first
+       cycle after it rises, and high from then on.
    * - ``ctx_rsp_tag[7:0]``, ``ctx_rsp_kind``, ``ctx_rsp_key[41:0]``
      - in
      - Echo of the request.
@@ -480,7 +480,8 @@ first applicable code, in the order of the table, is reported for a segment.
      - Connection number.
    * - ``err_info[31:0]``
      - out
-     - STag for codes 4 to 10, else the TCP sequence number of the FPDU's start.
+     - Codes 4 to 10: the STag of a tagged segment, the QN of an untagged one.
+       Codes 1 to 3: the TCP sequence number of the FPDU's start.
    * - ``err_irq``
      - out
      - Interrupt on ``reg_clk``: high while ``IRQ_STATUS & IRQ_ENABLE`` is not 0.
@@ -609,7 +610,8 @@ Resets
 ``rst_n`` clears the core domain. It must be held low for at least 8 cycles of
 ``clk``. While it is low, and afterwards until the core is ready, ``rx_hdr_ready``,
 ``rx_ready``, ``pay_valid``, ``plc_valid``, ``ctx_req_valid`` and ``err_valid``
-are low, and ``ctx_rsp_ready`` is low while ``rst_n`` is low and for one cycle after. After ``rst_n``
+are low, and ``ctx_rsp_ready`` is low while ``rst_n`` is low and in the first cycle
+after it rises. After ``rst_n``
 rises the core clears every connection row to 0, which takes 260 cycles, and then
 becomes ready. Cache contents are kept but all their valid bits are cleared.
 Context responses to requests made before the reset are dropped. The register

@@ -1,0 +1,138 @@
+Integration notes for the tagged-placement engine
+=================================================
+
+The NIC carries two instances of ``tpe``, one for each 200 Gb/s port. Both use
+the same views, and neither shares logic or state with the other. We deliver
+two revisions with the same outline, pins, power grid and M7 bands: the
+1.00 GHz base and the 1.04 GHz clock-raise ECO. An instance may be placed in
+R0 or mirrored about its vertical axis (MY), which puts ``rx_`` on the east
+edge and ``pay_`` on the west and leaves the M7 bands in place. The ports and
+registers are specified in "Interface of the tagged-placement engine", and the
+block's design in "Specification of the tagged-placement engine".
+
+Clocks
+------
+
+============= ========== ========== ======== ==================================
+Port          Base       ECO        Shift    Relation
+============= ========== ========== ======== ==================================
+``clk``       1.000 ns   0.962 ns   4.0 ns   core clock
+``reg_clk``   2.000 ns   1.924 ns   4.0 ns   from the same source, rising with
+                                             every other ``clk`` rise
+============= ========== ========== ======== ==================================
+
+The two clocks must arrive edge-aligned at the block's pins. Every path between
+them is timed as a synchronous path inside the block, with no synchronizer, so
+skew between the two pins adds directly to those paths' setup and hold. The
+internal ``reg_clk`` tree is matched to the ``core_clk`` insertion (about
+300 ps at SS, an estimate until a routed run gives it) to within 30 ps. The
+Liberty model carries the real insertion.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each must be driven from a
+flip-flop on its own clock, because it is timed like any other input.
+
+============= =========== ===========================================
+Reset         Clock       Minimum length
+============= =========== ===========================================
+``rst_n``     ``clk``     8 cycles of ``clk``
+``reg_rst_n`` ``reg_clk`` 4 cycles of ``reg_clk``
+============= =========== ===========================================
+
+The resets may be asserted in any order and may overlap. After ``rst_n`` the
+core clears its connection rows, which takes 260 cycles, before it becomes
+ready. Until then the AXI4-Lite slave holds its readies low, and ``STATUS``
+bit 0 reads 0. What each reset clears alone is given in "Interface of the
+tagged-placement engine", Resets.
+
+Port budgets
+------------
+
+The budget is the largest delay that the NIC may take outside the block, as
+input or output delay, counted from the mean clock arrival at the block's port
+registers. Minimum delays are 0 ps. The block is timed with inputs driven by
+``BUFx4_ASAP7_75t_L`` and outputs loaded with 10 fF, and a stronger load or a
+weaker driver must be timed with the Liberty model.
+
+================= ======== ============ ======= ======== ========
+Ports             Edge     Clock        Share   Base     ECO
+================= ======== ============ ======= ======== ========
+``rx_*``          west     ``clk``      40%     400 ps   385 ps
+``pay_*``         east     ``clk``      40%     400 ps   385 ps
+``plc_*``         north    ``clk``      45%     450 ps   433 ps
+``ctx_*``         north    ``clk``      55%     550 ps   529 ps
+``axil_*``        south    ``reg_clk``  50%     1,000 ps 962 ps
+``err_valid``,    south    ``clk``      50%     500 ps   481 ps
+``err_code``,
+``err_conn``,
+``err_info``
+``err_irq``       south    ``reg_clk``  50%     1,000 ps 962 ps
+``rst_n``         south    ``clk``      50%     500 ps   481 ps
+``reg_rst_n``     south    ``reg_clk``  50%     1,000 ps 962 ps
+``scan_*``        south    both         50%     2,000 ps 2,000 ps
+================= ======== ============ ======= ======== ========
+
+``rx_`` enters on the upper half of the west edge and ``pay_`` leaves on the
+lower half of the east edge. ``plc_`` leaves north over the page-list cluster
+in the north-east, and ``ctx_`` sits north between the two north clusters. The
+clocks, resets and scan ports are at the centre of the south edge. The pin
+order of each edge is delivered with the views. The scan figures are the 50%
+share of the 4.0 ns shift clock, the same in both revisions.
+
+Reserved M7 bands
+-----------------
+
+One third of the M7 tracks is left to the NIC for buses that cross the block.
+They form six vertical bands, each one eighteenth of the block's width, centred
+at (i + 1/2) / 6 of the width from the west edge for i = 0 to 5. With the
+plan's estimate of a 276 um width, the bands are 15.3 um wide and centred at
+23, 69, 115, 161, 207 and 253 um. The delivered LEF gives the exact edges. The
+block has no wire, strap or via on M7 inside a band, and nothing above M7.
+
+In the abstract, M1 to M6 are obstructed over the whole block apart from the
+pins. On M7 the obstruction covers only the block's own wires between the
+bands, and the bands are left open for the NIC's router. The pattern is
+symmetric about the block's vertical centre line, and a mirrored instance has
+its bands at the same places.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS``, as M7 straps running the full height
+of the block in the gaps between the bands. The NIC's grid reaches them from
+M8. The supply is 0.63 V at SS and 0.70 V at TT. The block keeps its own static drop
+within 3% per rail, measured from its M7 pins, and the drop of the NIC's grid
+down to those pins comes on top and must be budgeted at the NIC level. The
+macros draw 32 mW at full rate. The logic power is taken from the testbench's
+sustained-workload run on the final netlist.
+
+Scan
+----
+
+There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at
+250 MHz with ``scan_en`` high. No chain mixes the two clocks, and both clocks
+run at 4.0 ns in shift. The chains invert, since the kit's scan flop has only
+an inverted output. ``scan_en`` must be 0 in functional operation, and every
+``scan_out`` is then 0.
+
+Hand-off views
+--------------
+
+Each revision is delivered with the views below, built by make from the
+checkout. Timing that ends at an SRAM pin rests on typical-only views and is an
+estimate.
+
+=========== ============================================================
+View        Content
+=========== ============================================================
+GDS         final layout with the SRAM macros merged
+LEF         abstract: outline, pins, obstructions, M7 bands left open
+Liberty     timing model at SS, TT and FF, each written in a session of
+            its own so that no corner takes another's delays
+Netlist     final Verilog netlist with scan
+SPEF        extracted parasitics at each corner
+SDC         constraints of the ``func`` and ``shift`` modes
+Pin order   pins of each edge in order, with their layers
+=========== ============================================================
