@@ -71,7 +71,7 @@ package tpe_pkg;
   typedef struct packed {
     logic [9:0]  conn;
     logic [15:0] seg;
-    logic        tagged;
+    logic        is_tagged;
     logic        last;
     logic [3:0]  opcode;
     logic [31:0] stag;

@@ -1,0 +1,204 @@
+// Register interface: AXI4-Lite slave on reg_clk, and the request decoder, counters and error events on clk
+module tpe_regs
+  import tpe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        scan_en,
+
+  // AXI4-Lite and interrupt, on reg_clk
+  input  logic        axil_awvalid,
+  output logic        axil_awready,
+  input  logic [11:0] axil_awaddr,
+  input  logic        axil_wvalid,
+  output logic        axil_wready,
+  input  logic [31:0] axil_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // byte strobes are ignored, every write takes the whole word
+  input  logic [3:0]  axil_wstrb,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        axil_bvalid,
+  input  logic        axil_bready,
+  output logic [1:0]  axil_bresp,
+  input  logic        axil_arvalid,
+  output logic        axil_arready,
+  input  logic [11:0] axil_araddr,
+  output logic        axil_rvalid,
+  input  logic        axil_rready,
+  output logic [31:0] axil_rdata,
+  output logic [1:0]  axil_rresp,
+  output logic        err_irq,
+
+  // error events, on clk
+  output logic        err_valid,
+  output logic [3:0]  err_code,
+  output logic [9:0]  err_conn,
+  output logic [31:0] err_info,
+
+  // core side
+  input  logic        core_ready,
+  output logic        win_valid,
+  output logic        win_write,
+  output logic [9:0]  win_conn,
+  output conn_row_t   win_wdata,
+  input  logic        win_done,
+  input  conn_row_t   win_rdata,
+  output logic        inval_valid,
+  output logic [31:0] inval_stag,
+  input  logic        inval_done,
+  input  logic        stream_err_valid,
+  input  err_event_t  stream_err,
+  input  logic        lookup_err_valid,
+  input  err_event_t  lookup_err,
+  input  logic        count_segment,
+  input  logic        count_ddp,
+  input  logic        count_crc_error,
+  input  logic        count_host,
+  input  logic        count_rc_hit,
+  input  logic        count_rc_miss,
+  input  logic        count_pl_hit,
+  input  logic        count_pl_miss,
+  input  logic        count_ctx_drop,
+  input  logic        count_discard
+);
+
+  logic              req;
+  logic              req_inval;
+  logic              req_win_read;
+  logic              req_win_write;
+  logic              req_irq_clear;
+  logic              req_err_pop;
+  logic [31:0]       req_data;
+  logic [9:0]        req_conn;
+  conn_row_t         req_row;
+  logic              ready;
+  logic              busy;
+  logic              ack;
+  logic              irq_clear;
+  logic [10:1]       irq_clear_mask;
+  logic              err_pop;
+  err_event_t        err;
+  logic [10:1]       irq_status;
+  logic              log_valid;
+  err_event_t        log_head;
+  logic              log_lost;
+  logic [10:0]       count;
+  logic [10:0][31:0] counters;
+
+  tpe_regs_axil u_axil (
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .scan_en       (scan_en),
+    .axil_awvalid  (axil_awvalid),
+    .axil_awready  (axil_awready),
+    .axil_awaddr   (axil_awaddr),
+    .axil_wvalid   (axil_wvalid),
+    .axil_wready   (axil_wready),
+    .axil_wdata    (axil_wdata),
+    .axil_bvalid   (axil_bvalid),
+    .axil_bready   (axil_bready),
+    .axil_bresp    (axil_bresp),
+    .axil_arvalid  (axil_arvalid),
+    .axil_arready  (axil_arready),
+    .axil_araddr   (axil_araddr),
+    .axil_rvalid   (axil_rvalid),
+    .axil_rready   (axil_rready),
+    .axil_rdata    (axil_rdata),
+    .axil_rresp    (axil_rresp),
+    .err_irq       (err_irq),
+    .core_ready    (ready),
+    .core_busy     (busy),
+    .core_ack      (ack),
+    .core_row      (win_wdata),
+    .irq_status    (irq_status),
+    .log_valid     (log_valid),
+    .log_head      (log_head),
+    .counters      (counters),
+    .req           (req),
+    .req_inval     (req_inval),
+    .req_win_read  (req_win_read),
+    .req_win_write (req_win_write),
+    .req_irq_clear (req_irq_clear),
+    .req_err_pop   (req_err_pop),
+    .req_data      (req_data),
+    .win_conn      (req_conn),
+    .win_data      (req_row)
+  );
+
+  tpe_regs_core u_core (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_ready     (core_ready),
+    .req            (req),
+    .req_inval      (req_inval),
+    .req_win_read   (req_win_read),
+    .req_win_write  (req_win_write),
+    .req_irq_clear  (req_irq_clear),
+    .req_err_pop    (req_err_pop),
+    .req_data       (req_data),
+    .req_conn       (req_conn),
+    .req_row        (req_row),
+    .ready          (ready),
+    .busy           (busy),
+    .ack            (ack),
+    .win_valid      (win_valid),
+    .win_write      (win_write),
+    .win_conn       (win_conn),
+    .win_wdata      (win_wdata),
+    .win_done       (win_done),
+    .win_rdata      (win_rdata),
+    .inval_valid    (inval_valid),
+    .inval_stag     (inval_stag),
+    .inval_done     (inval_done),
+    .irq_clear      (irq_clear),
+    .irq_clear_mask (irq_clear_mask),
+    .err_pop        (err_pop)
+  );
+
+  tpe_regs_events u_events (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .stream_err_valid (stream_err_valid),
+    .stream_err       (stream_err),
+    .lookup_err_valid (lookup_err_valid),
+    .lookup_err       (lookup_err),
+    .irq_clear        (irq_clear),
+    .irq_clear_mask   (irq_clear_mask),
+    .err_pop          (err_pop),
+    .err_valid        (err_valid),
+    .err              (err),
+    .irq_status       (irq_status),
+    .log_valid        (log_valid),
+    .log_head         (log_head),
+    .log_lost         (log_lost)
+  );
+
+  assign err_code = err.code;
+  assign err_conn = err.conn;
+  assign err_info = err.info;
+
+  // Counter order follows the address map from CTR_SEGMENTS
+  assign count[0] = count_segment;
+  assign count[1] = count_ddp;
+  assign count[2] = count_crc_error;
+  assign count[3] = count_discard;
+  assign count[4] = count_rc_hit;
+  assign count[5] = count_rc_miss;
+  assign count[6] = count_pl_hit;
+  assign count[7] = count_pl_miss;
+  assign count[8] = count_ctx_drop;
+  assign count[9] = count_host;
+  assign count[10] = log_lost;
+
+  tpe_regs_counters u_counters (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .count    (count),
+    .counters (counters)
+  );
+
+endmodule
