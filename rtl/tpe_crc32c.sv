@@ -1,0 +1,440 @@
+// CRC32c of FPDUs, 32 bytes a cycle
+//
+// Byte ranges of one FPDU arrive in order with any alignment. We pack them into blocks
+// that start at the FPDU's first byte (or at the first byte of a TCP segment when the FPDU
+// continues), so every block but the last of a run is full and the running state only ever
+// steps by 256 bits. The initial value is folded into the FPDU's first four bytes and the
+// check runs over the CRC bytes as well, so a good FPDU leaves a fixed residue. The last
+// block of a run is left-aligned with t trailing zero bytes: an FPDU end is compared with the
+// residue stepped forward by t bytes, and a segment end is stepped back by t bytes to give
+// the state that the connection row keeps.
+module tpe_crc32c (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic [4:0]   in_first,
+  input  logic [5:0]   in_count,
+  input  logic         in_start,
+  input  logic         in_resume,
+  input  logic [31:0]  in_state,
+  input  logic         in_end,
+  input  logic         in_flush,
+  input  logic         in_abort,
+  input  logic [41:0]  in_tag,
+  output logic         verdict_valid,
+  output logic         verdict_bad,
+  output logic [41:0]  verdict_tag,
+  output logic         state_valid,
+  output logic [31:0]  state_out
+);
+
+  localparam logic [31:0] POLY = 32'h82F63B78;
+
+  // Register of a good FPDU after its CRC bytes, from the initial value
+  localparam logic [31:0] RESIDUE = 32'hB798B438;
+
+  localparam logic [1:0] KIND_MID   = 2'd0;
+  localparam logic [1:0] KIND_END   = 2'd1;
+  localparam logic [1:0] KIND_FLUSH = 2'd2;
+
+  typedef logic [31:0][31:0] matrix_t;
+
+  function automatic logic [31:0] step_forward(input logic [31:0] r);
+    step_forward = r[0] ? ((r >> 1) ^ POLY) : (r >> 1);
+  endfunction
+
+  function automatic logic [31:0] step_back(input logic [31:0] r);
+    logic [30:0] x;
+    x = r[31] ? (r[30:0] ^ POLY[30:0]) : r[30:0];
+    step_back = {x, r[31]};
+  endfunction
+
+  // Row i, column j: bit i of the state after stepping state bit j by a number of zero bits
+  function automatic matrix_t zero_bits(input int bits, input bit back);
+    matrix_t m;
+    logic [31:0] v;
+    m = '0;
+    for (int j = 0; j < 32; j++) begin
+      v = 32'd1 << j;
+      for (int s = 0; s < bits; s++) begin
+        v = back ? step_back(v) : step_forward(v);
+      end
+      for (int i = 0; i < 32; i++) begin
+        m[i][j] = v[i];
+      end
+    end
+    return m;
+  endfunction
+
+  function automatic logic [31:0] apply(input matrix_t m, input logic [31:0] x);
+    logic [31:0] y;
+    for (int i = 0; i < 32; i++) begin
+      y[i] = ^(m[i] & x);
+    end
+    return y;
+  endfunction
+
+  // Row i, column j: bit i of the CRC of a block, from a zero state, holding only bit j
+  function automatic logic [31:0][255:0] block_rows();
+    logic [31:0][255:0] g;
+    logic [31:0] v;
+    g = '0;
+    v = POLY;
+    for (int j = 255; j >= 0; j--) begin
+      for (int i = 0; i < 32; i++) begin
+        g[i][j] = v[i];
+      end
+      v = step_forward(v);
+    end
+    return g;
+  endfunction
+
+  function automatic logic [31:0][31:0] residues();
+    logic [31:0][31:0] k;
+    logic [31:0] v;
+    v = RESIDUE;
+    for (int t = 0; t < 32; t++) begin
+      k[t] = v;
+      for (int s = 0; s < 8; s++) begin
+        v = step_forward(v);
+      end
+    end
+    return k;
+  endfunction
+
+  // byte k of the result is byte k + amount of the input, modulo 32
+  function automatic logic [255:0] rotate_bytes(input logic [255:0] x, input logic [4:0] amount);
+    return (x >> {amount, 3'b000}) | (x << (9'd256 - {1'b0, amount, 3'b000}));
+  endfunction
+
+  localparam matrix_t STEP_BLOCK = zero_bits(256, 1'b0);
+  localparam matrix_t BACK_1     = zero_bits(8, 1'b1);
+  localparam matrix_t BACK_2     = zero_bits(16, 1'b1);
+  localparam matrix_t BACK_4     = zero_bits(32, 1'b1);
+  localparam matrix_t BACK_8     = zero_bits(64, 1'b1);
+  localparam matrix_t BACK_16    = zero_bits(128, 1'b1);
+  localparam logic [31:0][255:0] BLOCK = block_rows();
+  localparam logic [31:0][31:0] CHECK = residues();
+
+  // Packer
+  logic [4:0]   fill;
+  logic [255:0] held;
+  logic         first_pending;
+  logic         resume_pending;
+  logic [31:0]  resume_state;
+  logic [41:0]  tag;
+  logic         pend_valid;
+  logic         pend_flush;
+
+  logic         take;
+  logic [4:0]   shift;
+  logic [255:0] rotated;
+  logic [6:0]   total;
+  logic [255:0] merged;
+  logic [255:0] remainder;
+  logic [6:0]   over;
+  logic         closing;
+
+  assign in_ready = !pend_valid;
+  assign take = in_valid && in_ready;
+  assign shift = in_first - fill;
+  assign rotated = rotate_bytes(in_data, shift);
+  assign total = {2'b00, fill} + {1'b0, in_count};
+  assign over = total - 7'd32;
+  assign closing = in_end || in_flush;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      if (k < fill) begin
+        merged[8*k +: 8] = held[8*k +: 8];
+      end else if (k < total) begin
+        merged[8*k +: 8] = rotated[8*k +: 8];
+      end else begin
+        merged[8*k +: 8] = 8'h00;
+      end
+      if (k < over && total > 7'd32) begin
+        remainder[8*k +: 8] = rotated[8*k +: 8];
+      end else begin
+        remainder[8*k +: 8] = 8'h00;
+      end
+    end
+  end
+
+  // Block emission
+  logic         emit;
+  logic [255:0] emit_data;
+  logic [1:0]   emit_kind;
+  logic [4:0]   emit_trail;
+  logic         emit_first;
+  logic         emit_hold;
+  logic         emit_resume;
+  logic [31:0]  emit_state;
+  logic [41:0]  emit_tag;
+
+  logic [4:0]   fill_next;
+  logic [255:0] held_next;
+  logic         held_load;
+  logic         pend_next;
+
+  always_comb begin
+    emit = 1'b0;
+    emit_data = merged;
+    emit_kind = KIND_MID;
+    emit_trail = 5'd0;
+    emit_first = first_pending || (take && in_start);
+    emit_hold = 1'b0;
+    emit_resume = resume_pending || (take && in_resume);
+    emit_state = (take && in_resume) ? in_state : resume_state;
+    emit_tag = (take && in_end) ? in_tag : tag;
+    fill_next = fill;
+    held_next = merged;
+    held_load = 1'b0;
+    pend_next = pend_valid;
+    if (pend_valid) begin
+      emit = 1'b1;
+      emit_data = held;
+      emit_kind = pend_flush ? KIND_FLUSH : KIND_END;
+      emit_trail = 5'd0 - fill;
+      fill_next = 5'd0;
+      pend_next = 1'b0;
+    end else if (take && in_abort) begin
+      fill_next = 5'd0;
+    end else if (take && total >= 7'd32) begin
+      emit = 1'b1;
+      if (total == 7'd32 && closing) begin
+        emit_kind = in_flush ? KIND_FLUSH : KIND_END;
+      end
+      fill_next = over[4:0];
+      held_next = remainder;
+      held_load = 1'b1;
+      pend_next = closing && total != 7'd32;
+    end else if (take && closing) begin
+      // A flush with nothing packed (a segment of marker bytes only) passes the state through
+      emit = 1'b1;
+      emit_kind = in_flush ? KIND_FLUSH : KIND_END;
+      emit_trail = 5'd0 - total[4:0];
+      emit_hold = total == 7'd0;
+      fill_next = 5'd0;
+    end else if (take) begin
+      fill_next = total[4:0];
+      held_load = 1'b1;
+    end
+  end
+
+  logic held_clock;
+
+  tpe_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gclk        (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held <= held_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 5'd0;
+      first_pending <= 1'b0;
+      resume_pending <= 1'b0;
+      pend_valid <= 1'b0;
+      pend_flush <= 1'b0;
+      resume_state <= 32'd0;
+      tag <= 42'd0;
+    end else begin
+      fill <= fill_next;
+      pend_valid <= pend_next;
+      if (take) begin
+        pend_flush <= in_flush;
+      end
+      if (take && in_end) begin
+        tag <= in_tag;
+      end
+      if (take && in_resume) begin
+        resume_state <= in_state;
+      end
+      if (emit || (take && in_abort)) begin
+        first_pending <= 1'b0;
+        resume_pending <= 1'b0;
+      end else if (take) begin
+        first_pending <= first_pending || in_start;
+        resume_pending <= resume_pending || in_resume;
+      end
+    end
+  end
+
+  // Block register, initial value folded into the FPDU's first bytes
+  logic         block_valid;
+  logic [255:0] block_data;
+  logic [1:0]   block_kind;
+  logic [4:0]   block_trail;
+  logic         block_first;
+  logic         block_hold;
+  logic         block_resume;
+  logic [31:0]  block_state;
+  logic [41:0]  block_tag;
+  logic         block_clock;
+
+  tpe_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gclk        (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
+    block_data <= emit_data ^ {224'd0, {32{emit_first}}};
+    block_kind <= emit_kind;
+    block_trail <= emit_trail;
+    block_first <= emit_first;
+    block_hold <= emit_hold;
+    block_resume <= emit_resume;
+    block_state <= emit_state;
+    block_tag <= emit_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_valid <= 1'b0;
+    end else begin
+      block_valid <= emit;
+    end
+  end
+
+  // Partial CRCs of the four quarters of the block
+  logic [3:0][31:0] quarter;
+  logic [3:0][31:0] quarter_q;
+  logic             sum_valid;
+  logic [1:0]       sum_kind;
+  logic [4:0]       sum_trail;
+  logic             sum_first;
+  logic             sum_hold;
+  logic             sum_resume;
+  logic [31:0]      sum_state;
+  logic [41:0]      sum_tag;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < 32; i++) begin
+        quarter[q][i] = ^(BLOCK[i][64*q +: 64] & block_data[64*q +: 64]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quarter_q <= quarter;
+    sum_kind <= block_kind;
+    sum_trail <= block_trail;
+    sum_first <= block_first;
+    sum_hold <= block_hold;
+    sum_resume <= block_resume;
+    sum_state <= block_state;
+    sum_tag <= block_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= block_valid;
+    end
+  end
+
+  // Running state
+  logic [31:0] running;
+  logic [31:0] base;
+  logic [31:0] stepped;
+  logic [31:0] whole;
+  logic        word_valid;
+  logic [1:0]  word_kind;
+  logic [4:0]  word_trail;
+  logic [31:0] word;
+  logic [41:0] word_tag;
+
+  assign base = sum_resume ? sum_state : running;
+  always_comb begin
+    if (sum_first) begin
+      stepped = 32'd0;
+    end else if (sum_hold) begin
+      stepped = base;
+    end else begin
+      stepped = apply(STEP_BLOCK, base);
+    end
+  end
+  assign whole = stepped ^ quarter_q[0] ^ quarter_q[1] ^ quarter_q[2] ^ quarter_q[3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 32'd0;
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= sum_valid;
+      if (sum_valid && sum_kind == KIND_MID) begin
+        running <= whole;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= whole;
+    word_kind <= sum_kind;
+    word_trail <= sum_trail;
+    word_tag <= sum_tag;
+  end
+
+  // Verdict at an FPDU end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_valid <= 1'b0;
+      verdict_bad <= 1'b0;
+      verdict_tag <= 42'd0;
+    end else begin
+      verdict_valid <= word_valid && word_kind == KIND_END;
+      verdict_bad <= word != CHECK[word_trail];
+      verdict_tag <= word_tag;
+    end
+  end
+
+  // State at a segment end, stepped back over the trailing zero bytes
+  logic        back_a_valid;
+  logic [31:0] back_a;
+  logic [4:2]  back_a_trail;
+  logic        back_b_valid;
+  logic [31:0] back_b;
+  logic        back_b_trail;
+  logic [31:0] back_a_next;
+  logic [31:0] back_b_next;
+  logic [31:0] back_a_half;
+  logic [31:0] back_b_half;
+
+  assign back_a_half = word_trail[0] ? apply(BACK_1, word) : word;
+  assign back_a_next = word_trail[1] ? apply(BACK_2, back_a_half) : back_a_half;
+  assign back_b_half = back_a_trail[2] ? apply(BACK_4, back_a) : back_a;
+  assign back_b_next = back_a_trail[3] ? apply(BACK_8, back_b_half) : back_b_half;
+
+  always_ff @(posedge clk) begin
+    back_a <= back_a_next;
+    back_a_trail <= word_trail[4:2];
+    back_b <= back_b_next;
+    back_b_trail <= back_a_trail[4];
+    state_out <= back_b_trail ? apply(BACK_16, back_b) : back_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      back_a_valid <= 1'b0;
+      back_b_valid <= 1'b0;
+      state_valid <= 1'b0;
+    end else begin
+      back_a_valid <= word_valid && word_kind == KIND_FLUSH;
+      back_b_valid <= back_a_valid;
+      state_valid <= back_b_valid;
+    end
+  end
+
+endmodule
