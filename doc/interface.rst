@@ -379,7 +379,9 @@ The first beat of a segment waits one cycle for its connection state. The
 placement command of a hit leaves ``plc_valid`` at most 12 cycles after the
 descriptor's acceptance, counted from the acceptance of the beat that completes
 the DDP header when that is not the first beat, provided that no earlier segment
-of its connection is parked.
+of its connection is parked. Replays of parked segments take the region read
+ahead of new lookups, one every 2 cycles, so the bound holds for a hit that finds
+no other lookup waiting for the region read.
 
 Order
 -----
@@ -518,7 +520,11 @@ Ports: ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
      - ``INVAL``
      - WO
      - Writing an STag invalidates it. The write response follows the
-       invalidation's completion.
+       invalidation's completion. Context memory must already hold the new
+       contents of a region that is being changed, and a re-registration that
+       rewrites page-list entries needs a further ``INVAL`` once it is written,
+       because a line shared with another region can be fetched again in
+       between.
    * - 0x020
      - ``WIN_CONN``
      - RW

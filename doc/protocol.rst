@@ -1,0 +1,454 @@
+Miss, fill, fence and invalidation protocol
+===========================================
+
+The lookup path parks every region or page-list miss in one of ``MISS_SLOTS``
+miss slots, fetches what is missing over the context port, and replays the
+lookup once the fill is in. The same slots hold message-end commands that must
+wait for earlier parked segments of their connection. An STag invalidation from
+the register domain reaches every lookup, slot and queued command before it is
+acknowledged. This document gives the rules that ``tpe_miss`` and the lookup
+stages implement, and the results of the two Murphi models that check them.
+
+In this document a segment is *older* than another when its payload segment
+number (``plc_seg``) is smaller, compared as a signed 16-bit difference. The
+segments inside the engine always span far fewer than 32,768 numbers.
+
+Slot states
+-----------
+
+A slot is owned by exactly one segment from its allocation until it is freed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Next state
+   * - ``FREE``
+     - Not owned.
+     - ``WAIT`` on a miss, ``CMD`` on a fence, at the end of the page-list stage.
+   * - ``WAIT``
+     - Own fetches outstanding, or joined fetches still in flight.
+     - ``REPLAY`` when neither is left. ``CMD`` (discard) on an invalidation.
+   * - ``REPLAY``
+     - Waits for the region read.
+     - ``PIPE`` when it is issued.
+   * - ``PIPE``
+     - The replay is in the region and page-list stages.
+     - ``CMD`` when the lookup completes, ``WAIT`` when it misses again.
+   * - ``CMD``
+     - Holds the segment's commands (placement or discard).
+     - ``FREE`` after the final command, or ``DRAIN`` if own fetches are outstanding.
+   * - ``DRAIN``
+     - The segment has ended, but responses to its fetches are still due.
+     - ``FREE`` when the last of them returns.
+
+A slot is never reused while one of its own fetches is outstanding, also when an
+invalidation ended its segment.
+
+Context requests and responses
+------------------------------
+
+The request tag is ``{generation, slot}``, with the slot number in the low
+``log2(MISS_SLOTS)`` bits and the generation in the rest (5 bits at 8 slots).
+The generation is a reset epoch. It changes at every core reset, so it must be
+kept in flip-flops that ``rst_n`` does not clear. We keep it on ``clk``, cleared
+by ``reg_rst_n`` only and incremented in the first cycle of ``rst_n`` low. Because
+a slot is held until all its responses are back, the generation does not need
+to change when a slot is reused.
+
+A response is accepted when its slot is not ``FREE``, its generation equals the
+current one, and the slot has an outstanding fetch of the same kind and key.
+Every other response is dropped and counted (``count_ctx_drop``). A response to
+a marked fetch (see Invalidation) is accepted, which clears the outstanding
+fetch, but it is neither copied into the slot nor installed, and the segment,
+if it is still live, replays and fetches again. ``ctx_rsp_ready`` is high
+outside reset, so a response never waits.
+
+Fetching, joining and replay
+----------------------------
+
+A region miss fetches the region entry. Its fill is copied into the slot, which
+uses this copy for all its replays, so an eviction cannot change the entry under
+a parked segment. The slot then replays. The replay takes its region entry from
+the copy and reads the page-list cache; the one or two lines that miss are
+requested together, their fills are copied into the slot, and a further replay
+builds the commands from the copies. Region entries that are not registered
+(``valid`` = 0), that return with ``ctx_rsp_error`` or with a bad page size are
+never installed, so a later registration cannot be hidden by a cached invalid
+entry.
+
+A miss on a key joins instead of fetching when another slot has an unmarked
+fetch of that key outstanding, or a fill of that key waiting to be installed.
+The joining slot stays in ``WAIT`` until no such fetch or fill is left, whether
+it was installed, dropped or marked, and then replays. If it misses again it
+fetches for itself.
+
+Fills are installed in a cycle in which the lookups do not use the macro. Before
+installing, the fill's key is compared with every way of its set, and a fill
+whose key is already held is dropped, so a line is never held in two ways. A
+fill waiting for its cycle counts as in flight for joining and for
+invalidation. Pending installs are abandoned when their slot is freed.
+
+Holding queue and the full-slot stall
+-------------------------------------
+
+Headers enter a holding queue ahead of the region read. An entry leaves the
+queue only when its lookup, at the end of the page-list stage, has put its
+commands into the output queue or has taken a slot. If it needs a slot and none
+is free, that lookup and every younger new lookup in the stages are cancelled,
+and the queue issues them again from its head later. Replays in the stages go
+on. A lookup that is issued again is not counted again by the hit and miss
+counters.
+
+The region read is issued at most once every 2 cycles, and replays and new
+lookups share these issue cycles. A waiting replay takes the issue, except that
+after a replay a waiting new lookup goes first. The queue holds every new
+lookup between the region read (cycle 5) and the slot decision (end of cycle
+8), which is 2 at one issue per 2 cycles, plus one waiting entry, so its depth
+is 3.
+
+New lookups are issued only when the output queue has room for the commands of
+every new lookup in flight, counted as 2 until the slot decision and as the
+real number after it. With no backpressure the issue rate needs 6 entries, so
+the output queue is 6 deep.
+
+Order
+-----
+
+A final command with the L bit, placement or discard, tagged or untagged, goes to
+a slot of its own when a slot holds an older live segment of its connection. A
+command held in a slot is sent to ``plc_`` only when both of these hold:
+
+* for a final command with the L bit, no other slot holds an older live
+  segment of its connection;
+* for every command, no entry of the output queue or the command stage belongs
+  to an older segment of its connection.
+
+The second condition keeps a replayed command from passing an older hit of its
+connection that waits in the output queue under ``plc_ready`` backpressure. The
+slot entry and the output queue alternate at ``plc_`` when both have a command
+ready. The output queue never waits for a slot, and a slot waits for the output
+queue only through the second condition, which ``plc_ready`` alone resolves.
+
+Invalidation
+------------
+
+The register domain passes an invalidation to the core as a four-phase request.
+The core handles it in one cycle in which the lookup stages do not advance:
+
+1. The STag index is compared with every holding-queue entry (these include all
+   new lookups in the stages), every slot that holds a live segment, the
+   command stage and every output-queue entry. A matching segment is ended with
+   a discard carrying ``ERR_STAG``. Queued entries are rewritten in place, and a
+   queued first command of a page-crossing segment is dropped, so the discard
+   is its only command. Slots in ``WAIT``, ``REPLAY`` or ``CMD`` go to ``CMD``
+   with the discard, and a replay in the stages produces the discard when it
+   completes.
+2. The region entry of that index is cleared, and the page-list lines of its
+   range are cleared, or the whole page-list cache when the entry is not at
+   hand.
+3. Every outstanding fetch of that region entry, and every outstanding page-list
+   line fetch, is marked, and their fills waiting to install are dropped. A
+   marked fetch takes no joiners and is never installed.
+4. ``inval_done`` is pulsed.
+
+A segment whose header was accepted before the invalidation and whose final
+command leaves after ``inval_done`` is a discard. Discards obey the order rules
+like any other final command.
+
+The host writes a region entry and its page-list entries in context memory
+before the ``INVAL`` write that makes them visible. A re-registration that
+rewrites page-list entries needs an ``INVAL`` after its memory writes, because a
+line that is shared with another region can be fetched and cached by that
+region's traffic between the first ``INVAL`` and the rewrite.
+
+Core reset
+----------
+
+A core reset frees every slot, clears the cache valid bits, empties the stages
+and queues, and changes the generation. Segments inside the engine at the reset
+get no command. Responses to requests from before the reset carry the old
+generation and are dropped and counted. An invalidation that was pending across
+the reset is acknowledged once the core is ready, with nothing left to clear.
+
+The generation has 5 bits at 8 slots (4 at 16), so a response would be taken
+wrongly only if it were held over 32 (16) core resets. After a reset of both
+domains together the generation restarts at 0, so the context memory must have
+no response outstanding to the engine when ``reg_rst_n`` is asserted.
+
+Models
+------
+
+Both models are in ``model/murphi`` and run with ``make model``, which builds
+each configuration of ``model/murphi/runs.txt`` with rumur, compiles it with
+``-O2 -mcx16`` and runs it with 4 threads. Each protocol rule has a constant,
+and the target also runs the model with each rule turned off and requires the
+failure that the rule prevents.
+
+The message model (``miss_slots.m``) has 2 slots, 2 STags in one region-cache
+set of 2 ways, 2 page-list lines in one set of 2 ways that all STags share, 2
+connections, a holding queue of 2, a region stage, an output queue and a
+context memory that reads at any time after the request and answers in any
+order. A line holds a version of every STag's page-list entries. The host may
+deregister or re-register one STag and then invalidate it, and the core may be
+reset once. Tagged segments may straddle two lines. Caches may lose one way to
+other traffic.
+
+The cycle model (``lookup_pipeline.m``) has one rule per clock cycle with the
+region read, protection, two page-list cycles, the command stage, the output
+queue with ``plc_ready`` backpressure, replay injection, the slot-entry
+arbiter, the region and page-list valid bits and their fills, 2 slots, a
+holding queue of 3 and an output queue of 4. Its inputs in each cycle are a
+header (1 or 2 pages, straddling a line or not, L bit), ``plc_ready``, one
+slot's response and an invalidation.
+
+The checks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Check
+   * - Ownership
+     - A slot is owned by one segment. A region entry or page-list line is held
+       in at most one way. A live segment is in exactly one place.
+   * - Data
+     - A placement uses the region entry and page-list lines of its own STag at
+       the current registration, or at the previous one while its invalidation
+       is not yet acknowledged. A discard for an invalid STag rests on the
+       current entry. No placement leaves after the acknowledge for a segment
+       that was inside the engine when the invalidation was taken.
+   * - Order
+     - A final command with the L bit never passes an earlier command of its
+       connection. A command passes an earlier segment of its connection only
+       if that segment is parked. Each segment gets exactly one final command,
+       after its first command, discards included.
+   * - Deadlock
+     - A state in which nothing can move is an error unless every segment has
+       its final command and every slot is free.
+   * - Structure
+     - The page-list macros are read at most once per cycle, and the output
+       queue never overflows (cycle model).
+   * - Messages
+     - A response that matches an outstanding fetch of a slot that is not
+       waiting for one is an error.
+
+Findings
+--------
+
+Each finding has a counterexample from a run with one rule turned off, and a
+directed test in the protocol test cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failure without the rule
+     - Rule
+   * - ``no_hold_queue``, ``pipe_no_hold_queue``
+     - With both slots busy, a further miss or fence stops in the stages. The
+       fill of a parked segment arrives, but its replay cannot get the region
+       read, so nothing moves again.
+     - Holding queue with cancel and reissue.
+   * - ``no_slot_order``
+     - A replayed command from the slot entry passes an older hit of its
+       connection that waits in the output queue. A fence released from its
+       slot does the same with an L-bit command.
+     - Slot commands wait for older queued commands of their connection.
+   * - ``no_tag_check``
+     - The second of two misses on one STag finds the first fetch already
+       filled and fetches again. Both fills are installed, in two ways.
+     - Tag check before install.
+   * - ``no_marking``
+     - A region fill that waits for a free macro cycle when the invalidation is
+       taken is installed after the acknowledge, and a later segment is placed
+       from the old entry.
+     - Fills waiting to install count as in flight and are dropped.
+   * - ``free_on_kill``
+     - An invalidation ends a parked segment and frees its slot while its fetch
+       is outstanding. The next miss on the STag takes the slot and accepts the
+       old response.
+     - A slot is held until its responses return.
+   * - ``no_reset_epoch``
+     - A fetch from before a core reset returns after the reset to a slot that
+       fetches the same key, and the segment is placed from the entry that was
+       invalidated during the reset.
+     - The generation changes at each core reset.
+   * - ``pipe_no_cadence``
+     - A replay issued in the cycle after a new lookup reads its first line in
+       the cycle in which the straddling new lookup reads its second.
+     - Replays share the 2-cycle issue.
+   * - ``pipe_no_read_cmp``
+     - A compare of only the stages after the region read misses the lookup
+       whose region read is in the invalidation's cycle, which then hits the
+       old entry and is placed after the acknowledge.
+     - The compare includes the holding queue and so every new lookup.
+   * - ``pipe_no_credit``
+     - Under ``plc_ready`` backpressure the command stage finds the output
+       queue full.
+     - Output-queue credit at issue.
+
+Decisions
+---------
+
+These points were left open by the specification and the interface document,
+and were decided here.
+
+* The generation is a reset epoch kept across ``rst_n`` (cleared by
+  ``reg_rst_n``), not a per-slot count that ``rst_n`` would clear. A slot is
+  held until its responses return, so reuse needs no new generation.
+* The invalidation compare covers the holding queue, so a segment whose header
+  was accepted before the invalidation is a discard even if it had not yet
+  read the region.
+* Every outstanding page-list line fetch is marked on any invalidation, since
+  the range of a line fetch is not known to the slot that made it. A marked
+  fill is not used by its own slot either.
+* Fills of invalid entries are never installed.
+* The lookup path does not stall after the region read. It cancels and reissues
+  from the holding queue instead, and issues only with output-queue credit, so
+  no stage holds an SRAM output beyond the cycle after its read.
+* A replay delays new lookups by one issue (2 cycles). A hit behind one replay
+  uses the 2-cycle reserve of the latency budget. Under a steady stream at the
+  full rate with misses, replays back up the holding queue, and the 12-cycle
+  bound then holds only for hits that find the queue empty. The statement in
+  the interface assumes no replay in the hit's window.
+* The host rule on rewriting page-list entries (see Invalidation).
+
+What the models leave out
+-------------------------
+
+* Tags are abstracted to slot and generation. The message model has one core
+  reset, so a generation that wraps is not checked.
+* The message model treats the invalidation as one atomic step and the page-list
+  range as all lines. The walk of the tag rows over several cycles is not
+  modelled, nor ``ctx_rsp_error``, bad page sizes, protection errors other than
+  an unregistered STag, or oversized segments.
+* The message model has no page-crossing commands. At its full size with 3
+  segments it explored more than 23 million states in 10 minutes without
+  finishing, so its runs are cut down as the table of runs shows. Three
+  segments run only with one connection, one STag and one line, and without
+  evictions, invalidations or resets. The invalidation run has one connection
+  and one line, the reset run one connection and one STag, and neither has
+  evictions. A run that must fail stops at its first error, so some of them
+  use a larger configuration than the passing run they mirror.
+* The cycle model runs 3 segments on one connection, or 2 segments on two.
+* The cycle model has one STag, no evictions, no core reset, no context tags or
+  stale responses, and a response granularity of one fetch per slot. It does not
+  check throughput or latency, only that nothing deadlocks.
+* Deadlock detection finds states in which nothing can move. Livelock under an
+  unfair arbiter, such as a lookup that is cancelled and reissued forever while
+  slots free and fill again, is not checked.
+
+Runs
+----
+
+The figures are from ``make -C model/murphi model`` (4 threads, rumur 2025.02.02), which took
+4 min 51 s in all. For the runs that must fail, the state count is where the first error was
+found and varies between runs with the threads' interleaving.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Model
+     - Settings
+     - Result
+     - States
+     - Seconds
+   * - ``traffic3``
+     - miss_slots
+     - SEGS=3 CONNS=1 STAGS=1 LINES=1 OQ_DEPTH=1 EVICTIONS=0 CHANGES=0 RESETS=0
+     - no error
+     - 418,402
+     - 10
+   * - ``collide2``
+     - miss_slots
+     - SEGS=2 CHANGES=0 RESETS=0
+     - no error
+     - 829,954
+     - 26
+   * - ``inval2``
+     - miss_slots
+     - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1
+     - no error
+     - 813,266
+     - 23
+   * - ``reset2``
+     - miss_slots
+     - SEGS=2 CHANGES=1 RESETS=1 EVICTIONS=0 CONNS=1 STAGS=1
+     - no error
+     - 1,433,608
+     - 43
+   * - ``pipeline3``
+     - lookup_pipeline
+     - CONNS=1
+     - no error
+     - 2,680,132
+     - 19
+   * - ``pipeline2``
+     - lookup_pipeline
+     - SEGS=2
+     - no error
+     - 138,988
+     - 2
+   * - ``no_hold_queue``
+     - miss_slots
+     - SEGS=3 CONNS=1 STAGS=1 LINES=1 OQ_DEPTH=1 EVICTIONS=0 CHANGES=0 RESETS=0 HOLD_QUEUE=false
+     - fails: deadlock
+     - 11,251
+     - 0
+   * - ``no_slot_order``
+     - miss_slots
+     - SEGS=2 CHANGES=0 RESETS=0 SLOT_ORDER=false
+     - fails: not parked
+     - 114,146
+     - 3
+   * - ``no_tag_check``
+     - miss_slots
+     - SEGS=2 CHANGES=0 RESETS=0 TAG_CHECK=false
+     - fails: held in one way
+     - 2,694
+     - 0
+   * - ``no_marking``
+     - miss_slots
+     - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 MARK_FETCHES=false
+     - fails: stale
+     - 181,332
+     - 3
+   * - ``free_on_kill``
+     - miss_slots
+     - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 KEEP_SLOT=false
+     - fails: stale
+     - 407,203
+     - 9
+   * - ``no_reset_epoch``
+     - miss_slots
+     - SEGS=2 CHANGES=1 RESETS=1 EVICTIONS=0 CONNS=1 STAGS=1 RESET_EPOCH=false
+     - fails: stale
+     - 166,266
+     - 3
+   * - ``pipe_no_cadence``
+     - lookup_pipeline
+     - SEGS=2 CADENCE=false
+     - fails: read twice
+     - 10,871
+     - 0
+   * - ``pipe_no_read_cmp``
+     - lookup_pipeline
+     - SEGS=2 COMPARE_READ=false
+     - fails: invalidated STag
+     - 9,202
+     - 0
+   * - ``pipe_no_credit``
+     - lookup_pipeline
+     - CONNS=1 OQ_DEPTH=2 CREDIT=false
+     - fails: overflow
+     - 59,018
+     - 1
+   * - ``pipe_no_hold_queue``
+     - lookup_pipeline
+     - CONNS=1 HOLD_QUEUE=false
+     - fails: deadlock
+     - 455
+     - 0
