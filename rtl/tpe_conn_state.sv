@@ -145,9 +145,13 @@ module tpe_conn_state
       wdata_next = win_wdata;
       wdata_load = win_write;
     end else begin
+      // Every bank not written takes the descriptor's row address, so that rx_hdr_valid
+      // reaches only the chip enables. An address without ce starts no access.
+      for (int b = 0; b < 4; b++) begin
+        addr_next[b] = read_conn[9:2];
+      end
       if (read_grant) begin
         ce_next[read_bank] = 1'b1;
-        addr_next[read_bank] = read_conn[9:2];
       end
       if (write_ready) begin
         ce_next[write_bank] = 1'b1;

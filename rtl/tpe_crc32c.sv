@@ -40,8 +40,6 @@ module tpe_crc32c (
   localparam logic [1:0] KIND_END   = 2'd1;
   localparam logic [1:0] KIND_FLUSH = 2'd2;
 
-  typedef logic [31:0][31:0] matrix_t;
-
   function automatic logic [31:0] step_forward(input logic [31:0] r);
     step_forward = r[0] ? ((r >> 1) ^ POLY) : (r >> 1);
   endfunction
@@ -52,72 +50,49 @@ module tpe_crc32c (
     step_back = {x, r[31]};
   endfunction
 
-  // Row i, column j: bit i of the state after stepping state bit j by a number of zero bits
-  function automatic matrix_t zero_bits(input int bits, input bit back);
-    matrix_t m;
+  // Bit j: bit i of the state after stepping state bit j by a number of zero bits
+  function automatic logic [31:0] zero_bits_row(input logic [4:0] i, input int bits, input bit back);
     logic [31:0] v;
-    m = '0;
     for (int j = 0; j < 32; j++) begin
       v = 32'd1 << j;
       for (int s = 0; s < bits; s++) begin
         v = back ? step_back(v) : step_forward(v);
       end
-      for (int i = 0; i < 32; i++) begin
-        m[i][j] = v[i];
-      end
+      zero_bits_row[j] = v[i];
     end
-    return m;
   endfunction
 
-  function automatic logic [31:0] apply(input matrix_t m, input logic [31:0] x);
-    logic [31:0] y;
-    for (int i = 0; i < 32; i++) begin
-      y[i] = ^(m[i] & x);
-    end
-    return y;
-  endfunction
-
-  // Row i, column j: bit i of the CRC of a block, from a zero state, holding only bit j
-  function automatic logic [31:0][255:0] block_rows();
-    logic [31:0][255:0] g;
+  // Bit j: bit i of the CRC of a block, from a zero state, holding only bit j
+  function automatic logic [255:0] block_row(input logic [4:0] i);
     logic [31:0] v;
-    g = '0;
     v = POLY;
     for (int j = 255; j >= 0; j--) begin
-      for (int i = 0; i < 32; i++) begin
-        g[i][j] = v[i];
-      end
+      block_row[j] = v[i];
       v = step_forward(v);
     end
-    return g;
   endfunction
 
-  function automatic logic [31:0][31:0] residues();
-    logic [31:0][31:0] k;
+  // Register of a good FPDU that is followed by t zero bytes
+  function automatic logic [31:0] residue(input int t);
     logic [31:0] v;
     v = RESIDUE;
-    for (int t = 0; t < 32; t++) begin
-      k[t] = v;
-      for (int s = 0; s < 8; s++) begin
-        v = step_forward(v);
-      end
+    for (int s = 0; s < 8 * t; s++) begin
+      v = step_forward(v);
     end
-    return k;
+    return v;
   endfunction
 
   // byte k of the result is byte k + amount of the input, modulo 32
   function automatic logic [255:0] rotate_bytes(input logic [255:0] x, input logic [4:0] amount);
-    return (x >> {amount, 3'b000}) | (x << (9'd256 - {1'b0, amount, 3'b000}));
+    logic [255:0] r;
+    r = x;
+    r = amount[0] ? {r[7:0], r[255:8]} : r;
+    r = amount[1] ? {r[15:0], r[255:16]} : r;
+    r = amount[2] ? {r[31:0], r[255:32]} : r;
+    r = amount[3] ? {r[63:0], r[255:64]} : r;
+    r = amount[4] ? {r[127:0], r[255:128]} : r;
+    return r;
   endfunction
-
-  localparam matrix_t STEP_BLOCK = zero_bits(256, 1'b0);
-  localparam matrix_t BACK_1     = zero_bits(8, 1'b1);
-  localparam matrix_t BACK_2     = zero_bits(16, 1'b1);
-  localparam matrix_t BACK_4     = zero_bits(32, 1'b1);
-  localparam matrix_t BACK_8     = zero_bits(64, 1'b1);
-  localparam matrix_t BACK_16    = zero_bits(128, 1'b1);
-  localparam logic [31:0][255:0] BLOCK = block_rows();
-  localparam logic [31:0][31:0] CHECK = residues();
 
   // Packer
   logic [4:0]   fill;
@@ -318,13 +293,14 @@ module tpe_crc32c (
   logic [31:0]      sum_state;
   logic [41:0]      sum_tag;
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      for (int i = 0; i < 32; i++) begin
-        quarter[q][i] = ^(BLOCK[i][64*q +: 64] & block_data[64*q +: 64]);
-      end
+  for (genvar i = 0; i < 32; i++) begin : g_block_row
+    localparam logic [255:0] ROW = block_row(5'(i));
+
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign quarter[q][i] = ^(ROW[64*q +: 64] & block_data[64*q +: 64]);
     end
   end
+
 
   always_ff @(posedge clk) begin
     quarter_q <= quarter;
@@ -356,14 +332,23 @@ module tpe_crc32c (
   logic [31:0] word;
   logic [41:0] word_tag;
 
+  logic [31:0] step_block;
+
   assign base = sum_resume ? sum_state : running;
+
+  for (genvar i = 0; i < 32; i++) begin : g_step_row
+    localparam logic [31:0] ROW = zero_bits_row(5'(i), 256, 1'b0);
+
+    assign step_block[i] = ^(ROW & base);
+  end
+
   always_comb begin
     if (sum_first) begin
       stepped = 32'd0;
     end else if (sum_hold) begin
       stepped = base;
     end else begin
-      stepped = apply(STEP_BLOCK, base);
+      stepped = step_block;
     end
   end
   assign whole = stepped ^ quarter_q[0] ^ quarter_q[1] ^ quarter_q[2] ^ quarter_q[3];
@@ -388,6 +373,14 @@ module tpe_crc32c (
   end
 
   // Verdict at an FPDU end
+  logic [31:0] check [32];
+
+  for (genvar t = 0; t < 32; t++) begin : g_check
+    localparam logic [31:0] VALUE = residue(t);
+
+    assign check[t] = VALUE;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_valid <= 1'b0;
@@ -395,7 +388,7 @@ module tpe_crc32c (
       verdict_tag <= 42'd0;
     end else begin
       verdict_valid <= word_valid && word_kind == KIND_END;
-      verdict_bad <= word != CHECK[word_trail];
+      verdict_bad <= word != check[word_trail];
       verdict_tag <= word_tag;
     end
   end
@@ -412,17 +405,37 @@ module tpe_crc32c (
   logic [31:0] back_a_half;
   logic [31:0] back_b_half;
 
-  assign back_a_half = word_trail[0] ? apply(BACK_1, word) : word;
-  assign back_a_next = word_trail[1] ? apply(BACK_2, back_a_half) : back_a_half;
-  assign back_b_half = back_a_trail[2] ? apply(BACK_4, back_a) : back_a;
-  assign back_b_next = back_a_trail[3] ? apply(BACK_8, back_b_half) : back_b_half;
+  logic [31:0] back_1;
+  logic [31:0] back_2;
+  logic [31:0] back_4;
+  logic [31:0] back_8;
+  logic [31:0] back_16;
+
+  for (genvar i = 0; i < 32; i++) begin : g_back_row
+    localparam logic [31:0] ROW_1 = zero_bits_row(5'(i), 8, 1'b1);
+    localparam logic [31:0] ROW_2 = zero_bits_row(5'(i), 16, 1'b1);
+    localparam logic [31:0] ROW_4 = zero_bits_row(5'(i), 32, 1'b1);
+    localparam logic [31:0] ROW_8 = zero_bits_row(5'(i), 64, 1'b1);
+    localparam logic [31:0] ROW_16 = zero_bits_row(5'(i), 128, 1'b1);
+
+    assign back_1[i] = ^(ROW_1 & word);
+    assign back_2[i] = ^(ROW_2 & back_a_half);
+    assign back_4[i] = ^(ROW_4 & back_a);
+    assign back_8[i] = ^(ROW_8 & back_b_half);
+    assign back_16[i] = ^(ROW_16 & back_b);
+  end
+
+  assign back_a_half = word_trail[0] ? back_1 : word;
+  assign back_a_next = word_trail[1] ? back_2 : back_a_half;
+  assign back_b_half = back_a_trail[2] ? back_4 : back_a;
+  assign back_b_next = back_a_trail[3] ? back_8 : back_b_half;
 
   always_ff @(posedge clk) begin
     back_a <= back_a_next;
     back_a_trail <= word_trail[4:2];
     back_b <= back_b_next;
     back_b_trail <= back_a_trail[4];
-    state_out <= back_b_trail ? apply(BACK_16, back_b) : back_b;
+    state_out <= back_b_trail ? back_16 : back_b;
   end
 
   always_ff @(posedge clk) begin

@@ -81,6 +81,18 @@ module tpe_framing
   localparam logic [1:0] HEADER   = 2'd1;
   localparam logic [1:0] BODY     = 2'd2;
 
+  // byte k of the result is byte k + amount of the input, modulo 32
+  function automatic logic [255:0] rotate_bytes(input logic [255:0] x, input logic [4:0] amount);
+    logic [255:0] r;
+    r = x;
+    r = amount[0] ? {r[7:0], r[255:8]} : r;
+    r = amount[1] ? {r[15:0], r[255:16]} : r;
+    r = amount[2] ? {r[31:0], r[255:32]} : r;
+    r = amount[3] ? {r[63:0], r[255:64]} : r;
+    r = amount[4] ? {r[127:0], r[255:128]} : r;
+    return r;
+  endfunction
+
   // ---------------------------------------------------------------------------------------
   // Descriptor ring
 
@@ -212,19 +224,15 @@ module tpe_framing
   logic [4:0]   run_start;
   logic [2:0]   run_length;
   logic [2:0]   run_tail;
-  logic [31:0]  run_ahead;
-  logic [4:0]   run_hot;
   logic [13:0]  beat_off;
+  logic [8:0]   beat_seq;
 
   // two-entry intake queue
   logic [1:0]         s0_used;
   logic [1:0][255:0]  s0_raw;
   logic [1:0][5:0]    s0_nraw;
-  logic [1:0][5:0]    s0_count;
   logic [1:0][4:0]    s0_mpos;
   logic [1:0][2:0]    s0_mlen;
-  logic [1:0][31:0]   s0_ahead;
-  logic [1:0][4:0]    s0_run;
   logic [1:0]         s0_first;
   logic [1:0]         s0_last;
   logic [1:0][1:0]    s0_slot;
@@ -249,7 +257,8 @@ module tpe_framing
   assign beat_left = beat_first ? ring_len[beat_ptr] : cur_left;
   assign beat_raw = (beat_left >= 14'd32) ? 6'd32 : beat_left[5:0];
   assign beat_last = beat_left <= 14'd32;
-  assign beat_mark = beat_first ? beat_phase - ring_seq[beat_ptr][8:0] : cur_mark;
+  assign beat_seq = 9'(ring_seq[beat_ptr]);
+  assign beat_mark = beat_first ? beat_phase - beat_seq : cur_mark;
   assign beat_strip = beat_first ? beat_offload : cur_strip;
   assign beat_off = beat_first ? 14'd0 : cur_off;
   assign run_tail = beat_mark[2:0] - 3'd4;
@@ -270,12 +279,6 @@ module tpe_framing
       end else begin
         run_length = beat_raw[2:0];
       end
-    end
-    for (int k = 0; k < 32; k++) begin
-      run_ahead[k] = run_length == 3'd0 || k < run_start;
-    end
-    for (int n = 0; n < 5; n++) begin
-      run_hot[n] = run_length == 3'(n);
     end
   end
 
@@ -355,11 +358,8 @@ module tpe_framing
 
     logic [255:0] raw_q;
     logic [5:0]   nraw_q;
-    logic [5:0]   count_q;
     logic [4:0]   mpos_q;
     logic [2:0]   mlen_q;
-    logic [31:0]  ahead_q;
-    logic [4:0]   run_q;
     logic         first_q;
     logic         last_q;
     logic [1:0]   slot_q;
@@ -368,11 +368,8 @@ module tpe_framing
     always_ff @(posedge entry_clock) begin
       raw_q <= rx_data;
       nraw_q <= beat_raw;
-      count_q <= beat_raw - 6'(run_length);
       mpos_q <= run_start;
       mlen_q <= run_length;
-      ahead_q <= run_ahead;
-      run_q <= run_hot;
       first_q <= beat_first;
       last_q <= beat_last;
       slot_q <= beat_ptr;
@@ -381,11 +378,8 @@ module tpe_framing
 
     assign s0_raw[i] = raw_q;
     assign s0_nraw[i] = nraw_q;
-    assign s0_count[i] = count_q;
     assign s0_mpos[i] = mpos_q;
     assign s0_mlen[i] = mlen_q;
-    assign s0_ahead[i] = ahead_q;
-    assign s0_run[i] = run_q;
     assign s0_first[i] = first_q;
     assign s0_last[i] = last_q;
     assign s0_slot[i] = slot_q;
@@ -486,10 +480,31 @@ module tpe_framing
   assign pre_end = ring_end[head_slot];
   assign head_seq = (head_first ? pre_seq : c_seq) + 32'(s0_off[s0_read]);
 
+  // The run is expanded here rather than at intake, where the first beat's phase comes
+  // straight from the bank.
+  logic [4:0]  head_mpos;
+  logic [2:0]  head_mlen;
+  logic [31:0] head_ahead;
+  logic [4:0]  head_run;
+  logic [5:0]  head_count;
+
+  assign head_mpos = s0_mpos[s0_read];
+  assign head_mlen = s0_mlen[s0_read];
+  assign head_count = s0_nraw[s0_read] - 6'(head_mlen);
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      head_ahead[k] = head_mlen == 3'd0 || k < head_mpos;
+    end
+    for (int n = 0; n < 5; n++) begin
+      head_run[n] = head_mlen == 3'(n);
+    end
+  end
+
   tpe_marker_strip u_strip (
     .raw      (s0_raw[s0_read]),
-    .ahead    (s0_ahead[s0_read]),
-    .run      (s0_run[s0_read]),
+    .ahead    (head_ahead),
+    .run      (head_run),
     .stripped (stripped)
   );
 
@@ -541,10 +556,10 @@ module tpe_framing
   always_ff @(posedge sb_clock) begin
     sb_data <= stripped;
     sb_raw <= s0_raw[s0_read];
-    sb_count <= s0_count[s0_read];
+    sb_count <= head_count;
     sb_nraw <= s0_nraw[s0_read];
-    sb_mpos <= s0_mpos[s0_read];
-    sb_mlen <= s0_mlen[s0_read];
+    sb_mpos <= head_mpos;
+    sb_mlen <= head_mlen;
     sb_last <= s0_last[s0_read];
     sb_beat_seq <= head_seq;
   end
@@ -773,7 +788,7 @@ module tpe_framing
   logic [5:0]        pay_count_h;
   logic [16:0]       rem_h;
 
-  assign hdr_rot = (sb_data >> {es_rot, 3'b000}) | (sb_data << (9'd256 - {1'b0, es_rot, 3'b000}));
+  assign hdr_rot = rotate_bytes(sb_data, es_rot);
 
   always_comb begin
     for (int j = 0; j < 20; j++) begin
@@ -1117,7 +1132,7 @@ module tpe_framing
   logic        mid_fpdu;
 
   assign job_free = (!job_crc || crc_ready) && (!job_pay || pay_in_ready);
-  assign hdr_free = !hdr_valid || hdr_ready;
+  assign hdr_free = !hdr_valid;
   assign may_header = !cx_host && es_phase != BODY && !f_cap;
   assign need_resume = load && !host_start && es_phase != BOUNDARY;
   assign pq_room = pq_fill != 3'd4;

@@ -34,7 +34,14 @@ module tpe_pay_pack
 
   // byte k of the result is byte k + amount of the input, modulo 32
   function automatic logic [255:0] rotate_bytes(input logic [255:0] x, input logic [4:0] amount);
-    return (x >> {amount, 3'b000}) | (x << (9'd256 - {1'b0, amount, 3'b000}));
+    logic [255:0] r;
+    r = x;
+    r = amount[0] ? {r[7:0], r[255:8]} : r;
+    r = amount[1] ? {r[15:0], r[255:16]} : r;
+    r = amount[2] ? {r[31:0], r[255:32]} : r;
+    r = amount[3] ? {r[63:0], r[255:64]} : r;
+    r = amount[4] ? {r[127:0], r[255:128]} : r;
+    return r;
   endfunction
 
   // Packing
