@@ -261,19 +261,50 @@ module tpe_framing
   assign beat_mark = beat_first ? beat_phase - beat_seq : cur_mark;
   assign beat_strip = beat_first ? beat_offload : cur_strip;
   assign beat_off = beat_first ? 14'd0 : cur_off;
-  assign run_tail = beat_mark[2:0] - 3'd4;
+  // The first beat's phase comes straight from the bank. Rather than wait for the whole
+  // difference phase - seq, we compare the phase with values of seq computed ahead.
+  logic [5:0] low_diff;
+  logic [3:0] seq_high;
+  logic [3:0] seq_high_next;
+  logic [8:0] seq_back_1;
+  logic [8:0] seq_back_2;
+  logic [8:0] seq_back_3;
+  logic [4:0] mark_low;
+  logic       mark_near;
+  logic       mark_behind;
+
+  assign low_diff = {1'b0, beat_phase[4:0]} - {1'b0, beat_seq[4:0]};
+  assign seq_high = beat_seq[8:5];
+  assign seq_high_next = beat_seq[8:5] + 4'd1;
+  assign seq_back_1 = beat_seq - 9'd1;
+  assign seq_back_2 = beat_seq - 9'd2;
+  assign seq_back_3 = beat_seq - 9'd3;
+
+  always_comb begin
+    if (beat_first) begin
+      mark_low = low_diff[4:0];
+      mark_near = beat_phase[8:5] == (low_diff[5] ? seq_high_next : seq_high);
+      mark_behind = beat_phase == seq_back_1 || beat_phase == seq_back_2 || beat_phase == seq_back_3;
+    end else begin
+      mark_low = cur_mark[4:0];
+      mark_near = cur_mark < 9'd32;
+      mark_behind = cur_mark >= 9'd509;
+    end
+  end
+
+  assign run_tail = mark_low[2:0] - 3'd4;
 
   always_comb begin
     run_start = 5'd0;
     run_length = 3'd0;
-    if (beat_strip && beat_mark < 9'd32) begin
-      run_start = beat_mark[4:0];
-      if ({1'b0, beat_mark[5:0]} + 7'd4 <= {1'b0, beat_raw}) begin
+    if (beat_strip && mark_near) begin
+      run_start = mark_low;
+      if ({2'b00, mark_low} + 7'd4 <= {1'b0, beat_raw}) begin
         run_length = 3'd4;
-      end else if (beat_mark[5:0] < beat_raw) begin
-        run_length = 3'(beat_raw - beat_mark[5:0]);
+      end else if ({1'b0, mark_low} < beat_raw) begin
+        run_length = 3'(beat_raw - {1'b0, mark_low});
       end
-    end else if (beat_strip && beat_mark >= 9'd509) begin
+    end else if (beat_strip && mark_behind) begin
       if (6'(run_tail) <= beat_raw) begin
         run_length = run_tail;
       end else begin
@@ -325,7 +356,7 @@ module tpe_framing
       ring_beats_done <= 4'd0;
     end else begin
       rx_ready <= core_ready && (active_next || taken_next) && s0_fill_next <= 2'd1;
-      intake_near_end <= near_end_next;
+      intake_near_end <= near_end_next && s0_fill_next <= 2'd1;
       if (beat_take) begin
         cur_active <= !beat_last;
         cur_left <= beat_left - 14'(beat_raw);
@@ -470,6 +501,11 @@ module tpe_framing
   logic [1:0]        pq_write;
   logic              fill_event;
   logic [1:0]        fill_index;
+  logic [3:0]        slot_pq_hit;
+  logic [3:0][1:0]   slot_pq_index;
+  logic              push_staged;
+  logic [1:0]        push_index;
+  conn_row_t         push_row;
 
   assign s0_pop = s0_used[s0_read] && (!sb_valid || t_advance);
   assign sb_load = s0_pop;
@@ -509,16 +545,17 @@ module tpe_framing
   );
 
   // newest pending write-back of the connection, else the ring's row
+  assign pre_pq_hit = slot_pq_hit[head_slot];
+  assign pre_pq_index = slot_pq_index[head_slot];
+
   always_comb begin
-    pre_pq_hit = 1'b0;
-    pre_pq_index = 2'd0;
-    for (int age = 3; age >= 0; age--) begin
-      if (pq_used[pq_write - 2'd1 - 2'(age)] && pq_conn[pq_write - 2'd1 - 2'(age)] == pre_conn) begin
-        pre_pq_hit = 1'b1;
-        pre_pq_index = pq_write - 2'd1 - 2'(age);
-      end
+    if (!pre_pq_hit) begin
+      pre_row = ring_row[head_slot];
+    end else if (push_staged && push_index == pre_pq_index) begin
+      pre_row = push_row;
+    end else begin
+      pre_row = pq_row[pre_pq_index];
     end
-    pre_row = pre_pq_hit ? pq_row[pre_pq_index] : ring_row[head_slot];
     pre_crc_ok = !pre_pq_hit || !pq_need[pre_pq_index] || pq_have[pre_pq_index];
     if (pre_pq_hit && fill_event && fill_index == pre_pq_index) begin
       pre_row.crc = state;
@@ -679,7 +716,6 @@ module tpe_framing
   logic [18:0][7:0]  f_hdr;
   logic [5:0]        f_off;
   logic              f_cap;
-  logic              f_resume;
   logic [4:0]        f_rot;
   logic [19:0]       f_kmask;
   logic [6:0]        f_kmf;
@@ -876,7 +912,6 @@ module tpe_framing
   logic         nx_conn_host;
   logic [15:0]  nx_host_seg;
   logic         nx_cap;
-  logic         nx_resume;
   logic         capture;
   logic         cj_v;
   logic [4:0]   cj_first;
@@ -932,7 +967,6 @@ module tpe_framing
     nx_conn_host = cx_conn_host;
     nx_host_seg = t_host_seg;
     nx_cap = 1'b0;
-    nx_resume = f_resume;
     capture = 1'b0;
     cj_v = 1'b0;
     cj_first = es_off[4:0];
@@ -1002,7 +1036,17 @@ module tpe_framing
       hdr_load = complete_c && framing_ok_c;
       ddp_pulse = complete_c && framing_ok_c;
       nx_cap = 1'b1;
-      nx_resume = load && !boundary;
+      // The CRC of a header cut by a beat or segment end starts only once the header is
+      // complete, from the bytes held in the window, so a segment that ends inside a header
+      // leaves no CRC state for the next one to wait for.
+      if (es_phase == HEADER && complete_c && framing_ok_c) begin
+        cj_v = 1'b1;
+        cj_first = 5'd0;
+        cj_count = {1'b0, es_kmf[4:0]};
+        cj_start = 1'b1;
+        cj_resume = 1'b0;
+        data_source = 2'd3;
+      end
     end else begin
       // an FPDU starts here, or its header continues into this beat
       if (boundary) begin
@@ -1044,7 +1088,7 @@ module tpe_framing
         cj_v = 1'b1;
         cj_count = crc_end_h - es_off;
         cj_start = boundary;
-        cj_resume = f_resume;
+        cj_resume = 1'b0;
         cj_end = term_h;
         cj_flush = !term_h && sb_last;
         pj_v = pay_count_h != 6'd0 || term_h;
@@ -1067,11 +1111,6 @@ module tpe_framing
         end
       end else if (!sb_last || !split_full) begin
         // header cut by the beat end or by the segment end
-        cj_v = 1'b1;
-        cj_count = sb_count - es_off;
-        cj_start = boundary;
-        cj_resume = f_resume;
-        cj_flush = sb_last;
         nx_phase = HEADER;
         nx_hk = known[4:0];
         split_insert = sb_last;
@@ -1134,7 +1173,7 @@ module tpe_framing
   assign job_free = (!job_crc || crc_ready) && (!job_pay || pay_in_ready);
   assign hdr_free = !hdr_valid;
   assign may_header = !cx_host && es_phase != BODY && !f_cap;
-  assign need_resume = load && !host_start && es_phase != BOUNDARY;
+  assign need_resume = load && !host_start && es_phase == BODY;
   assign pq_room = pq_fill != 3'd4;
   assign go = sb_valid && job_free && (!may_header || hdr_free) && (!f_cap || !terr_valid)
            && (!sb_last || pq_room) && (!need_resume || cx_crc_ok);
@@ -1246,7 +1285,6 @@ module tpe_framing
       f_hk <= 5'd0;
       f_off <= 6'd0;
       f_cap <= 1'b0;
-      f_resume <= 1'b0;
       f_rot <= 5'd0;
       f_kmask <= 20'd0;
       f_kmf <= 7'd0;
@@ -1279,7 +1317,7 @@ module tpe_framing
         end
         if (seg_end) begin
           t_wb_index <= pq_write;
-          t_wb_wait <= cx_wb && mid_fpdu;
+          t_wb_wait <= cx_wb && mid_fpdu && nx_phase == BODY;
           t_resume_ok <= 1'b0;
         end
         f_phase <= nx_phase;
@@ -1293,7 +1331,6 @@ module tpe_framing
         f_hk <= nx_hk;
         f_off <= next_off;
         f_cap <= nx_cap;
-        f_resume <= nx_resume;
         f_rot <= next_rot;
         f_kmask <= next_kmask;
         f_kmf <= next_kmf;
@@ -1328,6 +1365,7 @@ module tpe_framing
     case (data_source)
       2'd1:    job_data <= sb_raw;
       2'd2:    job_data <= raw_prev;
+      2'd3:    job_data <= {96'd0, es_hdr};
       default: job_data <= sb_data;
     endcase
     crc_first <= cj_first;
@@ -1471,7 +1509,8 @@ module tpe_framing
   logic        pq_send_ok;
 
   assign pq_push = seg_end && cx_wb;
-  assign pq_send_ok = pq_used[pq_send] && !pq_written[pq_send] && (!pq_need[pq_send] || pq_have[pq_send]);
+  assign pq_send_ok = pq_used[pq_send] && !pq_written[pq_send] && (!pq_need[pq_send] || pq_have[pq_send])
+                   && !(push_staged && push_index == pq_send);
   assign write_valid = pq_send_ok;
   assign write_conn = pq_conn[pq_send];
   assign write_row = pq_row[pq_send];
@@ -1492,17 +1531,49 @@ module tpe_framing
     end
   end
 
+  // The row of a push is staged for a cycle and then written into its entry, so that the
+  // tracker's outcome reaches a plain register. The entry is taken, and its connection
+  // written, in the cycle of the push. The preload reads the staged row and the bank write
+  // waits for it. A CRC fill of the entry comes at least seven cycles after the push.
+  logic push_clock;
+  logic push_may;
+
+  assign push_may = sb_valid && sb_last;
+
+  tpe_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push_may),
+    .test_enable (scan_en),
+    .gclk        (push_clock)
+  );
+
+  always_ff @(posedge push_clock) begin
+    push_row <= wb_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_staged <= 1'b0;
+      push_index <= 2'd0;
+    end else begin
+      push_staged <= pq_push;
+      push_index <= pq_write;
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_pending
     logic entry_push;
+    logic entry_load;
     logic entry_fill;
     logic entry_clock;
 
     assign entry_push = pq_push && pq_write == 2'(i);
+    assign entry_load = push_staged && push_index == 2'(i);
     assign entry_fill = fill_event && fill_index == 2'(i);
 
     tpe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_push || entry_fill),
+      .enable      (entry_load || entry_fill),
       .test_enable (scan_en),
       .gclk        (entry_clock)
     );
@@ -1511,11 +1582,16 @@ module tpe_framing
     conn_row_t  row_q;
 
     always_ff @(posedge entry_clock) begin
-      if (entry_push) begin
-        conn_q <= cx_conn;
-        row_q <= wb_row;
+      if (entry_load) begin
+        row_q <= push_row;
       end else begin
         row_q.crc <= state;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_push) begin
+        conn_q <= cx_conn;
       end
     end
 
@@ -1532,7 +1608,7 @@ module tpe_framing
       end else begin
         if (entry_push) begin
           pq_used[i] <= 1'b1;
-          pq_need[i] <= mid_fpdu;
+          pq_need[i] <= mid_fpdu && nx_phase == BODY;
           pq_have[i] <= 1'b0;
           pq_written[i] <= 1'b0;
         end else if (retire && pq_oldest == 2'(i)) begin
@@ -1568,6 +1644,49 @@ module tpe_framing
         pq_oldest <= pq_oldest + 2'd1;
       end
       pq_fill <= pq_fill + 3'(pq_push) - 3'(retire);
+    end
+  end
+
+  // Newest pending write-back of each ring slot's connection. It is searched in the cycle
+  // after the slot's grant, while the descriptor is accepted, and then follows every push
+  // and retirement, so the preload only selects it. The first beat reaches the preload two
+  // cycles later at the earliest.
+  logic       alloc_pq_hit;
+  logic [1:0] alloc_pq_index;
+  logic [9:0] alloc_conn;
+
+  assign alloc_conn = ring_conn[take_slot];
+
+  always_comb begin
+    alloc_pq_hit = 1'b0;
+    alloc_pq_index = 2'd0;
+    for (int age = 3; age >= 0; age--) begin
+      if (pq_used[pq_write - 2'd1 - 2'(age)] && !(retire && pq_oldest == pq_write - 2'd1 - 2'(age))
+          && pq_conn[pq_write - 2'd1 - 2'(age)] == alloc_conn) begin
+        alloc_pq_hit = 1'b1;
+        alloc_pq_index = pq_write - 2'd1 - 2'(age);
+      end
+    end
+    if (pq_push && cx_conn == alloc_conn) begin
+      alloc_pq_hit = 1'b1;
+      alloc_pq_index = pq_write;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot_search
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_pq_hit[i] <= 1'b0;
+        slot_pq_index[i] <= 2'd0;
+      end else if (rx_hdr_ready && take_slot == 2'(i)) begin
+        slot_pq_hit[i] <= alloc_pq_hit;
+        slot_pq_index[i] <= alloc_pq_index;
+      end else if (pq_push && ring_conn[i] == cx_conn) begin
+        slot_pq_hit[i] <= 1'b1;
+        slot_pq_index[i] <= pq_write;
+      end else if (retire && slot_pq_index[i] == pq_oldest) begin
+        slot_pq_hit[i] <= 1'b0;
+      end
     end
   end
 
