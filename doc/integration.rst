@@ -114,8 +114,9 @@ Scan
 There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at
 250 MHz with ``scan_en`` high. No chain mixes the two clocks, and both clocks
 run at 4.0 ns in shift. The chains invert, since the kit's scan flop has only
-an inverted output. ``scan_en`` must be 0 in functional operation, and every
-``scan_out`` is then 0.
+an inverted output. ``scan_en`` must be 0 in functional operation, and the
+``scan_out`` ports then follow the last flop of each chain and should be left
+unused.
 
 Hand-off views
 --------------

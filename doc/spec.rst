@@ -202,8 +202,12 @@ A region or page-list miss parks the lookup in a free slot, and its payload
 still leaves on ``pay_``, because only the command waits. A slot fetches the
 region entry over ``ctx_`` and then, from its ``pl_first``, one or two
 page-list lines. Its request tag is the slot number and a generation that
-changes at each reuse and each core reset, and a response that does not match
-is dropped and counted. A slot is held until its last response returns, keeps
+changes at each core reset, and a response that does not match is dropped and
+counted. A slot is held until its last response returns, so a reused slot
+never meets a response of its earlier owner and the generation need not change
+at reuse (see "Miss-handling protocol"). The generation register is the one
+core register that the core reset does not clear, because it must differ
+before and after the reset. A slot keeps
 its own copy of the fetched entry, and replays its lookup through the region
 and page-list stages when it is filled. A miss on a key that is already being
 fetched joins that fetch. Later hits pass parked lookups. A message end (L bit)
@@ -269,8 +273,8 @@ clocks at 250 MHz). Scan is full, with 16 chains stitched by location, and no
 chain mixes the two clocks. The ``reg_clk`` flops (under 1,000) get chains in
 proportion to their count, at least one, and chains of one clock differ in
 length by one flop at most. The ASAP7 scan flop has only an inverted output, so
-chains invert, and each ``scan_out`` is gated by ``scan_en`` so that it is 0 in
-functional operation. Clock gates are ICG cells with the test enable on
+chains invert. Each ``scan_out`` is driven by the last flop of its chain, so
+in functional operation it follows that flop and carries no meaning. Clock gates are ICG cells with the test enable on
 ``scan_en``, which opens every gate in shift.
 
 Ports
