@@ -2,7 +2,7 @@
 module tpe
   import tpe_pkg::*;
 #(
-  parameter int MISS_SLOTS = 8
+  parameter int MISS_SLOTS = 6
 ) (
   // clocks, resets and scan
   input  logic         clk,

@@ -21,7 +21,6 @@ module tpe_hold_queue
   // Next lookup to issue
   output logic          issue_valid,
   output ddp_hdr_t      issue_hdr,
-  output logic          issue_first_sent,
   input  logic          issue_take,
 
   // Lookup being decided
@@ -29,9 +28,11 @@ module tpe_hold_queue
   output logic          head_first_sent,
   output logic          head_killed,
   output logic          head_counted,
+  output logic          head_pages_counted,
   input  logic          retire,
   input  logic          cancel,
   input  logic          cancel_first_sent,
+  input  logic          cancel_pages_counted,
 
   input  logic          kill_valid,
   input  logic [23:0]   kill_index
@@ -42,7 +43,6 @@ module tpe_hold_queue
   ddp_hdr_t [DEPTH-1:0]  entry;
   logic [DEPTH-1:0]      first_sent_q;
   logic [DEPTH-1:0]      killed_q;
-  logic [DEPTH-1:0]      counted_q;
   logic [COUNT_BITS-1:0] count_q;
   logic [COUNT_BITS-1:0] issued_q;
 
@@ -60,16 +60,13 @@ module tpe_hold_queue
 
   always_comb begin
     issue_hdr = hdr;
-    issue_first_sent = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       if (issued_q == COUNT_BITS'(i)) begin
         issue_hdr = entry[i];
-        issue_first_sent = first_sent_q[i];
       end
     end
     if (bypass) begin
       issue_hdr = hdr;
-      issue_first_sent = 1'b0;
     end
   end
 
@@ -80,7 +77,41 @@ module tpe_hold_queue
   assign head_hdr = entry[0];
   assign head_first_sent = first_sent_q[0];
   assign head_killed = killed_q[0];
-  assign head_counted = counted_q[0];
+
+  // Only the head is ever cancelled, so the counted flags belong to the head alone and
+  // clear when it retires
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || retire) begin
+      head_counted <= 1'b0;
+      head_pages_counted <= 1'b0;
+    end else if (cancel) begin
+      head_counted <= 1'b1;
+      head_pages_counted <= head_pages_counted || cancel_pages_counted;
+    end
+  end
+
+  // Entries keep one 32-bit field for the STag of a tagged segment and the QN of an untagged
+  // one, and give it out as both. Every reader looks at the field that the segment's type
+  // selects.
+
+  localparam int STORED_BITS = $bits(ddp_hdr_t) - 32;
+
+  function automatic logic [STORED_BITS-1:0] compact(ddp_hdr_t header);
+    return {header.conn, header.seg, header.is_tagged, header.last, header.opcode,
+            header.is_tagged ? header.stag : header.qn, header.to, header.pd, header.len};
+  endfunction
+
+  function automatic ddp_hdr_t expand(logic [STORED_BITS-1:0] stored);
+    ddp_hdr_t header;
+    header = {stored[STORED_BITS-1:32], 32'd0, stored[31:0]};
+    header.qn = header.stag;
+    return header;
+  endfunction
+
+  logic [STORED_BITS-1:0] arriving;
+
+  assign arriving = compact(hdr);
 
   // Entries shift toward the head when it retires
 
@@ -101,26 +132,23 @@ module tpe_hold_queue
     logic     shift_in;
     logic     write_in;
     logic     entry_clk;
-    ddp_hdr_t entry_value;
-    ddp_hdr_t next_value;
+    logic [STORED_BITS-1:0] entry_value;
+    logic [STORED_BITS-1:0] next_value;
     logic     next_first_sent;
     logic     next_killed;
-    logic     next_counted;
 
     assign write_in = accept && (count_after_retire == COUNT_BITS'(i));
 
     if (i + 1 < DEPTH) begin : g_next
       assign shift_in = retire && (COUNT_BITS'(i + 1) < count_q);
-      assign next_value = write_in ? hdr : entry[i + 1];
+      assign next_value = write_in ? arriving : compact(entry[i + 1]);
       assign next_first_sent = first_sent_q[i + 1];
       assign next_killed = killed_q[i + 1] || kill_match(entry[i + 1], kill_valid, kill_index);
-      assign next_counted = counted_q[i + 1];
     end else begin : g_last
       assign shift_in = 1'b0;
-      assign next_value = hdr;
+      assign next_value = arriving;
       assign next_first_sent = 1'b0;
       assign next_killed = 1'b0;
-      assign next_counted = 1'b0;
     end
 
     tpe_clock_gate u_gate (
@@ -134,25 +162,21 @@ module tpe_hold_queue
       entry_value <= next_value;
     end
 
-    assign entry[i] = entry_value;
+    assign entry[i] = expand(entry_value);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         first_sent_q[i] <= 1'b0;
         killed_q[i] <= 1'b0;
-        counted_q[i] <= 1'b0;
       end else if (write_in) begin
         first_sent_q[i] <= 1'b0;
         killed_q[i] <= kill_match(hdr, kill_valid, kill_index);
-        counted_q[i] <= 1'b0;
       end else if (shift_in) begin
         first_sent_q[i] <= next_first_sent;
         killed_q[i] <= next_killed;
-        counted_q[i] <= next_counted;
       end else begin
         if ((i == 0) && cancel) begin
           first_sent_q[i] <= first_sent_q[i] || cancel_first_sent;
-          counted_q[i] <= 1'b1;
         end
         if (kill_match(entry[i], kill_valid, kill_index)) begin
           killed_q[i] <= 1'b1;

@@ -57,6 +57,7 @@ module tpe_lookup
 
   // Region cache
 
+  logic          head_valid;
   logic          rc_lookup_valid;
   logic [23:0]   rc_lookup_index;
   logic          rc_override_valid;
@@ -96,7 +97,6 @@ module tpe_lookup
 
   // Protection
 
-  logic          head_valid;
   logic          head_tagged;
   logic [3:0]    head_opcode;
   logic [7:0]    head_key;
@@ -108,6 +108,7 @@ module tpe_lookup
   logic          pl_read;
   logic [7:0]    pl_set;
   logic          pl_two_lines;
+  logic          pl_half;
   logic [3:0]    check_error;
   logic          check_region_miss;
   logic          check_crossing;
@@ -137,6 +138,7 @@ module tpe_lookup
     .pl_read           (pl_read),
     .pl_set            (pl_set),
     .pl_two_lines      (pl_two_lines),
+    .pl_half           (pl_half),
     .check_error       (check_error),
     .check_region_miss (check_region_miss),
     .check_crossing    (check_crossing),
@@ -152,9 +154,10 @@ module tpe_lookup
   // Page-list cache
 
   logic          first_hit;
-  logic [127:0]  first_data;
+  logic [63:0]   first_page;
+  logic [41:0]   line_next;
   logic          second_hit;
-  logic [63:0]   second_data;
+  logic [63:0]   next_page;
   logic          pl_fill_valid;
   logic          pl_fill_ready;
   logic [41:0]   pl_fill_line;
@@ -174,11 +177,13 @@ module tpe_lookup
     .lookup_valid     (pl_read),
     .lookup_set       (pl_set),
     .lookup_two_lines (pl_two_lines),
+    .lookup_half      (pl_half),
     .lookup_line      (check_line),
+    .lookup_line_next (line_next),
     .first_hit        (first_hit),
-    .first_data       (first_data),
+    .first_page       (first_page),
     .second_hit       (second_hit),
-    .second_data      (second_data),
+    .next_page        (next_page),
     .fill_valid       (pl_fill_valid),
     .fill_ready       (pl_fill_ready),
     .fill_line        (pl_fill_line),
@@ -195,6 +200,7 @@ module tpe_lookup
   // Miss slots and sequencing
 
   logic          pipe_valid;
+  logic          pipe_soon;
   logic [1:0]    pipe_part;
   ddp_hdr_t      pipe_hdr;
   logic [3:0]    pipe_error;
@@ -210,6 +216,8 @@ module tpe_lookup
   logic          slot_ready;
   logic [1:0]    slot_part;
   ddp_hdr_t      slot_hdr;
+  logic [15:0]   slot_order_seg;
+  logic [9:0]    slot_order_conn;
   logic [3:0]    slot_error;
   logic [63:0]   slot_page;
   logic [20:0]   slot_mask;
@@ -265,9 +273,10 @@ module tpe_lookup
     .check_mask        (check_mask),
     .check_to_low      (check_to_low),
     .first_hit         (first_hit),
-    .first_data        (first_data),
+    .first_page        (first_page),
     .second_hit        (second_hit),
-    .second_data       (second_data),
+    .next_page         (next_page),
+    .line_next         (line_next),
     .pl_fill_valid     (pl_fill_valid),
     .pl_fill_ready     (pl_fill_ready),
     .pl_fill_line      (pl_fill_line),
@@ -280,6 +289,7 @@ module tpe_lookup
     .pl_walk_done      (pl_walk_done),
     .pl_starving       (pl_starving),
     .pipe_valid        (pipe_valid),
+    .pipe_soon         (pipe_soon),
     .pipe_part         (pipe_part),
     .pipe_hdr          (pipe_hdr),
     .pipe_error        (pipe_error),
@@ -295,6 +305,8 @@ module tpe_lookup
     .slot_ready        (slot_ready),
     .slot_part         (slot_part),
     .slot_hdr          (slot_hdr),
+    .slot_order_seg    (slot_order_seg),
+    .slot_order_conn   (slot_order_conn),
     .slot_error        (slot_error),
     .slot_page         (slot_page),
     .slot_mask         (slot_mask),
@@ -333,6 +345,7 @@ module tpe_lookup
     .rst_n            (rst_n),
     .scan_en          (scan_en),
     .pipe_valid       (pipe_valid),
+    .pipe_soon        (pipe_soon),
     .pipe_part        (pipe_part),
     .pipe_hdr         (pipe_hdr),
     .pipe_error       (pipe_error),
@@ -348,6 +361,8 @@ module tpe_lookup
     .slot_ready       (slot_ready),
     .slot_part        (slot_part),
     .slot_hdr         (slot_hdr),
+    .slot_order_seg   (slot_order_seg),
+    .slot_order_conn  (slot_order_conn),
     .slot_error       (slot_error),
     .slot_page        (slot_page),
     .slot_mask        (slot_mask),

@@ -68,9 +68,10 @@ module tpe_miss
 
   // Page-list cache
   input  logic          first_hit,
-  input  logic [127:0]  first_data,
+  input  logic [63:0]   first_page,
   input  logic          second_hit,
-  input  logic [63:0]   second_data,
+  input  logic [63:0]   next_page,
+  output logic [41:0]   line_next,
   output logic          pl_fill_valid,
   input  logic          pl_fill_ready,
   output logic [41:0]   pl_fill_line,
@@ -85,6 +86,7 @@ module tpe_miss
 
   // Placement
   output logic          pipe_valid,
+  output logic          pipe_soon,
   output logic [1:0]    pipe_part,
   output ddp_hdr_t      pipe_hdr,
   output logic [3:0]    pipe_error,
@@ -100,6 +102,8 @@ module tpe_miss
   input  logic          slot_ready,
   output logic [1:0]    slot_part,
   output ddp_hdr_t      slot_hdr,
+  output logic [15:0]   slot_order_seg,
+  output logic [9:0]    slot_order_conn,
   output logic [3:0]    slot_error,
   output logic [63:0]   slot_page,
   output logic [20:0]   slot_mask,
@@ -302,7 +306,10 @@ module tpe_miss
   logic [MISS_SLOTS-1:0] s_out_region;
   logic [MISS_SLOTS-1:0][1:0] s_out_line;
   logic [MISS_SLOTS-1:0] s_install_region;
-  logic [MISS_SLOTS-1:0] s_response_copy;
+  logic [MISS_SLOTS-1:0][1:0] s_install_line;
+  logic [MISS_SLOTS-1:0] s_half;
+  logic [MISS_SLOTS-1:0][63:0] s_rest1;
+  logic [MISS_SLOTS-1:0][63:0] s_rest2;
   ddp_hdr_t [MISS_SLOTS-1:0] s_hdr;
   logic [MISS_SLOTS-1:0] s_have_region;
   logic [MISS_SLOTS-1:0] s_region_error;
@@ -345,6 +352,7 @@ module tpe_miss
   logic [1:0][SLOT_BITS-1:0] decide_line_owner;
   logic [1:0]            decide_line_owner_index;
   logic [41:0]           decide_line;
+  logic [41:0]           line_next_q;
   logic                  decide_half;
   logic                  decide_crossing;
   logic                  decide_two_lines;
@@ -364,7 +372,6 @@ module tpe_miss
   logic [MISS_SLOTS-1:0] response_slot;
   logic                  response_line;
   logic                  response_index;
-  logic                  response_queued;
   logic [MISS_SLOTS-1:0] region_install_taken;
   logic [MISS_SLOTS-1:0] region_install_done;
   logic [MISS_SLOTS-1:0][1:0] line_install_taken;
@@ -405,6 +412,7 @@ module tpe_miss
       .decide_line_owner       (decide_line_owner),
       .decide_line_owner_index (decide_line_owner_index),
       .decide_line             (decide_line),
+      .decide_line_next        (line_next_q),
       .decide_half             (decide_half),
       .decide_crossing         (decide_crossing),
       .decide_two_lines        (decide_two_lines),
@@ -427,7 +435,6 @@ module tpe_miss
       .response_error          (rsp_error_q),
       .response_region         (rsp_data_q[180:0]),
       .response_data           (rsp_data_q[127:0]),
-      .response_queued         (response_queued),
       .region_install_taken    (region_install_taken[s]),
       .region_install_done     (region_install_done[s]),
       .line_install_taken      (line_install_taken[s]),
@@ -453,7 +460,7 @@ module tpe_miss
       .out_region              (s_out_region[s]),
       .out_line                (s_out_line[s]),
       .install_region          (s_install_region[s]),
-      .response_copy           (s_response_copy[s]),
+      .install_line            (s_install_line[s]),
       .hdr                     (s_hdr[s]),
       .have_region             (s_have_region[s]),
       .region_error            (s_region_error[s]),
@@ -465,12 +472,15 @@ module tpe_miss
       .to_low                  (s_to_low[s]),
       .first_bytes             (s_first_bytes[s]),
       .second_len              (s_second_len[s]),
+      .half                    (s_half[s]),
       .page1_valid             (s_page1_valid[s]),
       .page1_error             (s_page1_error[s]),
       .page1                   (s_page1[s]),
       .page2_valid             (s_page2_valid[s]),
       .page2_error             (s_page2_error[s]),
       .page2                   (s_page2[s]),
+      .rest1                   (s_rest1[s]),
+      .rest2                   (s_rest2[s]),
       .left                    (s_left[s]),
       .discard                 (s_discard[s]),
       .error                   (s_error[s]),
@@ -489,15 +499,16 @@ module tpe_miss
 
   logic     hq_issue_valid;
   ddp_hdr_t hq_issue_hdr;
-  logic     hq_issue_first_sent;
   logic     hq_issue_take;
   ddp_hdr_t hq_head_hdr;
   logic     hq_head_first_sent;
   logic     hq_head_killed;
   logic     hq_head_counted;
+  logic     hq_head_pages_counted;
   logic     hq_retire;
   logic     hq_cancel;
   logic     hq_cancel_first_sent;
+  logic     hq_cancel_pages_counted;
 
   tpe_hold_queue #(
     .DEPTH (HOLD_DEPTH)
@@ -510,15 +521,16 @@ module tpe_miss
     .hdr               (hdr),
     .issue_valid       (hq_issue_valid),
     .issue_hdr         (hq_issue_hdr),
-    .issue_first_sent  (hq_issue_first_sent),
     .issue_take        (hq_issue_take),
     .head_hdr          (hq_head_hdr),
     .head_first_sent   (hq_head_first_sent),
     .head_killed       (hq_head_killed),
     .head_counted      (hq_head_counted),
+    .head_pages_counted (hq_head_pages_counted),
     .retire            (hq_retire),
     .cancel            (hq_cancel),
     .cancel_first_sent (hq_cancel_first_sent),
+    .cancel_pages_counted (hq_cancel_pages_counted),
     .kill_valid        (kill_valid),
     .kill_index        (kill_index)
   );
@@ -568,8 +580,9 @@ module tpe_miss
   /* verilator lint_on UNUSEDSIGNAL */
   logic     flush;
 
-  assign new_need = (hq_issue_hdr.is_tagged && (hq_issue_hdr.len <= 16'(MAX_DDP_PAYLOAD)) && !hq_issue_first_sent
-                     && ({1'b0, hq_issue_hdr.to[11:0]} + hq_issue_hdr.len[12:0] > 13'd4096)) ? 2'd2 : 2'd1;
+  // Every new lookup reserves room for two commands until its decision. Telling the one-command
+  // lookups apart here would put an adder on the header's way to the region macros.
+  assign new_need = 2'd2;
   assign new_ok = hq_issue_valid && (credit_room >= new_need) && !rewind_wait_q && !pl_starving;
   assign take_replay = !issue_wait_q && replay_ok && !pl_starving && !(last_replay_q && new_ok);
   assign take_new = !issue_wait_q && !take_replay && new_ok;
@@ -810,9 +823,9 @@ module tpe_miss
 
   assign slot_pages = dec.replay;
   assign cache_page1_valid = dec.read_first && first_hit;
-  assign cache_page1 = dec_half ? first_data[127:64] : first_data[63:0];
+  assign cache_page1 = first_page;
   assign cache_page2_valid = dec_two_lines ? (dec.read_second && second_hit && at_second) : (dec.read_first && first_hit);
-  assign cache_page2 = dec_two_lines ? second_data : first_data[127:64];
+  assign cache_page2 = next_page;
 
   logic slot_page1;
   logic slot_page2;
@@ -876,17 +889,19 @@ module tpe_miss
 
   always_comb begin
     for (int k = 0; k < MISS_SLOTS; k++) begin
-      conn_live[k] = s_live[k] && (s_hdr[k].conn == dec_hdr.conn);
+      conn_live[k] = s_live[k] && (s_hdr[k].conn == hq_head_hdr.conn);
     end
   end
 
-  assign fence = ready && dec_hdr.last && (|conn_live);
+  // Only a new lookup can be a fence, so its header comes from the holding queue
+  assign fence = ready && hq_head_hdr.last && (|conn_live);
   assign any_free = |s_free;
   assign free_slot = pick(s_free, '0);
   assign need_slot = !ready || fence;
   assign alloc = dec_valid && !dec.replay && need_slot && any_free;
   assign hq_cancel = dec_valid && !dec.replay && need_slot && !any_free;
   assign hq_cancel_first_sent = at_second && t10_first_emitted_q;
+  assign hq_cancel_pages_counted = need_first;
   assign flush = hq_cancel;
 
   // Fetch or join
@@ -897,7 +912,6 @@ module tpe_miss
   logic [MISS_SLOTS-1:0] first_owners_b;
   logic [MISS_SLOTS-1:0] second_owners_a;
   logic [MISS_SLOTS-1:0] second_owners_b;
-  logic [41:0]           line_next_q;
   logic                  want_first_line;
   logic                  want_second_line;
 
@@ -906,6 +920,8 @@ module tpe_miss
     line_next_q <= check_line + 42'd1;
   end
 
+  assign line_next = line_next_q;
+
   always_comb begin
     for (int k = 0; k < MISS_SLOTS; k++) begin
       others_mask[k] = !(dec.replay && (dec.slot == slot_index_t'(k)));
@@ -913,7 +929,7 @@ module tpe_miss
       first_owners_a[k] = others_mask[k] && s_line_busy[k][0] && (s_line[k] == dec_line);
       first_owners_b[k] = others_mask[k] && s_line_busy[k][1] && (s_line_next[k] == dec_line);
       second_owners_a[k] = others_mask[k] && s_line_busy[k][0] && (s_line[k] == line_next_q);
-      second_owners_b[k] = others_mask[k] && s_line_busy[k][1] && (s_line_next[k] == line_next_q);
+      second_owners_b[k] = others_mask[k] && s_line_busy[k][1] && (s_line[k] == dec_line);
     end
   end
 
@@ -1001,7 +1017,7 @@ module tpe_miss
     pipe_second_len = dec_second_len;
     if (emit_second_next) begin
       pipe_part = PART_SECOND;
-      pipe_page = first_data[127:64];
+      pipe_page = next_page;
       pipe_mask = d10_mask_q;
       pipe_to_low = d10_to_low_q;
       pipe_first_bytes = d10_first_bytes_q;
@@ -1014,6 +1030,10 @@ module tpe_miss
       pipe_page = (final_part == PART_SECOND) ? page2 : page1;
     end
   end
+
+  // New lookups in their decision cycles keep the slot entry off plc_, so that no command of
+  // a hit waits behind a slot command
+  assign pipe_soon = (t9_q.valid && !t9_q.replay) || (t10_q.valid && !t10_q.replay);
 
   assign hq_retire = (at_first && !dec.replay && ((new_ready && (parts == 2'd1)) || alloc))
                   || (at_second && !dec.replay && (new_ready || alloc))
@@ -1070,7 +1090,32 @@ module tpe_miss
     end
   end
 
-  // Hit and miss counts, once per segment at its first decision
+  // Hit and miss counts, once per segment and cache at its first lookup there
+  // A region miss reaches the page-list cache only on its replay, so its slot keeps a flag
+  // until that lookup is counted.
+
+  logic [MISS_SLOTS-1:0] pages_uncounted_q;
+  logic                  count_new;
+  logic                  count_pages_new;
+  logic                  count_pages_replay;
+
+  assign count_new = dec_valid && !dec.replay && !hq_head_counted;
+  assign count_pages_new = dec_valid && !dec.replay && !hq_head_pages_counted && need_first;
+  assign count_pages_replay = dec_valid && dec.replay && (|(pages_uncounted_q & dec_select)) && need_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pages_uncounted_q <= '0;
+    end else begin
+      for (int k = 0; k < MISS_SLOTS; k++) begin
+        if (alloc && (free_slot == slot_index_t'(k))) begin
+          pages_uncounted_q[k] <= region_miss && !hq_head_pages_counted;
+        end else if (dec_valid && dec.replay && (dec.slot == slot_index_t'(k)) && need_first) begin
+          pages_uncounted_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1079,16 +1124,14 @@ module tpe_miss
       count_pl_hit <= 1'b0;
       count_pl_miss <= 1'b0;
     end else begin
-      logic counting;
       logic region_looked;
-      logic pages_looked;
-      counting = dec_valid && !dec.replay && !hq_head_counted;
+      logic pages_counting;
       region_looked = dec_tagged && (dec_check_error != ERR_OVERSIZE);
-      pages_looked = need_first;
-      count_rc_hit <= counting && region_looked && !dec_region_miss;
-      count_rc_miss <= counting && region_looked && dec_region_miss;
-      count_pl_hit <= counting && pages_looked && !missing_first && !missing_second;
-      count_pl_miss <= counting && pages_looked && (missing_first || missing_second);
+      pages_counting = count_pages_new || count_pages_replay;
+      count_rc_hit <= count_new && region_looked && !dec_region_miss;
+      count_rc_miss <= count_new && region_looked && dec_region_miss;
+      count_pl_hit <= pages_counting && !missing_first && !missing_second;
+      count_pl_miss <= pages_counting && (missing_first || missing_second);
     end
   end
 
@@ -1148,6 +1191,25 @@ module tpe_miss
       candidates = command_eligible & ~command_taken;
       command_pick_valid_q <= |candidates;
       command_pick_q <= pick(candidates, next_slot(command_pick_q));
+    end
+  end
+
+  // Segment number and connection of the picked slot, registered with the pick for the
+  // placement unit's order compare
+  always_ff @(posedge clk) begin
+    if (!slot_valid || !slot_ready || (command_left == 2'd1)) begin
+      logic [MISS_SLOTS-1:0] picked;
+      logic [15:0]           picked_seg;
+      logic [9:0]            picked_conn;
+      picked = one_hot(pick(command_eligible & ~command_taken, next_slot(command_pick_q)));
+      picked_seg = '0;
+      picked_conn = '0;
+      for (int k = 0; k < MISS_SLOTS; k++) begin
+        picked_seg = picked_seg | (s_hdr[k].seg & {16{picked[k]}});
+        picked_conn = picked_conn | (s_hdr[k].conn & {10{picked[k]}});
+      end
+      slot_order_seg <= picked_seg;
+      slot_order_conn <= picked_conn;
     end
   end
 
@@ -1215,10 +1277,8 @@ module tpe_miss
       ctx_req_kind <= !request_region;
       if (request_region) begin
         ctx_req_key <= {18'd0, request_stag_index};
-      end else if (request_first) begin
-        ctx_req_key <= select_line(s_line, request_select);
       end else begin
-        ctx_req_key <= select_line(s_line_next, request_select);
+        ctx_req_key <= request_first ? select_line(s_line, request_select) : select_line(s_line_next, request_select);
       end
     end
   end
@@ -1300,67 +1360,44 @@ module tpe_miss
     end
   end
 
-  // Page-list installs: a two-entry queue of fetched lines
+  // Page-list installs from the slot copies, lowest slot and line first
 
-  logic [1:0]        line_queue_valid_q;
-  logic [1:0][41:0]  line_queue_key_q;
-  logic [1:0][127:0] line_queue_data_q;
-  logic [1:0][SLOT_BITS-1:0] line_queue_slot_q;
-  logic [1:0]        line_queue_index_q;
-  logic              line_push;
   logic              line_pop;
   logic              line_filling_q;
   slot_index_t       line_fill_slot_q;
   logic              line_fill_index_q;
+  slot_index_t       line_install_slot;
+  logic              line_install_index;
+  logic [MISS_SLOTS-1:0] line_install_select;
+  logic [MISS_SLOTS-1:0] s_install_first;
+  logic [MISS_SLOTS-1:0] s_install_any;
+  logic              install_half;
+  logic [63:0]       install_page1;
+  logic [63:0]       install_page2;
+  logic [63:0]       install_rest1;
+  logic [63:0]       install_rest2;
 
-  assign line_push = |s_response_copy;
-  assign response_queued = !line_queue_valid_q[1];
-  assign pl_fill_valid = line_queue_valid_q[0];
-  assign pl_fill_line = line_queue_key_q[0];
-  assign pl_fill_data = line_queue_data_q[0];
+  always_comb begin
+    for (int k = 0; k < MISS_SLOTS; k++) begin
+      s_install_first[k] = s_install_line[k][0];
+      s_install_any[k] = |s_install_line[k];
+    end
+  end
+
+  assign line_install_slot = pick(s_install_any, '0);
+  assign line_install_select = one_hot(line_install_slot);
+  assign line_install_index = !(|(s_install_first & line_install_select));
+  assign install_half = |(s_half & line_install_select);
+  assign install_page1 = select_page(s_page1, line_install_select);
+  assign install_page2 = select_page(s_page2, line_install_select);
+  assign install_rest1 = select_page(s_rest1, line_install_select);
+  assign install_rest2 = select_page(s_rest2, line_install_select);
+
+  assign pl_fill_valid = |s_install_any;
+  assign pl_fill_line = line_install_index ? select_line(s_line_next, line_install_select) : select_line(s_line, line_install_select);
+  assign pl_fill_data = line_install_index ? {install_rest2, install_page2}
+                      : install_half ? {install_page1, install_rest1} : {install_rest1, install_page1};
   assign line_pop = pl_fill_valid && pl_fill_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || mark) begin
-      line_queue_valid_q <= 2'b00;
-    end else begin
-      if (line_pop) begin
-        line_queue_valid_q[0] <= line_queue_valid_q[1] || (line_push && response_queued && line_queue_valid_q[0]);
-        line_queue_valid_q[1] <= 1'b0;
-      end else if (line_push && response_queued) begin
-        if (line_queue_valid_q[0]) begin
-          line_queue_valid_q[1] <= 1'b1;
-        end else begin
-          line_queue_valid_q[0] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    logic to_second;
-    logic to_first;
-    to_first = line_push && response_queued && (line_pop ? !line_queue_valid_q[1] : !line_queue_valid_q[0]);
-    to_second = line_push && response_queued && !to_first;
-    if (line_pop) begin
-      line_queue_key_q[0] <= line_queue_key_q[1];
-      line_queue_data_q[0] <= line_queue_data_q[1];
-      line_queue_slot_q[0] <= line_queue_slot_q[1];
-      line_queue_index_q[0] <= line_queue_index_q[1];
-    end
-    if (to_first) begin
-      line_queue_key_q[0] <= rsp_key_q;
-      line_queue_data_q[0] <= rsp_data_q[127:0];
-      line_queue_slot_q[0] <= rsp_slot;
-      line_queue_index_q[0] <= response_index;
-    end
-    if (to_second) begin
-      line_queue_key_q[1] <= rsp_key_q;
-      line_queue_data_q[1] <= rsp_data_q[127:0];
-      line_queue_slot_q[1] <= rsp_slot;
-      line_queue_index_q[1] <= response_index;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || mark) begin
@@ -1369,8 +1406,8 @@ module tpe_miss
       line_fill_index_q <= 1'b0;
     end else if (line_pop) begin
       line_filling_q <= 1'b1;
-      line_fill_slot_q <= line_queue_slot_q[0];
-      line_fill_index_q <= line_queue_index_q[0];
+      line_fill_slot_q <= line_install_slot;
+      line_fill_index_q <= line_install_index;
     end else if (pl_fill_done) begin
       line_filling_q <= 1'b0;
     end
@@ -1380,7 +1417,7 @@ module tpe_miss
     line_install_taken = '0;
     line_install_done = '0;
     if (line_pop) begin
-      line_install_taken[line_queue_slot_q[0]][line_queue_index_q[0]] = 1'b1;
+      line_install_taken[line_install_slot][line_install_index] = 1'b1;
     end
     if (line_filling_q && pl_fill_done) begin
       line_install_done[line_fill_slot_q][line_fill_index_q] = 1'b1;
@@ -1433,6 +1470,7 @@ module tpe_miss
   localparam logic [3:0] INVAL_WALK   = 4'd6;
   localparam logic [3:0] INVAL_FINISH = 4'd7;
   localparam logic [3:0] INVAL_HOLD   = 4'd8;
+  localparam logic [3:0] INVAL_RANGE4 = 4'd9;
 
   logic [3:0]            inval_state_q;
   logic                  inval_copy_found_q;
@@ -1449,12 +1487,28 @@ module tpe_miss
   logic [42:0]           range_last_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign mark = (inval_state_q == INVAL_IDLE) && inval_valid;
+  // The request is registered first, so that its compares start from flops
+  logic        inval_valid_q;
+  logic [23:0] inval_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inval_valid_q <= 1'b0;
+    end else begin
+      inval_valid_q <= inval_valid && !inval_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inval_index_q <= inval_stag[31:8];
+  end
+
+  assign mark = (inval_state_q == INVAL_IDLE) && inval_valid_q;
   assign kill_valid = mark || ((inval_state_q != INVAL_IDLE) && (inval_state_q != INVAL_HOLD));
-  assign kill_index = inval_stag[31:8];
+  assign kill_index = inval_index_q;
   assign inval_read_now = (inval_state_q == INVAL_COPY) && !override_now;
   assign rc_inval_valid = mark;
-  assign rc_inval_index = inval_stag[31:8];
+  assign rc_inval_index = inval_index_q;
 
   always_comb begin
     for (int k = 0; k < MISS_SLOTS; k++) begin
@@ -1496,7 +1550,7 @@ module tpe_miss
       pl_walk_valid <= 1'b0;
       case (inval_state_q)
         INVAL_IDLE: begin
-          if (inval_valid) begin
+          if (inval_valid_q) begin
             inval_state_q <= INVAL_REGION;
             inval_copy_found_q <= 1'b0;
           end
@@ -1528,6 +1582,9 @@ module tpe_miss
           inval_state_q <= INVAL_RANGE2;
         end
         INVAL_RANGE2: begin
+          inval_state_q <= INVAL_RANGE4;
+        end
+        INVAL_RANGE4: begin
           inval_state_q <= INVAL_RANGE3;
         end
         INVAL_RANGE3: begin
@@ -1567,7 +1624,7 @@ module tpe_miss
   assign range_load = ((inval_state_q == INVAL_REGION) && rc_inval_done && rc_inval_hit)
                    || ((inval_state_q == INVAL_COPY) && !override_now);
   assign range_source = (inval_state_q == INVAL_COPY) ? region_copy : rc_result_entry[180:0];
-  assign range_last_entry = range_first_q + end_pages - base_pages;
+  assign range_last_entry = range_first_q + range_end_q[42:0] - range_base_q[42:0];
 
   always_ff @(posedge clk) begin
     if (range_load) begin
@@ -1580,7 +1637,12 @@ module tpe_miss
     if (inval_state_q == INVAL_RANGE1) begin
       range_end_q <= {1'b0, range_base_q} + {25'd0, range_length_q};
     end
+    // The page numbers replace the byte addresses in place, and the last line follows
     if (inval_state_q == INVAL_RANGE2) begin
+      range_end_q <= 65'(end_pages);
+      range_base_q <= 64'(base_pages);
+    end
+    if (inval_state_q == INVAL_RANGE4) begin
       range_last_q <= range_last_entry[42:1];
     end
   end

@@ -2,7 +2,8 @@
 //
 // A slot is allocated for a miss (WAIT) or a fence (CMD), waits for its own and its joined
 // fetches, replays (REPLAY, PIPE) and holds the segment's commands for the slot entry (CMD).
-// It is freed after the final command, or after its last outstanding response (DRAIN).
+// It is freed after the final command once its responses are back and its fills installed
+// (DRAIN until then).
 module tpe_miss_slot
   import tpe_pkg::ddp_hdr_t;
   import tpe_pkg::ERR_STAG;
@@ -18,7 +19,9 @@ module tpe_miss_slot
   // Slot decision: allocation by a new lookup, or the end of this slot's replay
   input  logic                     decide_here,
   input  logic                     decide_alloc,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  ddp_hdr_t                 decide_hdr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SLOTS-1:0]         decide_dep,
   input  logic                     decide_first_sent,
   input  logic                     decide_cmd,
@@ -33,6 +36,7 @@ module tpe_miss_slot
   input  logic [1:0][SLOT_BITS-1:0] decide_line_owner,
   input  logic [1:0]               decide_line_owner_index,
   input  logic [41:0]              decide_line,
+  input  logic [41:0]              decide_line_next,
   input  logic                     decide_half,
   input  logic                     decide_crossing,
   input  logic                     decide_two_lines,
@@ -59,7 +63,6 @@ module tpe_miss_slot
   input  logic                     response_error,
   input  logic [180:0]             response_region,
   input  logic [127:0]             response_data,
-  input  logic                     response_queued,
 
   input  logic                     region_install_taken,
   input  logic                     region_install_done,
@@ -90,7 +93,7 @@ module tpe_miss_slot
   output logic                     out_region,
   output logic [1:0]               out_line,
   output logic                     install_region,
-  output logic                     response_copy,
+  output logic [1:0]               install_line,
 
   output ddp_hdr_t                 hdr,
   output logic                     have_region,
@@ -103,12 +106,15 @@ module tpe_miss_slot
   output logic [20:0]              to_low,
   output logic [12:0]              first_bytes,
   output logic [12:0]              second_len,
+  output logic                     half,
   output logic                     page1_valid,
   output logic                     page1_error,
   output logic [63:0]              page1,
   output logic                     page2_valid,
   output logic                     page2_error,
   output logic [63:0]              page2,
+  output logic [63:0]              rest1,
+  output logic [63:0]              rest2,
   output logic [1:0]               left,
   output logic                     discard,
   output logic [3:0]               error,
@@ -144,6 +150,7 @@ module tpe_miss_slot
   logic                 kill_match;
   logic                 region_copy;
   logic                 line_copy;
+  logic                 any_held;
 
   assign free = (phase_q == PHASE_FREE);
   assign live = !free && (phase_q != PHASE_DRAIN);
@@ -158,6 +165,7 @@ module tpe_miss_slot
   assign region_busy = (out_region && !marked_region_q) || install_region_q || filling_region_q;
   assign line_busy = (out_line & ~marked_line_q) | install_line_q | filling_line_q;
   assign install_region = install_region_q;
+  assign install_line = install_line_q;
 
   assign kill_match = kill_valid && live && hdr.is_tagged && (hdr.len <= 16'(MAX_DDP_PAYLOAD)) && (hdr.stag[31:8] == kill_index);
 
@@ -170,7 +178,10 @@ module tpe_miss_slot
   // Copies are taken only by a waiting slot from an unmarked fetch
   assign region_copy = response && !response_line && !marked_region_q && waiting;
   assign line_copy = response && response_line && !marked_line_q[response_index] && waiting;
-  assign response_copy = line_copy && !response_error;
+
+  // A slot is held until its fills are installed, so that every fetched line and entry
+  // reaches its cache once and a later hit does not fetch it again
+  assign any_held = any_out || install_region_q || filling_region_q || (|install_line_q) || (|filling_line_q);
 
   // Phase
 
@@ -201,11 +212,11 @@ module tpe_miss_slot
       end
       PHASE_CMD: begin
         if (command_taken && (left == 2'd1)) begin
-          phase_next = any_out ? PHASE_DRAIN : PHASE_FREE;
+          phase_next = any_held ? PHASE_DRAIN : PHASE_FREE;
         end
       end
       default: begin
-        if (!any_out) begin
+        if (!any_held) begin
           phase_next = PHASE_FREE;
         end
       end
@@ -286,18 +297,9 @@ module tpe_miss_slot
       join_line_q <= 2'b00;
       line_owner_q <= '0;
       line_owner_index_q <= 2'b00;
-    end else if (phase_next == PHASE_FREE) begin
-      out_region <= 1'b0;
-      want_region <= 1'b0;
-      install_region_q <= 1'b0;
-      filling_region_q <= 1'b0;
-      join_region_q <= 1'b0;
-      out_line <= 2'b00;
-      want_line <= 2'b00;
-      install_line_q <= 2'b00;
-      filling_line_q <= 2'b00;
-      join_line_q <= 2'b00;
     end else begin
+      // A slot is freed only with no fetch or install left, and an allocation sets every
+      // other flag, so nothing is cleared on the way to FREE
       if (decide_here) begin
         out_region <= decide_fetch_region;
         want_region <= decide_fetch_region;
@@ -368,7 +370,7 @@ module tpe_miss_slot
         if (mark) begin
           install_line_q[i] <= 1'b0;
           filling_line_q[i] <= 1'b0;
-        end else if (response_copy && response_queued && (response_index == i[0])) begin
+        end else if (line_copy && !response_error && (response_index == i[0])) begin
           install_line_q[i] <= 1'b1;
         end else if (line_install_taken[i]) begin
           install_line_q[i] <= 1'b0;
@@ -392,8 +394,16 @@ module tpe_miss_slot
     .gclk        (hdr_clk)
   );
 
+  // The decision's header carries its STag or QN in both fields, so one copy is kept
+  logic [$bits(ddp_hdr_t)-33:0] hdr_stored;
+
   always_ff @(posedge hdr_clk) begin
-    hdr <= decide_hdr;
+    hdr_stored <= {decide_hdr[$bits(ddp_hdr_t)-1:64], decide_hdr[31:0]};
+  end
+
+  always_comb begin
+    hdr = {hdr_stored[$bits(ddp_hdr_t)-33:32], 32'd0, hdr_stored[31:0]};
+    hdr.qn = hdr.stag;
   end
 
   tpe_clock_gate u_split_gate (
@@ -403,12 +413,11 @@ module tpe_miss_slot
     .gclk        (split_clk)
   );
 
-  logic half;
   logic two_lines;
 
   always_ff @(posedge split_clk) begin
     line <= decide_line;
-    line_next <= decide_line + 42'd1;
+    line_next <= decide_line_next;
     half <= decide_half;
     crossing <= decide_crossing;
     two_lines <= decide_two_lines;
@@ -448,7 +457,8 @@ module tpe_miss_slot
 
   // Page addresses: from the lookup at the decision, or from a line response. Line A holds
   // the first page in half `half`, and the second one in its upper half when both pages are
-  // in it; line B holds the second page in its lower half.
+  // in it; line B holds the second page in its lower half. The other half of each fetched
+  // line is kept beside them for its install.
 
   logic page1_load;
   logic page2_load;
@@ -490,6 +500,31 @@ module tpe_miss_slot
     end else begin
       page2 <= response_index ? response_data[63:0] : response_data[127:64];
     end
+  end
+
+  logic rest1_clk;
+  logic rest2_clk;
+
+  tpe_clock_gate u_rest1_gate (
+    .clk         (clk),
+    .enable      (line_copy && !response_index),
+    .test_enable (scan_en),
+    .gclk        (rest1_clk)
+  );
+
+  tpe_clock_gate u_rest2_gate (
+    .clk         (clk),
+    .enable      (line_copy && response_index),
+    .test_enable (scan_en),
+    .gclk        (rest2_clk)
+  );
+
+  always_ff @(posedge rest1_clk) begin
+    rest1 <= half ? response_data[63:0] : response_data[127:64];
+  end
+
+  always_ff @(posedge rest2_clk) begin
+    rest2 <= response_data[127:64];
   end
 
   always_ff @(posedge clk) begin

@@ -12,12 +12,16 @@ module tpe_pagelist_cache (
   input  logic          lookup_valid,
   input  logic [7:0]    lookup_set,
   input  logic          lookup_two_lines,
+  input  logic          lookup_half,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [41:0]   lookup_line,
+  input  logic [41:0]   lookup_line_next,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic          first_hit,
-  output logic [127:0]  first_data,
+  output logic [63:0]   first_page,
   output logic          second_hit,
-  output logic [63:0]   second_data,
+  output logic [63:0]   next_page,
 
   input  logic          fill_valid,
   output logic          fill_ready,
@@ -88,6 +92,7 @@ module tpe_pagelist_cache (
   logic [41:0]  walk_first_q;
   logic [41:0]  walk_last_q;
   logic         walk_issue;
+  logic         walk_comparing;
 
   assign cancel_now = clear_all || walk_valid;
   assign fill_ready = (fill_state_q == FILL_IDLE);
@@ -111,7 +116,7 @@ module tpe_pagelist_cache (
       addr_d = macro_addr_q + 8'd1;
       data_ce_d = 2'b11;
       tag_ce_d = 2'b11;
-    end else if (write_pending) begin
+    end else if (write_pending && !walk_comparing) begin
       op_d = ACCESS_WRITE;
       addr_d = fill_line_q[7:0];
       data_ce_d = fill_way_q ? 2'b10 : 2'b01;
@@ -121,7 +126,7 @@ module tpe_pagelist_cache (
       op_d = ACCESS_CHECK;
       addr_d = fill_line_q[7:0];
       tag_ce_d = 2'b11;
-    end else if (walk_active_q && (walk_left_q != 9'd0)) begin
+    end else if (walk_active_q && (walk_left_q != 9'd0) && !write_pending) begin
       op_d = ACCESS_WALK;
       addr_d = walk_row_q;
       tag_ce_d = 2'b11;
@@ -129,6 +134,10 @@ module tpe_pagelist_cache (
   end
 
   assign walk_issue = (op_d == ACCESS_WALK);
+
+  // A walk compares its tags a cycle after the read and clears the matching valid bits then,
+  // so no fill may write while a walk read is on its way to that clear
+  assign walk_comparing = (op1_q == ACCESS_WALK) || (op2_q == ACCESS_WALK);
 
   always_ff @(posedge clk) begin
     macro_addr_q <= addr_d;
@@ -194,21 +203,15 @@ module tpe_pagelist_cache (
     );
   end
 
-  // Expected tags: the first line from protection, the second is the next line number
+  // Expected tags: the first line from protection, the second from the registered next line
+  // number, which is valid in the cycle of the second compare
 
-  logic [33:0] second_tag_q;
   logic [33:0] expected_tag;
-
-  always_ff @(posedge clk) begin
-    if (op1_q == ACCESS_SECOND) begin
-      second_tag_q <= lookup_line[41:8] + {33'd0, (lookup_line[7:0] == 8'hff)};
-    end
-  end
 
   always_comb begin
     case (op2_q)
       ACCESS_FIRST:  expected_tag = lookup_line[41:8];
-      ACCESS_SECOND: expected_tag = second_tag_q;
+      ACCESS_SECOND: expected_tag = lookup_line_next[41:8];
       default:       expected_tag = fill_line_q[41:8];
     endcase
   end
@@ -220,24 +223,76 @@ module tpe_pagelist_cache (
   logic [1:0]   way_hit;
   logic         any_hit;
   logic [1:0]   walk_match;
+  logic         walk_check_q;
+  logic [7:0]   walk_set_q;
+  logic [1:0][33:0] walk_tag_q;
 
   assign row_valid = valid_q[set2_q];
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
       way_hit[w] = row_valid[w] && (way_tag[w] == expected_tag);
-      walk_match[w] = row_valid[w]
-                   && ({way_tag[w], set2_q} >= walk_first_q)
-                   && ({way_tag[w], set2_q} <= walk_last_q);
+    end
+  end
+
+  // Walk compare, one cycle after the tag read
+
+  logic walk_tag_clk;
+
+  tpe_clock_gate u_walk_tag_gate (
+    .clk         (clk),
+    .enable      (op2_q == ACCESS_WALK),
+    .test_enable (scan_en),
+    .gclk        (walk_tag_clk)
+  );
+
+  always_ff @(posedge walk_tag_clk) begin
+    walk_set_q <= set2_q;
+    walk_tag_q <= way_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_check_q <= 1'b0;
+    end else begin
+      walk_check_q <= (op2_q == ACCESS_WALK);
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      walk_match[w] = ({walk_tag_q[w], walk_set_q} >= walk_first_q)
+                   && ({walk_tag_q[w], walk_set_q} <= walk_last_q);
     end
   end
 
   assign any_hit = |way_hit;
 
-  // Results
+  logic [127:0] hit_data;
 
+  assign hit_data = (way_data[0] & {128{way_hit[0]}}) | (way_data[1] & {128{way_hit[1]}});
+
+  // Results
+  // The first line gives the segment's first page from its half and the next page from its
+  // upper half. A second line read replaces the next page with its lower half.
+
+  logic half1_q;
+  logic half2_q;
   logic first_clk;
   logic second_clk;
+  logic next_clk;
+
+  always_ff @(posedge clk) begin
+    half1_q <= lookup_half;
+    half2_q <= half1_q;
+  end
+
+  tpe_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      ((op2_q == ACCESS_FIRST) || (op2_q == ACCESS_SECOND)),
+    .test_enable (scan_en),
+    .gclk        (next_clk)
+  );
 
   tpe_clock_gate u_first_gate (
     .clk         (clk),
@@ -255,12 +310,15 @@ module tpe_pagelist_cache (
 
   always_ff @(posedge first_clk) begin
     first_hit <= any_hit;
-    first_data <= (way_data[0] & {128{way_hit[0]}}) | (way_data[1] & {128{way_hit[1]}});
+    first_page <= half2_q ? hit_data[127:64] : hit_data[63:0];
+  end
+
+  always_ff @(posedge next_clk) begin
+    next_page <= (op2_q == ACCESS_SECOND) ? hit_data[63:0] : hit_data[127:64];
   end
 
   always_ff @(posedge second_clk) begin
     second_hit <= any_hit;
-    second_data <= (way_data[0][63:0] & {64{way_hit[0]}}) | (way_data[1][63:0] & {64{way_hit[1]}});
   end
 
   // Valid bits
@@ -273,8 +331,8 @@ module tpe_pagelist_cache (
     end else if (clear_all) begin
       valid_q <= '0;
     end else begin
-      if (op2_q == ACCESS_WALK) begin
-        valid_q[set2_q] <= row_valid & ~walk_match;
+      if (walk_check_q) begin
+        valid_q[walk_set_q] <= valid_q[walk_set_q] & ~walk_match;
       end
       if (op1_q == ACCESS_WRITE) begin
         valid_q[macro_addr_q][fill_way_q] <= 1'b1;
@@ -384,7 +442,7 @@ module tpe_pagelist_cache (
           walk_row_q <= walk_row_q + 8'd1;
           walk_left_q <= walk_left_q - 9'd1;
         end
-        if (op2_q == ACCESS_WALK) begin
+        if (walk_check_q) begin
           walk_compares_q <= walk_compares_q - 9'd1;
           if (walk_compares_q == 9'd1) begin
             walk_active_q <= 1'b0;

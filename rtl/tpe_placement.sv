@@ -22,6 +22,7 @@ module tpe_placement
 
   // Command parts from the lookup pipeline
   input  logic          pipe_valid,
+  input  logic          pipe_soon,
   input  logic [1:0]    pipe_part,
   /* verilator lint_off UNUSEDSIGNAL */
   input  ddp_hdr_t      pipe_hdr,
@@ -44,6 +45,8 @@ module tpe_placement
   input  logic [1:0]    slot_part,
   /* verilator lint_off UNUSEDSIGNAL */
   input  ddp_hdr_t      slot_hdr,
+  input  logic [15:0]   slot_order_seg,
+  input  logic [9:0]    slot_order_conn,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]    slot_error,
   input  logic [63:0]   slot_page,
@@ -85,8 +88,8 @@ module tpe_placement
   localparam int COUNT_BITS = POINTER_BITS + 1;
   localparam int CREDIT_BITS = POINTER_BITS + 2;
 
-  // Queue entries keep the STag in the qn field, except for untagged placements, whose qn
-  // it is. The STag is what an invalidation compares and what a discard reports.
+  // The qn field carries the STag of a tagged segment and the QN of an untagged one. An
+  // invalidation compares the STag, and a discard reports either one as its error information.
 
   function automatic plc_cmd_t to_discard(plc_cmd_t command, logic [3:0] code, logic [12:0] length);
     plc_cmd_t result;
@@ -120,7 +123,7 @@ module tpe_placement
     result.last = 1'b1;
     result.msg_end = header.last;
     result.addr = page_base | {43'd0, to_low};
-    result.qn = header.stag;
+    result.qn = header.is_tagged ? header.stag : header.qn;
     result.offset = 13'd0;
     result.len = header.len[12:0];
     result.error = 4'd0;
@@ -129,7 +132,6 @@ module tpe_placement
         if (!header.is_tagged) begin
           result.kind = KIND_UNTAGGED;
           result.addr = header.to;
-          result.qn = header.qn;
         end
       end
       PART_FIRST: begin
@@ -188,6 +190,11 @@ module tpe_placement
   logic [COUNT_BITS-1:0] count_q;
   logic [CREDIT_BITS-1:0] reserved_q;
 
+  // Reservations are given back a cycle late, which only holds the room low a little longer
+  // and keeps the decision logic off the credit arithmetic
+  logic                   sent_q;
+  logic [3:0]             returned_q;
+
   always_comb begin
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
       logic [POINTER_BITS-1:0] distance;
@@ -206,15 +213,17 @@ module tpe_placement
   always_comb begin
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
       logic [15:0] age;
-      age = entry_q[k].seg - slot_hdr.seg;
-      older_here[k] = occupied[k] && !dead_q[k] && (entry_q[k].conn == slot_hdr.conn) && (age[15] || (age == 16'd0));
+      age = entry_q[k].seg - slot_order_seg;
+      older_here[k] = occupied[k] && !dead_q[k] && (entry_q[k].conn == slot_order_conn) && (age[15] || (age == 16'd0));
     end
   end
 
   assign slot_blocked = (|older_here) || slot_kill;
 
   // Output arbitration: the slot entry and the queue head take turns when both are ready,
-  // and the pipeline goes straight to the register when the queue is empty
+  // and the pipeline goes straight to the register when the queue is empty. The slot entry
+  // also stands back while a new lookup is in its decision cycles and the queue is empty,
+  // because a hit has no cycle of its latency to spare.
 
   logic     load_ok;
   logic     slot_turn_q;
@@ -229,11 +238,15 @@ module tpe_placement
   plc_cmd_t load_cmd;
   logic     load;
 
-  assign load_ok = !plc_valid || plc_ready;
+  // Commands are loaded whenever the skid register is empty, so plc_ready reaches only the
+  // output registers' enables and not the arbitration behind them
+  logic skid_valid_q;
+
+  assign load_ok = !skid_valid_q;
   assign head_dead = (count_q != '0) && (dead_q[head_q] || (entry_kill[head_q] && !entry_q[head_q].last));
   assign head_live = (count_q != '0) && !head_dead;
   assign slot_eligible = slot_valid && !slot_blocked;
-  assign slot_take = load_ok && slot_eligible && (!head_live || slot_turn_q);
+  assign slot_take = load_ok && slot_eligible && (head_live ? slot_turn_q : !pipe_soon);
   assign slot_ready = slot_take;
   assign queue_take = load_ok && head_live && !slot_take;
   assign pop = head_dead || queue_take;
@@ -310,6 +323,8 @@ module tpe_placement
       tail_q <= '0;
       count_q <= '0;
       reserved_q <= '0;
+      sent_q <= 1'b0;
+      returned_q <= 4'd0;
     end else begin
       if (pop) begin
         head_q <= head_q + POINTER_BITS'(1);
@@ -318,53 +333,88 @@ module tpe_placement
         tail_q <= tail_q + POINTER_BITS'(1);
       end
       count_q <= count_q + COUNT_BITS'(enqueue) - COUNT_BITS'(pop);
-      reserved_q <= reserved_q + CREDIT_BITS'(credit_take) - CREDIT_BITS'(pipe_valid) - CREDIT_BITS'(credit_return);
+      reserved_q <= reserved_q + CREDIT_BITS'(credit_take) - CREDIT_BITS'(sent_q) - CREDIT_BITS'(returned_q);
+      sent_q <= pipe_valid;
+      returned_q <= credit_return;
     end
   end
 
-  logic [CREDIT_BITS-1:0] room;
+  // While a reservation is given back late, queue and reservations can count one command
+  // twice, so the room is taken from their sum and never goes below zero
+  logic [CREDIT_BITS-1:0] used;
 
-  assign room = CREDIT_BITS'(QUEUE_DEPTH) - CREDIT_BITS'(count_q) - reserved_q;
-  assign credit_room = (room >= CREDIT_BITS'(2)) ? 2'd2 : room[1:0];
+  assign used = CREDIT_BITS'(count_q) + reserved_q;
+  assign credit_room = (used <= CREDIT_BITS'(QUEUE_DEPTH - 2)) ? 2'd2
+                     : (used == CREDIT_BITS'(QUEUE_DEPTH - 1)) ? 2'd1 : 2'd0;
 
-  // Output register
+  // Output and skid registers
+  // A command loaded while plc_ is held goes to the skid register and follows from there.
 
+  logic      out_free;
+  logic      out_load;
+  logic      skid_load;
   logic      out_clk;
-  logic [31:0] out_stag_q;
+  logic      skid_clk;
+  logic [31:0] out_qn_q;
+  plc_cmd_t  skid_q;
+  plc_cmd_t  out_cmd;
+
+  assign out_free = !plc_valid || plc_ready;
+  assign out_load = out_free && (load || skid_valid_q);
+  assign skid_load = load && !out_free;
+  assign out_cmd = skid_valid_q ? skid_q : load_cmd;
 
   tpe_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    plc_kind <= load_cmd.kind;
-    plc_seg <= load_cmd.seg;
-    plc_conn <= load_cmd.conn;
-    plc_opcode <= load_cmd.opcode;
-    plc_last <= load_cmd.last;
-    plc_msg_end <= load_cmd.msg_end;
-    plc_addr <= load_cmd.addr;
-    plc_qn <= (load_cmd.kind == KIND_UNTAGGED) ? load_cmd.qn : 32'd0;
-    plc_offset <= load_cmd.offset;
-    plc_len <= load_cmd.len;
-    plc_error <= load_cmd.error;
-    out_stag_q <= load_cmd.qn;
+    plc_kind <= out_cmd.kind;
+    plc_seg <= out_cmd.seg;
+    plc_conn <= out_cmd.conn;
+    plc_opcode <= out_cmd.opcode;
+    plc_last <= out_cmd.last;
+    plc_msg_end <= out_cmd.msg_end;
+    plc_addr <= out_cmd.addr;
+    plc_offset <= out_cmd.offset;
+    plc_len <= out_cmd.len;
+    plc_error <= out_cmd.error;
+    out_qn_q <= out_cmd.qn;
+  end
+
+  tpe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= load_cmd;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plc_valid <= 1'b0;
-    end else if (load_ok) begin
-      plc_valid <= load;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (out_free) begin
+        plc_valid <= load || skid_valid_q;
+      end
+      skid_valid_q <= skid_load || (skid_valid_q && !out_free);
     end
   end
 
-  // A command already on plc_ cannot change, so the invalidation waits for it to leave
+  // A command already on plc_ or in the skid register cannot change, so the invalidation
+  // waits for it to leave
 
-  assign kill_busy = kill_valid && plc_valid && (plc_kind == KIND_TAGGED) && (out_stag_q[31:8] == kill_index);
+  assign plc_qn = (plc_kind == KIND_UNTAGGED) ? out_qn_q : 32'd0;
+
+  assign kill_busy = kill_valid && ((plc_valid && (plc_kind == KIND_TAGGED) && (out_qn_q[31:8] == kill_index))
+                                 || (skid_valid_q && (skid_q.kind == KIND_TAGGED) && (skid_q.qn[31:8] == kill_index)));
 
   // Error event and discard count at the transfer of a discard
 
@@ -382,7 +432,7 @@ module tpe_placement
     if (plc_valid && plc_ready) begin
       err.code <= plc_error;
       err.conn <= plc_conn;
-      err.info <= out_stag_q;
+      err.info <= out_qn_q;
     end
   end
 

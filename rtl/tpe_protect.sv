@@ -1,10 +1,10 @@
 // Protection, bounds and page-list entry of a tagged segment
 //
-// The header terms that need no region entry (end of the segment, its 4 KB crossing carry,
-// the byte counts of a split) are formed two cycles ahead of the entry and held. In the
-// cycle after the region read the cheap checks are made and the low bits of the page-list
-// entry give the page-list set, which goes straight to the page-list macros. The next cycle
-// forms the full entry number and the bounds result, and the outputs are registered.
+// The header is registered two cycles ahead of the region entry, its 4 KB carry a cycle later,
+// and its end and the byte counts of a split with the region result. In the cycle after the
+// region read the cheap checks are made and the low bits of the page-list entry give the
+// page-list set, which goes straight to the page-list macros. The next cycle forms the full
+// entry number and the bounds result, and the outputs are registered.
 module tpe_protect
   import tpe_pkg::ERR_NONE;
   import tpe_pkg::ERR_OVERSIZE;
@@ -46,6 +46,7 @@ module tpe_protect
   output logic          pl_read,
   output logic [7:0]    pl_set,
   output logic          pl_two_lines,
+  output logic          pl_half,
 
   // Registered results, two cycles after the region result
   output logic [3:0]    check_error,
@@ -60,47 +61,18 @@ module tpe_protect
   output logic [20:0]   check_to_low
 );
 
-  // Header terms
-
-  logic        oversize_d;
-  logic [64:0] end_d;
-  logic        carry_4k_d;
-  logic [9:0]  page_run_d;
-  logic [12:0] first_bytes_d;
-  logic [12:0] second_len_d;
-  logic [12:0] low_sum_d;
-
-  assign oversize_d = head_len > 16'(MAX_DDP_PAYLOAD);
-  assign end_d = {1'b0, head_to} + {49'd0, head_len};
-  assign low_sum_d = {1'b0, head_to[11:0]} + head_len[12:0];
-  assign carry_4k_d = low_sum_d > 13'd4096;
-  assign first_bytes_d = {1'b0, 12'd0 - head_to[11:0]};
-  assign second_len_d = low_sum_d - 13'd4096;
-
-  // A segment of at most 4 KB that carries out of bit 11 crosses a page of 2**(12+k) bytes
-  // exactly when TO bits 12 to 11+k are all ones, so the carry can then reach bit 12+k.
-  always_comb begin
-    logic run;
-    run = 1'b1;
-    for (int k = 0; k < 10; k++) begin
-      page_run_d[k] = run;
-      run = run && head_to[12 + k];
-    end
-  end
-
+  // Header register
+  // The header arrives late through the issue multiplexer, so every term of it is formed from
+  // the registered copy in the following cycles.
   logic        head_clk;
   logic        tagged_q;
   logic [3:0]  opcode_q;
   logic [7:0]  key_q;
   logic [15:0] pd_q;
   logic [63:0] to_q;
-  logic        nonzero_q;
-  logic        oversize_q;
-  logic [64:0] end_q;
-  logic        carry_4k_q;
-  logic [9:0]  page_run_q;
-  logic [12:0] first_bytes_q;
-  logic [12:0] second_len_q;
+  logic [15:0] len_q;
+  logic        nonzero;
+  logic        oversize;
 
   tpe_clock_gate u_head_gate (
     .clk         (clk),
@@ -115,14 +87,11 @@ module tpe_protect
     key_q <= head_key;
     pd_q <= head_pd;
     to_q <= head_to;
-    nonzero_q <= (head_len != 16'd0);
-    oversize_q <= oversize_d;
-    end_q <= end_d;
-    carry_4k_q <= carry_4k_d;
-    page_run_q <= page_run_d;
-    first_bytes_q <= first_bytes_d;
-    second_len_q <= second_len_d;
+    len_q <= head_len;
   end
+
+  assign nonzero = (len_q != 16'd0);
+  assign oversize = len_q > 16'(MAX_DDP_PAYLOAD);
 
   logic valid6_q;
   logic valid7_q;
@@ -138,6 +107,36 @@ module tpe_protect
       valid7_q <= valid6_q;
       valid8_q <= valid7_q;
     end
+  end
+
+  // 4 KB carry, a cycle after the header register
+  // A segment of at most 4 KB that carries out of bit 11 crosses a page of 2**(12+k) bytes
+  // exactly when TO bits 12 to 11+k are all ones, so the carry can then reach bit 12+k.
+
+  logic [9:0]  page_run_d;
+  logic [9:0]  page_run_q;
+  logic        carry_4k_q;
+  logic        carry_clk;
+
+  always_comb begin
+    logic run;
+    run = 1'b1;
+    for (int k = 0; k < 10; k++) begin
+      page_run_d[k] = run;
+      run = run && to_q[12 + k];
+    end
+  end
+
+  tpe_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (valid6_q),
+    .test_enable (scan_en),
+    .gclk        (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_4k_q <= ({1'b0, to_q[11:0]} + len_q[12:0]) > 13'd4096;
+    page_run_q <= page_run_d;
   end
 
   // Page size decode
@@ -178,7 +177,7 @@ module tpe_protect
   end
 
   assign entry_low = region_entry.pl_first[8:0] + to_pages[8:0] - base_pages[8:0];
-  assign crossing = nonzero_q && carry_4k_q && |(page_run_q & shift_select);
+  assign crossing = nonzero && carry_4k_q && |(page_run_q & shift_select);
 
   always_comb begin
     mask = 21'h000fff;
@@ -209,9 +208,10 @@ module tpe_protect
   assign below_base = to_q < region_entry.base;
   assign early_error = region_error || stag_error || key_error || pd_error || access_error || !shift_ok;
 
-  assign pl_read = valid7_q && tagged_q && !oversize_q && region_hit && pages_wanted && !early_error;
+  assign pl_read = valid7_q && tagged_q && !oversize && region_hit && pages_wanted && !early_error;
   assign pl_set = entry_low[8:1];
   assign pl_two_lines = crossing && entry_low[0];
+  assign pl_half = entry_low[0];
 
   // Second cycle: entry number and bounds
 
@@ -237,7 +237,7 @@ module tpe_protect
   // Codes before BOUNDS in the order of the error table; BOUNDS is added next cycle
   always_comb begin
     early_code = ERR_NONE;
-    if (oversize_q) begin
+    if (oversize) begin
       early_code = ERR_OVERSIZE;
     end else if (!tagged_q) begin
       early_code = untagged_opcode_ok ? ERR_NONE : ERR_ACCESS;
@@ -265,7 +265,7 @@ module tpe_protect
 
   always_ff @(posedge p2_clk) begin
     p2_error_q <= early_code;
-    p2_region_miss_q <= tagged_q && !oversize_q && !region_hit;
+    p2_region_miss_q <= tagged_q && !oversize && !region_hit;
     p2_below_q <= below_base;
     p2_limit_q <= {1'b0, region_entry.base} + {25'd0, region_entry.length};
     p2_to_pages_q <= to_pages;
@@ -276,9 +276,9 @@ module tpe_protect
     p2_mask_q <= mask;
     p2_to_low_q <= to_q[20:0] & mask;
     p2_tagged_q <= tagged_q;
-    p2_end_q <= end_q;
-    p2_first_bytes_q <= first_bytes_q;
-    p2_second_len_q <= second_len_q;
+    p2_end_q <= {1'b0, to_q} + {49'd0, len_q};
+    p2_first_bytes_q <= {1'b0, 12'd0 - to_q[11:0]};
+    p2_second_len_q <= {1'b0, to_q[11:0]} + len_q[12:0] - 13'd4096;
     p2_shift_error_q <= !shift_ok;
   end
 

@@ -30,6 +30,7 @@ module tpe_region_cache
   /* verilator lint_on UNUSEDSIGNAL */
   output logic          fill_done,
 
+  // The index is held until the invalidation is acknowledged
   input  logic          inval_valid,
   input  logic [23:0]   inval_index,
   output logic          inval_done,
@@ -58,7 +59,6 @@ module tpe_region_cache
   logic [1:0]  fill_way_q;
   logic [1:0]  victim_pointer_q;
   logic        inval_pending_q;
-  logic [23:0] inval_index_q;
 
   logic        cancel_now;
   logic        fill_finish;
@@ -152,8 +152,8 @@ module tpe_region_cache
     next_we = 4'b0000;
     if ((inval_pending_q && !inval_taken) || inval_valid) begin
       next_op = ACCESS_INVAL;
-      next_addr = inval_valid ? inval_index[5:0] : inval_index_q[5:0];
-      next_tag = inval_valid ? inval_index[23:6] : inval_index_q[23:6];
+      next_addr = inval_index[5:0];
+      next_tag = inval_index[23:6];
       next_ce = 4'b1111;
     end else if (write_pending) begin
       next_op = ACCESS_WRITE;
@@ -286,12 +286,6 @@ module tpe_region_cache
   end
 
   // Invalidation request
-
-  always_ff @(posedge clk) begin
-    if (inval_valid) begin
-      inval_index_q <= inval_index;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
