@@ -1,0 +1,145 @@
+# Clock trees of tpe and timing repair after them
+source flow/common.tcl
+open_stage $build_dir/placed.odb
+read_flow_sdc
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before their flops. Their clock pins are taken off before the tree is
+# built and hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend macro_clocks $pin [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_list \
+  -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
+  -sink_clustering_max_diameter $clock_sink_diameter_um -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set feeds_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set feeds_register 1
+      }
+    }
+    if {$feeds_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Each SRAM clock pin (25 fF) gets a buffer of its own, a copy of the leaf
+# buffer nearest the pin, driven from that leaf's parent net. The SRAM is then
+# clocked at about the latency of the flops around it, and no leaf carries
+# an SRAM's load.
+set dbu [$block getDbUnitsPerMicron]
+foreach {pin root_name} $macro_clocks {
+  set root [$block findNet $root_name]
+  set pin_x [[$pin getBBox] xMin]
+  set pin_y [[$pin getBBox] yMin]
+  set best ""
+  set best_distance inf
+  foreach leaf [tree_leaves $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    $pin connect $root
+    continue
+  }
+  set leaf_buffer [net_driver $best]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set macro_name [[$pin getInst] getName]
+  regsub -all {[^A-Za-z0-9_]} $macro_name _ suffix
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$suffix]
+  set net [odb::dbNet_create $block clknet_macro_$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set outward [expr {$pin_x == [[[$pin getInst] getBBox] xMin] ? -4 : 4}]
+  $buffer setLocation [expr {$pin_x + $outward * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "$macro_name clock buffered from [$parent getName], beside [$leaf_buffer getName]"
+}
+global_connect
+detailed_placement
+
+# The reg_clk tree is brought to the core_clk insertion by delay buffers at
+# its root, so that paths between the two clocks need little hold padding
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+set root_net [[$block findBTerm reg_clk] getNet]
+for {set step 0} {$step < $clock_balance_max_buffers} {incr step} {
+  set difference [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival reg_clk slow]}]
+  puts [format "reg_clk insertion short by %.1f ps" $difference]
+  if {$difference < $clock_balance_buffer_ps / 2} {
+    break
+  }
+  set loads [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"]
+  insert_buffer -buffer_cell $clock_balance_buffer -load_pins $loads \
+    -buffer_name reg_clk_delay_$step -net_name reg_clk_delayed_$step
+  estimate_parasitics -placement
+}
+detailed_placement
+
+# Setup, then hold at both corners. The small delay cells are freed for
+# hold only.
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+report_clock_skew
+report_clock_latency
+foreach clock {core_clk reg_clk} {
+  foreach corner {slow fast} {
+    puts [format "%s mean insertion at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+stage_report cts
+save_stage cts

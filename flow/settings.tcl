@@ -1,0 +1,111 @@
+# Flow settings of tpe, by stage
+
+# Design and build folders
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/tpe"}]
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set site_width_um 0.054
+set row_height_um 0.27
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# The first flavour gives flops, clock buffers, ties and taps
+set vt_flavours {L SL}
+set vt_names {L LVT SL SLVT}
+
+set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x34}
+
+# Cells that the flow must not choose. DFFHQx4 has no scan twin, and scan
+# flops, clock gates and latches enter only by name. The small delay cells
+# are freed again for hold repair after synthesis.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICG*
+}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set tie_high_cell TIEHIx1_ASAP7_75t_L
+set tie_low_cell TIELOx1_ASAP7_75t_L
+
+# Synthesis
+set synth_period_ps 1000
+set synth_driver_cell BUFx4_ASAP7_75t_L
+set synth_load_ff 3.9
+set slvt_share_limit 0.28
+set slvt_share_goal 0.20
+
+# Floorplan
+set core_utilization 0.48
+set core_aspect 1.5
+set tap_distance_um 25
+set core_margin_um 2.16
+set region_channel_um 25.0
+set corridor_um 20.0
+set pagelist_channel_um 14.0
+set conn_channel_um 14.0
+set macro_halo_um 2.16
+set channel_mouth_um 8.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set min_route_layer M2
+set max_route_layer M7
+set min_clock_layer M4
+
+# NIC bus bands on M7: a third of the tracks in evenly spaced vertical bands
+set nic_band_count 6
+set nic_band_share [expr {1.0 / 3.0}]
+
+# Power grid
+set rail_width_um 0.018
+set rail_pitch_um 0.54
+set m5_strap_width_um 0.12
+set m5_strap_spacing_um 0.072
+set m5_strap_pitch_um 5.4
+set m6_strap_width_um 0.288
+set m6_strap_spacing_um 0.096
+set m6_strap_pitch_um 5.4
+set m7_strap_width_um 0.544
+set m7_strap_spacing_um 0.512
+set v6_cut_pitch_um 0.078
+
+# Placement
+set place_density 0.62
+set place_timing_driven 0
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set scan_chain_count 16
+set register_clock_chain 15
+
+# Timing repair. The base database closes setup against 962 ps while its SDC
+# stays at 1000 ps, so that the clock-raise ECO starts with margin.
+set setup_margin_ps 38
+set hold_margin_ps 12
+set repair_max_utilization 70
+
+# Clock tree
+set clock_buffer_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_sink_cluster 24
+set clock_sink_diameter_um 40
+set clock_wire_layer M5
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_buffer_ps 16
+set clock_balance_max_buffers 24
+
+# Routing
+set layer_adjustment {M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
+set grt_congestion_iterations 50
+set drt_iterations 64
+
+# Finish
+# Fill of each flavour, since a row's implant follows its cells
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+set klayout_tech $platform_dir/KLayout/asap7.lyt
