@@ -57,7 +57,15 @@ Module                 Function                               Main state       C
 
 The cell counts are estimates before scan and repair, 47,500 in all. The first
 synthesis replaces them, and ``MISS_SLOTS`` is then set within 4 to 16 so that
-the synthesized logic cells, without buffers, come nearest 50,000. SRAMs are
+the synthesized logic cells, without buffers, come nearest 50,000. The first
+synthesis gave 117,472 cells at 8 slots, and each slot costs about 2,640
+cells, so no count comes near 50,000. Four slots would come nearest, but then
+a parked Write followed by four message ends on one connection needs a fifth
+slot and stops every other connection for about 1,400 cycles in the bench,
+against the rule that fence waits never block other connections. We use 6,
+the smallest count at which every bench run passes: 108,758 cells, 9,107 of
+them buffers (run ci-1 in runs/). The planned size is corrected to that
+figure. SRAMs are
 used only through the ``tpe_sram_*`` wrappers and clock gates only through
 ``tpe_clock_gate``.
 

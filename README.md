@@ -25,15 +25,25 @@ the clock-raise ECO are not done yet. Open items stand in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.00 GHz at SS, 5% OCV | see runs/ | |
-| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | | |
-| Hit latency (`hit_latency_cycles`) | at most 12 cycles | | |
-| Segment interval (`segment_cycles`) | at most 2 cycles | | |
-| SLVT share | at most 28% of cells | | |
-| Starting utilization, outline | 48%, 1.5:1 | | |
-| Cells | about 50,000 (plan) | | |
+| Core clock | 1.00 GHz at SS, 5% OCV | placed WNS -192.9 ps, hold -16.5 ps (not met) | ci-1 |
+| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | bench test=workload |
+| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 11 | bench, all runs |
+| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | bench test=workload |
+| SLVT share | at most 28% of cells | 12.1% (placed) | ci-1 |
+| Starting utilization, outline | 48%, 1.5:1 | 48.0%, die 311.31 x 208.98 um | ci-1 |
+| Cells | about 50,000 (plan) | 108,758 after synthesis, 6 miss slots | ci-1 |
+| RTL coverage | 90% lines and branches | pass | ci-1 function checks |
+| Mutants | 85% and 70% caught | not run: the mutant build runs out of memory | ci-1 |
 | Static IR drop | 3% per rail | not run | |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | not run | |
+
+Closed at this commit: specification, protocol models, reference model, full
+RTL and testbench (every bench run passes), constraints, the flow through
+placement with its checks, and CI. Open: placed setup timing, clock trees,
+routing, GDS, the whole sign-off run, the mutant check and the ECO. The
+block is one level, so flat timing is the sign-off timing itself. `make ci`
+takes about 65 minutes, beyond the 20-minute aim, mostly the mutant build
+and placement.
 
 ## Tools
 
