@@ -36,6 +36,15 @@ area without macros.
      - not run
      - not run
      - not recorded
+   * - cts-1
+     - first integration, 8 slots
+     - clock tree; global route stopped in repair
+     - -310
+     - -1,233
+     - -47
+     - 0 (global route)
+     - not run
+     - not recorded
    * - ci-1
      - landing RTL, 6 slots
      - placement
@@ -46,6 +55,6 @@ area without macros.
      - not run
      - 14,756 (synthesis)
 
-Records: ``place_trial.rst`` (place-1 and place-2) and ``ci_placement.rst``
-(ci-1). Global and detailed routing, the clock trees of a landing RTL, GDS and
+Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
+(cts-1) and ``ci_placement.rst`` (ci-1). Global and detailed routing, the clock trees of a landing RTL, GDS and
 a whole sign-off run have not been made yet.
