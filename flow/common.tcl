@@ -235,5 +235,25 @@ proc save_stage {name} {
   global build_dir
   global_connect
   file mkdir $build_dir
-  write_db $build_dir/$name.odb
+  if {[catch {write_db $build_dir/$name.odb} message]} {
+    puts $::errorInfo
+    error $message
+  }
+}
+
+# Mean rising clock arrival (ps) at the edge-triggered registers of a clock:
+# the latest arrival at the slow corner, the earliest at the fast one
+proc mean_clock_arrival {clock corner} {
+  set property [expr {$corner eq "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value < 1e6 && $value > -1e6} {
+      lappend arrivals $value
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no register arrival on $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }

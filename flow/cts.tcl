@@ -29,7 +29,7 @@ proc tree_leaves {root} {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set feeds_register 0
+    set flop_pin ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -41,12 +41,12 @@ proc tree_leaves {root} {
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
-      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-        set feeds_register 1
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set flop_pin "[$inst getName]/CLK"
       }
     }
-    if {$feeds_register} {
-      lappend leaves $net
+    if {$flop_pin ne ""} {
+      lappend leaves $net $flop_pin
     }
   }
   return $leaves
@@ -61,18 +61,36 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each SRAM clock pin (25 fF) gets a buffer of its own, a copy of the leaf
-# buffer nearest the pin, driven from that leaf's parent net. The SRAM is then
-# clocked at about the latency of the flops around it, and no leaf carries
-# an SRAM's load.
+# Each SRAM clock pin (25 fF) joins the nearest leaf net of its own tree that
+# clocks flip-flops and arrives within 25 ps of the tree's mean register
+# insertion at the slow corner. The SRAM is then clocked with the flops around
+# it, a little later for the pin's load, so that its address and data inputs
+# need no more hold padding than a flop's.
 set dbu [$block getDbUnitsPerMicron]
 foreach {pin root_name} $macro_clocks {
   set root [$block findNet $root_name]
   set pin_x [[$pin getBBox] xMin]
   set pin_y [[$pin getBBox] yMin]
+  set candidates [tree_leaves $root]
+  set arrivals {}
+  foreach {leaf flop_pin} $candidates {
+    if {[catch {get_property [get_pins $flop_pin] arrival_max_rise} arrival] || $arrival eq ""} {
+      error "no arrival at $flop_pin: $arrival"
+    }
+    lappend arrivals $arrival
+  }
+  if {![llength $arrivals]} {
+    $pin connect $root
+    puts "[[$pin getInst] getName] clock left on [$root getName]: no leaf"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set best ""
   set best_distance inf
-  foreach leaf [tree_leaves $root] {
+  foreach {leaf flop_pin} $candidates arrival $arrivals {
+    if {abs($arrival - $mean) > 25.0} {
+      continue
+    }
     set driver [net_driver $leaf]
     if {$driver eq "NULL"} {
       continue
@@ -81,27 +99,16 @@ foreach {pin root_name} $macro_clocks {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $leaf
+      set best_arrival $arrival
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    $pin connect $root
-    continue
+    error "no leaf of [$root getName] near its mean insertion for [[$pin getInst] getName]"
   }
-  set leaf_buffer [net_driver $best]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set macro_name [[$pin getInst] getName]
-  regsub -all {[^A-Za-z0-9_]} $macro_name _ suffix
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$suffix]
-  set net [odb::dbNet_create $block clknet_macro_$suffix]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set outward [expr {$pin_x == [[[$pin getInst] getBBox] xMin] ? -4 : 4}]
-  $buffer setLocation [expr {$pin_x + $outward * $dbu}] $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "$macro_name clock buffered from [$parent getName], beside [$leaf_buffer getName]"
+  $pin connect $best
+  puts [format "%s clock on leaf %s (%.1f ps at its flops, tree mean %.1f ps, driver %.1f um away)" \
+    [[$pin getInst] getName] [$best getName] $best_arrival $mean [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement
@@ -133,6 +140,7 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_ut
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
+save_stage cts
 
 report_clock_skew
 report_clock_latency
@@ -141,5 +149,10 @@ foreach clock {core_clk reg_clk} {
     puts [format "%s mean insertion at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
   }
 }
+foreach {pin root_name} $macro_clocks {
+  set name "[[$pin getInst] getName]/clk"
+  set sta_pin [get_pins $name]
+  puts [format "%s clock arrival: slow %.1f ps, fast %.1f ps" $name \
+    [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
+}
 stage_report cts
-save_stage cts
