@@ -38,7 +38,7 @@ FINISH := $(STAMPS)/finish.$(call chain,$(ROUTE),flow/finish.tcl flow/stream.py 
 VIEWS := $(STAMPS)/views.$(call chain,$(FINISH),flow/views.tcl $(FLOW_COMMON) $(SDC))
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
 
-.PHONY: all synth floorplan pdn place cts grt route finish views picture early check-floorplan ci-flow ci model signoff clean
+.PHONY: all synth floorplan pdn place cts grt route finish views picture early check-floorplan ci-flow ci mutants-standin review model signoff clean
 all: views picture
 
 synth: $(SYNTH)
@@ -110,9 +110,24 @@ early: $(PLACE)
 # CI: the flow through global placement, with its checks
 ci-flow: $(PLACE) check-floorplan
 
+# Sign-off's mutant check cannot build this design (signoff/pending), so the
+# project's own mutation test of the bench stands in for it
 ci:
-	signoff run signoff/tpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
-	$(MAKE) --no-print-directory ci-flow early
+	signoff run signoff/tpe.toml --only lock,design,bench,coverage --out build/signoff/ci-function -j 8
+	$(MAKE) --no-print-directory -k xcheck mutants-standin ci-flow early
+
+mutants-standin:
+	python3 scripts/mutants/mutants.py --work build/mutants
+
+# Figures for the plan review's findings 9 to 12 at each stage
+REVIEW_STAGES := placed:0 cts:1 grt:1
+review:
+	@mkdir -p $(BUILD)/reports
+	@for stage in $(REVIEW_STAGES); do name=$${stage%%:*}; \
+	  REVIEW_INPUT=$(BUILD)/$$name.odb REVIEW_REPORT=$(BUILD)/reports/review_$$name.txt REVIEW_PROPAGATED=$${stage##*:} \
+	  $(OPENROAD) scripts/review_findings.tcl > $(LOGS)/review_$$name.log 2>&1 || { tail -5 $(LOGS)/review_$$name.log; exit 1; }; done
+	REVIEW_INPUT=$(BUILD)/final.odb REVIEW_REPORT=$(BUILD)/reports/review_final.txt REVIEW_PROPAGATED=1 REVIEW_EXTRACT=1 \
+	  $(OPENROAD) scripts/review_findings.tcl > $(LOGS)/review_final.log 2>&1
 
 # Protocol models, outside CI
 model:
@@ -122,8 +137,8 @@ model:
 -include scripts/checks/checks.mk scripts/xcheck/xcheck.mk
 
 signoff: all
-	signoff run signoff/tpe.toml
-	$(MAKE) --no-print-directory -k own-checks xcheck
+	status=0; signoff run signoff/tpe.toml || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks xcheck mutants-standin review || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -633,6 +633,9 @@ valid is low and ``err_irq`` is low. An invalidation or window access that the
 core has started is finished by the core. The register domain starts a new
 request only when the core shows neither acknowledge nor busy, so a request after
 the reset is never answered by the acknowledge of an earlier one. The core domain
-and its counters are not affected.
+and its counters are not affected, except that the generation of the context
+request tags restarts at 0 when ``rst_n`` and ``reg_rst_n`` are low together
+(see "Context requests and responses" in "Miss, fill, fence and invalidation
+protocol").
 
 The two resets may be asserted in any order and may overlap.

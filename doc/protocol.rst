@@ -174,8 +174,9 @@ the reset is acknowledged once the core is ready, with nothing left to clear.
 
 The generation has 5 bits at 8 slots (4 at 16), so a response would be taken
 wrongly only if it were held over 32 (16) core resets. After a reset of both
-domains together the generation restarts at 0, so the context memory must have
-no response outstanding to the engine when ``reg_rst_n`` is asserted.
+domains together (``rst_n`` and ``reg_rst_n`` low in the same cycle) the
+generation restarts at 0, so the context memory must have no response
+outstanding to the engine when both are asserted.
 
 Models
 ------
@@ -295,8 +296,8 @@ Decisions
 These points were left open by the specification and the interface document,
 and were decided here.
 
-* The generation is a reset epoch kept across ``rst_n`` (cleared by
-  ``reg_rst_n``), not a per-slot count that ``rst_n`` would clear. A slot is
+* The generation is a reset epoch kept across ``rst_n`` (cleared while
+  ``rst_n`` and ``reg_rst_n`` are low together), not a per-slot count that ``rst_n`` would clear. A slot is
   held until its responses return, so reuse needs no new generation.
 * The invalidation compare covers the holding queue, so a segment whose header
   was accepted before the invalidation is a discard even if it had not yet

@@ -214,8 +214,9 @@ changes at each core reset, and a response that does not match is dropped and
 counted. A slot is held until its last response returns, so a reused slot
 never meets a response of its earlier owner and the generation need not change
 at reuse (see "Miss-handling protocol"). The generation register is the one
-core register that the core reset does not clear, because it must differ
-before and after the reset. A slot keeps
+core register that the core reset alone does not clear, because it must differ
+before and after the reset. It is cleared only while both resets are
+asserted together, so that it starts from a known value at power-up. A slot keeps
 its own copy of the fetched entry, and replays its lookup through the region
 and page-list stages when it is filled. A miss on a key that is already being
 fetched joins that fetch. Later hits pass parked lookups. A message end (L bit)

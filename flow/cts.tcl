@@ -61,11 +61,11 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each SRAM clock pin (25 fF) joins the nearest leaf net of its own tree that
-# clocks flip-flops and arrives within 25 ps of the tree's mean register
-# insertion at the slow corner. The SRAM is then clocked with the flops around
-# it, a little later for the pin's load, so that its address and data inputs
-# need no more hold padding than a flop's.
+# Each SRAM clock pin (25 fF) gets a buffer of its own beside the pin, a copy
+# of the nearest leaf buffer whose flops arrive within 25 ps of the tree's
+# mean insertion, driven from that leaf buffer's input. The SRAM is then
+# clocked with the flops around it, and no leaf net carries an SRAM's load
+# or a long wire to its pin.
 set dbu [$block getDbUnitsPerMicron]
 foreach {pin root_name} $macro_clocks {
   set root [$block findNet $root_name]
@@ -92,7 +92,7 @@ foreach {pin root_name} $macro_clocks {
       continue
     }
     set driver [net_driver $leaf]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
     }
     lassign [$driver getLocation] x y
@@ -106,9 +106,21 @@ foreach {pin root_name} $macro_clocks {
   if {$best eq ""} {
     error "no leaf of [$root getName] near its mean insertion for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "%s clock on leaf %s (%.1f ps at its flops, tree mean %.1f ps, driver %.1f um away)" \
-    [[$pin getInst] getName] [$best getName] $best_arrival $mean [expr {double($best_distance) / $dbu}]]
+  set leaf_buffer [net_driver $best]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _ suffix
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$suffix]
+  set net [odb::dbNet_create $block clknet_macro_$suffix]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set outward [expr {$pin_x == [[[$pin getInst] getBBox] xMin] ? -4 : 4}]
+  $buffer setLocation [expr {$pin_x + $outward * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock buffered from %s beside %s (%.1f ps at its flops, tree mean %.1f ps, %.1f um away)" \
+    [[$pin getInst] getName] [$parent getName] [$leaf_buffer getName] $best_arrival $mean \
+    [expr {double($best_distance) / $dbu}]]
 }
 global_connect
 detailed_placement

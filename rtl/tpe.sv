@@ -97,6 +97,7 @@ module tpe
   logic        hdr_ready;
   ddp_hdr_t    hdr;
   logic        core_ready;
+  logic        reg_reset;
   logic        win_valid;
   logic        win_write;
   logic [9:0]  win_conn;
@@ -167,6 +168,7 @@ module tpe
   ) u_lookup (
     .clk            (clk),
     .rst_n          (rst_n),
+    .reg_reset      (reg_reset),
     .scan_en        (scan_en),
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
@@ -210,6 +212,7 @@ module tpe
   );
 
   tpe_regs u_regs (
+    .reg_reset        (reg_reset),
     .clk              (clk),
     .rst_n            (rst_n),
     .reg_clk          (reg_clk),

@@ -8,6 +8,7 @@ module tpe_lookup
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reg_reset,
   input  logic         scan_en,
 
   input  logic         hdr_valid,
@@ -233,6 +234,7 @@ module tpe_lookup
   ) u_miss (
     .clk               (clk),
     .rst_n             (rst_n),
+    .reg_reset         (reg_reset),
     .scan_en           (scan_en),
     .hdr_valid         (hdr_valid),
     .hdr_ready         (hdr_ready),

@@ -19,6 +19,7 @@ module tpe_miss
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          reg_reset,
   input  logic          scan_en,
 
   input  logic          hdr_valid,
@@ -273,15 +274,18 @@ module tpe_miss
   endfunction
 
   // Reset epoch and response ready
-  // The epoch register has no reset on purpose: it must differ across a core reset, so that
-  // responses to requests from before the reset carry another tag and are dropped.
+  // The epoch must differ across a core reset, so that responses to requests from before
+  // the reset carry another tag and are dropped. The core reset alone steps it, and only a
+  // reset of both domains together clears it.
 
   logic [EPOCH_BITS-1:0] epoch_q;
   logic                  reset_seen_q;
 
   always_ff @(posedge clk) begin
     reset_seen_q <= rst_n;
-    if (reset_seen_q && !rst_n) begin
+    if (!rst_n && reg_reset) begin
+      epoch_q <= '0;
+    end else if (reset_seen_q && !rst_n) begin
       epoch_q <= epoch_q + EPOCH_BITS'(1);
     end
   end

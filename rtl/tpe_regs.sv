@@ -61,7 +61,8 @@ module tpe_regs
   input  logic        count_pl_hit,
   input  logic        count_pl_miss,
   input  logic        count_ctx_drop,
-  input  logic        count_discard
+  input  logic        count_discard,
+  output logic        reg_reset
 );
 
   logic              req;
@@ -200,5 +201,10 @@ module tpe_regs
     .count    (count),
     .counters (counters)
   );
+
+  // Register reset for the core's request generation
+  always_ff @(posedge reg_clk) begin
+    reg_reset <= !reg_rst_n;
+  end
 
 endmodule
