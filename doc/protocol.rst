@@ -50,10 +50,11 @@ Context requests and responses
 ------------------------------
 
 The request tag is ``{generation, slot}``, with the slot number in the low
-``log2(MISS_SLOTS)`` bits and the generation in the rest (5 bits at 8 slots).
-The generation is a reset epoch. It changes at every core reset, so it must be
-kept in flip-flops that ``rst_n`` does not clear. We keep it on ``clk``, cleared
-by ``reg_rst_n`` only and incremented in the first cycle of ``rst_n`` low. Because
+``ceil(log2(MISS_SLOTS))`` bits and the generation in the rest (5 bits at 6 or
+8 slots). The generation is a reset epoch. It changes at every core reset, so
+it must be kept in flip-flops that ``rst_n`` alone does not clear. We keep it on
+``clk``, cleared while ``rst_n`` and ``reg_rst_n`` are low together, and
+otherwise incremented by one in the first cycle of ``rst_n`` low. Because
 a slot is held until all its responses are back, the generation does not need
 to change when a slot is reused.
 

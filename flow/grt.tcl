@@ -16,7 +16,9 @@ global_route -congestion_iterations $grt_congestion_iterations -allow_congestion
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 repair_design -max_utilization $repair_max_utilization
-repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+if {$grt_repair_setup} {
+  repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 set_dont_use $hold_cells

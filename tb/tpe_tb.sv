@@ -812,6 +812,9 @@ module tpe_tb;
   logic [41:0]  nofetch_lo;
   logic [41:0]  nofetch_hi;
   longint       ctx_last_event;
+  bit           gen_known;
+  int           gen_expect;
+  string        gen_reason;
 
   function automatic bit [63:0] ctx_index(input logic kind, input logic [41:0] key);
     return {7'd0, kind, 14'd0, key};
@@ -828,6 +831,17 @@ module tpe_tb;
       index = ctx_index(ctx_req_kind, ctx_req_key);
       if (!ctx_req_kind && ctx_req_key[41:24] != 0)
         fail($sformatf("region request key %011h above bit 23", ctx_req_key));
+
+      // tag generation: 0 after a reset of both domains, one step per core reset alone
+      if (int'(ctx_req_tag[SLOT_BITS-1:0]) >= MISS_SLOTS)
+        fail($sformatf("context request tag %02h names slot %0d of %0d", ctx_req_tag,
+                       ctx_req_tag[SLOT_BITS-1:0], MISS_SLOTS));
+      if (gen_known && int'(ctx_req_tag >> SLOT_BITS) != gen_expect)
+        fail($sformatf("context request tag %02h carries generation %0d, expected %0d %s", ctx_req_tag,
+                       ctx_req_tag >> SLOT_BITS, gen_expect, gen_reason));
+      gen_expect = int'(ctx_req_tag >> SLOT_BITS);
+      gen_known = 1'b1;
+      gen_reason = "as the earlier requests since the last reset";
       if (nofetch_on && ctx_req_kind == nofetch_kind && ctx_req_key >= nofetch_lo && ctx_req_key <= nofetch_hi)
         fail($sformatf("%s %011h fetched, where the bench expects it cached", ctx_req_kind ? "page-list line" : "region",
                        ctx_req_key));
@@ -1129,10 +1143,12 @@ module tpe_tb;
           if (axil_awvalid && axil_awready) begin
             axi_aw_done = 1'b1;
             axil_awvalid <= 1'b0;
+            axil_awaddr <= rand_axi[11:0];
           end
           if (axil_wvalid && axil_wready) begin
             axi_w_done = 1'b1;
             axil_wvalid <= 1'b0;
+            axil_wdata <= xorshift(rand_axi);
           end
           if (axi_aw_done && axi_w_done) begin
             if (axi_nonblocking)
@@ -1144,6 +1160,8 @@ module tpe_tb;
           end
         end
         AXI_B: begin
+          axil_awaddr <= rand_axi[11:0];
+          axil_wdata <= xorshift(rand_axi);
           if (axil_bvalid && axil_bready) begin
             if (axil_bresp != 2'b00)
               fail($sformatf("write to %03h answered %0d", axi_addr, axil_bresp));
@@ -1159,11 +1177,13 @@ module tpe_tb;
         AXI_AR: begin
           if (axil_arvalid && axil_arready) begin
             axil_arvalid <= 1'b0;
+            axil_araddr <= rand_axi[23:12];
             axil_rready <= 1'b1;
             axi_state <= AXI_R;
           end
         end
         AXI_R: begin
+          axil_araddr <= rand_axi[23:12];
           if (axil_rvalid && axil_rready) begin
             if (axil_rresp != 2'b00)
               fail($sformatf("read of %03h answered %0d", axi_addr, axil_rresp));
@@ -1305,6 +1325,9 @@ module tpe_tb;
     int  reg_start;
     int  step;
     int  core_low;
+    int  core_end;
+    int  reg_end;
+    int  overlap;
     bit  core_on;
     bit  reg_on;
     bit  core_done;
@@ -1317,6 +1340,8 @@ module tpe_tb;
     core_on = 1'b0;
     reg_on = 1'b0;
     core_low = 0;
+    core_end = core_start;
+    reg_end = reg_start;
     step = 0;
     while (!(core_done && reg_done)) begin
       if (!core_done && !core_on && step == core_start) begin
@@ -1358,12 +1383,31 @@ module tpe_tb;
         rst_n = 1'b1;
         core_on = 1'b0;
         core_done = 1'b1;
+        core_end = step;
       end
       if (reg_on && reg_edges - reg_mark >= reg_cycles) begin
         reg_rst_n = 1'b1;
         reg_on = 1'b0;
         reg_done = 1'b1;
+        reg_end = step;
       end
+    end
+
+    // Expected tag generation. Resets that overlap or lie apart by fewer than 4 clk cycles
+    // leave it unjudged until the next request, because "low together" is then a matter of
+    // which edge samples which reset.
+    overlap = (core_end < reg_end ? core_end : reg_end) - (core_start > reg_start ? core_start : reg_start);
+    if ((flags & F_CORE) && (flags & F_REG) && overlap >= 4) begin
+      gen_known = 1'b1;
+      gen_expect = 0;
+      gen_reason = "after a reset of both domains";
+    end else if ((flags & F_CORE) && (!(flags & F_REG) || overlap <= -4)) begin
+      gen_expect = (gen_expect + 1) % (1 << GEN_BITS);
+      gen_reason = "after a core reset alone";
+    end else if (flags & F_CORE) begin
+      gen_known = 1'b0;
+    end else begin
+      gen_reason = "across a register reset alone";
     end
   endtask
 
@@ -1485,9 +1529,12 @@ module tpe_tb;
         end
         OP_CTX_RELEASE: begin
           int released;
+          bit by_key;
           released = 0;
+          by_key = (op_flags(op) & F_BY_KEY) != 0;
           foreach (ctx_out[i]) begin
-            if (ctx_out[i].held && (op_a(op) == 0 || released < int'(op_a(op)))) begin
+            if (ctx_out[i].held && (op_a(op) == 0 || released < int'(op_a(op))) &&
+                (!by_key || (ctx_out[i].kind == op_w(op)[64] && ctx_out[i].key == op_w(op)[41:0]))) begin
               ctx_out[i].held = 1'b0;
               ctx_out[i].due = cycle + 1 + released;
               released++;
@@ -1667,6 +1714,9 @@ module tpe_tb;
     nofetch_lo = '0;
     nofetch_hi = '0;
     ctx_last_event = 0;
+    gen_known = 1'b0;
+    gen_expect = 0;
+    gen_reason = "";
     axi_state = AXI_IDLE;
     axi_pending = 1'b0;
     axi_busy = 1'b0;

@@ -33,6 +33,7 @@ localparam int F_RESET_RULE  = 4;
 localparam int F_HOLD        = 1;
 localparam int F_KEEP_CTX    = 2;
 localparam int F_REGION      = 2;
+localparam int F_BY_KEY      = 1;
 localparam int F_CORE        = 1;
 localparam int F_REG         = 2;
 
@@ -62,6 +63,11 @@ localparam int MAX_CTX   = 2048;
 localparam int MAX_SEGS  = 4096;
 localparam int MAX_PAY   = 8192;
 localparam int MAX_TCP   = 4096;
+
+// Context request tag: generation above the slot number
+localparam int MISS_SLOTS = 6;
+localparam int SLOT_BITS  = $clog2(MISS_SLOTS);
+localparam int GEN_BITS   = 8 - SLOT_BITS;
 
 // Latency bound of a hit and the walk after the core reset
 localparam int HIT_LATENCY_MAX = 12;

@@ -47,6 +47,7 @@ F_RESET_RULE = 4
 F_HOLD = 1
 F_KEEP_CTX = 2
 F_REGION = 2
+F_BY_KEY = 1
 F_CORE = 1
 F_REG = 2
 
@@ -59,6 +60,9 @@ SRC_DISCARD = 4
 SRC_CTX_DROP = 5
 SRC_ERR_LOST = 6
 SRC_IRQ_ENABLE = 7
+
+# Miss slots of the design, as the specification gives them
+MISS_SLOTS = 6
 
 MEASURE_THROUGHPUT = 1
 MEASURE_INTERVAL = 2
@@ -258,7 +262,7 @@ class Case:
 
     def region(self, pages=4, page_shift=12, base_offset=0, pd=None, write_ok=1, read_rsp_ok=1,
                odd_start=False, valid=1, key=None, index=None, load=True, line_errors=(),
-               region_error=False, length=None, garbage_low=True):
+               region_error=False, length=None, garbage_low=True, first_line=None):
         size = 1 << page_shift
         index = self.alloc_index() if index is None else index
         key = self.rng.randrange(256) if key is None else key
@@ -266,7 +270,11 @@ class Case:
         if length is None:
             length = pages * size - (base_offset & (size - 1))
         lines_needed = (pages + int(odd_start) + 1) // 2
-        first_line = self.alloc_lines(lines_needed)
+        if first_line is None:
+            first_line = self.alloc_lines(lines_needed)
+        else:
+            for k in range(lines_needed):
+                self.line_sets[(first_line + k) % 256].add(first_line + k)
         pl_first = first_line * 2 + int(odd_start)
         entry = m.Region(base=base, length=length, key=key,
                          pd=self.rng.randrange(1 << 16) if pd is None else pd,
@@ -455,6 +463,10 @@ class Case:
     def release(self, count=0):
         """Let held context responses go, the oldest count of them (all for 0), one a cycle."""
         self.op(OP_CTX_RELEASE, a=count)
+
+    def release_key(self, key, line=True):
+        """Let the held responses to one key go."""
+        self.op(OP_CTX_RELEASE, F_BY_KEY, w=key | int(line) << 64)
 
     def nofetch(self, first=None, last=None, region=False):
         """Fail on a fetch of these keys until the next call without keys."""
@@ -966,6 +978,61 @@ def errors():
     case.send(conns[16])
     case.send_bytes(900, 1234, bytes(rng.randrange(256) for _ in range(97)))
     case.drain()
+
+    # A crossing segment that misses both of its lines, the second answered first with an error
+    case.note(6)
+    conn = conns[17]
+    for region_hit in (True, False):
+        for gap in (0, 3, 30):
+            region = case.region(pages=4, pd=case.pd[conn], odd_start=True, load=False)
+            near, far = region.lines()[0], region.lines()[1]
+            case.install_region(region, line_errors={far})
+            case.load_ctx()
+            if region_hit:
+                warm(case, conn, region, pages=[3])
+                case.drain()
+            case.ctx_mode(5, 10, hold=True)
+            tcp = case.tagged_segment(conn, region, region.to(0, 4096 - 60), 200, last=gap & 1)
+            case.op(OP_WAIT_DESC, a=tcp)
+            if not region_hit:
+                case.wait(30)
+                case.release_key(region.index, line=False)
+            case.wait(40)
+            case.release_key(far)
+            case.wait(gap)
+            case.release_key(near)
+            case.ctx_mode(4, 30)
+            case.drain()
+
+    # The same, where the segment had joined another segment's region fetch and finds its
+    # entry evicted when it replays after the line responses, so that it fetches it again
+    case.note(7)
+    conn, filler_conn = conns[17], conns[18]
+    for gap in (0, 30):
+        region = case.region(pages=4, pd=case.pd[conn], odd_start=True, load=False)
+        near, far, other_line = region.lines()[0:3]
+        case.install_region(region, line_errors={far})
+        fillers = [case.region(pages=2, pd=case.pd[filler_conn],
+                               index=rng.randrange(1, 1 << 18) << 6 | (region.index & 63))
+                   for _ in range(8)]
+        case.load_ctx()
+        case.ctx_mode(5, 10, hold=True)
+        case.tagged_segment(conn, region, region.to(3, 64), 64)
+        tcp = case.tagged_segment(conn, region, region.to(0, 4096 - 60), 200)
+        case.op(OP_WAIT_DESC, a=tcp)
+        case.wait(30)
+        case.release_key(region.index, line=False)
+        case.wait(40)
+        case.ctx_mode(5, 10)
+        for filler in fillers:
+            case.tagged_segment(filler_conn, filler, filler.to(0, 128), 64)
+        case.wait(400)
+        case.release_key(far)
+        case.wait(gap)
+        case.release_key(near)
+        case.wait(100)
+        case.release_key(other_line)
+        case.drain()
     return finish(case)
 
 
@@ -1195,6 +1262,38 @@ def pages():
     case.wait(100)
     case.plc_mode(100)
     case.drain()
+
+    # Every slot taken, then a crossing segment whose second line misses, so that it is
+    # cancelled after its first command, with crossing hits right behind it
+    case.note(5)
+    head_conn, behind_conn, blocker_conn = conns[5], conns[6], conns[7]
+    head = case.region(pages=4, pd=case.pd[head_conn])
+    behind = case.region(pages=4, pd=case.pd[behind_conn])
+    case.load_ctx()
+    case.no_latency = True
+    for _ in range(2):
+        warm(case, head_conn, head, pages=[0])
+        warm(case, behind_conn, behind)
+        case.drain()
+        blockers = [case.region(pages=2, pd=case.pd[blocker_conn]) for _ in range(MISS_SLOTS)]
+        case.load_ctx()
+        case.ctx_mode(5, 10, hold=True)
+        for region in blockers:
+            case.tagged_segment(blocker_conn, region, region.to(0, 64), 64)
+        case.wait(40)
+        case.tagged_segment(head_conn, head, head.to(1, 4096 - 20), 40, last=0)
+        for k in range(3):
+            case.tagged_segment(behind_conn, behind, behind.to(k, 4096 - 4), 8, last=k & 1)
+        case.wait(100)
+        case.release()
+        case.ctx_mode(4, 30)
+        case.drain()
+        # a new page list, so that the second line misses again in the next round
+        head.entry.pl_first = case.alloc_lines(2) * 2
+        case.install_region(head)
+        case.load_ctx()
+        case.inval(head.stag, deregister=False)
+        case.drain()
     return finish(case)
 
 
@@ -1329,6 +1428,34 @@ def inval():
         case.inval(target.stag, deregister=False)
         case.tagged_segment(conns[0], target, target.to(1, 64), 64)
         case.drain()
+
+    # Two regions whose page-list lines share sets, so that one of them sits in way 1. Each
+    # page list is rewritten in place and made visible by an INVAL.
+    case.note(6)
+    case.ctx_mode(4, 20)
+    lower = case.region(pages=4, pd=pd)
+    first = lower.entry.pl_first >> 1
+    upper = case.region(pages=4, pd=pd, first_line=rng.randrange(1, 1 << 33) << 8 | (first & 0xFF))
+    case.load_ctx()
+    case.no_latency = True
+    warm(case, conns[0], lower)
+    warm(case, conns[1], upper)
+    case.drain()
+    for region, conn, other, other_conn in ((lower, conns[0], upper, conns[1]),
+                                            (upper, conns[1], lower, conns[0])):
+        size = region.size
+        region.pages = [rng.randrange(1 << 52) << 12 & ~(size - 1) & m.MASK64 | rng.randrange(size)
+                        for _ in region.pages]
+        case.install_region(region)
+        case.load_ctx()
+        case.inval(region.stag, deregister=False)
+        case.nofetch(other.lines()[0], other.lines()[-1])
+        for page in range(4):
+            case.tagged_segment(conn, region, region.to(page, 300), 64)
+            case.tagged_segment(other_conn, other, other.to(page, 900), 32)
+        case.drain()
+        case.nofetch()
+    case.no_latency = False
 
     # An STag that is not cached, and one that was never registered
     case.note(4)
@@ -1473,12 +1600,66 @@ def reset_core():
         case.ctx_mode(4, 20)
         case.drain()
         case.check_counters()
+
+    # A line fetch out in a slot behind other held fetches at the reset, and as the first miss
+    # after the walk a segment on that line
+    case.note(6)
+    owner, blocker = conns[2], conns[3]
+    for conn in (owner, blocker):
+        case.setup(conn)
+    kept = case.region(pages=4, pd=case.pd[owner])
+    held = [case.region(pages=2, pd=case.pd[blocker]) for _ in range(2)]
+    case.load_ctx()
+    warm(case, owner, kept, pages=[0])
+    case.drain()
+    case.ctx_mode(5, 10, hold=True)
+    for region in held:
+        case.tagged_segment(blocker, region, region.to(0, 64), 64)
+    tcp = case.tagged_segment(owner, kept, kept.to(2, 64), 64)
+    case.op(OP_WAIT_DESC, a=tcp)
+    case.wait(30)
+    case.reset(core=True)
+    case.ctx_mode(5, 10)
+    case.setup(owner, pd=kept.entry.pd)
+    case.tagged_segment(owner, kept, kept.to(3, 64), 64)
+    case.wait(60)
+    case.release()
+    case.drain()
+    case.check_counters()
+
+    # A region entry cached before the reset and changed in context memory during the walk
+    case.note(7)
+    moved = case.region(pages=2, pd=case.pd[owner])
+    case.load_ctx()
+    warm(case, owner, moved)
+    case.drain()
+    case.reset(core=True)
+    case.reregister(moved)
+    case.load_ctx()
+    case.setup(owner, pd=moved.entry.pd)
+    case.tagged_segment(owner, moved, moved.to(1, 64), 64)
+    case.drain()
+    case.check_counters()
+
+    # The reset in each cycle around a CRC error, which must then read 0
+    case.note(8)
+    for delay in range(2, 18):
+        case.setup(owner)
+        tcp = case.untagged_segment(owner, 100, crc_error=True)
+        case.op(OP_WAIT_DESC, a=tcp)
+        case.wait(delay)
+        case.reset(core=True)
+        case.bring_up()
+        case.reg_read(m.REG_CTR_CRC_ERR, 0)
     return finish(case)
 
 
 def reset_reg():
     case = Case("reset_reg", 808)
     rng = case.rng
+    case.bring_up()
+    # a core reset alone first, so that the tag generation is not 0 when the register resets come
+    case.reset(core=True)
     case.bring_up()
     case.reg_write(m.REG_IRQ_ENABLE, 0x7FE)
     case.ctx_mode(4, 30)
