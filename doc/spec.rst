@@ -102,9 +102,12 @@ Cycle   Stage
 8       page-list read of the first line, tag compare, first host
         address, second line's address at the pins when the pages
         straddle lines
-9       first command, page-list read of the second line
-10      second command of a page-crossing segment
-11, 12  reserve
+9       slot decision and first command built and registered in the
+        placement unit, page-list read of the second line
+10      first command through the output arbitration, second command
+        of a page-crossing segment built and registered
+11      second command through the output arbitration
+12      reserve
 ======= ==================================================================
 
 A macro samples its address and control at the end of the cycle before its
@@ -112,7 +115,11 @@ read, and they must come from a register through nothing but hold padding and
 at most one mux (see Stage budgets). The region read can follow the DDP header
 register directly. The page-list set index is only known at the end of cycle
 6, which makes cycle 7 a padding stage and puts the page-list reads in cycles 8
-and 9. Ten cycles are used, and 2 of the 12 are kept in reserve.
+and 9. The built command is registered ahead of the output queue and its
+arbitration, because the slot decision, the command build and the arbitration
+together missed the cycle after placement. That takes one of the two reserve
+cycles, so 11 cycles are used and 1 of the 12 is kept in reserve. Counted to the
+``plc_`` register, the testbench's longest hit takes 12 cycles.
 
 The page index is the longest computation. The set index needs only entry
 number bits [8:1], and the low 9 bits of ``pl_first + page index`` depend only
@@ -268,7 +275,11 @@ Resets are synchronous and active low, ``rst_n`` on ``clk`` and ``reg_rst_n``
 on ``reg_clk``. Each clears only its own domain and holds that domain's ports
 not ready. After ``rst_n`` the core clears its valid bits, walks the 256 rows
 of each bank in 260 cycles, and then raises core-ready. Until then the
-AXI4-Lite slave holds its readies low. Requests between the domains are
+AXI4-Lite slave holds its readies low. The core takes ``rst_n`` through one
+register, so that the reset tree has a whole cycle to reach the flops across
+the die, and its reset and walk follow the port by a cycle. The ready and valid
+registers of the ports take ``rst_n`` directly and are low from the first edge
+of the reset. Requests between the domains are
 four-phase, and the register domain starts one only when the core shows neither acknowledge
 nor busy. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4
 ``reg_clk`` cycles for ``reg_rst_n``. The first spans four ``reg_clk`` edges, so

@@ -124,9 +124,20 @@ module tpe
 
   assign scan_out = '0;
 
+  // Core reset register
+  // The core takes its reset from a register, a cycle after the port, so that the reset tree
+  // has a whole cycle to reach every flop. The ready and valid registers of the ports take the
+  // port directly, because they must be low from the first edge of the reset.
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   tpe_stream u_stream (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n),
+    .port_rst_n      (rst_n),
     .scan_en         (scan_en),
     .rx_hdr_valid    (rx_hdr_valid),
     .rx_hdr_ready    (rx_hdr_ready),
@@ -167,8 +178,9 @@ module tpe
     .MISS_SLOTS (MISS_SLOTS)
   ) u_lookup (
     .clk            (clk),
-    .rst_n          (rst_n),
     .reg_reset      (reg_reset),
+    .rst_n          (core_rst_n),
+    .port_rst_n     (rst_n),
     .scan_en        (scan_en),
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
@@ -214,7 +226,8 @@ module tpe
   tpe_regs u_regs (
     .reg_reset        (reg_reset),
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
+    .port_rst_n       (rst_n),
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_rst_n),
     .scan_en          (scan_en),

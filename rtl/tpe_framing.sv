@@ -13,6 +13,7 @@ module tpe_framing
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         core_ready,
   // descriptors and payload beats
@@ -131,8 +132,15 @@ module tpe_framing
   assign ring_free = ring_used[free_ptr] && ring_beats_done[free_ptr] && ring_pre_done[free_ptr];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       rx_hdr_ready <= 1'b0;
+    end else begin
+      rx_hdr_ready <= read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       alloc_ptr <= 2'd0;
       free_ptr <= 2'd0;
       take_slot <= 2'd0;
@@ -143,7 +151,6 @@ module tpe_framing
       ring_taken <= 4'd0;
       ring_row_ok <= 4'd0;
     end else begin
-      rx_hdr_ready <= read_grant;
       row_slot_1 <= alloc_ptr;
       row_slot_2 <= row_slot_1;
       if (read_grant) begin
@@ -173,8 +180,11 @@ module tpe_framing
       ring_seq[alloc_ptr] <= rx_hdr_seq;
       ring_len[alloc_ptr] <= rx_hdr_len;
     end
-    if (hdr_take) begin
-      ring_end[take_slot] <= ring_seq[take_slot] + 32'(ring_len[take_slot]);
+    // Each slot adds its own end, so that no slot mux stands before the adder
+    for (int i = 0; i < 4; i++) begin
+      if (hdr_take && take_slot == 2'(i)) begin
+        ring_end[i] <= ring_seq[i] + 32'(ring_len[i]);
+      end
     end
   end
 
@@ -292,6 +302,38 @@ module tpe_framing
     end
   end
 
+  // Whether the run fits the beat, whole or in part. For the first beat, mark_low < n holds
+  // when the phase lies in the window [seq, seq + n) modulo 32, whose ends are known early.
+  logic [5:0] window_end_any;
+  logic [5:0] window_end_four;
+  logic       first_fits_any;
+  logic       first_fits_four;
+  logic       fits_any;
+  logic       fits_four;
+
+  assign window_end_any = {1'b0, beat_seq[4:0]} + beat_raw;
+  assign window_end_four = {1'b0, beat_seq[4:0]} + beat_raw - 6'd3;
+
+  always_comb begin
+    if (beat_raw == 6'd32) begin
+      first_fits_any = 1'b1;
+    end else if (window_end_any[5]) begin
+      first_fits_any = beat_phase[4:0] >= beat_seq[4:0] || beat_phase[4:0] < window_end_any[4:0];
+    end else begin
+      first_fits_any = beat_phase[4:0] >= beat_seq[4:0] && beat_phase[4:0] < window_end_any[4:0];
+    end
+    if (beat_raw < 6'd4) begin
+      first_fits_four = 1'b0;
+    end else if (window_end_four[5]) begin
+      first_fits_four = beat_phase[4:0] >= beat_seq[4:0] || beat_phase[4:0] < window_end_four[4:0];
+    end else begin
+      first_fits_four = beat_phase[4:0] >= beat_seq[4:0] && beat_phase[4:0] < window_end_four[4:0];
+    end
+  end
+
+  assign fits_any = beat_first ? first_fits_any : ({1'b0, mark_low} < beat_raw);
+  assign fits_four = beat_first ? first_fits_four : ({2'b00, mark_low} + 7'd4 <= {1'b0, beat_raw});
+
   assign run_tail = mark_low[2:0] - 3'd4;
 
   always_comb begin
@@ -299,9 +341,9 @@ module tpe_framing
     run_length = 3'd0;
     if (beat_strip && mark_near) begin
       run_start = mark_low;
-      if ({2'b00, mark_low} + 7'd4 <= {1'b0, beat_raw}) begin
+      if (fits_four) begin
         run_length = 3'd4;
-      end else if ({1'b0, mark_low} < beat_raw) begin
+      end else if (fits_any) begin
         run_length = 3'(beat_raw - {1'b0, mark_low});
       end
     end else if (beat_strip && mark_behind) begin
@@ -344,8 +386,15 @@ module tpe_framing
                       || (open_next == 3'd1 && (active_next ? left_next : waiting_len) <= 14'd32);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       rx_ready <= 1'b0;
+    end else begin
+      rx_ready <= core_ready && (active_next || taken_next) && s0_fill_next <= 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       intake_near_end <= 1'b1;
       beat_ptr <= 2'd0;
       cur_active <= 1'b0;
@@ -355,7 +404,6 @@ module tpe_framing
       cur_off <= 14'd0;
       ring_beats_done <= 4'd0;
     end else begin
-      rx_ready <= core_ready && (active_next || taken_next) && s0_fill_next <= 2'd1;
       intake_near_end <= near_end_next && s0_fill_next <= 2'd1;
       if (beat_take) begin
         cur_active <= !beat_last;
@@ -810,6 +858,7 @@ module tpe_framing
   logic [4:0]        hlen;
   logic [5:0]        hlen2;
   logic [6:0]        known;
+  logic [6:0]        known_held;
   logic              complete;
   logic              framing_ok;
   logic              len_inc;
@@ -847,20 +896,24 @@ module tpe_framing
   assign tagged_hdr = fb[2][7];
   assign hlen = tagged_hdr ? 5'd14 : 5'd18;
   assign hlen2 = tagged_hdr ? 6'd16 : 6'd20;
+  // A header is captured before its FPDU starts, and no segment ends in a capture pass, so a
+  // pass with f_cap set never loads a segment: its window offset and known count come straight
+  // from the held state, and everything below that only such a pass uses is taken from there.
   assign known = 7'(sb_count) + es_kmf;
-  assign complete = known >= 7'(hlen2);
+  assign known_held = 7'(sb_count) + f_kmf;
+  assign complete = known_held >= 7'(hlen2);
   assign framing_ok = fb[2][1:0] == 2'b01 && fb[3][7:6] == 2'b01 && ulen >= 16'(hlen);
   assign len_inc = ulen[1:0] == 2'b11;
   assign len_big = ulen[15:6] != 10'd0;
   assign len_small = {ulen[5:2] + 5'(len_inc), 2'b00} + 7'd8;
-  assign term_h = !len_big && len_small <= known;
-  assign end_h = 6'(len_small - es_kmf);
+  assign term_h = !len_big && len_small <= known_held;
+  assign end_h = 6'(len_small - f_kmf);
   assign pad_h = 2'd2 - ulen[1:0];
-  assign pay_start_h = 7'(hlen2) - es_kmf;
+  assign pay_start_h = 7'(hlen2) - f_kmf;
   assign pay_len_h = ulen[5:0] - 6'(hlen);
-  assign pay_all_h = ulen + 16'd2 <= 16'(known);
+  assign pay_all_h = ulen + 16'd2 <= 16'(known_held);
   assign pay_count_h = pay_all_h ? pay_len_h : 6'(7'(sb_count) - pay_start_h);
-  assign rem_h = {{1'b0, ulen[15:2]} + 15'(len_inc), 2'b00} + 17'd8 - 17'(known);
+  assign rem_h = {{1'b0, ulen[15:2]} + 15'(len_inc), 2'b00} + 17'd8 - 17'(known_held);
 
   // FPDU body
   logic [16:0] rem_c;
@@ -969,7 +1022,7 @@ module tpe_framing
     nx_cap = 1'b0;
     capture = 1'b0;
     cj_v = 1'b0;
-    cj_first = es_off[4:0];
+    cj_first = f_off[4:0];
     cj_count = 6'd0;
     cj_start = 1'b0;
     cj_resume = load;
@@ -983,7 +1036,6 @@ module tpe_framing
     pj_host = 1'b0;
     pj_last = 1'b0;
     pj_flush = 1'b0;
-    data_source = 2'd0;
     hdr_load = 1'b0;
     err_load = 1'b0;
     err_code_n = ERR_FRAMING;
@@ -1001,7 +1053,6 @@ module tpe_framing
       pj_seg = load ? g_seg : t_host_seg;
       pj_host = 1'b1;
       pj_last = sb_last;
-      data_source = 2'd1;
       adv = 1'b1;
       if (load) begin
         seg_take = 1'b1;
@@ -1045,7 +1096,6 @@ module tpe_framing
         cj_count = {1'b0, es_kmf[4:0]};
         cj_start = 1'b1;
         cj_resume = 1'b0;
-        data_source = 2'd3;
       end
     end else begin
       // an FPDU starts here, or its header continues into this beat
@@ -1070,7 +1120,6 @@ module tpe_framing
           pj_count = sb_nraw - raw_first;
           pj_host = 1'b1;
           pj_last = sb_last;
-          data_source = 2'd1;
           adv = 1'b1;
         end else begin
           cj_v = 1'b1;
@@ -1081,12 +1130,11 @@ module tpe_framing
             pj_first = f_rstart[4:0];
             pj_count = nraw_prev - f_rstart;
             pj_host = 1'b1;
-            data_source = 2'd2;
           end
         end
       end else if (complete) begin
         cj_v = 1'b1;
-        cj_count = crc_end_h - es_off;
+        cj_count = crc_end_h - f_off;
         cj_start = boundary;
         cj_resume = 1'b0;
         cj_end = term_h;
@@ -1112,7 +1160,7 @@ module tpe_framing
       end else if (!sb_last || !split_full) begin
         // header cut by the beat end or by the segment end
         nx_phase = HEADER;
-        nx_hk = known[4:0];
+        nx_hk = known_held[4:0];
         split_insert = sb_last;
         adv = 1'b1;
       end else begin
@@ -1130,7 +1178,6 @@ module tpe_framing
           pj_count = sb_nraw - raw_first;
           pj_host = 1'b1;
           pj_last = 1'b1;
-          data_source = 2'd1;
           adv = 1'b1;
         end else begin
           cj_v = 1'b1;
@@ -1140,9 +1187,27 @@ module tpe_framing
           pj_first = f_rstart[4:0];
           pj_count = nraw_prev - f_rstart;
           pj_host = 1'b1;
-          data_source = 2'd2;
         end
       end
+    end
+  end
+
+  // Job data source. Only the passes that load the job register need the right source, so
+  // the select leaves out the header and split-table checks: a capture pass takes the header
+  // window, and an abort takes the previous beat, whose bytes the CRC unit drops.
+  always_comb begin
+    if (cx_host) begin
+      data_source = 2'd1;
+    end else if (es_phase == BODY) begin
+      data_source = 2'd0;
+    end else if (!f_cap) begin
+      data_source = 2'd3;
+    end else if (complete && framing_ok) begin
+      data_source = 2'd0;
+    end else if (boundary) begin
+      data_source = 2'd1;
+    end else begin
+      data_source = 2'd2;
     end
   end
 
@@ -1411,6 +1476,7 @@ module tpe_framing
   tpe_pay_pack u_pack (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .scan_en       (scan_en),
     .in_valid      (job_pay),
     .in_ready      (pay_in_ready),
@@ -1490,7 +1556,7 @@ module tpe_framing
     .release_index (live ? t_split_index : sb_split_index),
     .insert_valid  (go && split_insert),
     .insert_conn   (cx_conn),
-    .insert_count  (known[4:0]),
+    .insert_count  (known_held[4:0]),
     .insert_bytes  (fb),
     .insert_index  (split_insert_index),
     .clear_valid   (win_cleared),

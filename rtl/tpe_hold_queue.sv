@@ -137,7 +137,8 @@ module tpe_hold_queue
     logic     next_first_sent;
     logic     next_killed;
 
-    assign write_in = accept && (count_after_retire == COUNT_BITS'(i));
+    // The slot decision's retire comes late, so it only chooses between two ready compares
+    assign write_in = accept && (retire ? (count_q == COUNT_BITS'(i + 1)) : (count_q == COUNT_BITS'(i)));
 
     if (i + 1 < DEPTH) begin : g_next
       assign shift_in = retire && (COUNT_BITS'(i + 1) < count_q);

@@ -9,6 +9,7 @@ module tpe_lookup
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reg_reset,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         hdr_valid,
@@ -116,6 +117,7 @@ module tpe_lookup
   logic          check_two_lines;
   logic          check_half;
   logic [41:0]   check_line;
+  logic [41:0]   check_line_next;
   logic [12:0]   check_first_bytes;
   logic [12:0]   check_second_len;
   logic [20:0]   check_mask;
@@ -146,6 +148,7 @@ module tpe_lookup
     .check_two_lines   (check_two_lines),
     .check_half        (check_half),
     .check_line        (check_line),
+    .check_line_next   (check_line_next),
     .check_first_bytes (check_first_bytes),
     .check_second_len  (check_second_len),
     .check_mask        (check_mask),
@@ -235,6 +238,7 @@ module tpe_lookup
     .clk               (clk),
     .rst_n             (rst_n),
     .reg_reset         (reg_reset),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .hdr_valid         (hdr_valid),
     .hdr_ready         (hdr_ready),
@@ -270,6 +274,7 @@ module tpe_lookup
     .check_two_lines   (check_two_lines),
     .check_half        (check_half),
     .check_line        (check_line),
+    .check_line_next   (check_line_next),
     .check_first_bytes (check_first_bytes),
     .check_second_len  (check_second_len),
     .check_mask        (check_mask),
@@ -345,6 +350,7 @@ module tpe_lookup
   tpe_placement u_placement (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .pipe_valid       (pipe_valid),
     .pipe_soon        (pipe_soon),

@@ -20,6 +20,7 @@ module tpe_miss
   input  logic          clk,
   input  logic          rst_n,
   input  logic          reg_reset,
+  input  logic          port_rst_n,
   input  logic          scan_en,
 
   input  logic          hdr_valid,
@@ -62,6 +63,7 @@ module tpe_miss
   input  logic          check_two_lines,
   input  logic          check_half,
   input  logic [41:0]   check_line,
+  input  logic [41:0]   check_line_next,
   input  logic [12:0]   check_first_bytes,
   input  logic [12:0]   check_second_len,
   input  logic [20:0]   check_mask,
@@ -177,8 +179,32 @@ module tpe_miss
     return result;
   endfunction
 
-  function automatic slot_index_t next_slot(slot_index_t index);
-    return (int'(index) == MISS_SLOTS - 1) ? '0 : index + slot_index_t'(1);
+  // Round-robin picks in one-hot form: the lowest request above the last pick, else the lowest
+  function automatic logic [MISS_SLOTS-1:0] lowest(logic [MISS_SLOTS-1:0] request);
+    return request & (~request + MISS_SLOTS'(1));
+  endfunction
+
+  function automatic logic [MISS_SLOTS-1:0] above(logic [MISS_SLOTS-1:0] select);
+    return ~(select | (select - MISS_SLOTS'(1)));
+  endfunction
+
+  // With no request the pick moves on by one slot, as an index pick does
+  function automatic logic [MISS_SLOTS-1:0] round_robin(logic [MISS_SLOTS-1:0] request, logic [MISS_SLOTS-1:0] last);
+    logic [MISS_SLOTS-1:0] upper;
+    upper = request & above(last);
+    if (request == '0) begin
+      return {last[MISS_SLOTS-2:0], last[MISS_SLOTS-1]};
+    end
+    return (|upper) ? lowest(upper) : lowest(request);
+  endfunction
+
+  function automatic slot_index_t encode(logic [MISS_SLOTS-1:0] select);
+    slot_index_t result;
+    result = '0;
+    for (int k = 0; k < MISS_SLOTS; k++) begin
+      result = result | (slot_index_t'(k) & {$bits(slot_index_t){select[k]}});
+    end
+    return result;
   endfunction
 
   // Slot reads: a one-hot select and an AND-OR of the slots' fields, which maps to far less
@@ -291,7 +317,7 @@ module tpe_miss
   end
 
   always_ff @(posedge clk) begin
-    ctx_rsp_ready <= rst_n;
+    ctx_rsp_ready <= port_rst_n;
   end
 
   // Slots
@@ -385,7 +411,8 @@ module tpe_miss
 
   // Response register
   logic                  rsp_valid_q;
-  logic [7:0]            rsp_tag_q;
+  logic [MISS_SLOTS-1:0] rsp_select_q;
+  logic                  rsp_slot_ok_q;
   logic                  rsp_kind_q;
   logic [41:0]           rsp_key_q;
   logic                  rsp_error_q;
@@ -547,8 +574,10 @@ module tpe_miss
   ddp_hdr_t    replay_hdr;
 
   logic [MISS_SLOTS-1:0] replay_select;
+  logic [MISS_SLOTS-1:0] replay_select_q;
 
-  assign replay_select = one_hot(replay_pick_q);
+  assign replay_select = replay_select_q;
+  assign replay_pick_q = encode(replay_select_q);
   assign replay_ok = replay_pick_valid_q && (|(s_replay_ready & replay_select));
   assign replay_hdr = select_hdr(s_hdr, replay_select);
 
@@ -606,22 +635,17 @@ module tpe_miss
 
   assign credit_take = take_new ? new_need : 2'd0;
 
-  always_comb begin
-    issue_slot = '0;
-    if (take_replay) begin
-      issue_slot[replay_pick_q] = 1'b1;
-    end
-  end
+  assign issue_slot = take_replay ? replay_select_q : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_pick_valid_q <= 1'b0;
-      replay_pick_q <= '0;
+      replay_select_q <= MISS_SLOTS'(1);
     end else if (!replay_ok || take_replay) begin
       logic [MISS_SLOTS-1:0] others;
       others = s_replay_ready & ~issue_slot;
       replay_pick_valid_q <= |others;
-      replay_pick_q <= pick(others, next_slot(replay_pick_q));
+      replay_select_q <= round_robin(others, replay_select_q);
     end
   end
 
@@ -681,7 +705,6 @@ module tpe_miss
   logic        inval_read_now;
   slot_index_t inval_slot_q;
   slot_index_t install_pick;
-  slot_index_t region_select;
 
   logic [MISS_SLOTS-1:0] t5_select;
   logic [MISS_SLOTS-1:0] t6_select;
@@ -690,8 +713,7 @@ module tpe_miss
   assign t5_select = one_hot(t5_q.slot);
   assign t6_select = one_hot(t6_q.slot);
   assign override_now = t5_q.valid && t5_q.replay && (|(s_have_region & t5_select));
-  assign region_select = override_now ? t5_q.slot : (inval_read_now ? inval_slot_q : install_pick);
-  assign region_copy = select_region(s_region, one_hot(region_select));
+  assign region_copy = select_region(s_region, override_now ? t5_select : one_hot(inval_read_now ? inval_slot_q : install_pick));
 
   assign rc_override_valid = override_now;
   assign rc_override_entry = region_entry_t'({75'd0, region_copy});
@@ -921,7 +943,7 @@ module tpe_miss
 
   // The next line of the lookup being decided; protection holds its line for two cycles
   always_ff @(posedge clk) begin
-    line_next_q <= check_line + 42'd1;
+    line_next_q <= check_line_next;
   end
 
   assign line_next = line_next_q;
@@ -1143,8 +1165,8 @@ module tpe_miss
 
   logic [MISS_SLOTS-1:0] command_eligible;
   logic                  command_pick_valid_q;
-  slot_index_t           command_pick_q;
-  slot_index_t           command_slot;
+  logic [MISS_SLOTS-1:0] command_select_q;
+  logic [MISS_SLOTS-1:0] command_next;
 
   always_comb begin
     for (int k = 0; k < MISS_SLOTS; k++) begin
@@ -1155,8 +1177,7 @@ module tpe_miss
   logic [MISS_SLOTS-1:0] command_select;
   logic [1:0]            command_left;
 
-  assign command_slot = command_pick_q;
-  assign command_select = one_hot(command_slot);
+  assign command_select = command_select_q;
   assign command_left = select_2(s_left, command_select);
   assign slot_valid = command_pick_valid_q && (|(command_eligible & command_select));
   assign slot_hdr = select_hdr(s_hdr, command_select);
@@ -1179,39 +1200,55 @@ module tpe_miss
     slot_page = (slot_part == PART_SECOND) ? select_page(s_page2, command_select) : select_page(s_page1, command_select);
   end
 
-  always_comb begin
-    command_taken = '0;
-    if (slot_valid && slot_ready) begin
-      command_taken[command_slot] = 1'b1;
-    end
-  end
+  // The next pick is made both for a cycle in which the slot entry takes the command and for
+  // one in which it does not, so that slot_ready, which comes late from the placement unit's
+  // order compare, only chooses between them. A taken command implies slot_valid.
+  logic [MISS_SLOTS-1:0] command_next_held;
+  logic [MISS_SLOTS-1:0] command_next_taken;
+  logic                  command_move;
+
+  assign command_taken = slot_ready ? command_select_q : '0;
+  assign command_next_held = round_robin(command_eligible, command_select_q);
+  assign command_next_taken = round_robin(command_eligible & ~command_select_q, command_select_q);
+  assign command_next = slot_ready ? command_next_taken : command_next_held;
+  assign command_move = !slot_ready || (command_left == 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_pick_valid_q <= 1'b0;
-      command_pick_q <= '0;
-    end else if (!slot_valid || !slot_ready || (command_left == 2'd1)) begin
-      logic [MISS_SLOTS-1:0] candidates;
-      candidates = command_eligible & ~command_taken;
-      command_pick_valid_q <= |candidates;
-      command_pick_q <= pick(candidates, next_slot(command_pick_q));
+      command_select_q <= MISS_SLOTS'(1);
+    end else if (command_move) begin
+      command_pick_valid_q <= slot_ready ? (|(command_eligible & ~command_select_q)) : (|command_eligible);
+      command_select_q <= command_next;
     end
   end
 
   // Segment number and connection of the picked slot, registered with the pick for the
   // placement unit's order compare
+  logic [15:0] held_seg;
+  logic [9:0]  held_conn;
+  logic [15:0] taken_seg;
+  logic [9:0]  taken_conn;
+
+  always_comb begin
+    held_seg = '0;
+    held_conn = '0;
+    taken_seg = '0;
+    taken_conn = '0;
+    for (int k = 0; k < MISS_SLOTS; k++) begin
+      held_seg = held_seg | (s_hdr[k].seg & {16{command_next_held[k]}});
+      held_conn = held_conn | (s_hdr[k].conn & {10{command_next_held[k]}});
+      taken_seg = taken_seg | (s_hdr[k].seg & {16{command_next_taken[k]}});
+      taken_conn = taken_conn | (s_hdr[k].conn & {10{command_next_taken[k]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!slot_valid || !slot_ready || (command_left == 2'd1)) begin
-      logic [MISS_SLOTS-1:0] picked;
-      logic [15:0]           picked_seg;
-      logic [9:0]            picked_conn;
-      picked = one_hot(pick(command_eligible & ~command_taken, next_slot(command_pick_q)));
-      picked_seg = '0;
-      picked_conn = '0;
-      for (int k = 0; k < MISS_SLOTS; k++) begin
-        picked_seg = picked_seg | (s_hdr[k].seg & {16{picked[k]}});
-        picked_conn = picked_conn | (s_hdr[k].conn & {10{picked[k]}});
-      end
+    if (command_move) begin
+      logic [15:0] picked_seg;
+      logic [9:0]  picked_conn;
+      picked_seg = slot_ready ? taken_seg : held_seg;
+      picked_conn = slot_ready ? taken_conn : held_conn;
       slot_order_seg <= picked_seg;
       slot_order_conn <= picked_conn;
     end
@@ -1221,7 +1258,7 @@ module tpe_miss
 
   logic [MISS_SLOTS-1:0] request_want;
   logic [MISS_SLOTS-1:0] s_want_line_first;
-  slot_index_t           request_pick_q;
+  logic [MISS_SLOTS-1:0] request_last_q;
   slot_index_t           request_slot;
   logic                  request_load;
 
@@ -1236,8 +1273,8 @@ module tpe_miss
   logic                  request_first;
   logic [23:0]           request_stag_index;
 
-  assign request_slot = pick(request_want, request_pick_q);
-  assign request_select = one_hot(request_slot);
+  assign request_select = round_robin(request_want, request_last_q);
+  assign request_slot = encode(request_select);
   assign request_load = (|request_want) && (!ctx_req_valid || ctx_req_ready);
   assign request_region = |(s_want_region & request_select);
   assign request_first = |(s_want_line_first & request_select);
@@ -1252,26 +1289,34 @@ module tpe_miss
   always_comb begin
     sent_region = '0;
     sent_line = '0;
-    if (request_load) begin
-      if (request_region) begin
-        sent_region[request_slot] = 1'b1;
-      end else if (request_first) begin
-        sent_line[request_slot][0] = 1'b1;
-      end else begin
-        sent_line[request_slot][1] = 1'b1;
+    for (int k = 0; k < MISS_SLOTS; k++) begin
+      if (request_load && request_select[k]) begin
+        if (request_region) begin
+          sent_region[k] = 1'b1;
+        end else if (request_first) begin
+          sent_line[k][0] = 1'b1;
+        end else begin
+          sent_line[k][1] = 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       ctx_req_valid <= 1'b0;
-      request_pick_q <= '0;
     end else if (request_load) begin
       ctx_req_valid <= 1'b1;
-      request_pick_q <= next_slot(request_slot);
     end else if (ctx_req_ready) begin
       ctx_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_last_q <= MISS_SLOTS'(1) << (MISS_SLOTS - 1);
+    end else if (request_load) begin
+      request_last_q <= request_select;
     end
   end
 
@@ -1298,8 +1343,11 @@ module tpe_miss
     .gclk        (rsp_clk)
   );
 
+  // The tag is decoded and its generation checked as it is registered. The generation only
+  // changes at a core reset, which also clears the response's valid bit.
   always_ff @(posedge rsp_clk) begin
-    rsp_tag_q <= ctx_rsp_tag;
+    rsp_select_q <= one_hot(ctx_rsp_tag[SLOT_BITS-1:0]);
+    rsp_slot_ok_q <= (int'(ctx_rsp_tag[SLOT_BITS-1:0]) < MISS_SLOTS) && (ctx_rsp_tag[7:SLOT_BITS] == epoch_q);
     rsp_kind_q <= ctx_rsp_kind;
     rsp_key_q <= ctx_rsp_key;
     rsp_error_q <= ctx_rsp_error;
@@ -1314,8 +1362,6 @@ module tpe_miss
     end
   end
 
-  slot_index_t rsp_slot;
-  logic        rsp_slot_ok;
   logic        rsp_expected;
   logic        rsp_region_match;
   logic        rsp_first_match;
@@ -1334,27 +1380,20 @@ module tpe_miss
     end
   end
 
-  assign rsp_slot = rsp_tag_q[SLOT_BITS-1:0];
-  assign rsp_select = one_hot(rsp_slot);
+  assign rsp_select = rsp_select_q;
   assign rsp_stag_index = select_24(s_stag_index, rsp_select);
-  assign rsp_slot_ok = (int'(rsp_slot) < MISS_SLOTS) && (rsp_tag_q[7:SLOT_BITS] == epoch_q);
   assign rsp_expected = |((s_waiting | s_command_ready | s_draining) & rsp_select);
   assign rsp_region_match = !rsp_kind_q && (|(s_out_region & rsp_select))
                          && (rsp_key_q == {18'd0, rsp_stag_index});
   assign rsp_first_match = rsp_kind_q && (|(s_out_first & rsp_select)) && (rsp_key_q == select_line(s_line, rsp_select));
   assign rsp_second_match = rsp_kind_q && (|(s_out_second & rsp_select)) && (rsp_key_q == select_line(s_line_next, rsp_select));
-  assign rsp_accept = rsp_valid_q && rsp_slot_ok && rsp_expected
+  assign rsp_accept = rsp_valid_q && rsp_slot_ok_q && rsp_expected
                    && (rsp_region_match || rsp_first_match || rsp_second_match);
 
   assign response_line = rsp_kind_q;
   assign response_index = !rsp_first_match;
 
-  always_comb begin
-    response_slot = '0;
-    if (rsp_accept) begin
-      response_slot[rsp_slot] = 1'b1;
-    end
-  end
+  assign response_slot = rsp_accept ? rsp_select_q : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

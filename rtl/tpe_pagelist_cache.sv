@@ -135,8 +135,9 @@ module tpe_pagelist_cache (
 
   assign walk_issue = (op_d == ACCESS_WALK);
 
-  // A walk compares its tags a cycle after the read and clears the matching valid bits then,
-  // so no fill may write while a walk read is on its way to that clear
+  // A walk compares its tags a cycle after the read and clears the matching valid bits in the
+  // cycle after that, so no fill may write while a walk read is on its way to its compare. A
+  // write issued in the compare cycle sets its bit at the edge of the clear, and wins.
   assign walk_comparing = (op1_q == ACCESS_WALK) || (op2_q == ACCESS_WALK);
 
   always_ff @(posedge clk) begin
@@ -266,6 +267,24 @@ module tpe_pagelist_cache (
     end
   end
 
+  // The compare result is registered before it reaches the 256 rows of valid bits
+  logic       walk_clear_q;
+  logic [1:0] walk_clear_ways_q;
+  logic [7:0] walk_clear_set_q;
+
+  always_ff @(posedge clk) begin
+    walk_clear_ways_q <= walk_match;
+    walk_clear_set_q <= walk_set_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_clear_q <= 1'b0;
+    end else begin
+      walk_clear_q <= walk_check_q;
+    end
+  end
+
   assign any_hit = |way_hit;
 
   logic [127:0] hit_data;
@@ -331,8 +350,8 @@ module tpe_pagelist_cache (
     end else if (clear_all) begin
       valid_q <= '0;
     end else begin
-      if (walk_check_q) begin
-        valid_q[walk_set_q] <= valid_q[walk_set_q] & ~walk_match;
+      if (walk_clear_q) begin
+        valid_q[walk_clear_set_q] <= valid_q[walk_clear_set_q] & ~walk_clear_ways_q;
       end
       if (op1_q == ACCESS_WRITE) begin
         valid_q[macro_addr_q][fill_way_q] <= 1'b1;
@@ -406,9 +425,13 @@ module tpe_pagelist_cache (
   // Range walk
   // A range of fewer than 256 lines visits only its own rows; a longer one visits every row.
 
+  // The range is registered first and the walk starts in the next cycle, so that the span is
+  // taken from flops. The walk is done once its last clear has been made.
   logic [41:0] walk_span;
+  logic        walk_start_q;
+  logic        walk_finish_q;
 
-  assign walk_span = walk_last - walk_first;
+  assign walk_span = walk_last_q - walk_first_q;
 
   always_ff @(posedge clk) begin
     if (walk_valid) begin
@@ -419,21 +442,25 @@ module tpe_pagelist_cache (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      walk_start_q <= 1'b0;
       walk_active_q <= 1'b0;
       walk_row_q <= 8'd0;
       walk_left_q <= 9'd0;
       walk_compares_q <= 9'd0;
+      walk_finish_q <= 1'b0;
       walk_done <= 1'b0;
     end else begin
-      walk_done <= 1'b0;
-      if (walk_valid) begin
+      walk_start_q <= walk_valid;
+      walk_finish_q <= 1'b0;
+      walk_done <= walk_finish_q;
+      if (walk_start_q) begin
         walk_active_q <= 1'b1;
         if (walk_span >= 42'd255) begin
           walk_row_q <= 8'd0;
           walk_left_q <= 9'd256;
           walk_compares_q <= 9'd256;
         end else begin
-          walk_row_q <= walk_first[7:0];
+          walk_row_q <= walk_first_q[7:0];
           walk_left_q <= {1'b0, walk_span[7:0]} + 9'd1;
           walk_compares_q <= {1'b0, walk_span[7:0]} + 9'd1;
         end
@@ -446,7 +473,7 @@ module tpe_pagelist_cache (
           walk_compares_q <= walk_compares_q - 9'd1;
           if (walk_compares_q == 9'd1) begin
             walk_active_q <= 1'b0;
-            walk_done <= 1'b1;
+            walk_finish_q <= 1'b1;
           end
         end
       end

@@ -9,6 +9,7 @@ module tpe_pay_pack
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         in_valid,
   output logic         in_ready,
@@ -290,15 +291,23 @@ module tpe_pay_pack
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       pay_valid <= 1'b0;
+    end else if (pop) begin
+      pay_valid <= 1'b1;
+    end else if (pay_ready) begin
+      pay_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       pay_bytes <= 6'd0;
       pay_seg <= 16'd0;
       pay_conn <= 10'd0;
       pay_last <= 1'b0;
       pay_status <= 2'd0;
     end else if (pop) begin
-      pay_valid <= 1'b1;
       pay_bytes <= queue_bytes[queue_read];
       pay_seg <= queue_seg[queue_read];
       pay_conn <= queue_conn[queue_read];
@@ -310,8 +319,6 @@ module tpe_pay_pack
       end else begin
         pay_status <= verdict_head ? PAY_CRC_BAD : PAY_GOOD;
       end
-    end else if (pay_ready) begin
-      pay_valid <= 1'b0;
     end
   end
 

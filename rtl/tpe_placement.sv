@@ -18,6 +18,7 @@ module tpe_placement
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          port_rst_n,
   input  logic          scan_en,
 
   // Command parts from the lookup pipeline
@@ -161,15 +162,50 @@ module tpe_placement
   assign built = build(pipe_part, pipe_hdr, pipe_error, pipe_page, pipe_mask, pipe_to_low, pipe_first_bytes, pipe_second_len);
   assign slot_built = build(slot_part, slot_hdr, slot_error, slot_page, slot_mask, slot_to_low, slot_first_bytes, slot_second_len);
 
+  // Pipeline command register
+  // A built command is registered before it meets the queue and the output arbitration, which
+  // costs a hit one cycle of its reserve. It is compared with the invalidation in its decision
+  // cycle only. An invalidation that starts while the command is in the register finds it in
+  // the queue a cycle later, or on plc_ where kill_busy holds the acknowledge, as it would have
+  // without the register, and it lasts far longer than a cycle.
+
+  logic        pipe_valid_q;
+  logic        pipe_marked_q;
+  plc_cmd_t    built_q;
+  logic [12:0] pipe_length_q;
+  logic        pipe_clk;
+
+  tpe_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_valid),
+    .test_enable (scan_en),
+    .gclk        (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    built_q <= built;
+    pipe_length_q <= pipe_hdr.len[12:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_valid_q <= 1'b0;
+      pipe_marked_q <= 1'b0;
+    end else begin
+      pipe_valid_q <= pipe_valid;
+      pipe_marked_q <= kill_valid && stag_match(built.kind, built.qn[31:8], kill_index);
+    end
+  end
+
   // Invalidation of arriving commands
 
   plc_cmd_t pipe_cmd;
   logic     pipe_live;
   logic     pipe_kill;
 
-  assign pipe_kill = kill_valid && stag_match(built.kind, built.qn[31:8], kill_index);
-  assign pipe_live = pipe_valid && !(pipe_kill && !built.last);
-  assign pipe_cmd = pipe_kill ? to_discard(built, ERR_STAG, pipe_hdr.len[12:0]) : built;
+  assign pipe_kill = pipe_marked_q;
+  assign pipe_live = pipe_valid_q && !(pipe_kill && !built_q.last);
+  assign pipe_cmd = pipe_kill ? to_discard(built_q, ERR_STAG, pipe_length_q) : built_q;
 
   // A slot command of the STag being invalidated is held back: its slot is ended in the same
   // cycle and offers the discard instead.
@@ -188,7 +224,7 @@ module tpe_placement
   logic [POINTER_BITS-1:0] head_q;
   logic [POINTER_BITS-1:0] tail_q;
   logic [COUNT_BITS-1:0] count_q;
-  logic [CREDIT_BITS-1:0] reserved_q;
+  logic [CREDIT_BITS-1:0] used_q;
 
   // Reservations are given back a cycle late, which only holds the room low a little longer
   // and keeps the decision logic off the credit arithmetic
@@ -246,7 +282,7 @@ module tpe_placement
   assign head_dead = (count_q != '0) && (dead_q[head_q] || (entry_kill[head_q] && !entry_q[head_q].last));
   assign head_live = (count_q != '0) && !head_dead;
   assign slot_eligible = slot_valid && !slot_blocked;
-  assign slot_take = load_ok && slot_eligible && (head_live ? slot_turn_q : !pipe_soon);
+  assign slot_take = load_ok && slot_eligible && (head_live ? slot_turn_q : !(pipe_soon || pipe_valid_q));
   assign slot_ready = slot_take;
   assign queue_take = load_ok && head_live && !slot_take;
   assign pop = head_dead || queue_take;
@@ -322,7 +358,7 @@ module tpe_placement
       head_q <= '0;
       tail_q <= '0;
       count_q <= '0;
-      reserved_q <= '0;
+      used_q <= '0;
       sent_q <= 1'b0;
       returned_q <= 4'd0;
     end else begin
@@ -333,19 +369,16 @@ module tpe_placement
         tail_q <= tail_q + POINTER_BITS'(1);
       end
       count_q <= count_q + COUNT_BITS'(enqueue) - COUNT_BITS'(pop);
-      reserved_q <= reserved_q + CREDIT_BITS'(credit_take) - CREDIT_BITS'(sent_q) - CREDIT_BITS'(returned_q);
+      used_q <= used_q + CREDIT_BITS'(enqueue) - CREDIT_BITS'(pop) + CREDIT_BITS'(credit_take) - CREDIT_BITS'(sent_q) - CREDIT_BITS'(returned_q);
       sent_q <= pipe_valid;
       returned_q <= credit_return;
     end
   end
 
-  // While a reservation is given back late, queue and reservations can count one command
-  // twice, so the room is taken from their sum and never goes below zero
-  logic [CREDIT_BITS-1:0] used;
-
-  assign used = CREDIT_BITS'(count_q) + reserved_q;
-  assign credit_room = (used <= CREDIT_BITS'(QUEUE_DEPTH - 2)) ? 2'd2
-                     : (used == CREDIT_BITS'(QUEUE_DEPTH - 1)) ? 2'd1 : 2'd0;
+  // The room is taken from the sum of queued commands and reservations, which is kept in its
+  // own register so that intake sees no adder. The sum never goes below zero.
+  assign credit_room = (used_q <= CREDIT_BITS'(QUEUE_DEPTH - 2)) ? 2'd2
+                     : (used_q == CREDIT_BITS'(QUEUE_DEPTH - 1)) ? 2'd1 : 2'd0;
 
   // Output and skid registers
   // A command loaded while plc_ is held goes to the skid register and follows from there.
@@ -383,6 +416,7 @@ module tpe_placement
     plc_len <= out_cmd.len;
     plc_error <= out_cmd.error;
     out_qn_q <= out_cmd.qn;
+    plc_qn <= (out_cmd.kind == KIND_UNTAGGED) ? out_cmd.qn : 32'd0;
   end
 
   tpe_clock_gate u_skid_gate (
@@ -397,21 +431,23 @@ module tpe_placement
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       plc_valid <= 1'b0;
+    end else if (out_free) begin
+      plc_valid <= load || skid_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       skid_valid_q <= 1'b0;
     end else begin
-      if (out_free) begin
-        plc_valid <= load || skid_valid_q;
-      end
       skid_valid_q <= skid_load || (skid_valid_q && !out_free);
     end
   end
 
   // A command already on plc_ or in the skid register cannot change, so the invalidation
   // waits for it to leave
-
-  assign plc_qn = (plc_kind == KIND_UNTAGGED) ? out_qn_q : 32'd0;
 
   assign kill_busy = kill_valid && ((plc_valid && (plc_kind == KIND_TAGGED) && (out_qn_q[31:8] == kill_index))
                                  || (skid_valid_q && (skid_q.kind == KIND_TAGGED) && (skid_q.qn[31:8] == kill_index)));

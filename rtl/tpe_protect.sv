@@ -55,6 +55,7 @@ module tpe_protect
   output logic          check_two_lines,
   output logic          check_half,
   output logic [41:0]   check_line,
+  output logic [41:0]   check_line_next,
   output logic [12:0]   check_first_bytes,
   output logic [12:0]   check_second_len,
   output logic [20:0]   check_mask,
@@ -285,10 +286,12 @@ module tpe_protect
   // BOUNDS ranks after ACCESS and before CONTEXT for a bad page size
 
   logic [42:0] entry;
+  logic [41:0] line_after;
   logic        bounds_error;
   logic [3:0]  final_code;
 
   assign entry = p2_pl_first_q + p2_to_pages_q - p2_base_pages_q;
+  assign line_after = 42'((p2_pl_first_q + p2_to_pages_q - p2_base_pages_q + 43'd2) >> 1);
   assign bounds_error = p2_below_q || (p2_end_q > p2_limit_q);
 
   always_comb begin
@@ -318,6 +321,7 @@ module tpe_protect
     check_two_lines <= p2_two_lines_q;
     check_half <= entry[0];
     check_line <= entry[42:1];
+    check_line_next <= line_after;
     check_first_bytes <= p2_first_bytes_q;
     check_second_len <= p2_second_len_q;
     check_mask <= p2_mask_q;

@@ -4,6 +4,7 @@ module tpe_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        scan_en,
@@ -161,6 +162,7 @@ module tpe_regs
   tpe_regs_events u_events (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .stream_err_valid (stream_err_valid),
     .stream_err       (stream_err),

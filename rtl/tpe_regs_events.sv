@@ -8,6 +8,7 @@ module tpe_regs_events
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        stream_err_valid,
   input  err_event_t  stream_err,
@@ -119,7 +120,7 @@ module tpe_regs_events
 
   // Event output
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       err_valid <= 1'b0;
     end else begin
       err_valid <= send_valid;

@@ -4,6 +4,7 @@ module tpe_stream
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         rx_hdr_valid,
   output logic         rx_hdr_ready,
@@ -102,6 +103,7 @@ module tpe_stream
   tpe_framing u_framing (
     .clk             (clk),
     .rst_n           (rst_n),
+    .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .core_ready      (core_ready),
     .rx_hdr_valid    (rx_hdr_valid),
