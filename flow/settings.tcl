@@ -100,6 +100,7 @@ set layer_adjustment {M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
 # A trial run may cut the router's effort and the setup repair after global
 # route through the environment; the defaults are the sign-off settings.
 set grt_congestion_iterations [expr {[info exists ::env(FLOW_GRT_ITERATIONS)] ? $::env(FLOW_GRT_ITERATIONS) : 50}]
+set grt_repair [expr {[info exists ::env(FLOW_GRT_REPAIR)] ? $::env(FLOW_GRT_REPAIR) : 1}]
 set grt_repair_setup [expr {[info exists ::env(FLOW_GRT_REPAIR_SETUP)] ? $::env(FLOW_GRT_REPAIR_SETUP) : 1}]
 set drt_iterations [expr {[info exists ::env(FLOW_DRT_ITERATIONS)] ? $::env(FLOW_DRT_ITERATIONS) : 64}]
 

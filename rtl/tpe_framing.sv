@@ -506,10 +506,13 @@ module tpe_framing
   logic [31:0]  sb_beat_seq;
   logic [9:0]   sb_conn;
   logic [31:0]  sb_seq;
-  // The split bit of the preloaded row is already folded into sb_phase
+  // The split bit of the preloaded row is already folded into sb_phase, and its CRC state
+  // is held on its own
   /* verilator lint_off UNUSEDSIGNAL */
   conn_row_t    sb_row;
+  conn_row_t    sb_row_held;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]  sb_crc;
   logic         sb_crc_ok;
   logic         sb_pq_hit;
   logic [1:0]   sb_pq_index;
@@ -670,26 +673,32 @@ module tpe_framing
   end
 
   // the preloaded row and its CRC state, which a later fill of its queue entry completes
-  logic sb_row_load;
-  logic sb_row_clock;
+  // Only the CRC state has two sources, so the late load select reaches 32 bits, not the row.
+  logic sb_crc_load;
+  logic sb_crc_clock;
   logic sb_fill;
 
   assign sb_fill = sb_valid && sb_first && sb_pq_hit && !sb_crc_ok && fill_event && fill_index == sb_pq_index;
-  assign sb_row_load = sb_first_load || sb_fill;
+  assign sb_crc_load = sb_first_load || sb_fill;
 
-  tpe_clock_gate u_sb_row_gate (
+  tpe_clock_gate u_sb_crc_gate (
     .clk         (clk),
-    .enable      (sb_row_load),
+    .enable      (sb_crc_load),
     .test_enable (scan_en),
-    .gclk        (sb_row_clock)
+    .gclk        (sb_crc_clock)
   );
 
-  always_ff @(posedge sb_row_clock) begin
-    if (sb_first_load) begin
-      sb_row <= pre_row;
-    end else begin
-      sb_row.crc <= state;
-    end
+  always_ff @(posedge sb_first_clock) begin
+    sb_row_held <= pre_row;
+  end
+
+  always_ff @(posedge sb_crc_clock) begin
+    sb_crc <= sb_first_load ? pre_row.crc : state;
+  end
+
+  always_comb begin
+    sb_row = sb_row_held;
+    sb_row.crc = sb_crc;
   end
 
   always_ff @(posedge clk) begin
@@ -887,7 +896,7 @@ module tpe_framing
   assign hlen_c = tagged_c ? 5'd14 : 5'd18;
   assign complete_c = known >= (tagged_c ? 7'd16 : 7'd20);
   assign framing_ok_c = fb_c[2][1:0] == 2'b01 && fb_c[3][7:6] == 2'b01 && ulen_c >= 16'(hlen_c);
-  assign pay_len_c = ulen_c - 16'(hlen_c);
+  assign pay_len_c = tagged_c ? ulen_c - 16'd14 : ulen_c - 16'd18;
 
   // job cycle: everything else works from the captured copy
   assign fb = f_hdr;
@@ -1022,8 +1031,6 @@ module tpe_framing
     nx_cap = 1'b0;
     capture = 1'b0;
     cj_v = 1'b0;
-    cj_first = f_off[4:0];
-    cj_count = 6'd0;
     cj_start = 1'b0;
     cj_resume = load;
     cj_end = 1'b0;
@@ -1064,8 +1071,6 @@ module tpe_framing
       adv = 1'b1;
     end else if (es_phase == BODY) begin
       cj_v = 1'b1;
-      cj_first = 5'd0;
-      cj_count = term_b ? rem_b : sb_count;
       cj_end = term_b;
       cj_flush = !term_b && sb_last;
       pj_v = pay_count_b != 6'd0 || term_b || sb_last;
@@ -1092,8 +1097,6 @@ module tpe_framing
       // leaves no CRC state for the next one to wait for.
       if (es_phase == HEADER && complete_c && framing_ok_c) begin
         cj_v = 1'b1;
-        cj_first = 5'd0;
-        cj_count = {1'b0, es_kmf[4:0]};
         cj_start = 1'b1;
         cj_resume = 1'b0;
       end
@@ -1134,7 +1137,6 @@ module tpe_framing
         end
       end else if (complete) begin
         cj_v = 1'b1;
-        cj_count = crc_end_h - f_off;
         cj_start = boundary;
         cj_resume = 1'b0;
         cj_end = term_h;
@@ -1192,22 +1194,35 @@ module tpe_framing
     end
   end
 
+  // CRC byte range. Only passes that hand the CRC unit bytes need it, and an abort's range is
+  // dropped, so the choice follows the phase alone.
+  assign cj_first = (f_cap && f_phase != BODY) ? f_off[4:0] : 5'd0;
+  assign cj_count = (es_phase == BODY) ? (term_b ? rem_b : sb_count)
+                  : (!f_cap ? {1'b0, es_kmf[4:0]} : crc_end_h - f_off);
+
   // Job data source. Only the passes that load the job register need the right source, so
   // the select leaves out the header and split-table checks: a capture pass takes the header
   // window, and an abort takes the previous beat, whose bytes the CRC unit drops.
+  // A pass with f_cap set loads no segment, so its choice comes from the held state alone.
   always_comb begin
-    if (cx_host) begin
+    if (f_cap) begin
+      if (t_host) begin
+        data_source = 2'd1;
+      end else if (f_phase == BODY) begin
+        data_source = 2'd0;
+      end else if (complete && framing_ok) begin
+        data_source = 2'd0;
+      end else if (f_phase == BOUNDARY) begin
+        data_source = 2'd1;
+      end else begin
+        data_source = 2'd2;
+      end
+    end else if (cx_host) begin
       data_source = 2'd1;
     end else if (es_phase == BODY) begin
       data_source = 2'd0;
-    end else if (!f_cap) begin
-      data_source = 2'd3;
-    end else if (complete && framing_ok) begin
-      data_source = 2'd0;
-    end else if (boundary) begin
-      data_source = 2'd1;
     end else begin
-      data_source = 2'd2;
+      data_source = 2'd3;
     end
   end
 

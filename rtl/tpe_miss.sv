@@ -877,7 +877,6 @@ module tpe_miss
   logic       ready;
   logic       is_discard;
   logic [3:0] discard_code;
-  logic [1:0] final_part;
   logic [1:0] parts;
 
   assign dec_tagged = dec_hdr.is_tagged;
@@ -901,7 +900,6 @@ module tpe_miss
   end
 
   assign is_discard = (discard_code != ERR_NONE);
-  assign final_part = is_discard ? PART_DISCARD : (dec_tagged && dec_crossing) ? PART_SECOND : PART_WHOLE;
   assign parts = (is_discard || !dec_tagged || !dec_crossing || dec_first_sent) ? 2'd1 : 2'd2;
 
   // Connection order and free slot
@@ -1033,10 +1031,19 @@ module tpe_miss
   assign emit_second_next = t10_q.valid && (t10_after_q == AFTER_SECOND);
   assign emit_final_late = at_second && new_ready;
 
+  // Only new lookups send through the pipeline, so their command takes no page or error from
+  // a slot copy: the pages come from the page-list reads and the discard code from the checks.
+  logic [3:0] new_code;
+  logic [1:0] final_part;
+
+  assign new_code = hq_head_killed ? ERR_STAG : dec_check_error;
+  assign final_part = (new_code != ERR_NONE) ? PART_DISCARD
+                    : (hq_head_hdr.is_tagged && dec_crossing) ? PART_SECOND : PART_WHOLE;
+
   always_comb begin
     pipe_valid = emit_first_now || emit_second_next || emit_final_late;
     pipe_hdr = hq_head_hdr;
-    pipe_error = discard_code;
+    pipe_error = new_code;
     pipe_mask = dec_mask;
     pipe_to_low = dec_to_low;
     pipe_first_bytes = dec_first_bytes;
@@ -1050,10 +1057,10 @@ module tpe_miss
       pipe_second_len = d10_second_len_q;
     end else if (emit_first_now && (speculative_first || (parts == 2'd2))) begin
       pipe_part = PART_FIRST;
-      pipe_page = page1;
+      pipe_page = first_page;
     end else begin
       pipe_part = final_part;
-      pipe_page = (final_part == PART_SECOND) ? page2 : page1;
+      pipe_page = (final_part == PART_SECOND) ? next_page : first_page;
     end
   end
 

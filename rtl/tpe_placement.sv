@@ -256,14 +256,17 @@ module tpe_placement
 
   assign slot_blocked = (|older_here) || slot_kill;
 
-  // Output arbitration: the slot entry and the queue head take turns when both are ready,
+  // Output arbitration: the slot entry and the queue take turns while both hold a command,
   // and the pipeline goes straight to the register when the queue is empty. The slot entry
   // also stands back while a new lookup is in its decision cycles and the queue is empty,
-  // because a hit has no cycle of its latency to spare.
+  // because a hit has no cycle of its latency to spare. The turn is decided before the order
+  // compare and the invalidation compares, so that only the load enables wait for those: a
+  // slot command that is blocked in its turn gives the cycle up, and the queue goes next.
 
   logic     load_ok;
+  logic     queued;
+  logic     slot_turn;
   logic     slot_turn_q;
-  logic     slot_eligible;
   logic     head_live;
   logic     slot_take;
   logic     head_dead;
@@ -279,22 +282,23 @@ module tpe_placement
   logic skid_valid_q;
 
   assign load_ok = !skid_valid_q;
-  assign head_dead = (count_q != '0) && (dead_q[head_q] || (entry_kill[head_q] && !entry_q[head_q].last));
-  assign head_live = (count_q != '0) && !head_dead;
-  assign slot_eligible = slot_valid && !slot_blocked;
-  assign slot_take = load_ok && slot_eligible && (head_live ? slot_turn_q : !(pipe_soon || pipe_valid_q));
+  assign queued = (count_q != '0);
+  assign head_dead = queued && (dead_q[head_q] || (entry_kill[head_q] && !entry_q[head_q].last));
+  assign head_live = queued && !head_dead;
+  assign slot_turn = load_ok && slot_valid && (queued ? slot_turn_q : !(pipe_soon || pipe_valid_q));
+  assign slot_take = slot_turn && !slot_blocked;
   assign slot_ready = slot_take;
-  assign queue_take = load_ok && head_live && !slot_take;
+  assign queue_take = load_ok && head_live && !slot_turn;
   assign pop = head_dead || queue_take;
-  assign bypass = load_ok && !slot_take && (count_q == '0) && pipe_live;
+  assign bypass = load_ok && !slot_turn && !queued && pipe_live;
   assign enqueue = pipe_live && !bypass;
   assign load = slot_take || queue_take || bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_turn_q <= 1'b0;
-    end else if (load_ok && slot_eligible && head_live) begin
-      slot_turn_q <= !slot_take;
+    end else if (load_ok && slot_valid && queued) begin
+      slot_turn_q <= !slot_turn;
     end
   end
 
@@ -304,10 +308,12 @@ module tpe_placement
                   ? to_discard(entry_q[head_q], ERR_STAG, entry_q[head_q].offset + entry_q[head_q].len)
                   : entry_q[head_q];
 
+  // The select needs no compare result: a load from the queue only happens with the queue
+  // not empty, and from the pipeline only with it empty
   always_comb begin
-    if (slot_take) begin
+    if (slot_turn) begin
       load_cmd = slot_built;
-    end else if (queue_take) begin
+    end else if (queued) begin
       load_cmd = head_cmd;
     end else begin
       load_cmd = pipe_cmd;

@@ -224,6 +224,7 @@ module tpe_protect
   logic [42:0] p2_to_pages_q;
   logic [42:0] p2_base_pages_q;
   logic [42:0] p2_pl_first_q;
+  logic [42:0] p2_pl_after_q;
   logic        p2_crossing_q;
   logic        p2_two_lines_q;
   logic [20:0] p2_mask_q;
@@ -272,6 +273,7 @@ module tpe_protect
     p2_to_pages_q <= to_pages;
     p2_base_pages_q <= base_pages;
     p2_pl_first_q <= region_entry.pl_first;
+    p2_pl_after_q <= region_entry.pl_first + 43'd2;
     p2_crossing_q <= crossing;
     p2_two_lines_q <= pl_two_lines;
     p2_mask_q <= mask;
@@ -291,7 +293,7 @@ module tpe_protect
   logic [3:0]  final_code;
 
   assign entry = p2_pl_first_q + p2_to_pages_q - p2_base_pages_q;
-  assign line_after = 42'((p2_pl_first_q + p2_to_pages_q - p2_base_pages_q + 43'd2) >> 1);
+  assign line_after = 42'((p2_pl_after_q + p2_to_pages_q - p2_base_pages_q) >> 1);
   assign bounds_error = p2_below_q || (p2_end_q > p2_limit_q);
 
   always_comb begin
