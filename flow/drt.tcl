@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 read_flow_sdc
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-  -droute_end_iter $drt_iterations -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 
 save_stage routed

@@ -1641,16 +1641,26 @@ def reset_core():
     case.drain()
     case.check_counters()
 
-    # The reset in each cycle around a CRC error, which must then read 0
+    # The reset in each cycle around a CRC error, after which every counter must read 0.
+    # A marker inside the segment delays the verdict by a cycle, and only some passes have one, so
+    # the sweep with markers can step over the one cycle in which the error count meets the core's
+    # reset. We therefore repeat it without markers, with the CRC in the same TCP segment and with
+    # its last bytes in the next.
     case.note(8)
-    for delay in range(2, 18):
-        case.setup(owner)
-        tcp = case.untagged_segment(owner, 100, crc_error=True)
-        case.op(OP_WAIT_DESC, a=tcp)
-        case.wait(delay)
-        case.reset(core=True)
-        case.bring_up()
-        case.reg_read(m.REG_CTR_CRC_ERR, 0)
+    for markers, split in ((1, False), (0, False), (0, True)):
+        for delay in range(2, 18):
+            case.setup(owner, markers=markers)
+            if split:
+                wire = case.queue_untagged(owner, 100, crc_error=True)
+                case.send(owner, wire - 2)
+                tcp = case.send(owner)
+            else:
+                tcp = case.untagged_segment(owner, 100, crc_error=True)
+            case.op(OP_WAIT_DESC, a=tcp)
+            case.wait(delay)
+            case.reset(core=True)
+            case.bring_up()
+            case.check_counters()
     return finish(case)
 
 

@@ -1,0 +1,107 @@
+Placed timing of the shortened RTL
+==================================
+
+The landing RTL placed with setup WNS -192.9 ps and TNS -373.5 ns at SS
+(ci-1). Its worst endpoints were the CRC data registers of the stream path,
+fed by the segment-end logic of the framing tracker, then the placement
+command, the miss slots' selects and the reset tree. Each class was cut in
+the RTL and placed again with the flow, 4 threads, from synthesis (runs
+timing-1 to timing-5). The first figure of a pair is the stage report, the
+second a separate measurement of the same database. At 962 ps both clocks
+are raised together and the port budgets scale with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL change
+     - WNS (ps)
+     - TNS (ns)
+     - Violating endpoints
+     - WNS at 962 ps
+     - Under 50 ps at 1000 / 962
+   * - ci-1
+     - landing RTL
+     - -192.9 / -196.4
+     - -373.5 / -384.4
+     - 6,245 / 5,177
+     - -234.4
+     - 6,610 / 7,118
+   * - timing-1
+     - framing segment end and CRC range, miss-slot picks one-hot
+     - -59.6 / -64.6
+     - -25.8 / -29.1
+     - 2,907 / 1,505
+     - -102.6
+     - 3,445 / 4,828
+   * - timing-2
+     - placement command registered ahead of the output arbitration
+     - -77.7 / -82.0
+     - -13.3 / -15.0
+     - 1,782 / 691
+     - -120.0
+     - 2,379 / 3,861
+   * - timing-3
+     - core reset through one register, arbitration turn decided first
+     - -28.0 / -28.9
+     - -1.6 / -2.3
+     - 1,564 / 278
+     - -66.9
+     - 2,169 / 3,653
+   * - timing-4
+     - page-list line check from a register, hold-queue write position
+       precomputed
+     - -11.6 / -14.2
+     - -0.16 / -0.3
+     - 1,143 / 79
+     - -50.6
+     - 1,663 / 3,288
+   * - timing-5
+     - framing job-data select split (taken out again)
+     - -22.5 / -26.9
+     - -0.9 / -1.7
+     - 972 / 273
+     - -64.9
+     - 1,303 / 2,872
+
+Hold WNS stayed between -16.5 and -16.9 ps in every run, and standard-cell
+area from synthesis between 14,831 and 15,001 um2. Timing-5's worst paths
+moved into logic that it did not touch, so its loss reads as placement spread,
+and its change was taken out. The RTL of commit 44c07ac is timing-4's with
+the generation reset added (see run r3 below).
+
+Worst paths left in timing-4, all between -14 and -2 ps at 1.000 ns:
+
+* ``rx_hdr_valid`` to the connection-bank chip enables (-14.2 ps)
+* page-list fill check to the fill-done and victim pointer (-12.6 ps)
+* framing tracker to the job data, about 125 ps of it wire to the CRC flops
+  (-9.5 to -6.2 ps)
+* slot decision to ``join_line_q`` (-7.6 ps) and ``command_select`` to
+  ``plc_addr`` (-7.1 ps)
+
+At 962 ps 1,218 endpoints fail. The largest groups are the slot decision
+(189), ``rx_hdr_valid`` (180), ``command_select`` (161), the tracker into the
+job data (about 150), the page-list fill check (75) and the queue head (72).
+
+Two causes lie in synthesis and are left to the flow. ABC maps against the
+whole 1,000 ps with no wire, derate, setup or clock-to-output in its model, so
+paths across the design come out of synthesis with little margin and fail
+together once placed. It also leaves chains of six BUFx2 cells (about 390 ps)
+on wide one-hot selects, which placement repair does not rebuild.
+
+The placement command is now registered before the output queue and its
+arbitration, which takes one of the two reserve cycles of the hit path. The
+bench's longest hit becomes 12 cycles, the specification's limit, so no cycle
+is left in reserve there. The core takes ``rst_n`` through one register, so
+that the reset tree has a whole cycle, and the ports' ready and valid
+registers still take ``rst_n`` directly.
+
+Run r2 placed an intermediate state of this work (commit 2ee5228) with 8
+threads and ended at -156.6 ps, worst at ``u_lookup.check_line_next[41]``.
+A 4-thread repeat of r2 followed it exactly through the first 1,900 repair
+moves, so thread count is not the cause: that commit lacks a framing edit
+that timing-3's synthesis had read, and the line-check register of timing-4.
+
+On the landing RTL's clock-tree database (run r1, review finding 11,
+``scripts/review_findings.tcl``) WNS at 962 ps was -299.3 ps, with 7,644
+endpoints within 50 ps of zero or below.
