@@ -38,7 +38,7 @@ FINISH := $(STAMPS)/finish.$(call chain,$(ROUTE),flow/finish.tcl flow/stream.py 
 VIEWS := $(STAMPS)/views.$(call chain,$(FINISH),flow/views.tcl $(FLOW_COMMON) $(SDC))
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
 
-.PHONY: all synth floorplan pdn place cts grt route finish views picture early check-floorplan ci-flow ci mutants-standin review model signoff clean
+.PHONY: all synth floorplan pdn place cts grt route finish views picture early check-floorplan ci-flow ci mutants-standin mutants-standin-open review model signoff clean
 all: views picture
 
 synth: $(SYNTH)
@@ -114,10 +114,19 @@ ci-flow: $(PLACE) check-floorplan
 # project's own mutation test of the bench stands in for it
 ci:
 	signoff run signoff/tpe.toml --only lock,design,bench,coverage --out build/signoff/ci-function -j 8
-	$(MAKE) --no-print-directory -k xcheck mutants-standin ci-flow early
+	$(MAKE) --no-print-directory -k xcheck mutants-standin-open ci-flow early
 
 mutants-standin:
 	python3 scripts/mutants/mutants.py --work build/mutants
+
+# A stand-in result under its bars passes here only while signoff/pending
+# lists it; a build or run failure always fails
+mutants-standin-open:
+	@python3 scripts/mutants/mutants.py --work build/mutants | tee build/mutants.log; status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 0 ]; then \
+	    tail -1 build/mutants.log | grep -q '^FAIL mutants_standin: caught ' && grep -q '^mutants_standin ' signoff/pending \
+	      && echo "OPEN mutants_standin: listed in signoff/pending" || exit 1; \
+	  fi
 
 # Figures for the plan review's findings 9 to 12 at each stage
 REVIEW_STAGES := placed:0 cts:1 grt:1

@@ -54,7 +54,55 @@ area without macros.
      - not run
      - not run
      - 14,756 (synthesis)
+   * - timing-1 to timing-5
+     - path cuts, 4 threads
+     - placement
+     - -11.6 (timing-4, best)
+     - -0.16
+     - -16.7
+     - not run
+     - not run
+     - 14,934 (synthesis)
+   * - exp-band
+     - landing RTL, slots held in the centre band
+     - placement and a first global-route pass
+     - -256.6
+     - -534.9
+     - -16.1
+     - 63,151 (first pass)
+     - not run
+     - not recorded
+   * - r1
+     - landing RTL (commit 1a51b9d flow)
+     - clock tree
+     - -259.5
+     - -495.6
+     - -52.3
+     - not run
+     - not run
+     - utilization 55.1%
+   * - r1
+     - same
+     - global route, 8 iterations, no repair
+     - -869.5
+     - -2,036.6
+     - -220.0
+     - 3,065
+     - not run
+     - utilization 55.1%
+   * - r2
+     - commit 2ee5228
+     - placement; clock tree
+     - -156.6
+     - -150.0
+     - -16.9
+     - not run
+     - not run
+     - 14,882 (synthesis)
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
-(cts-1) and ``ci_placement.rst`` (ci-1). Global and detailed routing, the clock trees of a landing RTL, GDS and
-a whole sign-off run have not been made yet.
+(cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
+timing-5, r2), ``congestion.rst`` (the global-route diagnosis and exp-band)
+and ``route_trial.rst`` (r1 and r3). Slack in the r1 global-route row is
+without any repair after the clock tree's, since that repair did not end in
+16 minutes at this size.

@@ -1,0 +1,88 @@
+Clock trees and the trial route
+===============================
+
+Run r1 takes the landing RTL (commit 1a51b9d and its flow) from synthesis
+through the clock tree, global route and detailed route on 8 threads. Its
+placement repeats ci-1 exactly (WNS -192.9 ps, TNS -373.5 ns). Run r2 builds
+the clock tree of an intermediate RTL (commit 2ee5228) with the SRAM clock
+buffers driven from a leaf buffer's input, and run r3 the tree of commit
+44c07ac.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Runtime
+     - WNS / TNS
+     - Hold WNS
+     - Mean insertion at SS, core / reg
+     - At FF, core / reg
+     - SRAM clock pins at SS
+     - Hold buffers
+   * - r1
+     - 34 min
+     - -259.5 ps / -495.6 ns
+     - -52.3 ps
+     - 411.5 / 440.9 ps
+     - 251.6 / 257.4 ps
+     - 464 to 631 ps
+     - 1,054 in the tree stage, 13,196 in all
+   * - r2
+     - 56 min
+     - -225.5 ps / -179.9 ns
+     - -38.2 ps
+     - 427.5 / 439.4 ps
+     - 254.4 / 256.8 ps
+     - 455 to 556 ps
+     - 252 in the tree stage
+
+Insertion is with placement parasitics, OCV derates included, and the
+difference of the two clocks stays within the plan's 30 ps in both runs
+(+29.4 ps and +5.8 ps in r1, +11.9 ps and +2.4 ps in r2). The reg_clk root
+took 12 BUFx4 delay buffers in r1. Most hold buffers come from placement,
+where the scan stitching ties each flop's output to the next one's scan input
+and the fast corner needs padding on nearly every link.
+
+The SRAM clock pins arrive late. In r1 each pin joined the nearest flop leaf
+whose flops arrive within 25 ps of the mean, and some of those leaves drove 88
+to 110 um of wire to the pin, with up to three SRAMs on one leaf. In r2 each
+pin has a buffer of its own beside it, driven from the input of such a leaf's
+buffer, which took the spread from 167 ps to 101 ps but still lands 30 to 130
+ps after the flops, because the parent net now runs 33 to 104 um to reach the
+pin. A late SRAM clock costs setup on the read paths and gives the inputs hold
+margin. The next step is to drive each SRAM buffer from a parent net whose
+driver lies within a few microns of the pin, or to add a delay-matched branch
+at the tree's mid level.
+
+Global route
+------------
+
+The first global route of r1 ran its 50 congestion iterations at one to three
+minutes each and was stopped after 25 (see ``congestion.rst``). The router
+also repeats all its iterations after dropping the non-default rule of each
+clock net in turn, so the trial route takes those rules off first, runs 8
+iterations, and skips the repair after global route, whose first step
+(``repair_design`` on global-route parasitics) had not finished one pass
+after 16 minutes. Global route then took 5 min 55 s::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              900738        363529           40.36%             3 /  0 / 323
+    M4             1318336        562594           42.67%             4 /  0 / 1144
+    M6             1210923        473696           39.12%             6 /  0 / 1559
+    Total          7333477       2496989           34.05%            16 /  9 / 3065
+
+and the stage report, with no repair after the tree's::
+
+    setup_wns_ps -869.5
+    setup_tns_ps -2036598.1
+    hold_wns_ps -220.0
+    utilization_pct 55.1
+
+Detailed route
+--------------
+
+Detailed route of r1 started at 17:15 with 16 iterations. Its first iteration
+held 35.6 GB of memory and reported 10,868 violations at 30% of the die.
