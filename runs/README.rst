@@ -90,6 +90,15 @@ area without macros.
      - 3,065
      - not run
      - utilization 55.1%
+   * - r3
+     - commit 44c07ac
+     - placement
+     - -43.5
+     - -13.6
+     - -16.8
+     - not run
+     - not run
+     - 14,920 (synthesis)
    * - r2
      - commit 2ee5228
      - placement; clock tree
@@ -102,7 +111,7 @@ area without macros.
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
-timing-5, r2), ``congestion.rst`` (the global-route diagnosis and exp-band)
+timing-5, r2, r3), ``congestion.rst`` (the global-route diagnosis and exp-band)
 and ``route_trial.rst`` (r1 and r3). Slack in the r1 global-route row is
 without any repair after the clock tree's, since that repair did not end in
 16 minutes at this size.

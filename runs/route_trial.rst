@@ -29,7 +29,7 @@ Clock trees
      - 411.5 / 440.9 ps
      - 251.6 / 257.4 ps
      - 464 to 631 ps
-     - 1,054 in the tree stage, 13,196 in all
+     - 13,196
    * - r2
      - 56 min
      - -225.5 ps / -179.9 ns
@@ -37,14 +37,16 @@ Clock trees
      - 427.5 / 439.4 ps
      - 254.4 / 256.8 ps
      - 455 to 556 ps
-     - 252 in the tree stage
+     - 13,081
 
 Insertion is with placement parasitics, OCV derates included, and the
 difference of the two clocks stays within the plan's 30 ps in both runs
 (+29.4 ps and +5.8 ps in r1, +11.9 ps and +2.4 ps in r2). The reg_clk root
-took 12 BUFx4 delay buffers in r1. Most hold buffers come from placement,
-where the scan stitching ties each flop's output to the next one's scan input
-and the fast corner needs padding on nearly every link.
+took 12 BUFx4 delay buffers in r1. Hold buffers are counted in the database
+(cells named by the hold repair): none after placement and about 13,000
+after the tree stage in both runs, although the repair's own summary line
+reports 1,054 and 252 inserted. They are not yet split by endpoint class
+(SRAM inputs, scan links, reg_clk crossings).
 
 The SRAM clock pins arrive late. In r1 each pin joined the nearest flop leaf
 whose flops arrive within 25 ps of the mean, and some of those leaves drove 88

@@ -102,6 +102,25 @@ A 4-thread repeat of r2 followed it exactly through the first 1,900 repair
 moves, so thread count is not the cause: that commit lacks a framing edit
 that timing-3's synthesis had read, and the line-check register of timing-4.
 
+Run r3 placed commit 44c07ac (timing-4's RTL with the generation reset) in
+the flow on 8 threads::
+
+    final |       0 |    3487 |      227 |      8 |   133 |    +0.1% |  -43.453 |   -47489.4 |   -13586.3 |   2446 | u_lookup.u_miss.g_slot\[4\].u_slot.error\[1\]$_SDFFE_PP0P_/D
+
+    setup_wns_ps -43.5
+    setup_tns_ps -13586.3
+    hold_wns_ps -16.8
+    near_zero_endpoints 2945
+    slvt_share 0.114
+
+That meets the aim of -50 ps on a committed RTL. Synthesis gave 109,580 cells
+and 14,920 um2 of standard cells, and the outline at 48% is a die of 312.17 x
+209.52 um (core 307.85 x 205.20 um). Measured afresh on the same database
+(review finding 11), WNS is -52.2 ps at 1,000 ps with 1,033 violating
+endpoints and 3,042 within 50 ps of zero or below, and -90.2 ps at 962 ps
+with 2,519 violating and 4,094 within 50 ps. The floorplan check and the
+early sign-off pass on it.
+
 On the landing RTL's clock-tree database (run r1, review finding 11,
 ``scripts/review_findings.tcl``) WNS at 962 ps was -299.3 ps, with 7,644
 endpoints within 50 ps of zero or below.

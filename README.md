@@ -28,7 +28,7 @@ and the clock-raise ECO are not done yet. Open items stand in
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, placed | WNS no worse than -50 ps at SS, 5% OCV | -43.5 ps, TNS -13.6 ns, hold -16.8 ps | r3 (commit 44c07ac) |
-| Core clock at 0.962 ns, placed | reported | -50.6 ps, 3,288 endpoints within 50 ps | timing-4 (same RTL less the generation reset) |
+| Core clock at 0.962 ns, placed | reported | -90.2 ps, 2,519 violating endpoints, 4,094 within 50 ps | r3, review finding 11 |
 | Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | bench test=workload |
 | Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | bench, all runs |
 | Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | bench test=workload |
