@@ -90,6 +90,33 @@ area without macros.
      - 3,065
      - not run
      - utilization 55.1%
+   * - r1
+     - same
+     - detailed route, killed by the out-of-memory killer at 46 GB
+     - not reported
+     - not reported
+     - not reported
+     - 3,065 (global route)
+     - 28,635 at 90% of the first iteration
+     - utilization 55.1%
+   * - r2
+     - commit 2ee5228
+     - placement
+     - -156.6
+     - -150.0
+     - -16.9
+     - not run
+     - not run
+     - 14,882 (synthesis)
+   * - r2
+     - same
+     - clock tree
+     - -225.5
+     - -179.9
+     - -38.2
+     - not run
+     - not run
+     - utilization 55.1%
    * - r3
      - commit 44c07ac
      - placement
@@ -99,15 +126,6 @@ area without macros.
      - not run
      - not run
      - 14,920 (synthesis)
-   * - r2
-     - commit 2ee5228
-     - placement; clock tree
-     - -156.6
-     - -150.0
-     - -16.9
-     - not run
-     - not run
-     - 14,882 (synthesis)
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

@@ -38,6 +38,7 @@ here in 4 um columns across the north clusters (clock-tree database):
      - page-list data way 0 (MY), pins on its east edge
    * - every other column
      - under 40
+     - logic rows and the other macros
 
 Over a macro only M5, M6 and M7 are free (the SRAM views obstruct M1 to M4),
 and of those only M6 runs horizontally. The east-facing macros have their

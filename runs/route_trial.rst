@@ -86,5 +86,24 @@ and the stage report, with no repair after the tree's::
 Detailed route
 --------------
 
-Detailed route of r1 started at 17:15 with 16 iterations. Its first iteration
-held 35.6 GB of memory and reported 10,868 violations at 30% of the die.
+Detailed route of r1 started at 17:15 with 16 iterations on 8 threads and was
+killed by the kernel's out-of-memory killer 25 minutes later, in its first
+iteration::
+
+        Completing 80% with 28635 violations.
+        elapsed time = 00:20:03, memory = 42059.72 (MB).
+        Completing 90% with 28635 violations.
+        elapsed time = 00:24:24, memory = 42631.77 (MB).
+    Out of memory: Killed process 9933 (openroad.bin) total-vm:46916364kB, anon-rss:46114116kB
+
+The machine has 47 GB, and the clock-tree run of r3 held another 2.5 GB at
+the time. The violation count grew with each tenth of the die, and the global
+route had left 3,065 overflow over the east-facing macros, so the router was
+working against congestion as well as against its memory. No routed database,
+GDS or whole sign-off run came out of r1.
+
+What this leaves for the next route: the floorplan fault of ``congestion.rst``
+first, since a route that starts from overflow costs both time and memory;
+then detailed routing alone on the machine, on 4 threads, with its memory
+watched through the first iteration; and the repair after global route
+bounded, since its first step did not finish one pass in 16 minutes.

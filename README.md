@@ -20,9 +20,11 @@ miss-handling protocol (`doc/protocol.rst`), the design review
 ## Status
 
 The block is **not signed off**. The full-size RTL, its testbench and model,
-the constraints and the flow through placement meet their aims. The clock
-trees and a trial route run on the earlier RTL. GDS, the whole sign-off run
-and the clock-raise ECO are not done yet. Open items stand in
+the constraints and the flow through placement meet their aims. Clock trees
+were built on two earlier RTL states, and a trial route of the landing RTL
+reached global route with 3,065 overflow; its detailed route was stopped by
+the out-of-memory killer at 46 GB. No GDS exists yet, so the whole sign-off
+run and the clock-raise ECO are not done. Open items stand in
 `signoff/pending`, and the runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
