@@ -119,7 +119,12 @@ testbench cases unless another check is given.
      - Slots and placement go in the centre band south of the north clusters
        (about 6,000 um2). The gap is a soft-blocked corridor for ``ctx_`` and
        ``plc_``.
-     - Floorplan check in CI and the density map of the first placed run.
+     - Floorplan check in CI, and the density map of ``make review``. In run
+       r3 the slot cells (1,815 um2) spread over 195 x 123 um from the centre
+       band west under the region cluster, and that spread drives the
+       global-route overflow over the region ways (run record "Global-route congestion over the mirrored macros").
+       Holding them in the band made placement and congestion worse
+       (exp-band). Open.
    * - 10
      - The 12 macros have 1,972 inputs that each need about 50 ps of hold,
        about five buffers, which add 140 to 205 ps at SS to the address paths
@@ -129,8 +134,10 @@ testbench cases unless another check is given.
        kept for padding, and shared write data padded once ahead of its
        fan-out. ``MISS_SLOTS`` is set on synthesized logic cells, without
        buffers.
-     - Hold-buffer count and macro input slack reported at the clock-tree
-       stage.
+     - Hold-buffer count and macro input slack from ``make review``. After
+       the clock tree of r1 the database holds 13,196 hold buffers, and the
+       region ways' address inputs have -63 to -150 ps of setup slack, so the
+       one-cycle read still binds. Open until a routed run.
    * - 11
      - Repair that stops at zero slack at 1.00 GHz leaves every repaired path
        28 to 38 ps short at 0.962 ns. Wide stages fail as whole words (about
@@ -140,8 +147,9 @@ testbench cases unless another check is given.
      - The base repairs with a margin toward 0.962 ns while its SDC stays at
        1.00 ns, keeps SLVT near 20%, and records the endpoints within 50 ps of
        zero slack.
-     - WNS at 0.962 ns and that endpoint count for each routed run, in the
-       runs table.
+     - WNS at 0.962 ns and that endpoint count from ``make review``: -90.2 ps
+       and 4,094 endpoints placed (r3), -299.3 ps and 7,644 after the clock
+       tree of the landing RTL (r1). No routed run yet.
    * - 12
      - The ``core_clk`` tree inserts about 300 ps at SS and a ``reg_clk``
        tree of under 1,000 sinks about 120 ps. About 400 bits from
@@ -150,8 +158,8 @@ testbench cases unless another check is given.
      - low
      - The ``reg_clk`` tree is built to the ``core_clk`` insertion within
        30 ps by a delay at its root.
-     - Project script that reports the insertion difference at each corner
-       after the clock tree.
+     - ``check-clock-insertion``: +12.8 ps at SS, +8.3 ps at TT and +2.5 ps
+       at FF after the clock tree of r2 (placement parasitics).
    * - 13
      - A region with base 0x1800 and 4 KB pages takes a segment at TO
        0x2100. A page index from ``TO - base`` gives page index 0 and offset

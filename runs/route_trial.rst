@@ -63,7 +63,7 @@ Global route
 ------------
 
 The first global route of r1 ran its 50 congestion iterations at one to three
-minutes each and was stopped after 25 (see ``congestion.rst``). The router
+minutes each and was stopped after 25 (see "Global-route congestion over the mirrored macros"). The router
 also repeats all its iterations after dropping the non-default rule of each
 clock net in turn, so the trial route takes those rules off first, runs 8
 iterations, and skips the repair after global route, whose first step
@@ -102,8 +102,44 @@ route had left 3,065 overflow over the east-facing macros, so the router was
 working against congestion as well as against its memory. No routed database,
 GDS or whole sign-off run came out of r1.
 
-What this leaves for the next route: the floorplan fault of ``congestion.rst``
+What this leaves for the next route: the floorplan fault found in "Global-route congestion over the
+mirrored macros"
 first, since a route that starts from overflow costs both time and memory;
 then detailed routing alone on the machine, on 4 threads, with its memory
 watched through the first iteration; and the repair after global route
 bounded, since its first step did not finish one pass in 16 minutes.
+
+Own checks on the stage databases
+---------------------------------
+
+With no final database, the project's own checks were run on the latest
+database that each one can read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - ``check-outline``
+     - r3 floorplan
+     - PASS: 48.0%, die 312.174 x 209.520 um (aspect 1.490), core 307.854 x
+       205.200 um (aspect 1.500)
+   * - ``check-clock-insertion``
+     - r2 clock tree, placement estimate
+     - PASS: reg_clk minus core_clk +12.8 ps at SS, +8.3 ps at TT, +2.5 ps at
+       FF; core_clk register skew 155.7, 124.8 and 107.4 ps
+   * - ``check-slvt-share``
+     - r3 placement
+     - PASS: 11.4% of 114,015 cells
+   * - ``check-scan-shift``
+     - r1 placement, netlist written from the database
+     - PASS: 16 chains, 20,648 flops, chains of 223 to 1,362 flops, no chain
+       mixes the clocks (6 min 55 s)
+   * - ``check-m7-bands``, ``check-clock-slew``
+     - none
+     - not run: they read the final database and its extracted parasitics
+
+The core_clk skew of 107 to 156 ps comes from the clock gates, whose
+branches the tree builder balances coarsely, and from the late SRAM clock
+buffers. Clock slew at TT has not been reported.

@@ -49,7 +49,7 @@ Closed at this commit: specification, protocol models, reference model, full
 RTL and testbench (every bench run passes), constraints, placed timing, the
 flow through placement with its checks, the four-state check and CI. Open:
 routing of the current RTL (global route overflows over the east-facing
-macros, see `runs/congestion.rst`), GDS, the whole sign-off run, RTL freeze and
+macros, see the run record "Global-route congestion over the mirrored macros"), GDS, the whole sign-off run, RTL freeze and
 the ECO. Sign-off's mutant check cannot build this design, so
 `scripts/mutants` stands in for it and CI runs that instead. The block is one
 level, so flat timing is the sign-off timing itself.
