@@ -117,6 +117,15 @@ area without macros.
      - not run
      - not run
      - utilization 55.1%
+   * - ci-2
+     - commit 382fb2c (RTL of 44c07ac)
+     - placement in ``make ci``, 20 min 44 s in all
+     - -43.5
+     - -13.6
+     - -16.8
+     - not run
+     - not run
+     - 14,920 (synthesis)
    * - r3
      - commit 44c07ac
      - placement

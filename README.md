@@ -52,7 +52,9 @@ routing of the current RTL (global route overflows over the east-facing
 macros, see the run record "Global-route congestion over the mirrored macros"), GDS, the whole sign-off run, RTL freeze and
 the ECO. Sign-off's mutant check cannot build this design, so
 `scripts/mutants` stands in for it and CI runs that instead. The block is one
-level, so flat timing is the sign-off timing itself.
+level, so flat timing is the sign-off timing itself. `make ci` passed in 20 min
+44 s on a fresh clone of commit 382fb2c (run ci-2), with a clock-tree run
+sharing the machine, and its placement repeated r3 exactly (WNS -43.5 ps).
 
 ## Tools
 
