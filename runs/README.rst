@@ -135,6 +135,15 @@ area without macros.
      - not run
      - not run
      - 14,920 (synthesis)
+   * - r3
+     - same
+     - clock tree
+     - -263.3
+     - -130.4
+     - -47.2
+     - not run
+     - not run
+     - utilization 55.2%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

@@ -38,10 +38,19 @@ Clock trees
      - 254.4 / 256.8 ps
      - 455 to 556 ps
      - 13,081
+   * - r3
+     - 46 min
+     - -263.3 ps / -130.4 ns
+     - -47.2 ps
+     - 418.4 / 438.3 ps
+     - 256.4 / 255.9 ps
+     - 467 to 511 ps
+     - 13,408
 
 Insertion is with placement parasitics, OCV derates included, and the
-difference of the two clocks stays within the plan's 30 ps in both runs
-(+29.4 ps and +5.8 ps in r1, +11.9 ps and +2.4 ps in r2). The reg_clk root
+difference of the two clocks stays within the plan's 30 ps in every run
+(+29.4 ps and +5.8 ps at SS and FF in r1, +11.9 ps and +2.4 ps in r2,
++19.9 ps and -0.5 ps in r3). The reg_clk root
 took 12 BUFx4 delay buffers in r1. Hold buffers are counted in the database
 (cells named by the hold repair): none after placement and about 13,000
 after the tree stage in both runs, although the repair's own summary line
@@ -54,8 +63,15 @@ to 110 um of wire to the pin, with up to three SRAMs on one leaf. In r2 each
 pin has a buffer of its own beside it, driven from the input of such a leaf's
 buffer, which took the spread from 167 ps to 101 ps but still lands 30 to 130
 ps after the flops, because the parent net now runs 33 to 104 um to reach the
-pin. A late SRAM clock costs setup on the read paths and gives the inputs hold
-margin. The next step is to drive each SRAM buffer from a parent net whose
+pin. In r3 the same method gave 467 to 511 ps against the flops' 418 ps. A late
+SRAM clock costs setup on the read paths and gives the inputs hold margin.
+
+After the tree of r3 the worst setup class is the clock-gate enables (the
+framing job gate's ENA at -263.3 ps): a gate's clock pin sits higher in the
+tree than the flops it feeds, so its enable loses the insertion below the
+gate, which placement with ideal clocks does not see. The enables of the
+busiest gates must come from a register one stage earlier, or the gates must
+sit at the leaves. The next step is to drive each SRAM buffer from a parent net whose
 driver lies within a few microns of the pin, or to add a delay-matched branch
 at the tree's mid level.
 
