@@ -118,6 +118,27 @@ an inverted output. ``scan_en`` must be 0 in functional operation, and the
 ``scan_out`` ports then follow the last flop of each chain and should be left
 unused.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 44c07ac (``rtl/`` and ``design.json``, unchanged
+since). Its synthesis, with the flow of that commit, gives:
+
+============================== ==========================================
+Figure                         Value
+============================== ==========================================
+Standard cells after synthesis 109,580 cells, 14,920 um2 (6,112 um2 in
+                               flops before the scan swap)
+SRAM macros                    12, 15,401 um2
+Core at 48% starting use       307.85 x 205.20 um (63,171 um2), 1.50:1
+Die (2.16 um margin)           312.17 x 209.52 um (65,406 um2)
+============================== ==========================================
+
+The figures come from the floorplan stage of run r3 (``build/tpe/logs``,
+``floorplan`` and ``synth``). From here on, an RTL change needs a reason from a
+timing or layout report, a review finding or a failing test, named in its
+commit, and the outline is recomputed from the new synthesis.
+
 Hand-off views
 --------------
 

@@ -34,10 +34,88 @@ puts "scan swap: $swapped flops"
 read_flow_sdc
 
 # Global placement, pins along their cells, then placement again
+# The region cache's write-data and result registers, its tag-compare
+# registers and their clock gates stand in the channel between the four ways
+# during the second global placement, so that the read buses are compared and
+# selected where they leave the macros and only the cache's own ports cross
+# the west ways. Left to wirelength alone, the placer drew them west of the
+# cluster, and about 1,400 buses then crossed the west ways on M6, the only
+# horizontal layer over a macro.
+proc gated_sinks {gate_name} {
+  set gate [[ord::get_db_block] findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $gate_name"
+  }
+  set insts [list $gate]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend insts [$iterm getInst]
+    }
+  }
+  return $insts
+}
+proc channel_box {} {
+  global macro_halo_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west {}
+  set east {}
+  set y0 inf
+  set y1 -inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend west [$box xMin]
+    lappend east [$box xMax]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set halo [expr {round($macro_halo_um * $dbu)}]
+  set x0 [expr {[lindex [lsort -integer $east] 0] + $halo}]
+  set x1 [expr {[lindex [lsort -integer -decreasing $west] 0] - $halo}]
+  return [list $x0 [expr {int($y0)}] $x1 [expr {int($y1)}]]
+}
+set block [ord::get_db_block]
+set channel_members {}
+foreach gate {u_lookup.u_region_cache.u_wdata_gate.u_icg u_lookup.u_region_cache.u_result_gate.u_icg} {
+  lappend channel_members {*}[gated_sinks $gate]
+}
+foreach inst [$block getInsts] {
+  if {[string match {u_lookup.u_region_cache.tag1_q*} [$inst getName]]} {
+    lappend channel_members $inst
+  }
+}
+
 global_placement -skip_io -density $place_density
 constrain_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# The channel's cells keep the order in y that the first placement gave them
+# and are spread over the channel in columns, fixed for the second placement
+lassign [channel_box] cx0 cy0 cx1 cy1
+set columns 6
+set rows [expr {int(ceil([llength $channel_members] / double($columns)))}]
+set ordered [lsort -integer -index 1 [lmap inst $channel_members {list $inst [lindex [$inst getLocation] 1]}]]
+set index 0
+foreach item $ordered {
+  set inst [lindex $item 0]
+  set row [expr {$index / $columns}]
+  set column [expr {$index % $columns}]
+  set x [expr {$cx0 + ($cx1 - $cx0 - 2000) * $column / ($columns - 1)}]
+  set y [expr {$cy0 + 1000 + ($cy1 - $cy0 - 2000) * $row / max(1, $rows - 1)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "region channel: %d cells in %.2f %.2f %.2f %.2f um" [llength $channel_members] \
+  [expr {$cx0 / 1000.0}] [expr {$cy0 / 1000.0}] [expr {$cx1 / 1000.0}] [expr {$cy1 / 1000.0}]]
 global_placement {*}[expr {$place_timing_driven ? "-timing_driven" : ""}] -routability_driven -density $place_density
+
+foreach inst $channel_members {
+  $inst setPlacementStatus PLACED
+}
 
 # Scan stitching by location. Each flop's clock is traced to its port, so that
 # no chain mixes core_clk and reg_clk: reg_clk flops form their own chain and

@@ -96,7 +96,12 @@ set clock_balance_buffer_ps 16
 set clock_balance_max_buffers 24
 
 # Routing
-set layer_adjustment {M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
+# Capacity kept back from the global router, by layer. M6 is given in full:
+# over a macro (the SRAM views obstruct M1 to M4) it is the only horizontal
+# layer, it carries no cell pins, and the region buses cross the west ways on
+# it; a 15% cut there tripled the first-pass overflow (run record "Global-route
+# congestion over the mirrored macros").
+set layer_adjustment {M2 0.45 M3 0.30 M4 0.25 M5 0.20 M6 0.0 M7 0.15}
 # A trial run may cut the router's effort and the setup repair after global
 # route through the environment; the defaults are the sign-off settings.
 set grt_congestion_iterations [expr {[info exists ::env(FLOW_GRT_ITERATIONS)] ? $::env(FLOW_GRT_ITERATIONS) : 50}]

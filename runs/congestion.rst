@@ -93,3 +93,61 @@ pass, are to reach the west pair from the south through the channel mouth
 the west pair and page-list data way 0 so that their pins face their fan-in
 and move the compare to the west of the cluster. Meanwhile the trial route of
 r1 runs with the router's congestion iterations cut to 8.
+
+Floorplan runs on the committed RTL (r4, r4b, r5)
+-------------------------------------------------
+
+All four runs start from the synthesized netlist of run r3 (commit 44c07ac)
+and are judged at the first global-route pass on the placed database
+(``global_route -congestion_iterations 0 -allow_congestion``, 4 threads),
+summed in 20 um bins as above. Placement ran at 8 threads (r4b at 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS (ps)
+     - Placed TNS (ns)
+     - First-pass overflow (M4 / M6 / total)
+   * - r3
+     - plan floorplan, M6 cut 15%
+     - -43.5
+     - -13.6
+     - 9,561 / 2,439 / 21,076
+   * - r3, M6 in full
+     - the same database, M6 given its full capacity
+     - -43.5
+     - -13.6
+     - 2,379 / 754 / 9,071
+   * - r4
+     - every region way and page-list data way 0 face west, corridor's east
+       half opened; M6 cut 15%
+     - -30.8
+     - -3.8
+     - 17,054 / 3,672 / 25,738
+   * - r4b
+     - only the region ways face west; M6 cut 15%
+     - -10.7
+     - -0.04
+     - 22,803 / 2,501 / 33,647
+   * - r5
+     - plan floorplan; the region cache's write-data, result and tag registers
+       and their two clock gates (399 cells) fixed in the region channel for
+       the second global placement; M6 in full
+     - -31.9
+     - -1.7
+     - 1,217 / 164 / 5,441
+
+Turning the ways (r4, r4b) did not help: the overflow stayed over the west
+ways, now carried by ``wdata`` nets of way 0 from the write-data register
+and by ``rdata`` of ways 1 and 3 going west. The write-data register and the
+way select are shared by all four ways, so with pins on both sides of the
+cluster some buses cross a macro whichever side the shared logic takes.
+With the plan's orientation, holding that shared logic in the channel takes
+the crossing down to the cache's own ports (fill entry and index in, result
+and override out), and giving M6 its full capacity over the macros takes the
+rest (r5). What overflow remains at the first pass lies inside the region
+channel itself (x 160 to 180 um, y 140 to 180 um, about 2,900), where the
+four pin edges meet; the router's congestion iterations are left to clear it.
+r5 goes on to the clock tree and routing; the flow now carries both changes.
