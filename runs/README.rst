@@ -144,10 +144,57 @@ area without macros.
      - not run
      - not run
      - utilization 55.2%
+   * - r4
+     - commit 44c07ac; every region way and page-list data way 0 face west
+     - placement and a first global-route pass
+     - -30.8
+     - -3.8
+     - -16.7
+     - 25,738 (first pass)
+     - not run
+     - utilization 52.1%
+   * - r4b
+     - same; only the region ways face west (4 threads)
+     - placement and a first global-route pass
+     - -10.7
+     - -0.04
+     - -16.6
+     - 33,647 (first pass)
+     - not run
+     - utilization 52.1%
+   * - r5
+     - commit 44c07ac; region cache's shared registers held in the channel,
+       M6 in full (flow of 6a92aa7)
+     - placement and a first global-route pass
+     - -31.9
+     - -1.7
+     - -16.7
+     - 5,441 (first pass)
+     - not run
+     - utilization 52.0%
+   * - r5
+     - same
+     - clock tree (48 min, 8 threads)
+     - -198.1
+     - -64.7
+     - -78.3
+     - not run
+     - not run
+     - utilization 55.2%
+   * - r6
+     - clock-tree database of r3, M6 in full
+     - global route, 30 iterations, no repair (22 min, 4 threads)
+     - -746.4
+     - -1,055.5
+     - -587.8
+     - 0
+     - not run
+     - utilization 55.2%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
-timing-5, r2, r3), ``congestion.rst`` (the global-route diagnosis and exp-band)
-and ``route_trial.rst`` (r1 and r3). Slack in the r1 global-route row is
-without any repair after the clock tree's, since that repair did not end in
-16 minutes at this size.
+timing-5, r2, r3, the clock-gate enables after the tree, r6 at global route),
+``congestion.rst`` (the global-route diagnosis, exp-band, r4, r4b and r5) and
+``route_trial.rst`` (r1, r3, r5 and r6). Slack in the r1 and r6 global-route
+rows is without any repair after the clock tree's, since that repair did not
+end in 16 minutes at this size on r1.

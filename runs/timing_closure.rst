@@ -124,3 +124,44 @@ early sign-off pass on it.
 On the landing RTL's clock-tree database (run r1, review finding 11,
 ``scripts/review_findings.tcl``) WNS at 962 ps was -299.3 ps, with 7,644
 endpoints within 50 ps of zero or below.
+
+Setup after the clock tree of r3, by endpoint class
+---------------------------------------------------
+
+The clock-tree database of r3 was timed again in OpenSTA with propagated
+clocks and placement parasitics (4 threads), and each violating endpoint was
+counted by cell and pin. Of 2,490 endpoints that fail at 1.000 ns:
+
+================================ =========
+Endpoint                         Count
+================================ =========
+scan flop D                      2,440
+clock-gate enable (ICG ENA)      38
+region way address pins          11
+``ctx_rsp_ready`` port buffer    1
+================================ =========
+
+The worst path (-264.5 ps) ends at the framing job gate's enable. The tree
+builder put every clock gate on the top tree of ``core_clk`` and the flops on
+a separate register tree behind three delay buffers, so a gate's clock pin
+arrives at 207 ps while the flops that launch its enable arrive at 485 ps; a
+gating check loses the difference (about 280 ps) on top of its 56 ps setup.
+The next gates are the framing side-band CRC gate (-181.7 ps), the placement
+output gate (-171.2 ps) and the header gate (-155.6 ps). Either the gates are
+hung lower in the tree, where their own subtrees are short enough, or their
+enables are computed a cycle earlier; neither is in the flow yet.
+
+Timing at global route of r6
+----------------------------
+
+Run r6 took the clock-tree database of r3 through global route with M6 given
+its full capacity, 30 congestion iterations and no repair (22 minutes, 4
+threads); the overflow was cleared. On global-route parasitics the stage report
+reads setup WNS -746.4 ps (TNS -1,055.5 ns) and hold -587.8 ps, against -263.3
+and -47.2 ps on placement parasitics. The worst hold path ends on a slot flop
+whose gated leaf clock net (``rest2_clk`` of slot 3, 8 sinks) carries 89.8 fF
+and arrives with a 1,589 ps slew, 529 ps after its buffer; the worst setup path
+starts at a tag register of the region cache (``tag1_q``, 61.6 fF, 605 ps
+slew) and crosses an OR3x1 driving 56 fF. The detours that cleared the
+overflow lengthened clock and data wires that repair never saw, since repair at
+global route was off in this run.
