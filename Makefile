@@ -37,9 +37,10 @@ ROUTE := $(STAMPS)/route.$(call chain,$(GRT),flow/drt.tcl $(FLOW_COMMON) $(SDC))
 FINISH := $(STAMPS)/finish.$(call chain,$(ROUTE),flow/finish.tcl flow/stream.py $(FLOW_COMMON) $(SDC))
 VIEWS := $(STAMPS)/views.$(call chain,$(FINISH),flow/views.tcl $(FLOW_COMMON) $(SDC))
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
+PICTURE_FINAL := $(STAMPS)/picture_final.$(call chain,$(FINISH),flow/picture.tcl)
 
-.PHONY: all synth floorplan pdn place cts grt route finish views picture early check-floorplan ci-flow ci mutants-standin mutants-standin-open review model signoff clean
-all: views picture
+.PHONY: all synth floorplan pdn place cts grt route finish views picture picture-final early check-floorplan ci-flow ci mutants-standin mutants-standin-open review model signoff clean
+all: views picture picture-final
 
 synth: $(SYNTH)
 floorplan: $(FLOORPLAN)
@@ -51,6 +52,7 @@ route: $(ROUTE)
 finish: $(FINISH)
 views: $(VIEWS)
 picture: $(PICTURE)
+picture-final: $(PICTURE_FINAL)
 
 # run_stage NAME COMMAND: the stage's log, and on success its new stamp
 define run_stage
@@ -91,6 +93,9 @@ $(VIEWS): $(FINISH)
 
 $(PICTURE): $(PLACE)
 	$(call run_stage,picture,$(OPENROAD) flow/picture.tcl)
+
+$(PICTURE_FINAL): $(FINISH)
+	$(call run_stage,picture_final,PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl)
 
 # GDS with the kit's layer map, the SRAMs as black boxes
 LEFS = $(shell tclsh <<< 'source flow/common.tcl; puts [lef_files]')

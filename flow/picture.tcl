@@ -1,4 +1,6 @@
-# Picture of the placed design, supply nets hidden
+# Picture of the design at a stage (placed by default, or final), supply nets
+# hidden
 source flow/settings.tcl
-read_db $build_dir/placed.odb
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/placed.png
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "placed"}]
+read_db $build_dir/$stage.odb
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/$stage.png
