@@ -159,3 +159,38 @@ database that each one can read:
 The core_clk skew of 107 to 156 ps comes from the clock gates, whose
 branches the tree builder balances coarsely, and from the late SRAM clock
 buffers. Clock slew at TT has not been reported.
+
+Global route of r5
+------------------
+
+Run r5 (commit 44c07ac's RTL, flow of commit 6a92aa7: the region cache's
+shared registers held in the region channel, M6 in full) went through the
+clock tree (48 minutes, 8 threads) and global route with the flow's repair
+(52 minutes, 8 threads, 30 congestion iterations at most):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Clock tree, placement parasitics
+     - setup WNS -198.1 ps, TNS -64.7 ns; hold -78.3 ps; insertion core_clk
+       435.1 ps and reg_clk 463.8 ps at SS (+28.7 ps), 263.7 and 270.7 ps at
+       FF (+7.0 ps); SRAM clock pins 497.6 to 560.1 ps at SS
+   * - Global route, first pass
+     - 4 min 22 s, no overflow left after the congestion iterations
+   * - Repair on global-route parasitics
+     - 862 buffers for 408 slew and 5 capacitance violations; setup repair
+       from WNS -266.4 ps over 4,009 endpoints left -266.5 ps, TNS -188.3 ns
+       over 3,785, worst at the placement output gate's enable; hold repair
+       from -125.3 ps to +6.5 ps with 9 changes
+   * - Stage report
+     - setup WNS -266.5 ps, TNS -196.9 ns; hold +6.5 ps; utilization 55.8%;
+       142,371 instances; SLVT 11.6%
+
+The reg_clk insertion stands 28.7 ps after core_clk at SS, inside the 30 ps
+aim by 1.3 ps. Setup at global route is bound by the clock-gate enables
+(record "Setup after the clock tree of r3, by endpoint class" in
+``timing_closure.rst``). Its detailed route was not started in this session:
+the detailed route of r6 held 43 GB of the machine's 47, and the two cannot
+run side by side.
