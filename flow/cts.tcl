@@ -17,6 +17,97 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock-gate cloning. The tree builder hangs every clock gate on the top of
+# the tree and builds the gate's own subtree below it, so a gate with hundreds
+# of registers had its clock 280 ps before theirs and its enable check lost
+# that much (r3: the worst 38 gates, -264 ps at the framing job gate). Each gate
+# with more than clock_gate_max_sinks registers is split into clones of at
+# most that many, each placed at the centre of its own group of registers and
+# fed by the same clock, enable and test enable, so that a clone sits at the
+# level of a leaf buffer.
+set clock_gate_max_sinks 24
+proc clone_clock_gates {max_sinks} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  set cloned_gates 0
+  foreach gate $gates {
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set count [llength $sinks]
+    if {$count <= $max_sinks} {
+      continue
+    }
+    # groups in strips: the sinks sorted by x are cut into strips, and each
+    # strip sorted by y is cut into groups of at most max_sinks
+    set groups_needed [expr {int(ceil(double($count) / $max_sinks))}]
+    set strips [expr {max(1, int(round(sqrt($groups_needed))))}]
+    set by_x [lsort -integer -index 1 $sinks]
+    set per_strip [expr {int(ceil(double($count) / $strips))}]
+    set groups {}
+    for {set s 0} {$s < $count} {incr s $per_strip} {
+      set strip [lsort -integer -index 2 [lrange $by_x $s [expr {$s + $per_strip - 1}]]]
+      set strip_groups [expr {int(ceil(double([llength $strip]) / $max_sinks))}]
+      set per_group [expr {int(ceil(double([llength $strip]) / $strip_groups))}]
+      for {set g 0} {$g < [llength $strip]} {incr g $per_group} {
+        lappend groups [lrange $strip $g [expr {$g + $per_group - 1}]]
+      }
+    }
+    set master [$gate getMaster]
+    set index 0
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        set sx [expr {$sx + [lindex $sink 1]}]
+        set sy [expr {$sy + [lindex $sink 2]}]
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      if {$index == 0} {
+        $gate setLocation $cx $cy
+      } else {
+        set name "[$gate getName]_clone_$index"
+        set clone [odb::dbInst_create $block $master $name]
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gclk getName]_clone_$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $clone setLocation $cx $cy
+        $clone setPlacementStatus PLACED
+        incr clones
+      }
+      incr index
+    }
+    incr cloned_gates
+  }
+  puts "clock-gate cloning: $cloned_gates gates over $max_sinks registers, $clones clones added"
+}
+clone_clock_gates $clock_gate_max_sinks
+global_connect
+detailed_placement
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_list \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
   -sink_clustering_max_diameter $clock_sink_diameter_um -repair_clock_nets

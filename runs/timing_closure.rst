@@ -165,3 +165,36 @@ starts at a tag register of the region cache (``tag1_q``, 61.6 fF, 605 ps
 slew) and crosses an OR3x1 driving 56 fF. The detours that cleared the
 overflow lengthened clock and data wires that repair never saw, since repair at
 global route was off in this run.
+
+Clock-gate cloning (r7)
+-----------------------
+
+Run r7 built the clock tree on the placed database of r5 with the flow's
+clock-gate cloning (``flow/cts.tcl``: a gate with more than 24 registers is
+split into clones of at most 24, each at the centre of its registers; 133
+gates, 733 clones), 3 threads, 77 minutes, beside the detailed route of r5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Within 50 ps
+     - reg_clk minus core_clk, SS / FF (ps)
+   * - r5, no cloning
+     - -198.1
+     - -64.7
+     - -78.3
+     - 3,197
+     - +28.7 / +7.0
+   * - r7, cloning
+     - -123.4
+     - -31.3
+     - -19.9
+     - 2,764
+     - +14.6 / +1.7
+
+Both on placement parasitics after the tree's own repair, at SS. The route of
+this session (r5) was started before r7 ended and does not carry the clones.
