@@ -37,7 +37,7 @@ ROUTE := $(STAMPS)/route.$(call chain,$(GRT),flow/drt.tcl $(FLOW_COMMON) $(SDC))
 FINISH := $(STAMPS)/finish.$(call chain,$(ROUTE),flow/finish.tcl flow/stream.py $(FLOW_COMMON) $(SDC))
 VIEWS := $(STAMPS)/views.$(call chain,$(FINISH),flow/views.tcl $(FLOW_COMMON) $(SDC))
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
-PICTURE_FINAL := $(STAMPS)/picture_final.$(call chain,$(FINISH),flow/picture.tcl)
+PICTURE_FINAL := $(STAMPS)/picture_final.$(call chain,$(FINISH),flow/picture.tcl flow/gds_picture.py)
 
 .PHONY: all synth floorplan pdn place cts grt route finish views picture picture-final early check-floorplan ci-flow ci mutants-standin mutants-standin-open review model signoff clean
 all: views picture picture-final
@@ -86,7 +86,7 @@ $(ROUTE): $(GRT)
 	$(call run_stage,route,$(OPENROAD) flow/drt.tcl)
 
 $(FINISH): $(ROUTE)
-	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl && $(STREAM))
+	$(call run_stage,finish,{ $(OPENROAD) flow/finish.tcl && $(STREAM); })
 
 $(VIEWS): $(FINISH)
 	$(call run_stage,views,for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
@@ -95,7 +95,9 @@ $(PICTURE): $(PLACE)
 	$(call run_stage,picture,$(OPENROAD) flow/picture.tcl)
 
 $(PICTURE_FINAL): $(FINISH)
-	$(call run_stage,picture_final,PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl)
+	$(call run_stage,picture_final,PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl && \
+	  $(KLAYOUT) -zz -rd gds=$(BUILD)/final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$(BUILD)/final_gds.png -r flow/gds_picture.py)
 
 # GDS with the kit's layer map, the SRAMs as black boxes
 LEFS = $(shell tclsh <<< 'source flow/common.tcl; puts [lef_files]')
