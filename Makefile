@@ -95,9 +95,9 @@ $(PICTURE): $(PLACE)
 	$(call run_stage,picture,$(OPENROAD) flow/picture.tcl)
 
 $(PICTURE_FINAL): $(FINISH)
-	$(call run_stage,picture_final,PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl && \
+	$(call run_stage,picture_final,{ PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl && \
 	  $(KLAYOUT) -zz -rd gds=$(BUILD)/final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  -rd png=$(BUILD)/final_gds.png -r flow/gds_picture.py)
+	  -rd png=$(BUILD)/final_gds.png -r flow/gds_picture.py; })
 
 # GDS with the kit's layer map, the SRAMs as black boxes
 LEFS = $(shell tclsh <<< 'source flow/common.tcl; puts [lef_files]')
