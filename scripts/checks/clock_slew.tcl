@@ -34,11 +34,9 @@ rename ::set_max_transition ""
 interp alias {} ::set_max_transition {} ::sta::set_max_transition
 set ::clock_tree_built 1
 read_sdc $sdc
-if {![llength $::clock_path_limits]} {
-  puts "PASS $name: nothing to check, $sdc sets no set_max_transition -clock_path"
-  exit 0
-}
-set limit [tcl::mathfunc::min {*}$::clock_path_limits]
+# Without a clock-path limit in the SDC the slew is still measured and
+# reported; Liberty's own limits are sign-off's electrical check
+set limit [expr {[llength $::clock_path_limits] ? [tcl::mathfunc::min {*}$::clock_path_limits] : ""}]
 
 # Parasitics of the final layout. A placement estimate serves trial
 # databases only and is named in the verdict.
@@ -69,7 +67,7 @@ foreach db_net [sta::find_all_clk_nets] {
       set worst $slew
       set worst_pin [get_full_name $object]
     }
-    if {$slew > $limit} {
+    if {$limit ne "" && $slew > $limit} {
       lappend over [format "%s %.1f" [get_full_name $object] $slew]
     }
   }
@@ -79,7 +77,8 @@ if {!$checked} {
   exit 1
 }
 
-set summary [format "worst %.1f ps at %s, limit %.1f ps, %d pins, %s, in %s" $worst $worst_pin $limit $checked $parasitics $input]
+set limit_text [expr {$limit eq "" ? "no set_max_transition -clock_path in [file tail $sdc]" : [format "limit %.1f ps" $limit]}]
+set summary [format "worst %.1f ps at %s, %s, %d pins, %s, in %s" $worst $worst_pin $limit_text $checked $parasitics $input]
 if {[llength $over]} {
   puts "FAIL $name: [llength $over] clock pins over the limit, first [join [lrange $over 0 3] {, }]; $summary"
   exit 1
