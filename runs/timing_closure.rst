@@ -198,7 +198,7 @@ gates, 733 clones), 3 threads, 77 minutes, beside the detailed route of r5:
 
 Both on placement parasitics after the tree's own repair, at SS. The tree's
 hold repair (both corners in one pass) added 9,847 hold buffers in r7 against
-3,748 in r5, so the clones cost hold padding where their registers now clock
-later than the registers that feed them; that is the next thing to read in
-r7's paths. The route of r5 was started before r7 ended and does not carry
+3,748 in r5. The cause has not been read from r7's paths yet; a likely one
+is the later clock of the registers behind the clones against the registers
+that feed them. The route of r5 was started before r7 ended and does not carry
 the clones.
