@@ -23,7 +23,10 @@ The block is **not signed off**. It is routed to GDS (run r5, commit 6a92aa7's
 flow on the frozen RTL): 3 detailed-route iterations left 919 router
 violations, and the sign-off run on that GDS (sig-r5, every check but the
 mutant check, whose build does not fit the machine) fails on setup, hold by
-11 ps at FF, clock slew, LVS shorts and IR drop; its figures are below and in
+11 ps at FF, clock slew, the router's last markers with their DRC and LVS
+shorts, IR drop, and sign-off's comparison of the netlist with the RTL (the
+same netlist is proved equal to synthesis and passes the bench at gate
+level); its figures are below and in
 `runs/signoff_r5.rst`, and every miss has a row in `signoff/pending`. The
 clock-gate cloning that came after r5 (r7, not yet routed) takes setup after
 the tree from -198.1 to -123.4 ps. The clock-raise ECO is not done.
@@ -60,7 +63,8 @@ report, a review or a failing test (`doc/integration.rst`, "RTL freeze").
 Open: timing (the clock-gate enables, now cloned but not yet routed, and the
 slot register clock nets whose gated leaves reach 512 ps of slew), the
 router's last violations and the LVS shorts, which need more router
-iterations, the IR drop at the east page-list way, and the ECO. Sign-off's
+iterations, the IR drop at the east page-list way, the RTL comparison, and
+the ECO. Sign-off's
 mutant check cannot build this design, so `scripts/mutants` stands in for it
 and CI runs that instead. The block is one level, so flat timing is the
 sign-off timing itself. `make ci` passed in 20 min 44 s on a fresh clone of
