@@ -77,6 +77,13 @@ Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
 protocol models need Rumur (Debian package `rumur`).
 
+Detailed routing of the full design holds about 47 GB at its peak (run r5,
+12 threads; the same at 4 and 8 threads), more than the 47 GB of the build
+machine: r5 ran with a 40 GB swap file added to the machine by hand, outside
+the repository. Without swap the router is killed by the out-of-memory killer
+in its first pass (run r1). `make` and `make signoff` therefore need a
+machine with about 64 GB of memory and swap.
+
 ## Use
 
 | Command | What it does |
