@@ -190,11 +190,39 @@ area without macros.
      - 0
      - not run
      - utilization 55.2%
+   * - r5
+     - same
+     - global route with repair (52 min, 8 threads)
+     - -266.5
+     - -196.9
+     - +6.5
+     - 0
+     - not run
+     - utilization 55.8%
+   * - r5
+     - same
+     - detailed route, 3 iterations (72 min, 12 threads), fill, GDS
+     - -318.9 (sign-off, extracted)
+     - -338.9
+     - -11.1 (FF)
+     - 0 (global route)
+     - 919 router violations; 99 deck markers on 135 of 672 windows
+     - 19,643 (final cells)
+   * - r7
+     - flow of r5 with clock-gate cloning
+     - clock tree (77 min, 3 threads)
+     - -123.4
+     - -31.3
+     - -19.9
+     - not run
+     - not run
+     - utilization 55.8%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
 timing-5, r2, r3, the clock-gate enables after the tree, r6 at global route),
 ``congestion.rst`` (the global-route diagnosis, exp-band, r4, r4b and r5) and
-``route_trial.rst`` (r1, r3, r5 and r6). Slack in the r1 and r6 global-route
+``route_trial.rst`` (r1, r3, r5 and r6), ``signoff_r5.rst`` (the sign-off
+run sig-r5 on r5's GDS). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
