@@ -194,3 +194,17 @@ aim by 1.3 ps. Setup at global route is bound by the clock-gate enables
 ``timing_closure.rst``). Its detailed route was not started in this session:
 the detailed route of r6 held 43 GB of the machine's 47, and the two cannot
 run side by side.
+
+Detailed route of r6 (stopped) and r5
+-------------------------------------
+
+The detailed route of r6 (4 threads) finished its first pass in 49 min 32 s
+with 51,085 violations and 42.9 GB, the same memory as r1 at 8 threads, and
+was stopped in its first optimization iteration in favour of r5, whose global
+route had finished with repair and better timing. r5 was routed at 12 threads
+with a 40 GB swap file: first pass 18 min 52 s, 52,439 violations, 45.2 GB
+peak; then 10,198, 8,294 and 919 violations after the three optimization
+iterations allowed (``FLOW_DRT_ITERATIONS=3``), 72 minutes in all, 46.8 GB
+peak. The router's memory does not follow its thread count here: it grows by
+about 12 GB for each tenth of the first pass up to a fifth, then slowly, at 4,
+8 and 12 threads alike.
