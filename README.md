@@ -67,8 +67,9 @@ iterations, the IR drop at the east page-list way, the RTL comparison, and
 the ECO. Sign-off's
 mutant check cannot build this design, so `scripts/mutants` stands in for it
 and CI runs that instead. The block is one level, so flat timing is the
-sign-off timing itself. `make ci` passed in 20 min 44 s on a fresh clone of
-commit 382fb2c (run ci-2).
+sign-off timing itself. `make ci` passed in 21 min 21 s on a fresh clone of
+commit 10fa385 with an empty HOME (run ci-3), its placement repeating r5
+exactly (WNS -31.9 ps).
 
 ## Tools
 
