@@ -191,7 +191,7 @@ clock tree (48 minutes, 8 threads) and global route with the flow's repair
 The reg_clk insertion stands 28.7 ps after core_clk at SS, inside the 30 ps
 aim by 1.3 ps. Setup at global route is bound by the clock-gate enables
 (record "Setup after the clock tree of r3, by endpoint class" in
-``timing_closure.rst``). Its detailed route was not started in this session:
+``timing_closure.rst``). Its detailed route was not started then:
 the detailed route of r6 held 43 GB of the machine's 47, and the two cannot
 run side by side.
 

@@ -9,7 +9,7 @@ placement and clock tree at 8 threads, global route with repair at 8 threads
 8,294 and 919 after the three iterations; 72 minutes, 46.8 GB peak with a
 40 GB swap file), fill, GDS streamed by KLayout with the kit's layer map,
 hand-off views (``make views``). The detailed route was cut at 3 iterations to
-fit the session; the router's own setting is 64.
+fit the time at hand; the router's own setting is 64.
 
 Command, from a checkout of the flow above::
 
