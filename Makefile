@@ -35,7 +35,8 @@ PLACE := $(STAMPS)/place.$(call chain,$(PDN),flow/place.tcl $(FLOW_COMMON) $(SDC
 CTS := $(STAMPS)/cts.$(call chain,$(PLACE),flow/cts.tcl $(FLOW_COMMON) $(SDC))
 GRT := $(STAMPS)/grt.$(call chain,$(CTS),flow/grt.tcl $(FLOW_COMMON) $(SDC))
 ROUTE := $(STAMPS)/route.$(call chain,$(GRT),flow/drt.tcl $(FLOW_COMMON) $(SDC))
-FINISH := $(STAMPS)/finish.$(call chain,$(ROUTE),flow/finish.tcl flow/stream.py $(FLOW_COMMON) $(SDC))
+CLOSE := $(STAMPS)/close.$(call chain,$(ROUTE),flow/eco_extract.tcl flow/close.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC))
+FINISH := $(STAMPS)/finish.$(call chain,$(CLOSE),flow/finish.tcl flow/stream.py $(FLOW_COMMON) $(SDC))
 VIEWS := $(STAMPS)/views.$(call chain,$(FINISH),flow/views.tcl $(FLOW_COMMON) $(SDC))
 ECO_FLOW := flow/eco_extract.tcl flow/eco.tcl $(FLOW_COMMON) $(ECO_SDC)
 ECO1 := $(STAMPS)/eco1.$(call chain,$(FINISH),$(ECO_FLOW))
@@ -45,7 +46,7 @@ ECO_VIEWS := $(STAMPS)/eco_views.$(call chain,$(ECO_FINISH),flow/views.tcl $(FLO
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
 PICTURE_FINAL := $(STAMPS)/picture_final.$(call chain,$(FINISH),flow/picture.tcl flow/gds_picture.py)
 
-.PHONY: all synth floorplan pdn place cts grt route finish views picture picture-final layout-picture unit-size early check-floorplan ci-flow ci mutants-standin mutants-standin-open review hold-buffers model signoff clean
+.PHONY: all synth floorplan pdn place cts grt route close finish views picture picture-final layout-picture unit-size early check-floorplan ci-flow ci mutants-standin mutants-standin-open review hold-buffers model signoff clean
 .PHONY: eco1 eco2 eco eco-views commit-views commit-eco-views signoff-eco
 all: views picture picture-final
 
@@ -56,6 +57,7 @@ place: $(PLACE)
 cts: $(CTS)
 grt: $(GRT)
 route: $(ROUTE)
+close: $(CLOSE)
 finish: $(FINISH)
 views: $(VIEWS)
 picture: $(PICTURE)
@@ -69,6 +71,8 @@ eco-views: $(ECO_VIEWS)
 # run with, so each is fixed here, and FLOW_THREADS overrides them all.
 STAGE_THREADS_place := 6
 STAGE_THREADS_cts := 6
+STAGE_THREADS_route := 12
+STAGE_THREADS_close := 12
 stage_threads = $(or $(FLOW_THREADS),$(STAGE_THREADS_$(1)),8)
 
 # run_stage NAME COMMAND: the stage's log, and on success its new stamp
@@ -103,16 +107,27 @@ $(GRT): $(CTS)
 # a batch covers a quarter of the die. With glibc's allocator the freed
 # batches stay resident, and the router held 42 to 47 GB (r5). jemalloc hands
 # them back, and peak memory is then one batch (about 39 GB, r7). The peak is
-# measured and logged.
+# measured and logged. The router reads memory that it never wrote while it
+# loads the access points, and crashed there on r9's database (signal 11 in
+# io::Parser::setAccessPoints) until jemalloc was told to zero each
+# allocation, as fresh pages from glibc are.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTE_MALLOC := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+ROUTE_MALLOC := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=zero:true,background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 $(ROUTE): $(GRT)
 	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	@test -x /usr/bin/time || { echo "route: /usr/bin/time is missing (Debian package time)"; exit 1; }
 	$(call run_stage,route,$(ROUTE_MALLOC) /usr/bin/time -v -o $(LOGS)/route.time $(OPENROAD) flow/drt.tcl)
 	@grep -E 'Maximum resident|Elapsed' $(LOGS)/route.time
 
-$(FINISH): $(ROUTE)
+# Closing stage on the routed database: extraction in a session of its own,
+# Vt swaps on the extracted wires, then a repair round with incremental
+# routing for what the swaps leave
+$(CLOSE): $(ROUTE)
+	@test -f $(JEMALLOC) || { echo "close: $(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	$(call run_stage,close,{ ECO_ROUND=close $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/close.tcl && \
+	  ECO_ROUND=close $(ROUTE_MALLOC) /usr/bin/time -v -o $(LOGS)/close_route.time $(OPENROAD) flow/eco.tcl; })
+
+$(FINISH): $(CLOSE)
 	$(call run_stage,finish,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })
 
 # Views of a revision: a session for each corner, then one for each mode

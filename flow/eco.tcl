@@ -1,10 +1,24 @@
-# Clock-raise ECO round of tpe: timing repair at 962 ps on a routed database,
-# then legalization, incremental routing and fill
+# Repair round on a routed database, then legalization and incremental
+# routing: the base's closing round at 1000 ps after its Vt swaps, or a
+# clock-raise ECO round at 962 ps, which also fills
 source flow/common.tcl
 set round $::env(ECO_ROUND)
-set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
-set preroute $build_dir/eco${round}_preroute.odb
-set report_file $build_dir/reports/eco$round.rpt
+set closing [expr {$round eq "close"}]
+if {$closing} {
+  set name close
+  set start $build_dir/closed_vt.odb
+  set spef $build_dir/close_start.spef
+  set sdc constraints/func.sdc
+  set output closed
+} else {
+  set name eco$round
+  set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
+  set spef $build_dir/eco${round}_start.spef
+  set sdc constraints/eco_func.sdc
+  set output eco$round
+}
+set preroute $build_dir/${name}_preroute.odb
+set report_file $build_dir/reports/$name.rpt
 set resume_route [expr {[info exists ::env(ECO_RESUME_ROUTE)] && $::env(ECO_RESUME_ROUTE)}]
 set started [clock seconds]
 file mkdir $build_dir/reports
@@ -79,11 +93,11 @@ proc report_lines {lines} {
 }
 
 # Base cells, written once from the base's routed database
-set inventory $build_dir/eco_base_cells.txt
+set inventory $build_dir/[expr {$closing ? "close" : "eco"}]_base_cells.txt
 if {!$resume_route} {
   open_stage $start
   set block [ord::get_db_block]
-  if {$round == 1} {
+  if {$closing || $round == 1} {
     set channel [open $inventory w]
     dict for {name entry} [cell_table] {
       puts $channel [list $name {*}$entry]
@@ -106,8 +120,8 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # The budget is 4% of the base's cells, fill and decap left out. A trial
-# may spend less.
-set touch_share 0.04
+# may spend less, and the base's closing round has no budget.
+set touch_share [expr {$closing ? 1.0 : 0.04}]
 if {[info exists ::env(ECO_TOUCH_SHARE)]} {
   set touch_share [expr {min($touch_share, $::env(ECO_TOUCH_SHARE))}]
 }
@@ -123,14 +137,15 @@ if {!$resume_route} {
     dict set round_nets [$net getName] [llength [$net getITerms]]
   }
 
-  # Constraints at 962 ps, with scan_en left free as in the base flow, and
-  # the start database's extracted parasitics
+  # Constraints of the round, with scan_en left free as in the base flow,
+  # and the start database's extracted parasitics. The closing round starts
+  # from Vt swaps of the routed database, whose wires they left as they were.
   set ::clock_tree_built 1
-  read_sdc constraints/eco_func.sdc
+  read_sdc $sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-  read_spef -corner slow $build_dir/eco${round}_start.spef
-  read_spef -corner fast $build_dir/eco${round}_start.spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
   report_lines [timing_figures before]
 
   # Fill out, and the global router's view of the routed nets, so that
@@ -319,7 +334,7 @@ if {!$resume_route} {
       incr destroyed
     }
   }
-  global_route -end_incremental -congestion_report_file $build_dir/reports/eco${round}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/reports/${name}_congestion.rpt
 
   foreach inst [dict values $tree_insts] {
     $inst setDoNotTouch 0
@@ -332,7 +347,7 @@ if {!$resume_route} {
   # others their extracted parasitics.
   set counts [touched $base $round_start]
   if {[dict get $counts sum] > $budget} {
-    error "ECO round $round touches [dict get $counts sum] cells against a budget of $budget: $counts"
+    error "round $name touches [dict get $counts sum] cells against a budget of $budget: $counts"
   }
   set share [slvt_share]
   if {$share > $slvt_share_limit} {
@@ -347,7 +362,7 @@ if {!$resume_route} {
   }
   report_lines [list [format "touched_share_pct %.2f" [expr {100.0 * [dict get $counts sum] / [dict size $base]}]] \
     [format "slvt_share %.3f" $share] "repair_seconds [expr {[clock seconds] - $started}]"]
-  save_stage eco${round}_preroute
+  save_stage ${name}_preroute
 
   # The router takes up the whole design and needs about as much memory as
   # a full route, so a run may set the least memory that it must find free
@@ -358,7 +373,7 @@ if {!$resume_route} {
     set available_gb [expr {$available_kb / 1048576.0}]
     if {$available_gb < $::env(ECO_ROUTE_MIN_GB)} {
       report_lines [list [format "route_untried %.1f GB available, %s GB needed" $available_gb $::env(ECO_ROUTE_MIN_GB)]]
-      puts "ECO round $round stopped before detailed routing; resume from $preroute with ECO_RESUME_ROUTE=1"
+      puts "round $name stopped before detailed routing; resume from $preroute with ECO_RESUME_ROUTE=1"
       exit 3
     }
   }
@@ -368,15 +383,17 @@ if {!$resume_route} {
 set route_started [clock seconds]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 if {$destroyed != 0} {
-  detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/eco${round}_route_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/${name}_route_drc.rpt -verbose 1
 } else {
   puts "no wire was taken off: detailed routing skipped"
 }
-filler_placement $fill_cells
+if {!$closing} {
+  filler_placement $fill_cells
+}
 global_connect
 check_placement -verbose
 
 set counts [touched $base [dict create]]
 report_lines [list "route_seconds [expr {[clock seconds] - $route_started}]" \
   "routed_touched_sum [dict get $counts sum]" [format "routed_slvt_share %.3f" [slvt_share]]]
-save_stage eco$round
+save_stage $output

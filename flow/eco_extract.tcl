@@ -1,11 +1,17 @@
-# Parasitics of the database that an ECO round starts from. This runs in a
-# session of its own because a database written after extraction loses the
-# router's patches.
+# Parasitics of the database that a closing or ECO round starts from. This
+# runs in a session of its own because a database written after extraction
+# loses the router's patches.
 source flow/common.tcl
 set round $::env(ECO_ROUND)
-set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
+if {$round eq "close"} {
+  set start $build_dir/routed.odb
+  set spef $build_dir/close_start.spef
+} else {
+  set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
+  set spef $build_dir/eco${round}_start.spef
+}
 open_stage $start {slow SS}
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco${round}_start.spef
+write_spef $spef

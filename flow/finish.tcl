@@ -1,6 +1,6 @@
 # Fill and final database of tpe
 source flow/common.tcl
-open_stage $build_dir/routed.odb
+open_stage $build_dir/closed.odb
 set ::clock_tree_built 1
 read_flow_sdc
 

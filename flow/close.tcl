@@ -1,0 +1,139 @@
+# Closing stage of tpe at 1000 ps, first part: Vt swaps on the routed database
+source flow/common.tcl
+open_stage $build_dir/routed.odb
+set block [ord::get_db_block]
+set report_file $build_dir/reports/close_vt.rpt
+set started [clock seconds]
+file mkdir $build_dir/reports
+set channel [open $report_file w]
+close $channel
+
+proc report_lines {lines} {
+  global report_file
+  set channel [open $report_file a]
+  foreach line $lines {
+    puts $channel $line
+    puts $line
+  }
+  close $channel
+}
+
+proc timing_figures {prefix} {
+  set figures {}
+  lappend figures [format "%s_setup_wns_ps %.1f" $prefix [expr {min(0.0, [sta::worst_slack_cmd max]) * 1e12}]]
+  lappend figures [format "%s_hold_wns_ps %.1f" $prefix [expr {min(0.0, [sta::worst_slack_cmd min]) * 1e12}]]
+  lappend figures [format "%s_setup_tns_ps %.1f" $prefix [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  lappend figures [format "%s_hold_tns_ps %.1f" $prefix [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+  lappend figures [format "%s_setup_violating_endpoints %d" $prefix [near_zero_endpoints 0]]
+  lappend figures [format "%s_near_zero_endpoints %d" $prefix [near_zero_endpoints 38]]
+  return $figures
+}
+
+proc read_parasitics {} {
+  global build_dir
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/close_start.spef
+  }
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+set ::clock_tree_built 1
+read_flow_sdc
+read_parasitics
+set base [cell_masters]
+report_lines [timing_figures before]
+report_lines [list [format "before_slvt_share %.3f" [slvt_share]]]
+
+# Setup by Vt swaps alone. The L and SL flavours of a cell differ only in
+# their implant layer, so a swap keeps every pin, route and via where it is,
+# and the extracted wires stay valid. Sizing or buffering would need an
+# incremental detailed route, which takes the memory of a full route here.
+# The margins allow for the difference between the flow's extraction and
+# sign-off's.
+set close_setup_margin_ps 15
+set close_hold_margin_ps 5
+
+# The resizer takes a routed design's changed nets from the global router,
+# which has no routes in this session and crashes on the first swap
+# (GlobalRouter::addDirtyNet). Swapped nets are estimated from placement
+# instead, and each pass ends by reading the extracted wires again.
+rename design_is_routed design_is_routed_db
+proc design_is_routed {args} {
+  return 0
+}
+est::set_parasitics_src placement
+for {set pass 1} {$pass <= 2} {incr pass} {
+  repair_timing -setup -setup_margin $close_setup_margin_ps -sequence vt_swap -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_size_down \
+    -max_utilization $repair_max_utilization
+  read_parasitics
+  report_lines [list [format "pass_%d_setup_wns_ps %.1f" $pass [expr {[sta::worst_slack_cmd max] * 1e12}]]]
+  if {[sta::worst_slack_cmd max] * 1e12 >= $close_setup_margin_ps} {
+    break
+  }
+}
+
+# Hold by the reverse swap: an SL cell on a failing hold path goes back to L
+# where the setup slack through it allows
+proc hold_swaps {margin_ps} {
+  set swapped 0
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin_ps * 1e-12}] -group_path_count 10000] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set master [get_property $inst ref_name]
+      if {![string match *_ASAP7_75t_SL $master]} {
+        continue
+      }
+      set slow_master [regsub {_SL$} $master {_L}]
+      if {[get_property $pin slack_max] * 1e12 < 2 * $margin_ps + 30} {
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$slow_master] 0]
+      incr swapped
+    }
+  }
+  return $swapped
+}
+if {[sta::worst_slack_cmd min] * 1e12 < $close_hold_margin_ps} {
+  report_lines [list "hold_swaps [hold_swaps $close_hold_margin_ps]"]
+}
+
+# Nothing but a Vt flavour may have changed
+set swaps 0
+set current [cell_masters]
+if {[dict size $current] != [dict size $base]} {
+  error "closing stage changed the number of instances: [dict size $base] to [dict size $current]"
+}
+dict for {name master} $current {
+  set old [dict get $base $name]
+  if {$old ne $master} {
+    if {[regsub {_ASAP7_75t_S?L$} $old {}] ne [regsub {_ASAP7_75t_S?L$} $master {}]} {
+      error "closing stage changed $name from $old to $master"
+    }
+    incr swaps
+  }
+}
+
+# Figures on the same extracted wires, read again after the swaps
+read_parasitics
+report_lines [timing_figures after]
+report_lines [list "vt_swaps $swaps" [format "after_slvt_share %.3f" [slvt_share]] \
+  "close_seconds [expr {[clock seconds] - $started}]"]
+save_stage closed_vt
