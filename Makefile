@@ -103,29 +103,25 @@ $(CTS): $(PLACE)
 $(GRT): $(CTS)
 	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
 
-# The detailed router keeps every worker of a batch until the batch ends, and
-# a batch covers a quarter of the die. With glibc's allocator the freed
-# batches stay resident, and the router held 42 to 47 GB (r5). jemalloc hands
-# them back, and peak memory is then one batch (about 39 GB, r7). The peak is
-# measured and logged. The router reads memory that it never wrote while it
-# loads the access points, and crashed there on r9's database (signal 11 in
-# io::Parser::setAccessPoints) until jemalloc was told to zero each
-# allocation, as fresh pages from glibc are.
-JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-ROUTE_MALLOC := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=zero:true,background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+# The detailed router keeps every worker of a batch, a quarter of the die,
+# until the batch ends, and with glibc's allocator the freed batches stay
+# resident (42 to 47 GB on r5 and r9). jemalloc hands them back (about 40 GB
+# on r7 and r8), but on r9's database the router crashed under it while
+# loading access points (signal 11 in io::Parser::setAccessPoints), in three
+# of four attempts, zeroed allocations included, and never under glibc. The
+# route and closing stages therefore run on glibc and log their peak.
 $(ROUTE): $(GRT)
-	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
 	@test -x /usr/bin/time || { echo "route: /usr/bin/time is missing (Debian package time)"; exit 1; }
-	$(call run_stage,route,$(ROUTE_MALLOC) /usr/bin/time -v -o $(LOGS)/route.time $(OPENROAD) flow/drt.tcl)
+	$(call run_stage,route,/usr/bin/time -v -o $(LOGS)/route.time $(OPENROAD) flow/drt.tcl)
 	@grep -E 'Maximum resident|Elapsed' $(LOGS)/route.time
 
 # Closing stage on the routed database: extraction in a session of its own,
 # Vt swaps on the extracted wires, then a repair round with incremental
 # routing for what the swaps leave
 $(CLOSE): $(ROUTE)
-	@test -f $(JEMALLOC) || { echo "close: $(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	@test -x /usr/bin/time || { echo "close: /usr/bin/time is missing (Debian package time)"; exit 1; }
 	$(call run_stage,close,{ ECO_ROUND=close $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/close.tcl && \
-	  ECO_ROUND=close $(ROUTE_MALLOC) /usr/bin/time -v -o $(LOGS)/close_route.time $(OPENROAD) flow/eco.tcl; })
+	  ECO_ROUND=close /usr/bin/time -v -o $(LOGS)/close_route.time $(OPENROAD) flow/eco.tcl; })
 
 $(FINISH): $(CLOSE)
 	$(call run_stage,finish,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })
