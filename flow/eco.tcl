@@ -203,7 +203,7 @@ if {!$resume_route} {
     "clock_tree_nets [dict size $tree_nets]"]
 
   # SLVT is barred when the cells left in the budget could take the share
-  # past its cap
+  # past its cap, and in the closing round once the share passes its goal
   set cells 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE"} {
@@ -212,7 +212,7 @@ if {!$resume_route} {
   }
   set slvt [expr {round([slvt_share] * $cells)}]
   set left [expr {$budget - [dict get [touched $base $round_start] bound]}]
-  if {$slvt + $left > $slvt_share_limit * $cells} {
+  if {$closing ? [slvt_share] > $slvt_share_goal : $slvt + $left > $slvt_share_limit * $cells} {
     set_dont_use *_ASAP7_75t_SL
     report_lines [list "slvt_barred 1"]
   }
