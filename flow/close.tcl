@@ -81,35 +81,30 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # Hold by the reverse swap: an SL cell on a failing hold path goes back to L
-# where the setup slack through it allows
+# where the setup slack through it allows. The paths are read before any
+# swap, since a swap leaves the paths found before it unreadable.
 proc hold_swaps {margin_ps} {
-  set swapped 0
-  set seen [dict create]
+  set candidates [dict create]
   foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin_ps * 1e-12}] -group_path_count 10000] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
+      if {[get_property $pin direction] eq "output"} {
+        set inst [get_cells -of_objects $pin]
+        dict set candidates [get_full_name $inst] [list $inst $pin]
       }
-      set inst [get_cells -of_objects $pin]
-      set name [get_full_name $inst]
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      set master [get_property $inst ref_name]
-      if {![string match *_ASAP7_75t_SL $master]} {
-        continue
-      }
-      set slow_master [regsub {_SL$} $master {_L}]
-      if {[get_property $pin slack_max] * 1e12 < 2 * $margin_ps + 30} {
-        continue
-      }
-      replace_cell $inst [lindex [get_lib_cells */$slow_master] 0]
-      incr swapped
     }
   }
-  return $swapped
+  set swaps {}
+  foreach {inst pin} [concat {*}[dict values $candidates]] {
+    set master [get_property $inst ref_name]
+    if {[string match *_ASAP7_75t_SL $master] && [get_property $pin slack_max] * 1e12 >= 2 * $margin_ps + 30} {
+      lappend swaps $inst [regsub {_SL$} $master {_L}]
+    }
+  }
+  foreach {inst master} $swaps {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  }
+  return [expr {[llength $swaps] / 2}]
 }
 if {[sta::worst_slack_cmd min] * 1e12 < $close_hold_margin_ps} {
   report_lines [list "hold_swaps [hold_swaps $close_hold_margin_ps]"]

@@ -237,6 +237,14 @@ violations than r5's on every layer above M2, with 15% less wire:
      - 176
      - 40,372 MB (jemalloc)
      - 12
+   * - r9
+     - 1,233,170 um (routed)
+     - 42,498
+     - 6,615
+     - 4,802
+     - 176
+     - 48,131,552 kB maximum resident (glibc)
+     - 12
 
 Shorts after the first pass fell from 1,141 to 284 on M6, from 350 to 94 on
 M5 and from 1,730 to 734 on M4 (r5 against r8). Most of what is left is on M2
@@ -257,8 +265,24 @@ its peak with ``/usr/bin/time``. On the 47 GiB machine that leaves about
 6 GiB beside the router, so nothing else large may run with it.
 
 The route of r8 was cut at 3 iterations, as r5's was, so that the two compare
-at one setting and the run fits the session. A route at the flow's 64
-iterations to zero violations is still to be run.
+at one setting and the run fits the session.
+
+r9 ran at the flow's own setting of 64 iterations and ended with no
+violation after nine, in 53 min 20 s of routing on 12 threads (59 min 31 s
+for the stage)::
+
+    iteration   0      1      2      3    4    5    6    7    8
+    violations  42,498 6,615  4,802  176  22   4    2    2    0
+
+Under jemalloc the router crashed while it loaded r9's database (signal 11 in
+``io::Parser::setAccessPoints``, before any routing), in three of four
+attempts at 2 and 12 threads, with zeroed allocations too. It never crashed
+under glibc, on which the route and closing stages now run. The price is
+the memory that glibc keeps: the router peaked at 47,003 MB by its own
+count, and ``/usr/bin/time`` gave 48,131,552 kB (45.9 GiB) maximum resident
+on the 47 GiB machine, where 1.1 GB went to the swap file. The route to zero
+violations is done. Its memory does not leave room on this machine: with no
+swap, the stage has about 1 GiB to spare, and nothing else may run beside it.
 
 Sign-off on r8
 --------------
