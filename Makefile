@@ -45,7 +45,7 @@ ECO_VIEWS := $(STAMPS)/eco_views.$(call chain,$(ECO_FINISH),flow/views.tcl $(FLO
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
 PICTURE_FINAL := $(STAMPS)/picture_final.$(call chain,$(FINISH),flow/picture.tcl flow/gds_picture.py)
 
-.PHONY: all synth floorplan pdn place cts grt route finish views picture picture-final layout-picture unit-size early check-floorplan ci-flow ci mutants-standin mutants-standin-open review hold-buffers model signoff clean
+.PHONY: all synth floorplan pdn place cts grt route finish views picture picture-final layout-picture unit-size unit-table unit-size-frozen early check-floorplan ci-flow ci mutants-standin mutants-standin-open review hold-buffers model signoff clean
 .PHONY: eco1 eco2 eco eco-views commit-views commit-eco-views signoff-eco
 all: views picture picture-final
 
@@ -171,12 +171,38 @@ layout-picture: $(if $(LAYOUT_DB),,$(FINISH))
 	$(KLAYOUT) -zz -rd data=$(BUILD)/layout_units.json -rd png=$(LAYOUT_PNG) -r flow/layout_picture.py
 
 # Size of each unit: the flow's synthesis with the units kept as modules,
-# against the flat netlist
-unit-size: $(SYNTH)
-	@mkdir -p $(BUILD)/units $(BUILD)/reports $(LOGS)
+# against the flat netlist. make unit-size holds the specification's unit
+# table to both (UNIT_TABLE checks another copy), and make unit-table writes
+# the table again from them and the frozen RTL's figures.
+UNIT_TABLE ?= doc/spec.rst
+UNIT_STAT := $(BUILD)/units/reports/unit_stat.json
+UNIT_FROZEN := runs/unit_size_frozen.json
+unit_size = python3 scripts/unit_size.py --stat $(UNIT_STAT) --netlist $(BUILD)/synth.v --frozen $(UNIT_FROZEN)
+
+$(UNIT_STAT): $(SYNTH) scripts/unit_size.tcl
+	@mkdir -p $(BUILD)/units $(LOGS)
 	BUILD_DIR=$(BUILD)/units $(YOSYS) -c scripts/unit_size.tcl > $(LOGS)/unit_size.log 2>&1 || { tail -30 $(LOGS)/unit_size.log; exit 1; }
-	python3 scripts/unit_size.py --stat $(BUILD)/units/reports/unit_stat.json --netlist $(BUILD)/synth.v \
-	  | tee $(BUILD)/reports/unit_size.txt
+
+unit-size: $(UNIT_STAT)
+	@mkdir -p $(BUILD)/reports
+	$(unit_size) --figures $(BUILD)/reports/unit_size.json --check $(UNIT_TABLE) | tee $(BUILD)/reports/unit_size.txt
+
+unit-table: $(UNIT_STAT)
+	$(unit_size) --write $(UNIT_TABLE)
+
+# Figures of the frozen RTL, from its commit's RTL and synthesis script
+FROZEN_RTL := 44c07ac
+FROZEN_BUILD := $(abspath $(BUILD))/frozen
+unit-size-frozen:
+	rm -rf $(FROZEN_BUILD)
+	mkdir -p $(FROZEN_BUILD)/source $(FROZEN_BUILD)/units $(LOGS)
+	git archive $(FROZEN_RTL) | tar -x -C $(FROZEN_BUILD)/source
+	cd $(FROZEN_BUILD)/source && BUILD_DIR=$(FROZEN_BUILD) DESIGN_JSON=design.json \
+	  $(YOSYS) -c flow/synth.tcl > $(abspath $(LOGS))/unit_size_frozen_synth.log 2>&1
+	cd $(FROZEN_BUILD)/source && BUILD_DIR=$(FROZEN_BUILD)/units DESIGN_JSON=design.json \
+	  $(YOSYS) -c $(CURDIR)/scripts/unit_size.tcl > $(abspath $(LOGS))/unit_size_frozen.log 2>&1
+	python3 scripts/unit_size.py --stat $(FROZEN_BUILD)/units/reports/unit_stat.json --netlist $(FROZEN_BUILD)/synth.v \
+	  --rtl $(FROZEN_RTL) --source "make unit-size-frozen on $(FROZEN_RTL)" --figures $(UNIT_FROZEN)
 
 # GDS with the kit's layer map, the SRAMs as black boxes
 LEFS = $(shell tclsh <<< 'source flow/common.tcl; puts [lef_files]')

@@ -175,7 +175,8 @@ region and first-line gates) keep their enables: a hold there costs
 about 1.9 cells for each held bit over 190 to 1,086 bits a gate, and the
 closing ECO is to mend them instead.
 
-The unit sizes in the specification are still those of the frozen RTL.
+The unit table in the specification gives the sizes of the frozen RTL and of
+the current one side by side.
 
 Hand-off views
 --------------

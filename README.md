@@ -124,7 +124,8 @@ since the router loads the whole design, so it too must run alone.
 | `make review` | the figures for the design review's findings 9 to 12 at each stage |
 | `make rtl-compare` | the RTL proved against the synthesized netlist, in place of sign-off's RTL comparison |
 | `make hold-buffers` | hold cells of a stage database (`HOLD_STAGE`, default `cts`) by endpoint class |
-| `make unit-size` | cells, flops and area by unit, for the specification's unit table |
+| `make unit-size` | cells, flops and area by unit, and the specification's unit table held to them |
+| `make unit-table` | the unit table written again from a fresh synthesis and the frozen RTL's figures (`make unit-size-frozen`) |
 | `make layout-picture` | the README's layout picture from a final database (`LAYOUT_DB`) |
 
 The test command is `make ci`, which `.ci/run` calls.
