@@ -150,7 +150,7 @@ model:
 	$(MAKE) -C model/murphi model
 
 # Own checks beside sign-off
--include scripts/checks/checks.mk scripts/xcheck/xcheck.mk
+-include scripts/checks/checks.mk scripts/xcheck/xcheck.mk scripts/mutants/proofs/proofs.mk
 
 signoff: all
 	status=0; signoff run signoff/tpe.toml || status=1; \
