@@ -23,6 +23,7 @@ LOGS := $(BUILD)/logs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
+ECO_SDC := constraints/eco_func.sdc constraints/shift.sdc
 
 # hash of the previous stamp's name and the contents of the given files
 chain = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
@@ -36,10 +37,16 @@ GRT := $(STAMPS)/grt.$(call chain,$(CTS),flow/grt.tcl $(FLOW_COMMON) $(SDC))
 ROUTE := $(STAMPS)/route.$(call chain,$(GRT),flow/drt.tcl $(FLOW_COMMON) $(SDC))
 FINISH := $(STAMPS)/finish.$(call chain,$(ROUTE),flow/finish.tcl flow/stream.py $(FLOW_COMMON) $(SDC))
 VIEWS := $(STAMPS)/views.$(call chain,$(FINISH),flow/views.tcl $(FLOW_COMMON) $(SDC))
+ECO_FLOW := flow/eco_extract.tcl flow/eco.tcl $(FLOW_COMMON) $(ECO_SDC)
+ECO1 := $(STAMPS)/eco1.$(call chain,$(FINISH),$(ECO_FLOW))
+ECO2 := $(STAMPS)/eco2.$(call chain,$(ECO1),$(ECO_FLOW))
+ECO_FINISH := $(STAMPS)/eco_finish.$(call chain,$(ECO2),flow/eco_finish.tcl flow/stream.py $(FLOW_COMMON))
+ECO_VIEWS := $(STAMPS)/eco_views.$(call chain,$(ECO_FINISH),flow/views.tcl $(FLOW_COMMON) $(ECO_SDC))
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
 PICTURE_FINAL := $(STAMPS)/picture_final.$(call chain,$(FINISH),flow/picture.tcl flow/gds_picture.py)
 
-.PHONY: all synth floorplan pdn place cts grt route finish views picture picture-final early check-floorplan ci-flow ci mutants-standin mutants-standin-open review model signoff clean
+.PHONY: all synth floorplan pdn place cts grt route finish views picture picture-final layout-picture unit-size early check-floorplan ci-flow ci mutants-standin mutants-standin-open review hold-buffers model signoff clean
+.PHONY: eco1 eco2 eco eco-views commit-views commit-eco-views signoff-eco
 all: views picture picture-final
 
 synth: $(SYNTH)
@@ -53,12 +60,22 @@ finish: $(FINISH)
 views: $(VIEWS)
 picture: $(PICTURE)
 picture-final: $(PICTURE_FINAL)
+eco1: $(ECO1)
+eco2: $(ECO2)
+eco: $(ECO_FINISH)
+eco-views: $(ECO_VIEWS)
+
+# Threads by stage. A stage repeats exactly only at the thread count it was
+# run with, so each is fixed here, and FLOW_THREADS overrides them all.
+STAGE_THREADS_place := 6
+STAGE_THREADS_cts := 6
+stage_threads = $(or $(FLOW_THREADS),$(STAGE_THREADS_$(1)),8)
 
 # run_stage NAME COMMAND: the stage's log, and on success its new stamp
 define run_stage
 	@mkdir -p $(STAMPS) $(LOGS)
 	@echo "== $(1)"
-	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+	@start=$$(date +%s); export FLOW_THREADS=$(call stage_threads,$(1)); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s"
 	@rm -f $(STAMPS)/$(1).*
 	@touch $@
@@ -82,14 +99,57 @@ $(CTS): $(PLACE)
 $(GRT): $(CTS)
 	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
 
+# The detailed router keeps every worker of a batch until the batch ends, and
+# a batch covers a quarter of the die. With glibc's allocator the freed
+# batches stay resident, and the router held 42 to 47 GB (r5). jemalloc hands
+# them back, and peak memory is then one batch (about 39 GB, r7). The peak is
+# measured and logged.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_MALLOC := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
 $(ROUTE): $(GRT)
-	$(call run_stage,route,$(OPENROAD) flow/drt.tcl)
+	@test -f $(JEMALLOC) || { echo "route: $(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }
+	@test -x /usr/bin/time || { echo "route: /usr/bin/time is missing (Debian package time)"; exit 1; }
+	$(call run_stage,route,$(ROUTE_MALLOC) /usr/bin/time -v -o $(LOGS)/route.time $(OPENROAD) flow/drt.tcl)
+	@grep -E 'Maximum resident|Elapsed' $(LOGS)/route.time
 
 $(FINISH): $(ROUTE)
-	$(call run_stage,finish,{ $(OPENROAD) flow/finish.tcl && $(STREAM); })
+	$(call run_stage,finish,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })
+
+# Views of a revision: a session for each corner, then one for each mode
+view_sessions = ( for corner in slow typical fast; do VIEW_REVISION=$(1) VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done; \
+  for mode in func shift; do VIEW_REVISION=$(1) VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done )
 
 $(VIEWS): $(FINISH)
-	$(call run_stage,views,for corner in slow typical fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+	$(call run_stage,views,{ $(call view_sessions,base) && ln -f $(BUILD)/final.gds $(BUILD)/views/tpe.gds; })
+
+# Clock-raise ECO rounds on the routed base. Each extracts its start
+# database in a session of its own, then repairs, legalizes, routes and
+# fills. ECO_RESUME_ROUTE=1 takes a round up again from its pre-route
+# checkpoint, and ECO_ROUTE_MIN_GB stops it before routing when less memory
+# than that is free.
+eco_round = $(call run_stage,eco$(1),{ $(if $(ECO_RESUME_ROUTE),,ECO_ROUND=$(1) $(OPENROAD) flow/eco_extract.tcl &&) \
+  ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl; })
+
+$(ECO1): $(FINISH)
+	$(call eco_round,1)
+
+$(ECO2): $(ECO1)
+	$(call eco_round,2)
+
+$(ECO_FINISH): $(ECO2)
+	$(call run_stage,eco_finish,{ ECO_ROUND=2 $(OPENROAD) flow/eco_finish.tcl && $(call stream,eco_final); })
+
+$(ECO_VIEWS): $(ECO_FINISH)
+	$(call run_stage,eco_views,{ $(call view_sessions,eco) && ln -f $(BUILD)/eco_final.gds $(BUILD)/eco_views/tpe.gds; })
+
+# The small views are kept in views/ for integration, and sign-off holds
+# them equal to the build
+SMALL_VIEWS := tpe.lef tpe_slow.lib tpe_typical.lib tpe_fast.lib tpe_pins.csv
+commit-views: $(VIEWS)
+	mkdir -p views/base && cp $(addprefix $(BUILD)/views/,$(SMALL_VIEWS)) views/base/
+
+commit-eco-views: $(ECO_VIEWS)
+	mkdir -p views/eco && cp $(addprefix $(BUILD)/eco_views/,$(SMALL_VIEWS)) views/eco/
 
 $(PICTURE): $(PLACE)
 	$(call run_stage,picture,$(OPENROAD) flow/picture.tcl)
@@ -99,10 +159,29 @@ $(PICTURE_FINAL): $(FINISH)
 	  $(KLAYOUT) -zz -rd gds=$(BUILD)/final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd png=$(BUILD)/final_gds.png -r flow/gds_picture.py; })
 
+# Small picture of the final layout: cells by unit, macros, pins and M7
+# bands. LAYOUT_DB draws another database, such as a kept run's, without
+# running the flow.
+LAYOUT_DB ?=
+LAYOUT_PNG ?= $(BUILD)/layout.png
+layout-picture: $(if $(LAYOUT_DB),,$(FINISH))
+	@mkdir -p $(BUILD) $(dir $(LAYOUT_PNG))
+	PICTURE_INPUT=$(or $(LAYOUT_DB),$(BUILD)/final.odb) PICTURE_DATA=$(BUILD)/layout_units.json \
+	  openroad -python -no_init -exit flow/layout_units.py
+	$(KLAYOUT) -zz -rd data=$(BUILD)/layout_units.json -rd png=$(LAYOUT_PNG) -r flow/layout_picture.py
+
+# Size of each unit: the flow's synthesis with the units kept as modules,
+# against the flat netlist
+unit-size: $(SYNTH)
+	@mkdir -p $(BUILD)/units $(BUILD)/reports $(LOGS)
+	BUILD_DIR=$(BUILD)/units $(YOSYS) -c scripts/unit_size.tcl > $(LOGS)/unit_size.log 2>&1 || { tail -30 $(LOGS)/unit_size.log; exit 1; }
+	python3 scripts/unit_size.py --stat $(BUILD)/units/reports/unit_stat.json --netlist $(BUILD)/synth.v \
+	  | tee $(BUILD)/reports/unit_size.txt
+
 # GDS with the kit's layer map, the SRAMs as black boxes
 LEFS = $(shell tclsh <<< 'source flow/common.tcl; puts [lef_files]')
 CELL_GDS = $(shell tclsh <<< 'source flow/common.tcl; puts [gds_files]')
-STREAM = $(KLAYOUT) -zz -rd design=tpe -rd in_def=$(BUILD)/final.def -rd out_gds=$(BUILD)/final.gds \
+stream = $(KLAYOUT) -zz -rd design=tpe -rd in_def=$(BUILD)/$(1).def -rd out_gds=$(BUILD)/$(1).gds \
   -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
   -rd lef_files="$(LEFS)" -rd gds_files="$(CELL_GDS)" -r flow/stream.py
 
@@ -145,16 +224,28 @@ review:
 	REVIEW_INPUT=$(BUILD)/final.odb REVIEW_REPORT=$(BUILD)/reports/review_final.txt REVIEW_PROPAGATED=1 REVIEW_EXTRACT=1 \
 	  $(OPENROAD) scripts/review_findings.tcl > $(LOGS)/review_final.log 2>&1
 
+# Hold cells of a stage database by the endpoint class they pad
+HOLD_STAGE ?= cts
+hold-buffers:
+	HOLD_INPUT=$(BUILD)/$(HOLD_STAGE).odb $(OPENROAD) scripts/hold_buffers.tcl
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi model
 
 # Own checks beside sign-off
--include scripts/checks/checks.mk scripts/xcheck/xcheck.mk scripts/mutants/proofs/proofs.mk
+-include scripts/checks/checks.mk scripts/xcheck/xcheck.mk scripts/rtl_compare/rtl_compare.mk scripts/mutants/proofs/proofs.mk
 
+# The own checks are called as make by name: a line with $(MAKE) runs even
+# under make -n, and it would start the whole sign-off run with it
 signoff: all
 	status=0; signoff run signoff/tpe.toml || status=1; \
-	  $(MAKE) --no-print-directory -k own-checks xcheck mutants-standin review || status=1; exit $$status
+	  make --no-print-directory -k own-checks xcheck rtl-compare mutants-standin review || status=1; exit $$status
+
+signoff-eco: eco-views
+	status=0; signoff run signoff/tpe_eco.toml || status=1; \
+	  make --no-print-directory -k check-eco-frozen check-slvt-share check-clock-slew SLVT_INPUT=$(BUILD)/eco_final.odb \
+	  SLEW_ODB=$(BUILD)/eco_final.odb SLEW_SDC="$(ECO_SDC)" SPEF_DIR=$(BUILD)/eco_views || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

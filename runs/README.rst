@@ -217,12 +217,101 @@ area without macros.
      - not run
      - not run
      - utilization 55.8%
+   * - r7
+     - same
+     - global route with repair (80 min, 8 threads)
+     - -232.7
+     - -110.3
+     - +12.0
+     - 0
+     - not run
+     - utilization 56.6%
+   * - r7
+     - same, router on jemalloc
+     - detailed route, stopped in its 5th iteration (8 threads)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 75,611, 30,884, 27,886 and 20,142 after iterations 0 to 3; peak 41.2 GB
+     - not recorded
+   * - r8
+     - frozen RTL; timing-driven placement, output registers at their pins,
+       ``ctx_`` pins moved, outline fixed, two M7 pairs a gap
+     - placement (33 min, 6 threads)
+     - +33.2
+     - 0
+     - -11.5
+     - not run
+     - not run
+     - utilization 51.4%
+   * - r8
+     - same, clock gates and leaf groups below the leaf nets
+     - clock tree (54 min, 6 threads)
+     - -88.6
+     - -32.7
+     - -60.9
+     - not run
+     - not run
+     - utilization 53.8%
+   * - r8
+     - same
+     - global route with repair (61 min, 8 threads)
+     - -78.0
+     - -11.5
+     - +12.0
+     - 0
+     - not run
+     - utilization 54.2%
+   * - r8
+     - same
+     - detailed route, 3 iterations (12 threads)
+     - -89.7 (sign-off, extracted)
+     - -15.5
+     - -2.0 (FF)
+     - 0 (global route)
+     - 176 router violations (73 min, 40,372 MB peak); DRC not run
+     - not recorded
+   * - r9
+     - early clock-gate enables (115,460 cells); r8's flow, scan chains
+       reordered by clock driver, tree held from repair
+     - placement (43 min, 6 threads, shared machine)
+     - +19.7
+     - 0
+     - -13.9
+     - not run
+     - not run
+     - utilization 52.6%
+   * - r9
+     - same
+     - clock tree (38 min, 6 threads; a first attempt stopped in repair by
+       ODB-0370, a dont_touch gate's enable)
+     - -52.3
+     - -10.9
+     - +12.0
+     - not run
+     - not run
+     - utilization 53.9%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
 timing-5, r2, r3, the clock-gate enables after the tree, r6 at global route),
 ``congestion.rst`` (the global-route diagnosis, exp-band, r4, r4b and r5) and
 ``route_trial.rst`` (r1, r3, r5 and r6), ``signoff_r5.rst`` (the sign-off
-run sig-r5 on r5's GDS). Slack in the r1 and r6 global-route
+run sig-r5 on r5's GDS), ``rtl_comparison.rst`` (its ``rtl`` check traced,
+with sig-rtl-merge and sig-rtl-nofsm) and ``closure.rst`` (r7, r8, r9 and the
+trials ctsA and ctsB of the clock tree). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
+
+``layout.png`` is generated. ``make layout-picture`` drew it from the final
+database of r8, given by ``LAYOUT_DB``, with ``flow/layout_units.py`` and
+``flow/layout_picture.py``. It outlines the 12 macros, the six reserved M7
+bands and the pins by interface, and colours the standard cells by unit. Flops
+and clock gates keep their unit in their names. Synthesized logic and the
+buffers of placement, clock tree and repair do not, and they take the unit of
+the nearest named cells along their signal nets, without crossing clock nets
+or nets of more than 24 pins. Their colour is therefore an attribution and not
+a fact of the netlist. In r8, 19,936 of the 125,284 cells other than fill and
+taps are named by a unit, and 1,548, mostly the clock tree, reach no named cell
+and are grey (r5: 19,203 of 134,283, and 3,632).
