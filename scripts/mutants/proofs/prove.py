@@ -597,6 +597,20 @@ def main():
             fail(f"{tool} not found")
 
     proofs = [proof for proof in table["proof"] if not args.numbers or proof["mutant"] in args.numbers]
+
+    # A proof may take its level, environment, invariants and engine from the proof of another
+    # mutant, listed or open, so that a seen-to-fail run checks that very setup
+    shared = {}
+    for name in ("proofs.toml", "open.toml"):
+        if (HERE / name).exists():
+            shared.update({proof["mutant"]: proof for proof in tomllib.loads((HERE / name).read_text())["proof"]})
+    for index, proof in enumerate(proofs):
+        if "settings_of" in proof:
+            if proof["settings_of"] not in shared:
+                fail(f"no proof of mutant {proof['settings_of']} to take settings from")
+            settings = {key: value for key, value in shared[proof["settings_of"]].items()
+                        if key not in ("mutant", "file", "statement", "change", "name", "expect")}
+            proofs[index] = {**settings, **proof}
     if args.engine:
         proofs = [dict(proof, engine=args.engine) for proof in proofs]
     if args.bounded:
