@@ -70,7 +70,7 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 | RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r5 |
 | Gate-level simulation | bench on the final netlist | pass | sig-r5 |
 | Equivalence | final netlist equals synthesis | pass | sig-r5 |
-| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 15 of 20 | mut-6 |
+| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 15 of 20, of whose 7 survivors over all modules 4 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open | mut-8, prf-4 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r5 to its pre-route checkpoint: -356.9 to -307.0 ps at 962 ps, 2,364 instances touched (1.66%); its incremental route not yet run (`runs/eco.rst`) | eco1-r5 |
 
@@ -98,7 +98,8 @@ sign-off passes on r9's placement.
 The project needs the machine's `signoff` command, which is its sign-off, and
 Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
-protocol models need Rumur (Debian package `rumur`).
+protocol models need Rumur (Debian package `rumur`), and the proofs of the
+mutation test's survivors need SymbiYosys with Yices and Z3.
 
 The detailed router keeps every worker of a batch, a quarter of the die,
 until the batch ends. With glibc's allocator the freed batches stayed
@@ -121,6 +122,7 @@ since the router loads the whole design, so it too must run alone.
 | `make` | every stage to GDS and the hand-off views |
 | `make signoff` | a rebuild from a clean checkout, the whole sign-off run and the project's own checks |
 | `make model` | the Murphi models of the miss protocol (outside CI) |
+| `make mutant-proofs` | the equivalence proofs of the mutation test's survivors (outside CI, about 2 minutes) |
 | `make review` | the figures for the design review's findings 9 to 12 at each stage |
 | `make rtl-compare` | the RTL proved against the synthesized netlist, in place of sign-off's RTL comparison |
 | `make hold-buffers` | hold cells of a stage database (`HOLD_STAGE`, default `cts`) by endpoint class |
