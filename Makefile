@@ -271,7 +271,7 @@ model:
 	$(MAKE) -C model/murphi model
 
 # Own checks beside sign-off
--include scripts/checks/checks.mk scripts/xcheck/xcheck.mk scripts/rtl_compare/rtl_compare.mk
+-include scripts/checks/checks.mk scripts/xcheck/xcheck.mk scripts/rtl_compare/rtl_compare.mk scripts/mutants/proofs/proofs.mk
 
 # The own checks are called as make by name: a line with $(MAKE) runs even
 # under make -n, and it would start the whole sign-off run with it
