@@ -102,15 +102,15 @@ protocol models need Rumur (Debian package `rumur`), and the proofs of the
 mutation test's survivors need SymbiYosys with Yices and Z3.
 
 The detailed router keeps every worker of a batch, a quarter of the die,
-until the batch ends. With glibc's allocator the freed batches stayed
-resident and the router held 42 to 47 GB (r5, at 4, 8 and 12 threads), so r5
-ran with a swap file added by hand. The route stage now runs the router on
-jemalloc (Debian package `libjemalloc2`), which hands each batch back, and
-logs its peak with `/usr/bin/time` (package `time`): 40,372 MB in r8 at 12
-threads and 41,203 MB in r7 at 8, on the 47 GiB machine, which leaves about
-6 GiB for everything else.
-The stage fails if either package is missing. The ECO's incremental detailed route
-holds about as much as a full route (43 to 45 GB on r5, `runs/eco.rst`),
+until the batch ends, and with glibc's allocator the freed batches stay
+resident. jemalloc hands them back (40,372 MB in r8), but on r9's database
+the router crashed under it while loading access points, so the route and
+closing stages run on glibc and log their peak with `/usr/bin/time` (Debian
+package `time`). The route of r9 to zero violations peaked at 48,131,552 kB
+(45.9 GiB) on the 47 GiB machine, with 1.1 GB in a swap file that the
+machine had, so a route has almost no room beside it and needs swap to be
+safe. The stage fails if `time` is missing.
+The incremental detailed routes of the closing stage and the ECO hold about as much as a full route (43 to 45 GB on r5, `runs/eco.rst`),
 since the router loads the whole design, so it too must run alone.
 
 ## Use
