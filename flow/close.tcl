@@ -38,8 +38,8 @@ proc read_parasitics {} {
 
 proc cell_masters {} {
   set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+  foreach inst [get_cells *] {
+    dict set masters [get_full_name $inst] [get_property $inst ref_name]
   }
   return $masters
 }
@@ -69,7 +69,7 @@ proc design_is_routed {args} {
   return 0
 }
 est::set_parasitics_src placement
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 1} {incr pass} {
   repair_timing -setup -setup_margin $close_setup_margin_ps -sequence vt_swap -skip_pin_swap \
     -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -skip_size_down \
     -max_utilization $repair_max_utilization
@@ -110,7 +110,21 @@ if {[sta::worst_slack_cmd min] * 1e12 < $close_hold_margin_ps} {
   report_lines [list "hold_swaps [hold_swaps $close_hold_margin_ps]"]
 }
 
-# Nothing but a Vt flavour may have changed
+# Nothing but a Vt flavour may change. The resizer's Vt move also takes a
+# cell of the same function in another family (HB4xp67 to BUFx4 on r9), whose
+# pins lie elsewhere, and each such swap is undone.
+proc vt_name {master} {
+  return [regsub {_ASAP7_75t_S?L$} $master {}]
+}
+set reverted 0
+foreach inst [get_cells *] {
+  set old [dict get $base [get_full_name $inst]]
+  set master [get_property $inst ref_name]
+  if {$old ne $master && [vt_name $old] ne [vt_name $master]} {
+    replace_cell $inst [lindex [get_lib_cells */$old] 0]
+    incr reverted
+  }
+}
 set swaps 0
 set current [cell_masters]
 if {[dict size $current] != [dict size $base]} {
@@ -119,12 +133,13 @@ if {[dict size $current] != [dict size $base]} {
 dict for {name master} $current {
   set old [dict get $base $name]
   if {$old ne $master} {
-    if {[regsub {_ASAP7_75t_S?L$} $old {}] ne [regsub {_ASAP7_75t_S?L$} $master {}]} {
+    if {[vt_name $old] ne [vt_name $master]} {
       error "closing stage changed $name from $old to $master"
     }
     incr swaps
   }
 }
+report_lines [list "reverted_swaps $reverted"]
 
 # Figures on the same extracted wires, read again after the swaps
 read_parasitics
