@@ -5,20 +5,20 @@ source flow/common.tcl
 set round $::env(ECO_ROUND)
 set closing [expr {$round eq "close"}]
 if {$closing} {
-  set name close
+  set round_name close
   set start $build_dir/closed_vt.odb
   set spef $build_dir/close_start.spef
   set sdc constraints/func.sdc
   set output closed
 } else {
-  set name eco$round
+  set round_name eco$round
   set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
   set spef $build_dir/eco${round}_start.spef
   set sdc constraints/eco_func.sdc
   set output eco$round
 }
-set preroute $build_dir/${name}_preroute.odb
-set report_file $build_dir/reports/$name.rpt
+set preroute $build_dir/${round_name}_preroute.odb
+set report_file $build_dir/reports/$round_name.rpt
 set resume_route [expr {[info exists ::env(ECO_RESUME_ROUTE)] && $::env(ECO_RESUME_ROUTE)}]
 set started [clock seconds]
 file mkdir $build_dir/reports
@@ -334,7 +334,7 @@ if {!$resume_route} {
       incr destroyed
     }
   }
-  global_route -end_incremental -congestion_report_file $build_dir/reports/${name}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/reports/${round_name}_congestion.rpt
 
   foreach inst [dict values $tree_insts] {
     $inst setDoNotTouch 0
@@ -347,7 +347,7 @@ if {!$resume_route} {
   # others their extracted parasitics.
   set counts [touched $base $round_start]
   if {[dict get $counts sum] > $budget} {
-    error "round $name touches [dict get $counts sum] cells against a budget of $budget: $counts"
+    error "round $round_name touches [dict get $counts sum] cells against a budget of $budget: $counts"
   }
   set share [slvt_share]
   if {$share > $slvt_share_limit} {
@@ -362,7 +362,7 @@ if {!$resume_route} {
   }
   report_lines [list [format "touched_share_pct %.2f" [expr {100.0 * [dict get $counts sum] / [dict size $base]}]] \
     [format "slvt_share %.3f" $share] "repair_seconds [expr {[clock seconds] - $started}]"]
-  save_stage ${name}_preroute
+  save_stage ${round_name}_preroute
 
   # The router takes up the whole design and needs about as much memory as
   # a full route, so a run may set the least memory that it must find free
@@ -373,7 +373,7 @@ if {!$resume_route} {
     set available_gb [expr {$available_kb / 1048576.0}]
     if {$available_gb < $::env(ECO_ROUTE_MIN_GB)} {
       report_lines [list [format "route_untried %.1f GB available, %s GB needed" $available_gb $::env(ECO_ROUTE_MIN_GB)]]
-      puts "round $name stopped before detailed routing; resume from $preroute with ECO_RESUME_ROUTE=1"
+      puts "round $round_name stopped before detailed routing; resume from $preroute with ECO_RESUME_ROUTE=1"
       exit 3
     }
   }
@@ -383,7 +383,7 @@ if {!$resume_route} {
 set route_started [clock seconds]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 if {$destroyed != 0} {
-  detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/${name}_route_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/${round_name}_route_drc.rpt -verbose 1
 } else {
   puts "no wire was taken off: detailed routing skipped"
 }

@@ -292,6 +292,24 @@ area without macros.
      - not run
      - not run
      - utilization 53.9%
+   * - r9
+     - same
+     - global route with repair (39 min, 8 threads)
+     - -69.9
+     - -36.5
+     - +9.8
+     - 0
+     - not run
+     - utilization 54.1%
+   * - r9
+     - same, route on glibc
+     - detailed route at 64 iterations (59 min, 12 threads)
+     - -113.4 (extracted)
+     - -59.6
+     - -21.4 (FF)
+     - 0 (global route)
+     - 0 router violations after 9 iterations; 48,131,552 kB peak
+     - 1,233,170 um of wire
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

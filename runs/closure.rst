@@ -353,7 +353,77 @@ hold met, against -88.6 ps and -60.9 ps on r8. With the tree held from
 repair, its arrivals after repair are those it was built with. The scan
 chains in clock order took the hold cells on scan links from 7,809 (r8) to
 876, and all hold cells from 11,016 to 3,567. The worst enable left is
--45.3 ps. r9 has not been routed.
+-45.3 ps.
+
+Routed r9 and the closing stage
+-------------------------------
+
+Global route of r9 ended at -69.9 ps with TNS -36.5 ns (r8: -78.0 ps,
+-11.5 ns) and hold at +9.8 ps. TNS rose because the early enables move the
+exact load onto each register's data input: a gate's one failing enable
+became a hundred failing registers behind it, each with the same slack. The
+detailed route then ended with no violation (above), and on its extracted
+wires the block read -113.4 ps, TNS -59.6 ns over 1,584 endpoints, and hold
+-21.4 ps over 48 endpoints.
+
+The new closing stage (``make close``) extracts the routed database in a
+session of its own and reads the wires back at both corners. On r8 that gave
+-89.7 ps, -15.5 ns and hold -2.0 ps, equal to sign-off's figures on r8's GDS,
+so the stage times what sign-off will. It first swaps Vt flavours only: L and
+SL cells differ only in their implant layer, so a swap keeps every pin, route
+and via, and the extracted wires stay valid. The resizer's Vt move also took
+21 cells into another family (a hold buffer HB4xp67 to BUFx4, for one), whose
+pins lie elsewhere. The stage undoes those and checks that nothing else
+changed. On r9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - TNS
+     - Failing endpoints
+     - Hold WNS
+     - SLVT share
+   * - routed
+     - -113.4 ps
+     - -59.6 ns
+     - 1,584
+     - -21.4 ps
+     - 6.1%
+   * - after 1,466 Vt swaps
+     - -110.8 ps
+     - -36.8 ns
+     - 997
+     - -21.4 ps
+     - 7.3%
+
+The worst paths hardly move, because they are clock paths more than logic.
+The worst runs from the miss unit's ``rsp_select[1]`` to a slot's ``rest2``
+register. Its launch clock arrives at 556.9 ps and its capture clock at
+375.4 ps, so 181 ps of the 1,000 ps go to skew::
+
+    clkbuf_4_13__f_clk/Y (BUFx12)         10 loads  50.7 fF   301.0 ps
+    clkbuf_leaf_97_clk/Y (BUFx12)          4 loads  13.5 fF   447.3 ps
+    u_rsp_gate.u_icg_clone_4/GCLK (ICGx5) 20 loads  45.0 fF   508.2 ps
+    rsp_select[1]/CLK                     slew 183.8 ps       556.9 ps
+
+The leaf buffer stands far from its driver (146 ps to its output), and the
+response gate's clone drives 20 registers that the placer has pulled apart
+towards the six slots. Routed, core_clk arrives at the registers from 383.8
+to 556.9 ps at SS (mean 420.9 ps, 3,473 of 20,749 beyond 30 ps) and from
+198.0 to 326.4 ps at FF; reg_clk's mean is 1.8 ps before core_clk's at SS
+and 6.9 ps at FF. The failing setup endpoints gather in the miss slots'
+``rest2`` (310) and ``page2`` (369) registers, the lookup's ``next_page`` and
+``first_page`` (64 each) and the slots' gate enables. Hold fails on 48
+endpoints, scan links and slot registers, worst a framing scan input at
+-21.4 ps, which Vt swaps cannot mend.
+
+What the swaps leave goes to a repair round on the same extracted wires
+(``ECO_ROUND=close`` of ``flow/eco.tcl``): electrical repair, setup repair by
+Vt, sizing, buffering and load splitting, hold buffers, legalization with the
+other cells locked, the changed nets' wires taken off, and an incremental
+detailed route.
 
 What is left, by class
 ----------------------
