@@ -310,6 +310,16 @@ area without macros.
      - 0 (global route)
      - 0 router violations after 9 iterations; 48,131,552 kB peak
      - 1,233,170 um of wire
+   * - r9
+     - same
+     - closing stage: 1,466 Vt swaps on the extracted wires (8.5 min); the
+       repair round stopped at its pre-route checkpoint for memory
+     - -110.8 (sig-r9vt)
+     - -36.9
+     - -12.8 (FF)
+     - 0
+     - routing, DRC and LVS pass (sig-r9vt)
+     - SLVT 7.3%; 96.8 mW
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -318,18 +328,19 @@ timing-5, r2, r3, the clock-gate enables after the tree, r6 at global route),
 ``route_trial.rst`` (r1, r3, r5 and r6), ``signoff_r5.rst`` (the sign-off
 run sig-r5 on r5's GDS), ``rtl_comparison.rst`` (its ``rtl`` check traced,
 with sig-rtl-merge and sig-rtl-nofsm) and ``closure.rst`` (r7, r8, r9 and the
-trials ctsA and ctsB of the clock tree). Slack in the r1 and r6 global-route
+trials ctsA and ctsB of the clock tree, the closing stage and sig-r9vt). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
 ``layout.png`` is generated. ``make layout-picture`` drew it from the final
-database of r8, given by ``LAYOUT_DB``, with ``flow/layout_units.py`` and
+database of r9 (after the closing stage's Vt swaps), given by ``LAYOUT_DB``, with ``flow/layout_units.py`` and
 ``flow/layout_picture.py``. It outlines the 12 macros, the six reserved M7
 bands and the pins by interface, and colours the standard cells by unit. Flops
 and clock gates keep their unit in their names. Synthesized logic and the
 buffers of placement, clock tree and repair do not, and they take the unit of
 the nearest named cells along their signal nets, without crossing clock nets
 or nets of more than 24 pins. Their colour is therefore an attribution and not
-a fact of the netlist. In r8, 19,936 of the 125,284 cells other than fill and
-taps are named by a unit, and 1,548, mostly the clock tree, reach no named cell
-and are grey (r5: 19,203 of 134,283, and 3,632).
+a fact of the netlist. In r9, 19,935 of the 122,419 cells other than fill and
+taps are named by a unit, and 1,714, mostly the clock tree, reach no named cell
+and are grey (r8: 19,936 of 125,284, and 1,548; r5: 19,203 of 134,283, and
+3,632).

@@ -10,7 +10,7 @@ buffer. Misses park in miss slots and are fetched over the context port. The
 block is flat, in ASAP7 at 1.00 GHz, with 12 SRAM macros, and a clock-raise
 ECO takes it to 0.962 ns.
 
-![Layout of run r8: macros, M7 bands, pins and cells by unit](runs/layout.png)
+![Layout of run r9: macros, M7 bands, pins and cells by unit](runs/layout.png)
 
 The specification is in doc/: the plan with its floorplan and clocking
 (`doc/spec.rst`), the ports and registers (`doc/interface.rst`), the
@@ -19,25 +19,26 @@ miss-handling protocol (`doc/protocol.rst`), the design review
 
 ## Status
 
-The block is **not signed off**. The latest routed layout is run r8 (frozen
-RTL of 44c07ac, flow of commit 0e7d48e, `runs/closure.rst`): timing-driven placement with the output registers at
-their pins met setup after placement (+33.2 ps), the new clock tree (gates
-and leaf groups one stage below the leaf nets) and global route left
--78.0 ps of setup (TNS -11.5 ns) against -266.5 ps on r5, and the detailed
-route was cut at 3 iterations like r5's, leaving 176 router violations
-(r5: 919). Sign-off's timing, electrical and IR checks on r8's GDS (sig-r8)
-give setup -89.7 ps at SS over 838 endpoints (r5: -318.9 ps over 3,848), hold
--2.0 ps at FF on 4 endpoints, the worst a page-list SRAM's write data (r5:
--11.1 ps on 61), no output over
-its capacitance limit, and IR drop of 1.32% on VDD and 1.39% on VSS (r5:
-3.00% and 3.18%). Clock slew at TT is down from 500.8 to 161.8 ps against
-sign-off's 60 ps, and port register skew from 97.8 to 89.9 ps against 50.
-Every miss has a row in `signoff/pending`. The
-RTL now takes the clock-gate enables a cycle early (run r9: placed at
-+19.7 ps, and after the tree -52.3 ps with hold met and 3,567 hold cells
-against r8's 11,016, since its scan chains are reordered by clock driver;
-not yet routed), and the clock-raise ECO's rounds are scripted and
-tried on r5 to a pre-route checkpoint only (`runs/eco.rst`).
+The block is **not signed off**. The latest layout is run r9 (RTL with early
+clock-gate enables, 115,460 cells, `runs/closure.rst`): placed at +19.7 ps,
+-52.3 ps after the clock tree with hold met, -69.9 ps after global route,
+then routed at the flow's 64 iterations to **no router violation** after nine
+iterations. The new closing stage (`make close`) swaps Vt flavours on the
+extracted wires, which leaves every route in place: setup went from -113.4 to
+-110.8 ps and TNS from -59.6 to -36.8 ns. Its repair round (sizing, buffering
+and hold cells, then an incremental route) had not been routed when the
+sign-off run was made. Sign-off on that layout (sig-r9vt, every check but
+the mutant check) passes every item of routing, DRC and LVS (these three
+failed only on their pending rows, now removed), IR drop (1.29% on VDD,
+1.38% on VSS), power, equivalence, gate-level simulation, structure,
+crossings and the constraint checks. It fails setup by 110.8 ps over 1,010 of 44,534 endpoints and hold by
+12.8 ps over 45 at FF, and the clocks: clock slew reaches 247.7 ps at TT
+against 60 and port registers sit up to 127.5 ps from the mean against 50.
+The worst path shows why: its launch clock comes 181 ps after its capture
+clock, behind a clone of the response gate whose 20 registers lie far apart.
+The tree, not the logic, now sets the slack. Every miss has a row in
+`signoff/pending`. The clock-raise ECO's rounds are scripted and were tried
+on r5 to a pre-route checkpoint only (`runs/eco.rst`).
 
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
 109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
@@ -49,27 +50,27 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | WNS not negative at SS, 5% OCV | setup -89.7 ps (838 of 44,534 endpoints, -15.5 ns), hold -2.0 ps at FF (4 endpoints); r5: -318.9 ps and -11.1 ps | sig-r8 |
-| Core clock after global route | | -78.0 ps, TNS -11.5 ns (r5: -266.5 ps, -196.9 ns) | r8 |
+| Core clock, routed | WNS not negative at SS, 5% OCV | setup -110.8 ps (1,010 of 44,534 endpoints, -36.9 ns), hold -12.8 ps at FF (45 endpoints); r8: -89.7 ps and -2.0 ps | sig-r9vt |
+| Core clock after global route | | -69.9 ps, TNS -36.5 ns (r8: -78.0 ps, -11.5 ns) | r9 |
 | Core clock after the tree | | -88.6 ps, hold -60.9 ps (r5: -198.1 ps, -78.3 ps); with early enables and scan in clock order -52.3 ps, hold met, 3,567 hold cells against 11,016 | r8, r9 |
 | Core clock, placed | WNS no worse than -50 ps at SS | +33.2 ps, TNS 0 (r5: -31.9 ps) | r8 |
-| Clock skew at SS | within 60 ps at every register (aim) | core_clk arrivals 349.5 to 515.5 ps, 6,053 of 20,749 beyond 30 ps of the mean | r8 |
-| Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | 161.8 ps at TT, 806 pins over (r5: 500.8 ps, 382); port skew 89.9 ps at SS, 95 of 1,924 over (r5: 97.8 ps, 639) | sig-r8 |
-| Slew | within Liberty's 320 ps | 251 pins over at SS, worst 420 ps at a placement buffer's input; r5: 1,460, worst 512 ps at slot register clocks | sig-r8 |
-| Routing | no violation, no open or short | 176 router violations after 3 iterations (r5: 919); DRC and LVS not yet run on r8 | r8 |
-| Router memory | fits the 47 GiB build machine | peak 40,372 MB (39.4 GiB, r8, 12 threads, jemalloc); 46,762 MB with glibc's allocator (r5) | r8, r5 |
-| IR drop | 3% per rail | VDD 1.32%, VSS 1.39% (r5: 3.00%, 3.18%) | sig-r8 |
-| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | sig-r5 bench |
-| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | sig-r5 bench |
-| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | sig-r5 bench |
-| SLVT share | at most 28% of cells | 6.4% after global route | r8 |
+| Clock skew at SS | within 60 ps at every register (aim) | core_clk arrivals 383.8 to 556.9 ps after routing, 3,473 of 20,749 beyond 30 ps of the mean | r9 |
+| Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | 247.7 ps at TT, 1,183 pins over (r8: 161.8 ps, 806); port skew 127.5 ps at SS, 122 of 1,954 over (r8: 89.9 ps, 95) | sig-r9vt |
+| Slew | within Liberty's 320 ps | 226 pins over at SS, worst 422 ps at clock-gate SE pins; r8: 251, worst 420 ps | sig-r9vt |
+| Routing | no violation, no open or short | 0 router violations after 9 of 64 iterations; no open or short, DRC and LVS pass | r9, sig-r9vt |
+| Router memory | fits the 47 GiB build machine | peak 48,131,552 kB (45.9 GiB, r9, 12 threads, glibc), 1.1 GB in swap; 40,372 MB on jemalloc (r8), which crashed on r9 | r9, r8 |
+| IR drop | 3% per rail | VDD 1.29%, VSS 1.38% | sig-r9vt |
+| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | sig-r9vt bench |
+| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | sig-r9vt bench |
+| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | sig-r9vt bench |
+| SLVT share | at most 28% of cells | 7.3% after the closing stage's Vt swaps | r9 |
 | Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 48.0% (49.0% with the early enables), die 312.17 x 209.52 um | r8, r9 |
 | Cells | about 50,000 (plan) | 109,580 after synthesis (115,460 with the early enables), 6 miss slots | r5, r9 |
-| `reg_clk` to `core_clk` insertion | within 30 ps | +21.5 / +1.1 ps at SS / FF (placement parasitics) | r8 |
+| `reg_clk` to `core_clk` insertion | within 30 ps | -1.8 / -6.9 ps at SS / FF after routing | r9 |
 | M7 bands | a third of M7 free | no block shape in the 6 bands | own check on r5 |
-| RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r5 |
-| Gate-level simulation | bench on the final netlist | pass | sig-r5 |
-| Equivalence | final netlist equals synthesis | pass | sig-r5 |
+| RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r9vt |
+| Gate-level simulation | bench on the final netlist | pass | sig-r9vt |
+| Equivalence | final netlist equals synthesis | pass | sig-r9vt |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 15 of 20, of whose 7 survivors over all modules 4 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open | mut-8, prf-4 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r5 to its pre-route checkpoint: -356.9 to -307.0 ps at 962 ps, 2,364 instances touched (1.66%); its incremental route not yet run (`runs/eco.rst`) | eco1-r5 |
