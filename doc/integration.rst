@@ -178,6 +178,31 @@ closing ECO is to mend them instead.
 The unit table in the specification gives the sizes of the frozen RTL and of
 the current one side by side.
 
+Figures of the base revision
+----------------------------
+
+The base is not signed off. Its latest layout is run r9, routed with no
+router violation and measured by sign-off after the closing stage's Vt swaps
+(run sig-r9vt). The integrator should budget with these figures and with the
+misses listed in ``signoff/pending``:
+
+========================== ===============================================
+Figure                     r9 (sig-r9vt)
+========================== ===============================================
+Setup at SS, 1,000 ps      -110.8 ps over 1,010 of 44,534 endpoints
+Hold at FF                 -12.8 ps over 45 endpoints
+Port register skew         up to 127.5 ps from the clock's mean at SS
+Clock slew at TT           up to 247.7 ps at register clock pins
+IR drop from the M7 pins   1.29% on VDD, 1.38% on VSS (of 3%)
+Power at 1 GHz             96.8 mW on the sustained workload
+Routing, DRC, LVS          pass
+========================== ===============================================
+
+The port skew matters most at the top: a port register may be clocked up to
+127.5 ps away from the mean insertion that the Liberty model gives, so the
+port budgets do not yet hold. The ECO revision has not been built on this
+base.
+
 Hand-off views
 --------------
 
