@@ -75,24 +75,21 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r5 to its pre-route checkpoint: -356.9 to -307.0 ps at 962 ps, 2,364 instances touched (1.66%); its incremental route not yet run (`runs/eco.rst`) | eco1-r5 |
 
-Open: setup and hold on the routed layout (the closing ECO stage is not yet
-written for the base), the clock tree's spread and its SRAM clocks, a detailed
-route at the flow's 64 iterations to zero violations, DRC and LVS after it,
-the sign-off mutant build, the record run, and the clock-raise ECO. Two items
+Open: setup, hold and the clocks on the routed layout, all set by the clock
+tree's spread (the closing stage's repair round cannot mend a clock path),
+slew at the clock gates' SE pins, the router's memory without swap, the
+sign-off mutant build, the record run, and the clock-raise ECO. Two items
 are faults of the `signoff` command and stay open as 'tool:' rows with an own
 check in their place: its mutant check cannot build this design, so
 `scripts/mutants` stands in and CI runs it; and its RTL comparison leaves
 registers that synthesis merged, recoded or held constant without a partner
-(`runs/rtl_comparison.rst`), so `make rtl-compare` proves the RTL against the
-synthesized netlist, which `equiv` carries to the final one. The block is one
-level, so flat timing is the sign-off timing itself. `make ci` passed in
-21 min 21 s on a fresh clone of commit 10fa385 with an empty HOME (run ci-3).
-It has not been run again since the placement changed: timing-driven
-placement took 33 min on 6 threads in r8, so `make ci` now runs well past its
-20-minute aim. Its parts were run separately on this commit's RTL and flow:
-the function sign-off, the four-state check and the floorplan check pass, the
-stand-in gives the listed 23 of 30 and 15 of 20 (run mut-7), and the early
-sign-off passes on r9's placement.
+(`runs/rtl_comparison.rst`; tried again on r9 with the same result), so
+`make rtl-compare` proves the RTL against the synthesized netlist, which
+`equiv` carries to the final one. The block is one level, so flat timing is
+the sign-off timing itself. `make ci` last passed in 2,172 s (36 min) on the
+landing before this one, past its 20-minute aim, most of it in the
+timing-driven placement. A whole `make signoff` from a clean checkout has not
+been run.
 
 ## Tools
 
