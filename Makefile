@@ -46,7 +46,7 @@ ECO_VIEWS := $(STAMPS)/eco_views.$(call chain,$(ECO_FINISH),flow/views.tcl $(FLO
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
 PICTURE_FINAL := $(STAMPS)/picture_final.$(call chain,$(FINISH),flow/picture.tcl flow/gds_picture.py)
 
-.PHONY: all synth floorplan pdn place cts grt route close finish views picture picture-final layout-picture unit-size unit-table unit-size-frozen early check-floorplan ci-flow ci mutants-standin mutants-standin-open review hold-buffers model signoff clean
+.PHONY: all synth floorplan pdn place cts grt route close finish views picture picture-final layout-picture unit-size unit-table unit-size-frozen early check-floorplan ci-flow ci ci-function mutants-standin mutants-standin-open review hold-buffers model signoff clean
 .PHONY: eco1 eco2 eco eco-views commit-views commit-eco-views signoff-eco
 all: views picture picture-final
 
@@ -235,9 +235,13 @@ ci-flow: $(PLACE) check-floorplan
 
 # Sign-off's mutant check cannot build this design (signoff/pending), so the
 # project's own mutation test of the bench stands in for it
+# The checks run side by side, since the placement alone takes most of the
+# time
 ci:
+	$(MAKE) --no-print-directory -k -j 4 ci-function xcheck mutants-standin-open ci-flow early
+
+ci-function:
 	signoff run signoff/tpe.toml --only lock,design,bench,coverage --out build/signoff/ci-function -j 8
-	$(MAKE) --no-print-directory -k xcheck mutants-standin-open ci-flow early
 
 mutants-standin:
 	python3 scripts/mutants/mutants.py --work build/mutants

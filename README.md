@@ -88,7 +88,8 @@ registers that synthesis merged, recoded or held constant without a partner
 `equiv` carries to the final one. The block is one level, so flat timing is
 the sign-off timing itself. `make ci` last passed in 2,172 s (36 min) on the
 landing before this one, past its 20-minute aim, most of it in the
-timing-driven placement. A whole `make signoff` from a clean checkout has not
+timing-driven placement. It now runs its checks side by side with the
+placement, which leaves the placement's own time. A whole `make signoff` from a clean checkout has not
 been run.
 
 ## Tools
