@@ -379,10 +379,64 @@ if {!$resume_route} {
   }
 }
 
+# The router takes pin access only for the pins of nets that it must route,
+# and stops with DRT-1231 when it then meets another pin of the same cell
+# without one (a flop's SI pin beside its re-buffered D pin, in r9's closing
+# round). The wires of every other net of a cell on an unrouted net are taken
+# off too, and so are those of the cells beside a changed cell in its row.
+proc clear_neighbours {base} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set insts [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 0} {
+      foreach iterm [$net getITerms] {
+        dict set insts [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set rows [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+    set entry [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $base [$inst getName]] || [dict get $base [$inst getName]] ne $entry} {
+      lappend changed [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+  }
+  foreach cell $changed {
+    lassign $cell y x0 x1
+    foreach neighbour [dict get $rows $y] {
+      lassign $neighbour inst nx0 nx1
+      if {$nx1 >= $x0 - $dbu && $nx0 <= $x1 + $dbu} {
+        dict set insts [$inst getName] $inst
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst [dict values $insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [dict size $nets]
+}
+
 # Incremental detailed route of the nets without wires, then fill
 set route_started [clock seconds]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 if {$destroyed != 0} {
+  report_lines [list "neighbour_wires_destroyed [clear_neighbours $base]"]
   detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/${round_name}_route_drc.rpt -verbose 1
 } else {
   puts "no wire was taken off: detailed routing skipped"
