@@ -432,6 +432,18 @@ left -15.2 ps (RSZ-0064). It touched 492 cells (0.38%) and took 365 s to its
 pre-route checkpoint, where it stopped: 33.6 GB were free against the 40 GB
 that the incremental route needs, since the sign-off run below held the rest.
 
+Taken up after the sign-off run, the incremental route left 4,437 violations
+after its first pass and 129 after its second, and then stopped with
+DRT-1231: the scan input of ``response_region[141]`` in slot 0, a flop whose
+D pin had gained a hold buffer, had no access point. The router takes pin
+access only for the pins of the nets that it must route, and a worker that
+rips up the flop's other nets then finds none. The round now also takes off
+the wires of every other net of a cell on an unrouted net, and of the cells
+beside a changed cell in its row (8,041 more nets on r9). Its second attempt
+left 26,571 violations after the first pass and had not ended when this
+record was written, so the closing round's routed figures, and the sign-off
+of the repaired layout, are still to come.
+
 Sign-off on r9
 --------------
 
