@@ -439,10 +439,17 @@ D pin had gained a hold buffer, had no access point. The router takes pin
 access only for the pins of the nets that it must route, and a worker that
 rips up the flop's other nets then finds none. The round now also takes off
 the wires of every other net of a cell on an unrouted net, and of the cells
-beside a changed cell in its row (8,041 more nets on r9). Its second attempt
-left 26,571 violations after the first pass and had not ended when this
-record was written, so the closing round's routed figures, and the sign-off
-of the repaired layout, are still to come.
+beside a changed cell in its row (8,041 more nets on r9). The second attempt
+left 26,571 violations after its first pass and 2,044 after its second, and
+stopped with DRT-1231 again, now at the scan input of the page-list cache's
+``walk_last_q[22]``, a flop that is neither on an unrouted net nor beside a
+changed cell (33 min, 48,916,272 kB maximum resident). So the pin access that
+the router builds for an incremental route can miss pins far from any
+change, and taking off more wires only moves the failure. The closing
+round's routed figures, and the sign-off of the repaired layout, are still to
+come. The next attempt should run the router's pin access over the whole
+design first (``pin_access`` before ``detailed_route``), or take the repaired
+netlist through a full detailed route from the guides.
 
 Sign-off on r9
 --------------
