@@ -77,7 +77,9 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 
 Open: setup, hold and the clocks on the routed layout, all set by the clock
 tree's spread (the closing stage's repair round cannot mend a clock path),
-slew at the clock gates' SE pins, the router's memory without swap, the
+slew at the clock gates' SE pins, the closing round's incremental route
+(it stopped twice with DRT-1231 on r9, so `make close` does not yet finish),
+the router's memory without swap, the
 sign-off mutant build, the record run, and the clock-raise ECO. Two items
 are faults of the `signoff` command and stay open as 'tool:' rows with an own
 check in their place: its mutant check cannot build this design, so
