@@ -157,6 +157,109 @@ if {!$resume_route} {
   }
   global_route -start_incremental
 
+  # Late port registers, closing round only. The tree builder balances a
+  # branch with few registers against its siblings by dummy loads and long
+  # wires, and the north edge's context request registers came out about
+  # 90 ps after core_clk's mean at SS on r10b (sign-off allows 50, the
+  # clock-raise ECO 48). Each leaf buffer that clocks a port register later
+  # than the mean by more than port_retap_ps is hung from the net above its
+  # driver, which skips one stage of the branch. Tree-only trials on r10b's
+  # placement took the 36 registers beyond 48 ps to 2, and the two left to
+  # a second leaf on another branch, which this step takes as well. Arrivals
+  # and the mean are read in one frame (the SDC's mean_clock_arrival leaves
+  # out the derates, about 6%).
+  if {$closing} {
+    set port_retap_ps 40.0
+    set block [ord::get_db_block]
+    set port_registers [dict create]
+    foreach bterm [$block getBTerms] {
+      if {![regexp {^(rx|pay|plc|ctx|err)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set pending [list [$bterm getNet]]
+      while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[regexp {^(DFF|SDF)} $master]} {
+            if {[$iterm isInputSignal] == ([$bterm getIoType] eq "INPUT")} {
+              set pin [get_pins -quiet "[$inst getName]/CLK"]
+              foreach clock [expr {[llength $pin] ? [get_property $pin clocks] : {}}] {
+                if {[get_full_name $clock] eq "core_clk"} {
+                  dict set port_registers [$inst getName] $pin
+                }
+              }
+            }
+          } elseif {[regexp {^(BUF|INV)} $master]} {
+            if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+              lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+              lappend pending [[$inst findITerm A] getNet]
+            }
+          }
+        }
+      }
+    }
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set retap_leaves [dict create]
+    set late 0
+    foreach pin [dict values $port_registers] {
+      if {[get_property $pin arrival_max_rise] - $clock_mean <= $port_retap_ps} {
+        continue
+      }
+      incr late
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        if {[string match clkbuf_leaf_* [$driver getName]]} {
+          dict set retap_leaves [$driver getName] $driver
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    foreach leaf [dict values $retap_leaves] {
+      set input [$leaf findITerm A]
+      set upper ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set upper [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      if {$upper eq "" || $upper eq "NULL"} {
+        error "leaf [$leaf getName] has no buffer above it"
+      }
+      set held [list $leaf [$input getNet] $upper]
+      set touch {}
+      foreach object $held {
+        lappend touch [$object isDoNotTouch]
+        $object setDoNotTouch 0
+      }
+      $input disconnect
+      $input connect $upper
+      foreach object $held flag $touch {
+        $object setDoNotTouch $flag
+      }
+    }
+    report_lines [list "port_registers [dict size $port_registers]" \
+      [format "port_registers_late %d over %.0f ps" $late $port_retap_ps] \
+      "retapped_leaves [lsort [dict keys $retap_leaves]]"]
+  }
+
   # Clock tree held: its buffers, inverters and nets, traced from the clock
   # ports through the clock gates down to the registers and SRAMs. The clock
   # gates are held by the flow's dont_use list instead, since the resizer
