@@ -1,8 +1,13 @@
-# Closing stage of tpe at 1000 ps, first part: Vt swaps on the routed database
+# Closing stage of tpe at 1000 ps: Vt swaps on the routed database, ahead of
+# the repair round, and again on its routed result (CLOSE_PASS=trim)
 source flow/common.tcl
-open_stage $build_dir/routed.odb
+set trim [expr {[info exists ::env(CLOSE_PASS)] && $::env(CLOSE_PASS) eq "trim"}]
+set start $build_dir/[expr {$trim ? "close_routed" : "routed"}].odb
+set spef $build_dir/[expr {$trim ? "trim_start" : "close_start"}].spef
+set output [expr {$trim ? "closed" : "closed_vt"}]
+open_stage $start
 set block [ord::get_db_block]
-set report_file $build_dir/reports/close_vt.rpt
+set report_file $build_dir/reports/[expr {$trim ? "close_trim" : "close_vt"}].rpt
 set started [clock seconds]
 file mkdir $build_dir/reports
 set channel [open $report_file w]
@@ -30,9 +35,9 @@ proc timing_figures {prefix} {
 }
 
 proc read_parasitics {} {
-  global build_dir
+  global spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/close_start.spef
+    read_spef -corner $corner $spef
   }
 }
 
@@ -146,4 +151,4 @@ read_parasitics
 report_lines [timing_figures after]
 report_lines [list "vt_swaps $swaps" [format "after_slvt_share %.3f" [slvt_share]] \
   "close_seconds [expr {[clock seconds] - $started}]"]
-save_stage closed_vt
+save_stage $output

@@ -9,7 +9,7 @@ if {$closing} {
   set start $build_dir/closed_vt.odb
   set spef $build_dir/close_start.spef
   set sdc constraints/func.sdc
-  set output closed
+  set output close_routed
 } else {
   set round_name eco$round
   set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
@@ -258,6 +258,18 @@ if {!$resume_route} {
     report_lines [list "port_registers [dict size $port_registers]" \
       [format "port_registers_late %d over %.0f ps" $late $port_retap_ps] \
       "retapped_leaves [lsort [dict keys $retap_leaves]]"]
+
+    # A re-tapped net keeps its extracted parasitics without the moved pins,
+    # which then read as wireless: r10c's round saw its context request
+    # registers about 40 ps too early and repaired setup and hold misses that
+    # were not there. Every net is estimated from placement instead, and the
+    # setup margin grows by placement's optimism against extraction (15 ps
+    # on r10b's closing database).
+    if {[dict size $retap_leaves]} {
+      estimate_parasitics -placement
+      set placement_margin_ps 15
+      report_lines [timing_figures retapped]
+    }
   }
 
   # Clock tree held: its buffers, inverters and nets, traced from the clock
@@ -330,7 +342,7 @@ if {!$resume_route} {
   # Repair stops when a step touches fewer cells than a tenth of its
   # endpoints: on r5 the worst endpoint, a clock-gate enable, held each step
   # after the first for many minutes for two cells or none.
-  set setup_margin_eco_ps 10
+  set setup_margin_eco_ps [expr {10 + ([info exists placement_margin_ps] ? $placement_margin_ps : 0)}]
   set setup_moves vt_swap,sizeup,buffer,split
   set endpoint_cost 4.0
   set max_steps 20
@@ -349,6 +361,7 @@ if {!$resume_route} {
     repair_design -max_utilization $repair_max_utilization
     puts [format "ECO after repair_design: WNS %.1f ps, %s" [expr {[sta::worst_slack_cmd max] * 1e12}] [touched $base $round_start]]
     set steps 0
+    set last_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
     while {[sta::worst_slack_cmd max] * 1e12 < $setup_margin_eco_ps} {
       set used [dict get [touched $base $round_start] bound]
       set endpoints [expr {int(($budget - $used) / (2 * $endpoint_cost))}]
@@ -369,10 +382,14 @@ if {!$resume_route} {
       set endpoint_cost [expr {max(1.0, double([dict get $counts bound] - $used) / $endpoints)}]
       puts [format "ECO step %d: %d endpoints (%.2f%%), WNS %.1f ps, %.2f cells an endpoint, %s" $steps $endpoints \
         $share [expr {[sta::worst_slack_cmd max] * 1e12}] $endpoint_cost $counts]
-      if {!$changed || [dict get $counts bound] - $used < $endpoints / 10} {
+      # The closing round has no budget and works on every endpoint, so it
+      # stops once a step gains less than a picosecond
+      set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+      if {!$changed || ($closing ? $wns - $last_wns < 1.0 : [dict get $counts bound] - $used < $endpoints / 10)} {
         set stop "no further repair"
         break
       }
+      set last_wns $wns
     }
     set left [expr {$budget - [dict get [touched $base $round_start] bound]}]
     if {$left > 0 && [sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {

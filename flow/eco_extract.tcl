@@ -6,6 +6,9 @@ set round $::env(ECO_ROUND)
 if {$round eq "close"} {
   set start $build_dir/routed.odb
   set spef $build_dir/close_start.spef
+} elseif {$round eq "trim"} {
+  set start $build_dir/close_routed.odb
+  set spef $build_dir/trim_start.spef
 } else {
   set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
   set spef $build_dir/eco${round}_start.spef
