@@ -295,9 +295,9 @@ if {!$resume_route} {
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
         dict set tree_insts [$inst getName] $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+        foreach driven [$inst getITerms] {
+          if {[$driven isOutputSignal] && [$driven getNet] ne "NULL"} {
+            lappend pending [$driven getNet]
           }
         }
       }
