@@ -161,15 +161,15 @@ if {!$resume_route} {
   # branch with few registers against its siblings by dummy loads and long
   # wires, and the north edge's context request registers came out about
   # 90 ps after core_clk's mean at SS on r10b (sign-off allows 50, the
-  # clock-raise ECO 48). Each leaf buffer that clocks a port register later
-  # than the mean by more than port_retap_ps is hung from the net above its
-  # driver, which skips one stage of the branch. Tree-only trials on r10b's
-  # placement took the 36 registers beyond 48 ps to 2, and the two left to
-  # a second leaf on another branch, which this step takes as well. Arrivals
-  # and the mean are read in one frame (the SDC's mean_clock_arrival leaves
-  # out the derates, about 6%).
+  # clock-raise ECO 48). The tree stage now hangs such leaves one level up
+  # through a delay buffer, to about 45 ps after the mean, and what it misses
+  # is taken here: each leaf buffer that clocks a port register later than
+  # the mean by more than port_retap_ps is hung from the net above its
+  # driver, which skips one stage of the branch (r10c). Arrivals and the mean
+  # are read as late arrivals (the SDC's mean_clock_arrival takes each
+  # register midway between its early and late arrival, 6% lower here).
   if {$closing} {
-    set port_retap_ps 40.0
+    set port_retap_ps 55.0
     set block [ord::get_db_block]
     set port_registers [dict create]
     foreach bterm [$block getBTerms] {
