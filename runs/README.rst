@@ -386,6 +386,38 @@ area without macros.
      - 0
      - see sig-r10bvt
      - SLVT 6.6%
+   * - r10c
+     - same; make close as a whole on r10b (flow 55b93ab)
+     - closing stage: Vt swaps, three port-register leaves re-tapped, repair
+       round (245 cells), every wire routed again from the guides (54 min 48 s,
+       12 threads)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 0 router violations; 48,885,912 kB peak
+     - 1,223,796 um of wire
+   * - r10c
+     - same
+     - closing stage's last Vt swaps (181) on the route's extraction (flow
+       5919d1c, 6 min), finish and views
+     - -45.9 (extracted)
+     - -1.08
+     - met
+     - 0
+     - see sig-r10c
+     - SLVT 6.8%
+   * - r11
+     - same; r9's placement, tree of f072f59 (late-arrival stage targets,
+       port-register leaves re-tapped through a BUFx2)
+     - clock tree (26 min, 6 threads)
+     - -13.8
+     - -0.1
+     - +12.0
+     - not run
+     - not run
+     - 3,923 hold buffers; 625 registers beyond 30 ps of the mean at SS (r10b:
+       763)
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -393,21 +425,23 @@ timing-5, r2, r3, the clock-gate enables after the tree, r6 at global route),
 ``congestion.rst`` (the global-route diagnosis, exp-band, r4, r4b and r5) and
 ``route_trial.rst`` (r1, r3, r5 and r6), ``signoff_r5.rst`` (the sign-off
 run sig-r5 on r5's GDS), ``rtl_comparison.rst`` (its ``rtl`` check traced,
-with sig-rtl-merge and sig-rtl-nofsm) and ``closure.rst`` (r7 to r10b, the
-trials ctsA, ctsB and t10V1 to t10V5 of the clock tree, the closing stage,
-sig-r9vt and sig-r10bvt). Slack in the r1 and r6 global-route
+with sig-rtl-merge and sig-rtl-nofsm) and ``closure.rst`` (r7 to r11, the
+trials ctsA, ctsB and t10V1 to t10V5 of the clock tree, the tree-only trials
+on r10b's and r10c's closing databases, the closing stage, sig-r9vt,
+sig-r10bvt and sig-r10c). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
 ``layout.png`` is generated. ``make layout-picture`` drew it from the final
-database of r10b (after the closing stage's Vt swaps, build r10bvt), with ``flow/layout_units.py`` and
+database of r10c (after the whole closing stage, build r10c), with ``flow/layout_units.py`` and
 ``flow/layout_picture.py``. It outlines the 12 macros, the six reserved M7
 bands and the pins by interface, and colours the standard cells by unit. Flops
 and clock gates keep their unit in their names. Synthesized logic and the
 buffers of placement, clock tree and repair do not, and they take the unit of
 the nearest named cells along their signal nets, without crossing clock nets
 or nets of more than 24 pins. Their colour is therefore an attribution and not
-a fact of the netlist. In r10b, 21,063 of the 124,013 cells other than fill
+a fact of the netlist. In r10c, 21,063 of the 124,167 cells other than fill
 and taps are named by a unit (the 1,861 clock-gate clones among them), and
-2,227, mostly the clock tree, reach no named cell and are grey (r9: 19,935 of
+2,228, mostly the clock tree, reach no named cell and are grey (r10b: 21,063
+of 124,013, and 2,227; r9: 19,935 of
 122,419, and 1,714; r8: 19,936 of 125,284, and 1,548).

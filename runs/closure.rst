@@ -802,26 +802,182 @@ from the clock port on the south edge). The slew misses sit at the end of the
 slots' header-gate test-enable nets and on two long data nets. Power rose by
 4.9 mW with the 1,128 added clones.
 
+The north-edge branch and the closing stage (r10c)
+--------------------------------------------------
+
+We traced the clock of ``ctx_req_valid`` on r10b's closing database at SS
+(flow extraction, late arrivals, in ps)::
+
+    cell                BUF   at (um)         in     out   loads  net box (um)
+    delaybuf_0          x12   148.4,  52.9    33.9   78.1  1      6 x 52
+    clkbuf_0            x12   155.1, 104.8   114.9  149.2  2      91 x 0
+    clkbuf_1_1_0        x8    200.7, 104.8   156.8  197.6  2      48 x 21
+    clkbuf_2_2_0        x8    185.7,  84.0   204.3  241.5  2      10 x 31
+    clkbuf_3_4_0        x8    175.9,  91.3   243.2  284.7  8      26 x 120
+    clkbuf_5_19_0       x8    171.3, 134.5   328.4  400.2  6      14 x 82
+    clkbuf_leaf_70      x12   175.8, 203.8   420.1  462.4  2      2 x 1
+    clkbuf_group_84     x10   174.9, 202.8   462.7  493.1  18     13 x 4
+    register                                 495.7
+
+The register tree's mean in the same frame is 402.5 ps, so this register is
+93 ps late (sign-off, which takes each register midway between its early and
+late arrival, read 88.1 ps). The branch below ``clkbuf_3_4_0`` that reaches
+the north edge holds only 46 registers, against 136 to 193 on its three
+siblings, and the tree builder balanced it with a dummy load (a CKINVDCx11 on
+``clkbuf_5_19_0``'s net) and 70 um of wire up to the leaf buffers at the
+edge. Its registers arrive 491.5 ps on average, its siblings' 412.6 to
+453.3 ps.
+
+Tree-only trials on that database, every net estimated from placement
+(upsizing ``clkbuf_5_19_0`` to BUFx16f, read on the extracted wires, took
+the register from +93.2 to +65.5 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Port registers beyond 48 ps (of 560 traced)
+     - Latest port register
+   * - none
+     - 36
+     - +82.9 ps
+   * - the branch's six dummy loads removed
+     - 36
+     - +76.8 ps
+   * - leaves 69 and 70 hung from ``clkbuf_3_4_0``'s net
+     - 2
+     - +82.9 ps (``ctx_req_tag[6]`` and ``[7]`` on leaf 71)
+   * - leaves 69, 70 and 71 hung one level up
+     - 0 beyond 45 ps
+     - +34.4 ps
+
+The closing round of r10c hung every leaf buffer that clocks a port register
+more than 40 ps after the mean from the net above its driver (three leaves).
+The trial moved setup at SS from -8.6 to -21.7 ps and hold from +18.3 to
++4.3 ps on placement estimates, since the context request registers lose the
+late clock that their input logic had used.
+
+The two readings of the mean clock arrival are explained. The constraints
+source sign-off's SDC helper, which defines its own ``mean_clock_arrival``
+and so replaces the flow's procedure of that name in every session that reads
+them. The helper takes each register's latency midway between its early and
+late arrival, so that the 5% derates cancel, and leaves clock gates and macros
+out. That mean lies about 6% below the mean of the late arrivals (377.7 against
+402.5 ps on r10b), and every figure of port skew in the flow must use one
+frame. The closing round's step reads both as late arrivals, and so does the
+tree stage's sizing since r11 (before, it aimed about 25 ps early).
+
+``make close`` then ran as a whole on r10b for the first time (run r10c, flow
+of commit 55b93ab, 12 threads). Extraction and the Vt swaps gave the same
+163 swaps as r10bvt. The repair round re-tapped the three leaves, but the
+extracted parasitics of the two re-tapped nets lacked the moved pins, which
+then read as wireless: after electrical repair the round saw -86.7 ps at the
+context request registers, about 40 ps worse than placement estimates give,
+repaired toward it in one step (24 buffers, 72 resized cells) and added 128
+hold buffers, 245 cells touched in all. Its stop rule, made for the ECO's
+budget, ended the setup repair after that step. Every signal wire (125,807
+nets) was then taken off and the design routed again from the guides: no
+violation at the end (29,492 after the first pass, then 5,818, 4,243, 132,
+15, 1, 1 and 0), 1,223,796 um of wire, 45 min 39 s of routing and
+54 min 48 s for the round, with 48,885,912 kB maximum resident (1.5 GB in
+swap at the first pass). The round then wrote its checkpoint under the name
+of a dbITerm, since the clock tree's trace reused the variable that held it;
+the file was renamed by hand and the bug fixed.
+
+The last Vt-swap pass, new in the closing stage, ran on that route's
+extraction (flow of commit 5919d1c, build r10c): -45.9 ps, -1.39 ns over 83
+endpoints and hold met before, and -45.9 ps, -1.08 ns over 64 after 181
+swaps, 6.8% SLVT. Stamps up to the closing stage were set by hand for the
+finish and views stages, since the closing round had run at 55b93ab.
+
+Sign-off ran every check but the mutant and rebuilt checks on r10c (run
+sig-r10c, 8 jobs, 38 min); the views were built beside it, committed, and
+checked on their own (sig-r10c-rebuilt, 5 of 5)::
+
+    PASS  lock, size, structure, placement, design, bench, grid, equiv,
+          coverage, crossings, lvs, parasitics, corners, macros, power,
+          gatesim, ir, routing, drc, exceptions, constrained, sdc, goals
+    OPEN  electrical   11 of 13 items passed
+    OPEN  slack        35 of 36 items passed
+    FAIL  clocks       16 of 17 items passed
+    OPEN  rtl          3 of 6 items passed
+    OPEN  record       0 of 1 items passed
+
+The clocks check fails only on its pending row: every clock item passes, and
+the row is removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - sig-r10bvt
+     - sig-r10c
+   * - Setup at SS
+     - -24.0 ps, 35 of 45,662 endpoints, -0.31 ns
+     - -44.1 ps, 61 endpoints, -1.01 ns (met at TT and FF)
+   * - Hold
+     - -4.0 ps at FF (1), -0.05 ps at SS (1)
+     - met: +17.8 / +17.7 / +10.5 ps at SS / TT / FF
+   * - Port register skew, SS / TT / FF
+     - 88.1 / 73.0 / 65.3 ps
+     - 44.5 / 36.9 / 33.5 ps, pass (worst a miss slot's ``want_region``)
+   * - Clock slew at TT
+     - 54.5 ps
+     - 54.4 ps
+   * - reg_clk minus core_clk, SS / TT / FF
+     - +8.8 / n.a. / -1.5 ps
+     - +8.1 / +3.1 / -1.9 ps
+   * - Slew over 320 ps
+     - 12 / 8 / 8 pins
+     - 1 pin at SS (320.9 ps), none at TT and FF
+   * - IR drop, VDD / VSS
+     - 1.45% / 1.47%
+     - 1.45% / 1.47%
+   * - Router violations, DRC, LVS
+     - 0; pass; pass
+     - 0; pass; pass
+   * - Power at 1 GHz
+     - 101.7 mW
+     - 101.7 mW
+
+Setup now fails on the paths from the ``ctx_req_ready`` input to the context
+request registers (61 endpoints, ``ctx_req_tag`` and ``ctx_req_key``). The
+miss unit loads those registers with ``request_load``, the AND of the six
+slots' request wants and ``!ctx_req_valid || ctx_req_ready``, and the gate
+that forms it sits among the slots: the path runs 82 ps of wire away from the
+north edge and 84 ps back::
+
+    ctx_req_ready (in)                       957.1   input delay 550 ps
+    _186492_/Y (NOR2x2)                      994.1
+    place17290/Y (BUFx6f)     81.5 ps       1106.0
+    _186493_/Y (AO21x2)                     1133.1
+    rebuffer19946/Y (BUFx12f) 83.9 ps       1259.4
+    ctx_req_tag[5]/D                        1340.0   required 1315.2
+
+On r10c's extracted wires, a delay buffer ahead of the re-tapped leaves moved
+these registers from +27 to +44.5 ps after the mean and the worst of these
+paths from -45.9 to -31.3 ps (BUFx2; BUFx4 gave +51.8 ps and -23.4 ps), and a
+setup repair with gate cloning took the unmodified layout from -45.9 to
+-24.8 ps. The header-gate enables stand at -25.7 ps there; a BUFx2 ahead of
+each failing clone's clock pin took them to -7.7 ps and hold to +2.1 ps.
+So the register clocks alone cannot pass both the port bar and these paths:
+the request gate must come to the north edge, by placement or in the RTL.
+
 What is left, by class
 ----------------------
 
-- Setup and hold: -24.0 ps over 35 endpoints, the worst at the framing
-  header gate's clone enables and ``axil_rdata`` registers, and one hold
-  endpoint at FF (sig-r10bvt). The closing stage's repair round is
-  to take them; it now routes the whole design again from the guides, which
-  has not yet been run to its end (``make close`` untried as a whole).
-- Port register skew: 88.1 ps at SS at the north edge's context request
-  registers, the end of the register tree's longest branch. A buffer every
-  50 um did not shorten the last wire there, and raising late leaves one
-  level loaded the nets above them (t10V5). The branch needs building for
-  its length: a tap of its own from a higher level of the tree, or the
-  ports' registers clustered and driven from the root's level. The ECO's bar
-  is 48 ps.
-- Slew: 12 pins over 320 ps at SS, at the end of test-enable nets and two
-  long data nets.
-- Router memory: 46.6 GiB at the peak on the 47 GiB machine (r10b), no
-  better with fewer glibc arenas; the route needs the machine's swap file
-  to be safe.
-- The two readings of the mean clock arrival (``mean_clock_arrival`` against
-  a procedure of the same text defined later, about 25 ps apart) are not
-  explained. Sign-off's mean agrees with ``mean_clock_arrival``.
+- Setup: -44.1 ps over 61 endpoints at SS, all but a few on the paths from
+  ``ctx_req_ready`` to the context request registers, whose load gate sits
+  among the miss slots, and the framing header gate's clone enables at about
+  -25 ps (sig-r10c). Hold is met at every corner. The request gate needs to
+  sit at the north edge; the header-gate enables need their clock later (a
+  delay buffer ahead of each clone took them to -7.7 ps on r10c's wires) or
+  the enable a cycle earlier in the RTL.
+- Port register skew passes at every corner (44.5 ps at SS, sig-r10c); the
+  clock-raise ECO's bar of 48 ps leaves 3.5 ps. Run r11 builds the re-tap
+  into the tree stage, with a delay buffer, so that the later repair stages
+  see the new clocks.
+- Slew: one pin at 320.9 ps against 320 at SS.
+- Router memory: 48,885,912 kB maximum resident in r10c's closing route on
+  the 47 GiB machine (about 3 GB in swap); the route needs the machine's swap
+  file to be safe.
