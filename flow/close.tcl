@@ -90,7 +90,7 @@ for {set pass 1} {$pass <= 1} {incr pass} {
 # swap, since a swap leaves the paths found before it unreadable.
 proc hold_swaps {margin_ps} {
   set candidates [dict create]
-  foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin_ps * 1e-12}] -group_path_count 10000] {
+  foreach path [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 10000] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output"} {
@@ -102,7 +102,7 @@ proc hold_swaps {margin_ps} {
   set swaps {}
   foreach {inst pin} [concat {*}[dict values $candidates]] {
     set master [get_property $inst ref_name]
-    if {[string match *_ASAP7_75t_SL $master] && [get_property $pin slack_max] * 1e12 >= 2 * $margin_ps + 30} {
+    if {[string match *_ASAP7_75t_SL $master] && [get_property $pin slack_max] >= 2 * $margin_ps + 30} {
       lappend swaps $inst [regsub {_SL$} $master {_L}]
     }
   }
