@@ -181,31 +181,57 @@ the current one side by side.
 Figures of the base revision
 ----------------------------
 
-The base is not signed off. Its latest layout is run r10b, routed with no
-router violation and measured by sign-off after the closing stage's Vt swaps
-(run sig-r10bvt). The integrator should budget with these figures and with
-the misses listed in ``signoff/pending``:
+The base is not signed off. Its latest layout is run r10c, which went
+through the whole closing stage and was routed with no router violation,
+measured by sign-off in run sig-r10c. The integrator should budget with these
+figures and with the misses listed in ``signoff/pending``:
 
 ========================== ===============================================
-Figure                     r10b (sig-r10bvt); r9 (sig-r9vt)
+Figure                     r10c (sig-r10c); r10b (sig-r10bvt)
 ========================== ===============================================
-Setup at SS, 1,000 ps      -24.0 ps over 35 of 45,662 endpoints; -110.8 ps
-Hold                       -4.0 ps at FF and -0.05 ps at SS, one endpoint
-                           each; -12.8 ps at FF over 45
-Port register skew         up to 88.1 ps from the clock's mean at SS, 73.0
-                           at TT, 65.3 at FF; 127.5 ps at SS
-Clock slew at TT           54.5 ps worst at register clock pins (limit 60);
-                           247.7 ps
-reg_clk against core_clk   +8.8 ps at SS, -1.5 ps at FF (mean insertion)
-IR drop from the M7 pins   1.45% on VDD, 1.47% on VSS (of 3%); 1.29%, 1.38%
-Power at 1 GHz             101.7 mW on the sustained workload; 96.8 mW
+Setup at SS, 1,000 ps      -44.1 ps over 61 of 45,662 endpoints, met at TT
+                           and FF; -24.0 ps over 35
+Hold                       met at every corner (+10.5 ps at FF); -4.0 ps
+                           at FF
+Port register skew         up to 44.5 ps from the clock's mean at SS, 36.9
+                           at TT, 33.5 at FF; 88.1 ps at SS
+Clock slew at TT           54.4 ps worst at register clock pins (limit 60)
+reg_clk against core_clk   +8.1 ps at SS, +3.1 ps at TT, -1.9 ps at FF
+                           (mean insertion)
+IR drop from the M7 pins   1.45% on VDD, 1.47% on VSS (of 3%)
+Power at 1 GHz             101.7 mW on the sustained workload
 Routing, DRC, LVS          pass
 ========================== ===============================================
 
-The port skew matters most at the top: the context request registers at the
-north edge are clocked up to 88.1 ps after the mean insertion that the
-Liberty model gives, so the port budgets of the context port do not yet
-hold. The ECO revision has not been built on this base.
+Every port register now lies within 50 ps of its clock's mean insertion, so
+the port budgets hold at the pins. The setup miss is inside the block, on the
+paths from ``ctx_req_ready`` to the context request registers: the
+context memory sees no change in timing at the pins, but the block does not
+yet meet 1,000 ps at SS. A trial of the ECO revision on this base follows.
+
+Figures of the ECO revision
+---------------------------
+
+The ECO revision has been made only as a trial, one round on r10c's final
+database (run eco1-r10c, signed off in sig-eco1-r10c), so it is not signed
+off either, and the figures below show what the round keeps rather than a
+hand-off:
+
+========================== ===============================================
+Figure                     eco1-r10c (sig-eco1-r10c), 962 ps
+========================== ===============================================
+Setup at SS                -59.7 ps over 469 of 45,662 endpoints
+Hold                       met at every corner (+11.5 ps at FF)
+Port register skew         up to 46.8 ps at SS (limit 48.1), 38.5 at TT,
+                           34.8 at FF
+Instances touched          1,061 of 132,255 (goal 5,290)
+IR drop from the M7 pins   1.50% on VDD, 1.51% on VSS
+Power on the workload      104.4 mW
+Routing, DRC, LVS          pass
+========================== ===============================================
+
+The pins, abstract and pin order equal the base's, so a top built around the
+base takes the ECO revision's views in place.
 
 Hand-off views
 --------------

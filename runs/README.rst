@@ -418,6 +418,34 @@ area without macros.
      - not run
      - 3,923 hold buffers; 625 registers beyond 30 ps of the mean at SS (r10b:
        763)
+   * - r11
+     - same
+     - global route with repair (20 min, 8 threads)
+     - -30.4
+     - -0.53
+     - +12.0
+     - 0
+     - not run
+     - worst at the framing header gate's enable; not routed
+   * - r11g
+     - same; a delay buffer ahead of each clock gate whose enable fails
+     - global route, stopped (EST-0104 in the setup repair)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - 122 gates given a delay buffer; change not kept
+   * - eco1-r10c
+     - same; clock-raise ECO round 1 at 962 ps on r10c (flow 5919d1c)
+     - repair (516 s), full route from the guides (71 min, 8 threads), finish
+       (round 2 not run) and views
+     - -47.3 before routing (r10c: -63.7)
+     - -5.13
+     - met
+     - 0
+     - 0 router violations; see sig-eco1-r10c
+     - 1,061 instances touched (0.80%), SLVT 7.2%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

@@ -963,6 +963,57 @@ each failing clone's clock pin took them to -7.7 ps and hold to +2.1 ps.
 So the register clocks alone cannot pass both the port bar and these paths:
 the request gate must come to the north edge, by placement or in the RTL.
 
+Tree stage with the re-tap (r11)
+--------------------------------
+
+Run r11 took r9's placement (as r10b did) through the tree stage of commit
+f072f59, which re-taps late port registers through a BUFx2 and sizes the
+leaf stages against the late arrivals' mean, and then through global route.
+Its figures against r10b's, on placement and then global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r10b
+     - r11
+   * - Stage offsets from the mean after sizing (10 ps bins)
+     - -20 to +60 ps, most at +10 and +20
+     - -50 to +30 ps, most at -10 and 0
+   * - core_clk at SS: min, mean, max; beyond 30 ps of the mean
+     - 367.3, 404.7, 487.7 ps; 763
+     - 369.8, 414.7, 478.5 ps; 625
+   * - core_clk at FF: beyond 30 ps of the mean
+     - 112
+     - 39
+   * - Port registers over 40 ps after the mean, re-tapped leaves
+     - 72 of 1,292 (the same tree as t10V4), none re-tapped
+     - 2, one leaf (``ctx_req_tag[6]`` and ``[7]``); latest then +29.8 ps
+   * - After the tree stage: setup, hold, hold buffers
+     - +1.3 ps, +12.0 ps, 3,632
+     - -13.8 ps, +12.0 ps, 3,923
+   * - After global route and repair: setup, TNS, endpoints
+     - -14.2 ps, -0.13 ns, 297
+     - -30.4 ps, -0.53 ns, 328
+
+Sized against the right mean, the tree is tighter, and the north edge's
+context request registers no longer need their re-tap: only one leaf of two
+registers was over. But the registers' mean came 10 ps later while the clock
+gates' clock pins did not move, so the header gate's enables lost about that
+much and more: the worst endpoint after global route is again
+``u_hdr_gate.u_icg/ENA``, at -30.4 ps. r11 was not routed.
+
+A trial of the global-route stage on r11's tree (r11g) gave every clock gate
+whose enable failed on global-route parasitics, and whose registers launch
+with 100 ps to spare, a BUFx2 ahead of its clock pin: 122 gates qualified.
+It did not reach a figure. The resizer's ``insert_buffer`` stopped with a
+floating-point exception on the first gate, and with the buffers made by
+odb and routed in an incremental session of their own, the setup repair that
+follows stopped with EST-0104 (inconsistent parasitics state). The change is
+not in the flow. That so many enables fail after global route on r11's tree
+says the clock gates' early clock is the common cause, not the header gate
+alone.
+
 What is left, by class
 ----------------------
 
@@ -973,10 +1024,15 @@ What is left, by class
   sit at the north edge; the header-gate enables need their clock later (a
   delay buffer ahead of each clone took them to -7.7 ps on r10c's wires) or
   the enable a cycle earlier in the RTL.
-- Port register skew passes at every corner (44.5 ps at SS, sig-r10c); the
-  clock-raise ECO's bar of 48 ps leaves 3.5 ps. Run r11 builds the re-tap
-  into the tree stage, with a delay buffer, so that the later repair stages
-  see the new clocks.
+- Port register skew passes at every corner (44.5 ps at SS, sig-r10c), and
+  in the ECO trial at 962 ps too (46.8 ps against 48.1, sig-eco1-r10c). The
+  tree stage now re-taps late port registers itself, through a delay buffer
+  (r11), so that the later repair stages time the new clocks.
+- Clock-gate enables: after global route on r11's tree many enables fail
+  (122 gates below zero), since a gate's clock comes a stage ahead of its
+  registers'. Giving them a later clock did not run (r11g), so the header
+  gate's enable a cycle earlier in the RTL, or a working delay step, is
+  still to come.
 - Slew: one pin at 320.9 ps against 320 at SS.
 - Router memory: 48,885,912 kB maximum resident in r10c's closing route on
   the 47 GiB machine (about 3 GB in swap); the route needs the machine's swap

@@ -38,10 +38,14 @@ skew is now 44.5 / 36.9 / 33.5 ps at SS / TT / FF against 50 (sig-r10bvt:
 among the miss slots and which had used those registers' late clock, and
 Liberty's slew limit on one pin (320.9 ps against 320). Run r11 builds the
 re-tap into the tree stage, through a delay buffer, so that the later repair
-stages time the new clocks; it was at global route when this was written.
-Every miss has a row in `signoff/pending`. The clock-raise ECO's rounds are
-scripted and were tried on r5 to a pre-route checkpoint only
-(`runs/eco.rst`).
+stages time the new clocks. Its tree is tighter, but after global route it
+reads -30.4 ps (r10b: -14.2 ps) at the clock gates' enables, and it was not
+routed.
+Every miss has a row in `signoff/pending`. The clock-raise ECO ran as a
+trial on r10c (one round, routed, views and sign-off, `runs/eco.rst`): its
+own checks pass (frozen design, touched-cell goal, port skew within 48 ps,
+macros and grid), and its setup misses 962 ps by 59.7 ps on the same paths as
+the base.
 
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
 109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
@@ -76,7 +80,7 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 | Equivalence | final netlist equals synthesis | pass | sig-r10c |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 15 of 20, of whose 7 survivors over all modules 4 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open | mut-8, prf-4 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
-| Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r5 to its pre-route checkpoint: -356.9 to -307.0 ps at 962 ps, 2,364 instances touched (1.66%); its incremental route not yet run (`runs/eco.rst`) | eco1-r5 |
+| Clock-raise ECO | 0.962 ns, at most 4% of instances | a trial of round 1 on r10c, routed to views and signed off: setup -59.7 ps at SS over 469 endpoints, hold met, port skew 46.8 ps against 48.1, 1,061 instances touched (0.80%, goal 5,290), frozen, DRC and LVS pass; round 2 not run | eco1-r10c, sig-eco1-r10c |
 
 Open: setup (-44.1 ps over 61 endpoints at SS, the `ctx_req_ready` paths and
 the framing header gate's clone enables), which needs the context request
@@ -84,7 +88,8 @@ load gate at the north edge and the header-gate clones clocked later or their
 enable a cycle earlier; slew on one pin; the router's memory without swap
 (48,885,912 kB maximum resident on the 47 GiB machine); the sign-off mutant
 build, which was not tried again this time (a route or sign-off held the
-machine's memory throughout); the record run; and the clock-raise ECO. Two
+machine's memory throughout); the record run; and the clock-raise ECO on a
+closed base, with both rounds. Two
 items are faults of the `signoff` command and stay open as 'tool:' rows with
 an own check in their place: its mutant check cannot build this design, so
 `scripts/mutants` stands in and CI runs it; and its RTL comparison leaves
