@@ -990,8 +990,10 @@ Its figures against r10b's, on placement and then global-route parasitics:
      - 72 of 1,292 (the same tree as t10V4), none re-tapped
      - 2, one leaf (``ctx_req_tag[6]`` and ``[7]``); latest then +29.8 ps
    * - After the tree stage: setup, hold, hold buffers
-     - +1.3 ps, +12.0 ps, 3,632
-     - -13.8 ps, +12.0 ps, 3,923
+     - +1.3 ps, +12.0 ps, 3,632 (scan links 1,010, SRAM inputs 288, other
+       2,334)
+     - -13.8 ps, +12.0 ps, 3,923 (scan links 1,139, SRAM inputs 464, other
+       2,320)
    * - After global route and repair: setup, TNS, endpoints
      - -14.2 ps, -0.13 ns, 297
      - -30.4 ps, -0.53 ns, 328
