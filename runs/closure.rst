@@ -1039,3 +1039,7 @@ What is left, by class
 - Router memory: 48,885,912 kB maximum resident in r10c's closing route on
   the 47 GiB machine (about 3 GB in swap); the route needs the machine's swap
   file to be safe.
+- Sign-off's mutant build: tried again at one job on the idle machine
+  (mut-r10c), its one C++ compile held 48.6 GB resident and 35 GB of swap
+  after 33 min, still growing, and was stopped before the swap ran out. The
+  'tool:' row stands.

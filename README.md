@@ -87,8 +87,8 @@ the framing header gate's clone enables), which needs the context request
 load gate at the north edge and the header-gate clones clocked later or their
 enable a cycle earlier; slew on one pin; the router's memory without swap
 (48,885,912 kB maximum resident on the 47 GiB machine); the sign-off mutant
-build, which was not tried again this time (a route or sign-off held the
-machine's memory throughout); the record run; and the clock-raise ECO on a
+build, which on an idle machine at one job grew past 48.6 GB resident and
+35 GB of swap in 33 min and was stopped (mut-r10c); the record run; and the clock-raise ECO on a
 closed base, with both rounds. Two
 items are faults of the `signoff` command and stay open as 'tool:' rows with
 an own check in their place: its mutant check cannot build this design, so
