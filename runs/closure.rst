@@ -882,12 +882,12 @@ violation at the end (29,492 after the first pass, then 5,818, 4,243, 132,
 54 min 48 s for the round, with 48,885,912 kB maximum resident (1.5 GB in
 swap at the first pass). The round then wrote its checkpoint under the name
 of a dbITerm, since the clock tree's trace reused the variable that held it;
-the file was renamed by hand and the bug fixed.
+the file was renamed to ``closed.odb`` and the bug fixed.
 
 The last Vt-swap pass, new in the closing stage, ran on that route's
 extraction (flow of commit 5919d1c, build r10c): -45.9 ps, -1.39 ns over 83
 endpoints and hold met before, and -45.9 ps, -1.08 ns over 64 after 181
-swaps, 6.8% SLVT. Stamps up to the closing stage were set by hand for the
+swaps, 6.8% SLVT. Stamps up to the closing stage were set without a run for the
 finish and views stages, since the closing round had run at 55b93ab.
 
 Sign-off ran every check but the mutant and rebuilt checks on r10c (run

@@ -245,7 +245,7 @@ The route took off all 124,660 signal wires and routed the design from the
 guides at 8 threads: no violation at the end (30,352 after the first pass,
 then 5,802, 4,641, 204, 12 and 0), 1,225,020 um of wire, 71 min 8 s, and the
 router's own peak at 46,311 MB. Round 2 was not run: its database was taken
-as round 1's (a link, and its stamp set by hand) so that ``make eco`` and
+as round 1's (a link, and its stamp set without a run) so that ``make eco`` and
 ``make eco-views`` could run, since a second round would have held the
 machine for another hour and a half.
 
