@@ -85,6 +85,13 @@ define run_stage
 	@touch $@
 endef
 
+# A round whose incremental route stops on a pin without access point
+# (code 4) is taken up again from its pre-route checkpoint; after its last
+# incremental attempt it routes every wire from the guides
+retried_round = { ECO_ROUND=$(1) $(ROUTE_ENV) /usr/bin/time -v -o $(2) $(OPENROAD) flow/eco.tcl; rc=$$?; \
+  while [ $$rc -eq 4 ]; do ECO_ROUND=$(1) ECO_RESUME_ROUTE=1 $(ROUTE_ENV) /usr/bin/time -v -a -o $(2) $(OPENROAD) flow/eco.tcl; rc=$$?; done; \
+  [ $$rc -eq 0 ]; }
+
 $(SYNTH):
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 
@@ -132,7 +139,9 @@ $(CLOSE): $(ROUTE)
 	  ECO_ROUND=close $(ROUTE_ENV) /usr/bin/time -v -o $(LOGS)/close_route.time $(OPENROAD) flow/eco.tcl && \
 	  ECO_ROUND=trim $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim $(OPENROAD) flow/close.tcl && \
 	  ECO_ROUND=close2 $(ROUTE_ENV) /usr/bin/time -v -o $(LOGS)/close2_route.time $(OPENROAD) flow/eco.tcl && \
-	  ECO_ROUND=trim2 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim2 $(OPENROAD) flow/close.tcl; })
+	  ECO_ROUND=trim2 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim2 $(OPENROAD) flow/close.tcl && \
+	  $(call retried_round,close3,$(LOGS)/close3_route.time) && \
+	  ECO_ROUND=trim3 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim3 $(OPENROAD) flow/close.tcl; })
 
 $(FINISH): $(CLOSE)
 	$(call run_stage,finish,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })
@@ -150,7 +159,7 @@ $(VIEWS): $(FINISH)
 # checkpoint, and ECO_ROUTE_MIN_GB stops it before routing when less memory
 # than that is free.
 eco_round = $(call run_stage,eco$(1),{ $(if $(ECO_RESUME_ROUTE),,ECO_ROUND=$(1) $(OPENROAD) flow/eco_extract.tcl &&) \
-  ECO_ROUND=$(1) $(ROUTE_ENV) $(OPENROAD) flow/eco.tcl; })
+  $(call retried_round,$(1),$(LOGS)/eco$(1)_route.time); })
 
 $(ECO1): $(FINISH)
 	$(call eco_round,1)

@@ -3,10 +3,12 @@
 # its Vt swaps, or a clock-raise ECO round at 962 ps, which also fills
 source flow/common.tcl
 set round $::env(ECO_ROUND)
-# The closing stage has two rounds: "close" on the Vt-swapped route, and
+# The closing stage has three rounds: "close" on the Vt-swapped route,
 # "close2" on the route that the first wrote, after its own Vt swaps, with
-# that route's extracted parasitics (see the second round's margin below)
-set closing [expr {$round in {close close2}}]
+# that route's extracted parasitics (see the second round's margin below),
+# and "close3" likewise on the second's route, which also delays the clocks
+# of capture registers that repair cannot reach (useful skew, see below)
+set closing [expr {$round in {close close2 close3}}]
 if {$round eq "close"} {
   set round_name close
   set start $build_dir/closed_vt.odb
@@ -19,6 +21,12 @@ if {$round eq "close"} {
   set spef $build_dir/trim_start.spef
   set sdc constraints/func.sdc
   set output close2_routed
+} elseif {$round eq "close3"} {
+  set round_name close3
+  set start $build_dir/close_trim2.odb
+  set spef $build_dir/trim2_start.spef
+  set sdc constraints/func.sdc
+  set output close3_routed
 } else {
   set round_name eco$round
   set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
@@ -376,6 +384,188 @@ proc margin_shortfall {margin_ps} {
   return $sum
 }
 
+# core_clk registers on port paths, by name with their clock pins: each
+# register that an interface port reaches, or that reaches an output port,
+# through buffers and inverters alone
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set port_registers [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(rx|pay|plc|ctx|err)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(DFF|SDF)} $master]} {
+          if {[$iterm isInputSignal] == ([$bterm getIoType] eq "INPUT")} {
+            set pin [get_pins -quiet "[$inst getName]/CLK"]
+            foreach clock [expr {[llength $pin] ? [get_property $pin clocks] : {}}] {
+              if {[get_full_name $clock] eq "core_clk"} {
+                dict set port_registers [$inst getName] $pin
+              }
+            }
+          }
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+            lappend pending [[$inst findITerm Y] getNet]
+          } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+            lappend pending [[$inst findITerm A] getNet]
+          }
+        }
+      }
+    }
+  }
+  return $port_registers
+}
+
+# Registers on any interface port's path, by name: those that an input
+# port reaches through logic, and those whose outputs reach an output port. Their clocks
+# stay where the tree put them, since sign-off holds each of them within 5%
+# of the period of its clock's mean arrival.
+proc port_path_registers {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(rx|pay|plc|ctx|axil|err)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      set key "$input [$net getName]"
+      if {[dict exists $seen $key]} {
+        continue
+      }
+      dict set seen $key 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(DFF|SDF)} [$master getName]]} {
+          dict set names [$inst getName] 1
+        } elseif {[$master getType] eq "CORE" && ![string match ICG* [$master getName]]} {
+          foreach other [$inst getITerms] {
+            if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend pending [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Useful skew for capture registers that sizing and buffering cannot reach:
+# the page-list cache's first_page and next_page registers, which end paths
+# of two long wires from its op2 registers (-48.3 ps at sign-off on r12b),
+# launch paths with about 560 ps to spare. Each core_clk register whose
+# setup slack is under margin_ps takes its clock through a chain of delay
+# buffers hung from its own clock net, one for each step_ps of its
+# shortfall, up to max_buffers, and no more than the slack of the paths it
+# launches allows with the same margin. Port-path registers keep their
+# clocks. The registers of one clock net that need the same count share a
+# chain, whose last buffer sits at their centroid. The buffers and nets join
+# the held clock tree; hold repair follows. Returns net:count:registers.
+proc delay_capture_clocks {margin_ps step_ps max_buffers excluded} {
+  global tree_insts tree_nets
+  set block [ord::get_db_block]
+  set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buckets [dict create]
+  set seen [dict create]
+  # The paths are read before any other query, which leaves them unreadable
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin_ps] {
+    lappend ends [get_property $path endpoint] [get_property $path slack]
+  }
+  foreach {pin slack} $ends {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[dict exists $seen $name] || [dict exists $excluded $name]} {
+      continue
+    }
+    dict set seen $name 1
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    set clocks {}
+    foreach clock [get_property $clock_pin clocks] {
+      lappend clocks [get_full_name $clock]
+    }
+    if {$clocks ne "core_clk"} {
+      continue
+    }
+    set launch 1e9
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      set launch [expr {min($launch, [get_property $output slack_max])}]
+    }
+    set count [expr {min($max_buffers, int(ceil(($margin_ps - $slack) / $step_ps)),
+      int(floor(($launch - $margin_ps) / $step_ps)))}]
+    if {$count < 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    dict lappend buckets [list [[$iterm getNet] getName] $count] $iterm
+  }
+  set delayed {}
+  set index 0
+  dict for {key iterms} $buckets {
+    lassign $key net_name count
+    set net [$block findNet $net_name]
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set location [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set upper $net
+    for {set k 1} {$k <= $count} {incr k} {
+      set master [expr {$k == $count && [llength $iterms] > 4 ? $leaf_master : $chain_master}]
+      set buffer [odb::dbInst_create $block $master capture_delay_$index]
+      set new_net [odb::dbNet_create $block capture_delay_net_$index]
+      incr index
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $upper
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      dict set tree_insts [$buffer getName] $buffer
+      dict set tree_nets [$new_net getName] $new_net
+      set upper $new_net
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $upper
+    }
+    $net setDoNotTouch $touch
+    foreach held [dict keys $tree_nets capture_delay_net_*] {
+      [dict get $tree_nets $held] setDoNotTouch 1
+    }
+    lappend delayed "$net_name:$count:[llength $iterms]"
+  }
+  return $delayed
+}
+
 # Delay buffers ahead of the clock pin of each clock gate whose enable is
 # under margin_ps: one for each step_ps of the shortfall, up to max_buffers.
 # The buffers and their nets join the held clock tree. Returns the gates
@@ -513,37 +703,7 @@ if {!$resume_route} {
   if {$round eq "close"} {
     set port_retap_ps 55.0
     set block [ord::get_db_block]
-    set port_registers [dict create]
-    foreach bterm [$block getBTerms] {
-      if {![regexp {^(rx|pay|plc|ctx|err)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-        continue
-      }
-      set pending [list [$bterm getNet]]
-      while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[regexp {^(DFF|SDF)} $master]} {
-            if {[$iterm isInputSignal] == ([$bterm getIoType] eq "INPUT")} {
-              set pin [get_pins -quiet "[$inst getName]/CLK"]
-              foreach clock [expr {[llength $pin] ? [get_property $pin clocks] : {}}] {
-                if {[get_full_name $clock] eq "core_clk"} {
-                  dict set port_registers [$inst getName] $pin
-                }
-              }
-            }
-          } elseif {[regexp {^(BUF|INV)} $master]} {
-            if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
-              lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-              lappend pending [[$inst findITerm A] getNet]
-            }
-          }
-        }
-      }
-    }
+    set port_registers [port_registers]
     set arrivals {}
     foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
       lappend arrivals [get_property $pin arrival_max_rise]
@@ -716,7 +876,7 @@ if {!$resume_route} {
   # route read up to 100 ps worse than its estimates, on nets of 160 um whose
   # new route had 2.4 times the resistance (7.3 against 3.0 kOhm). The
   # second round keeps another 10 ps for that.
-  set setup_margin_eco_ps [expr {10 + ([info exists placement_margin_ps] ? $placement_margin_ps : 0) + ($round eq "close2" ? 10 : 0)}]
+  set setup_margin_eco_ps [expr {10 + ([info exists placement_margin_ps] ? $placement_margin_ps : 0) + ($round in {close2 close3} ? 10 : 0)}]
   set setup_moves vt_swap,sizeup,buffer,split
   set endpoint_cost 4.0
   set max_steps 20
@@ -738,6 +898,14 @@ if {!$resume_route} {
     repair_design -max_utilization $repair_max_utilization -slew_margin 10 -cap_margin 10
     puts [format "ECO after repair_design: WNS %.1f ps, %s" [expr {[sta::worst_slack_cmd max] * 1e12}] [touched $base $round_start]]
     set steps 0
+    # Useful skew, third round only: the capture registers that the two
+    # rounds before could not mend take their clocks later, ahead of the
+    # repair, which then works on what is left
+    if {$round eq "close3"} {
+      set delayed [delay_capture_clocks $setup_margin_eco_ps 18.0 4 [port_path_registers]]
+      report_lines [list "capture_delay_chains [llength $delayed]" "capture_delays $delayed"]
+      report_lines [timing_figures capture_delay]
+    }
     set stop [setup_steps]
 
     # Clock-gate enables. A clock gate takes its clock a tree stage ahead of
@@ -935,18 +1103,99 @@ proc clear_all_wires {} {
   return $count
 }
 
-# Detailed route of the nets without wires, then fill. ECO_ROUTE_INCREMENTAL=1
-# keeps the wires of the nets that the round and its neighbours leave alone.
+# Wires of every net on the named instances and on the cells that abut
+# them in their rows
+proc clear_instances {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no instance $name to clear"
+    }
+    set box [$inst getBBox]
+    set insts [list $inst]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] && [$other_box xMax] >= [$box xMin] - $dbu && [$other_box xMin] <= [$box xMax] + $dbu} {
+        lappend insts $other
+      }
+    }
+    foreach cell $insts {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [dict size $nets]
+}
+
+# Detailed route of the nets without wires, then fill. The third closing
+# round and the ECO rounds route incrementally: the wires of the nets that
+# the round and its neighbours leave alone stay as they are, since each full
+# route from the guides moved long nets to other layers and read 25 to
+# 100 ps worse than the round's estimates (r12, r12b). ECO_ROUTE_INCREMENTAL
+# sets the mode for the other rounds (1) or for these (0). The incremental
+# route stops with DRT-1231 (a pin without access point) on a pin of a net
+# that no round changed: u_lookup.u_placement.entry_q[440]/D in the third
+# round's trial on r12b (t13), again with all pin access cleared (t14),
+# though the router's own pin access, run alone, finds access points for
+# every pin. Each such stop names its instance in the round's clear file and
+# ends the session with code 4; the next attempt (ECO_RESUME_ROUTE=1) also
+# takes off the wires of every net on the named instances and their row
+# neighbours. After route_attempts attempts the round routes every wire from
+# the guides.
 set route_started [clock seconds]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set incremental [expr {[info exists ::env(ECO_ROUTE_INCREMENTAL)] && $::env(ECO_ROUTE_INCREMENTAL)}]
+set route_attempts 3
+set clear_file $build_dir/${round_name}_route_clear.txt
+set clear_insts {}
+if {!$resume_route} {
+  file delete $clear_file
+} elseif {[file exists $clear_file]} {
+  set channel [open $clear_file]
+  set clear_insts [split [string trim [read $channel]] \n]
+  close $channel
+}
+set incremental [expr {$round eq "close3" || !$closing}]
+if {[info exists ::env(ECO_ROUTE_INCREMENTAL)]} {
+  set incremental [expr {$::env(ECO_ROUTE_INCREMENTAL) != 0}]
+}
+set incremental [expr {$incremental && [llength $clear_insts] < $route_attempts - 1}]
 if {$destroyed != 0} {
   if {$incremental} {
-    report_lines [list "neighbour_wires_destroyed [clear_neighbours $base]"]
+    report_lines [list "route_attempt [expr {[llength $clear_insts] + 1}]" "neighbour_wires_destroyed [clear_neighbours $base]"]
+    if {[llength $clear_insts]} {
+      report_lines [list "access_wires_destroyed [clear_instances $clear_insts]"]
+    }
   } else {
     report_lines [list "all_wires_destroyed [clear_all_wires]"]
   }
-  detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/${round_name}_route_drc.rpt -verbose 1
+  set route_log $build_dir/logs/${round_name}_route_attempt.log
+  if {[catch {tee -file $route_log {detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/${round_name}_route_drc.rpt -verbose 1}} message]} {
+    set pin ""
+    if {$incremental && [string match *DRT-1231* $message]} {
+      set channel [open $route_log]
+      regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin
+      close $channel
+    }
+    if {$pin eq ""} {
+      error $message
+    }
+    set channel [open $clear_file a]
+    puts $channel [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    close $channel
+    report_lines [list "route_access_stop $pin"]
+    puts "round $round_name: the incremental route stopped at $pin; take it up again with ECO_RESUME_ROUTE=1"
+    exit 4
+  }
 } else {
   puts "no wire was taken off: detailed routing skipped"
 }
