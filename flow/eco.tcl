@@ -1179,7 +1179,8 @@ if {$destroyed != 0} {
     report_lines [list "all_wires_destroyed [clear_all_wires]"]
   }
   set route_log $build_dir/logs/${round_name}_route_attempt.log
-  if {[catch {tee -file $route_log {detailed_route -droute_end_iter $drt_iterations -output_drc $build_dir/reports/${round_name}_route_drc.rpt -verbose 1}} message]} {
+  if {[catch {tee -file $route_log [list detailed_route -droute_end_iter $drt_iterations \
+    -output_drc $build_dir/reports/${round_name}_route_drc.rpt -verbose 1]} message]} {
     set pin ""
     if {$incremental && [string match *DRT-1231* $message]} {
       set channel [open $route_log]
