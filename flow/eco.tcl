@@ -1104,11 +1104,39 @@ proc clear_all_wires {} {
 }
 
 # Wires of every net on the named instances and on the cells that abut
-# them in their rows
+# them in their rows, and of every net whose guides on M1 to M3 cross the
+# named instances (a kept wire over a pin can take its access away: on r12c
+# the pin that stopped the route lay under M1 and M2 guides of two clock
+# nets, whose wires keep twice the spacing)
 proc clear_instances {names} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets [dict create]
+  set boxes {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      set guide_box [$guide getBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$guide_box xMax] > $x0 && [$guide_box xMin] < $x1 && [$guide_box yMax] > $y0 && [$guide_box yMin] < $y1} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
   foreach name $names {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -1150,11 +1178,11 @@ proc clear_instances {names} {
 # every pin. Each such stop names its instance in the round's clear file and
 # ends the session with code 4; the next attempt (ECO_RESUME_ROUTE=1) also
 # takes off the wires of every net on the named instances and their row
-# neighbours. After route_attempts attempts the round routes every wire from
+# neighbours, and of the nets whose guides cross them. After route_attempts attempts the round routes every wire from
 # the guides.
 set route_started [clock seconds]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-set route_attempts 3
+set route_attempts 4
 set clear_file $build_dir/${round_name}_route_clear.txt
 set clear_insts {}
 if {!$resume_route} {
