@@ -1104,18 +1104,19 @@ proc clear_all_wires {} {
 }
 
 # Wires of every net on the named instances and on the cells that abut
-# them in their rows, and of every net whose guides on M1 to M3 cross the
-# named instances (a kept wire over a pin can take its access away: on r12c
-# the pin that stopped the route lay under M1 and M2 guides of two clock
-# nets, whose wires keep twice the spacing)
+# them in their rows, and, for an instance named twice (its pin stopped the
+# route again), of every net whose guides on M1 to M3 cross it: a kept wire
+# over a pin can take its access away, and on r12c the pin that stopped the
+# route lay under M1 and M2 guides of two clock nets, whose wires keep twice
+# the spacing
 proc clear_instances {names} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets [dict create]
   set boxes {}
-  foreach name $names {
+  foreach name [lsort -unique $names] {
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
+    if {$inst ne "NULL" && [llength [lsearch -all -exact $names $name]] > 1} {
       set box [$inst getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -1137,7 +1138,7 @@ proc clear_instances {names} {
       }
     }
   }
-  foreach name $names {
+  foreach name [lsort -unique $names] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "no instance $name to clear"
@@ -1178,7 +1179,8 @@ proc clear_instances {names} {
 # every pin. Each such stop names its instance in the round's clear file and
 # ends the session with code 4; the next attempt (ECO_RESUME_ROUTE=1) also
 # takes off the wires of every net on the named instances and their row
-# neighbours, and of the nets whose guides cross them. After route_attempts attempts the round routes every wire from
+# neighbours, and, where a pin stops the route again, of the nets whose
+# guides cross its cell. After route_attempts attempts the round routes every wire from
 # the guides.
 set route_started [clock seconds]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
