@@ -3,12 +3,15 @@
 # its Vt swaps, or a clock-raise ECO round at 962 ps, which also fills
 source flow/common.tcl
 set round $::env(ECO_ROUND)
-# The closing stage has three rounds: "close" on the Vt-swapped route,
+# The closing stage has four rounds: "close" on the Vt-swapped route,
 # "close2" on the route that the first wrote, after its own Vt swaps, with
 # that route's extracted parasitics (see the second round's margin below),
-# and "close3" likewise on the second's route, which also delays the clocks
-# of capture registers that repair cannot reach (useful skew, see below)
-set closing [expr {$round in {close close2 close3}}]
+# "close3" likewise on the second's route, which also delays the clocks of
+# capture registers that repair cannot reach (useful skew, see below), and
+# "close4" on the third's, which also clones gates off the way of failing
+# paths on extracted wires and splits nets whose extracted slew is over
+# Liberty's limit
+set closing [expr {$round in {close close2 close3 close4}}]
 if {$round eq "close"} {
   set round_name close
   set start $build_dir/closed_vt.odb
@@ -27,6 +30,12 @@ if {$round eq "close"} {
   set spef $build_dir/trim2_start.spef
   set sdc constraints/func.sdc
   set output close3_routed
+} elseif {$round eq "close4"} {
+  set round_name close4
+  set start $build_dir/close_trim3.odb
+  set spef $build_dir/trim3_start.spef
+  set sdc constraints/func.sdc
+  set output close4_routed
 } else {
   set round_name eco$round
   set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
@@ -566,6 +575,88 @@ proc delay_capture_clocks {margin_ps step_ps max_buffers excluded} {
   return $delayed
 }
 
+# Nets over Liberty's slew limit on their extracted wires, split: a net
+# whose loads are spread widely reads its slew at the far loads from the
+# wire, not the driver, and repair on placement estimates only sized or
+# doubled its driver (r12b: the scan-enable net of two miss slots' header-
+# gate clones, 32 loads over 72 x 45 um from a BUFx24 at one end, 476 ps at
+# the far loads at sign-off). Each signal net with at least 2 x size loads
+# and a load over 90% of limit_ps is cut by halves along its longer side
+# until each part has at most size loads, and each part gets a BUFx4 at its
+# centroid, driven from the net. Returns net:parts.
+proc split_slow_nets {limit_ps size} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set split {}
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getITerms]] < 2 * $size + 1} {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst < 0.9 * $limit_ps || [llength $loads] < 2 * $size} {
+      continue
+    }
+    set pending [list $loads]
+    set parts {}
+    while {[llength $pending]} {
+      set group [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[llength $group] <= $size} {
+        lappend parts $group
+        continue
+      }
+      set points {}
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+      }
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+      set half [expr {[llength $sorted] / 2}]
+      lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    foreach group $parts {
+      set sx 0
+      set sy 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      while {[$block findInst slew_split_$index] ne "NULL" || [$block findNet slew_split_net_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master slew_split_$index]
+      set new_net [odb::dbNet_create $block slew_split_net_$index]
+      incr index
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    lappend split [format "%s:%d:%.1f" [$net getName] [llength $parts] $worst]
+  }
+  return $split
+}
+
 # Delay buffers ahead of the clock pin of each clock gate whose enable is
 # under margin_ps: one for each step_ps of the shortfall, up to max_buffers.
 # The buffers and their nets join the held clock tree. Returns the gates
@@ -876,7 +967,7 @@ if {!$resume_route} {
   # route read up to 100 ps worse than its estimates, on nets of 160 um whose
   # new route had 2.4 times the resistance (7.3 against 3.0 kOhm). The
   # second round keeps another 10 ps for that.
-  set setup_margin_eco_ps [expr {10 + ([info exists placement_margin_ps] ? $placement_margin_ps : 0) + ($round in {close2 close3} ? 10 : 0)}]
+  set setup_margin_eco_ps [expr {10 + ([info exists placement_margin_ps] ? $placement_margin_ps : 0) + ($round in {close2 close3 close4} ? 10 : 0)}]
   set setup_moves vt_swap,sizeup,buffer,split
   set endpoint_cost 4.0
   set max_steps 20
@@ -892,16 +983,31 @@ if {!$resume_route} {
     proc design_is_routed {args} {
       return 0
     }
+    # Fourth round: nets over the slew limit on their extracted wires are
+    # split, and gates far off the way of paths under the round's margin are
+    # cloned near them (the first round's detour step, here on the third
+    # round's extracted wires). The nets that these steps change have their
+    # extracted parasitics dropped, and the resizer estimates them from
+    # placement as it does the nets that it changes itself.
+    if {$round eq "close4"} {
+      set split [split_slow_nets 320.0 8]
+      report_lines [list "slew_split_nets [llength $split]" "slew_splits $split"]
+      set clones [detour_clones $setup_margin_eco_ps 60.0 10]
+      report_lines [list "detour_clones [llength $clones]" "detour_gates $clones"]
+    }
     # Slew and capacitance are repaired with a margin of 10%: placement
     # estimates read a few wires short, and r10c kept one pin at 320.9 ps
     # against Liberty's 320 ps at SS (a BUFx2 over 86 um).
     repair_design -max_utilization $repair_max_utilization -slew_margin 10 -cap_margin 10
     puts [format "ECO after repair_design: WNS %.1f ps, %s" [expr {[sta::worst_slack_cmd max] * 1e12}] [touched $base $round_start]]
+    if {$round eq "close4"} {
+      report_lines [timing_figures split_detour]
+    }
     set steps 0
     # Useful skew, third round only: the capture registers that the two
     # rounds before could not mend take their clocks later, ahead of the
     # repair, which then works on what is left
-    if {$round eq "close3"} {
+    if {$round in {close3 close4}} {
       set delayed [delay_capture_clocks $setup_margin_eco_ps 18.0 4 [port_path_registers]]
       report_lines [list "capture_delay_chains [llength $delayed]" "capture_delays $delayed"]
       report_lines [timing_figures capture_delay]
@@ -1194,7 +1300,7 @@ if {!$resume_route} {
   set clear_insts [split [string trim [read $channel]] \n]
   close $channel
 }
-set incremental [expr {$round eq "close3" || !$closing}]
+set incremental [expr {$round in {close3 close4} || !$closing}]
 if {[info exists ::env(ECO_ROUTE_INCREMENTAL)]} {
   set incremental [expr {$::env(ECO_ROUTE_INCREMENTAL) != 0}]
 }
