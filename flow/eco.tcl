@@ -549,6 +549,10 @@ proc delay_capture_clocks {margin_ps step_ps max_buffers excluded} {
     set upper $net
     for {set k 1} {$k <= $count} {incr k} {
       set master [expr {$k == $count && [llength $iterms] > 4 ? $leaf_master : $chain_master}]
+      # Names that an earlier round has not taken
+      while {[$block findInst capture_delay_$index] ne "NULL" || [$block findNet capture_delay_net_$index] ne "NULL"} {
+        incr index
+      }
       set buffer [odb::dbInst_create $block $master capture_delay_$index]
       set new_net [odb::dbNet_create $block capture_delay_net_$index]
       incr index
