@@ -3,14 +3,16 @@
 # its Vt swaps, or a clock-raise ECO round at 962 ps, which also fills
 source flow/common.tcl
 set round $::env(ECO_ROUND)
-# The closing stage has four rounds: "close" on the Vt-swapped route,
+# The closing stage has three rounds: "close" on the Vt-swapped route,
 # "close2" on the route that the first wrote, after its own Vt swaps, with
 # that route's extracted parasitics (see the second round's margin below),
 # "close3" likewise on the second's route, which also delays the clocks of
-# capture registers that repair cannot reach (useful skew, see below), and
-# "close4" on the third's, which also clones gates off the way of failing
-# paths on extracted wires and splits nets whose extracted slew is over
-# Liberty's limit
+# capture registers that repair cannot reach (useful skew, see below). A
+# fourth round, "close4", on the stage's result, outside make close, also
+# clones gates off the way of failing paths on extracted wires and splits
+# nets whose extracted slew is near Liberty's limit: on r12c it read -0.5 ps
+# before routing and -52.3 ps on its route's extraction (run r12d), so make
+# close ends with the third round
 set closing [expr {$round in {close close2 close3 close4}}]
 if {$round eq "close"} {
   set round_name close
@@ -32,7 +34,7 @@ if {$round eq "close"} {
   set output close3_routed
 } elseif {$round eq "close4"} {
   set round_name close4
-  set start $build_dir/close_trim3.odb
+  set start $build_dir/closed.odb
   set spef $build_dir/trim3_start.spef
   set sdc constraints/func.sdc
   set output close4_routed
@@ -585,10 +587,10 @@ proc delay_capture_clocks {margin_ps step_ps max_buffers excluded} {
 # doubled its driver (r12b: the scan-enable net of two miss slots' header-
 # gate clones, 32 loads over 72 x 45 um from a BUFx24 at one end, 476 ps at
 # the far loads at sign-off). Each signal net with at least 2 x size loads
-# and a load over 90% of limit_ps is cut by halves along its longer side
+# and a load over share x limit_ps is cut by halves along its longer side
 # until each part has at most size loads, and each part gets a BUFx4 at its
 # centroid, driven from the net. Returns net:parts.
-proc split_slow_nets {limit_ps size} {
+proc split_slow_nets {limit_ps share size} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set split {}
@@ -609,7 +611,7 @@ proc split_slow_nets {limit_ps size} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if {$worst < 0.9 * $limit_ps || [llength $loads] < 2 * $size} {
+    if {$worst < $share * $limit_ps || [llength $loads] < 2 * $size} {
       continue
     }
     set pending [list $loads]
@@ -994,10 +996,17 @@ if {!$resume_route} {
     # extracted parasitics dropped, and the resizer estimates them from
     # placement as it does the nets that it changes itself.
     if {$round eq "close4"} {
-      set split [split_slow_nets 320.0 8]
+      set split [split_slow_nets 320.0 0.9 8]
       report_lines [list "slew_split_nets [llength $split]" "slew_splits $split"]
       set clones [detour_clones $setup_margin_eco_ps 60.0 10]
       report_lines [list "detour_clones [llength $clones]" "detour_gates $clones"]
+    }
+    # The ECO rounds split only the nets that miss Liberty's limit on their
+    # extracted wires (r12c: the scan-enable net of the header-gate clones,
+    # which no timing path crosses in func mode)
+    if {!$closing} {
+      set split [split_slow_nets 320.0 1.0 8]
+      report_lines [list "slew_split_nets [llength $split]" "slew_splits $split"]
     }
     # Slew and capacitance are repaired with a margin of 10%: placement
     # estimates read a few wires short, and r10c kept one pin at 320.9 ps
