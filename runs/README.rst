@@ -496,6 +496,52 @@ area without macros.
      - not reached
      - DRT-1231 at 40% of the first pass (44 GB)
      - 5,510 neighbour nets' wires taken off
+   * - t14
+     - same; t13's pre-route checkpoint with every pin's access points
+       cleared from the database (trial)
+     - incremental detailed route again; then the router's pin access alone
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - DRT-1231 at the same pin; pin access alone finds access points for
+       every pin
+     - 460,903 pins' access points cleared
+   * - r12c
+     - same; closing stage's third round on r12b (flow 9fa28ed for the
+       route's second attempt)
+     - useful skew (72 delay chains on the clock nets of capture registers),
+       repair (293 cells), incremental route (6,619 nets' wires taken off; a
+       first attempt stopped with DRT-1231, the second routed in 41 min 51 s,
+       12 threads), Vt swaps (44) on its extraction; finish and views
+     - -20.8 (sign-off; -16.3 before routing, -24.8 on the flow's
+       extraction)
+     - -0.04
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0 router violations; 48,949,396 kB peak; see sig-r12c
+     - SLVT 7.2%
+   * - eco1-r12c
+     - same; clock-raise ECO round 1 at 962 ps on r12c's final database
+     - repair only (465 s), stopped before routing (the base went on to
+       r12d)
+     - -41.5 before routing (r12c at 962 ps: -41.9)
+     - -1.52
+     - met
+     - not run
+     - not run
+     - 479 instances touched (0.36%; 562 touches), SLVT 7.3%
+   * - r12d
+     - same; a fourth closing round on r12c as a trial (flow 3a63aa9)
+     - slew splits of three scan-enable nets, 10 detour clones on extracted
+       wires, useful skew (12 chains), repair (90 cells), incremental route
+       (37 min 16 s), Vt swaps (161); stopped before finish
+     - -52.3 (flow's extraction; -0.5 before routing)
+     - -2.23
+     - met
+     - 0
+     - 0 router violations; 48,746,752 kB peak
+     - SLVT 7.3%; the closing stage ends with the third round again
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -506,21 +552,24 @@ run sig-r5 on r5's GDS), ``rtl_comparison.rst`` (its ``rtl`` check traced,
 with sig-rtl-merge and sig-rtl-nofsm) and ``closure.rst`` (r7 to r11, the
 trials ctsA, ctsB and t10V1 to t10V5 of the clock tree, the tree-only trials
 on r10b's and r10c's closing databases, the closing stage and its detour
-clones, gate delays and second round (t12, r12, r12b), sig-r9vt, sig-r10bvt,
-sig-r10c, sig-r12 and sig-r12b). Slack in the r1 and r6 global-route
+clones, gate delays and second round (t12, r12, r12b), the third round with
+useful skew and the incremental route (t13, t14, r12c), the fourth round's
+trial (r12d), sig-r9vt, sig-r10bvt,
+sig-r10c, sig-r12, sig-r12b and sig-r12c). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
 ``layout.png`` is generated. ``make layout-picture`` drew it from the final
-database of r10c (after the whole closing stage, build r10c), with ``flow/layout_units.py`` and
+database of r12c (after the closing stage's three rounds, build r12c), with ``flow/layout_units.py`` and
 ``flow/layout_picture.py``. It outlines the 12 macros, the six reserved M7
 bands and the pins by interface, and colours the standard cells by unit. Flops
 and clock gates keep their unit in their names. Synthesized logic and the
 buffers of placement, clock tree and repair do not, and they take the unit of
 the nearest named cells along their signal nets, without crossing clock nets
 or nets of more than 24 pins. Their colour is therefore an attribution and not
-a fact of the netlist. In r10c, 21,063 of the 124,167 cells other than fill
+a fact of the netlist. In r12c, 21,063 of the 124,736 cells other than fill
 and taps are named by a unit (the 1,861 clock-gate clones among them), and
-2,228, mostly the clock tree, reach no named cell and are grey (r10b: 21,063
+2,425, mostly the clock tree, reach no named cell and are grey (r10c: 21,063
+of 124,167, and 2,228; r10b: 21,063
 of 124,013, and 2,227; r9: 19,935 of
 122,419, and 1,714; r8: 19,936 of 125,284, and 1,548).

@@ -28,14 +28,18 @@ A round does the following:
    around ``detailed_placement`` and PLACED after it. Nets whose pins were
    added, moved or resized lose their wires (``odb::dbWire_destroy``), and
    the incremental global route is ended, which routes them again.
-#. The pre-route checkpoint ``ecoN_preroute.odb`` is written. Then every
-   signal wire is taken off, the global router's guides kept, and
-   ``detailed_route`` routes the whole design from them; then fill,
-   ``global_connect`` and the round's checkpoint. The incremental route,
-   which keeps the wires of untouched nets, stopped twice with DRT-1231 (a
-   pin without access point) on nets the round had not touched in r9's
-   closing round ("Routed r9 and the closing stage" in the closure record),
-   and stays as an option (``ECO_ROUTE_INCREMENTAL=1``).
+#. The pre-route checkpoint ``ecoN_preroute.odb`` is written. Then the
+   wires of the changed nets and of the nets on the changed cells' row
+   neighbours are taken off, and ``detailed_route`` routes them with every
+   other wire kept (the incremental route); then fill, ``global_connect``
+   and the round's checkpoint. A pin that the router finds without access
+   point (DRT-1231, as on r9, t13 and r12c) ends the attempt with code 4
+   and names its cell; ``make`` takes the round up again from its pre-route
+   checkpoint with that cell's nets taken off too, and after four attempts
+   the round routes every wire from the guides, as rounds did up to r12
+   (closure record, "Third closing round: useful skew and the incremental
+   route (r12c)"). ``ECO_ROUTE_INCREMENTAL=0`` routes every wire from the
+   guides at once.
 
 The budget is 4% of the base's instances over all rounds together, counted
 against the base's routed database by name, master, place and orientation.
@@ -337,3 +341,41 @@ itself misses 1,000 ps by 90.6 ps on the page-list walk paths
 (``closure.rst``, "Detours and the header gate's clock (r12)"), but the
 repair reaches -42.1 ps before routing (eco1-r10c: -47.3 ps). Electrical
 repair now keeps a 10% margin, which took 27 cells before the setup steps.
+
+
+Round 1 on r12c, repair only (eco1-r12c)
+----------------------------------------
+
+Round 1 (scripts of commit 4c1a40a, 8 threads) ran on the final database of
+r12c, the closing stage's third round, beside that run's sign-off, and
+stopped before routing as set. It was not routed, since the base went on to
+a fourth closing round (r12d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS (hold at FF), 962 ps
+     - r12c final, extracted
+     - After round 1, before routing
+   * - Setup WNS
+     - -41.9 ps
+     - -41.5 ps
+   * - Setup TNS
+     - -7.24 ns
+     - -1.52 ns
+   * - Endpoints failing setup
+     - 984
+     - 183
+   * - Instances touched (4% of r12c's 132,824: 5,312)
+     - 0
+     - 479 (0.36%; 562 touches: 153 added, 326 resized, 83 moved, none
+       removed)
+   * - SLVT share
+     - 7.2%
+     - 7.3%
+
+Two setup steps took TNS from -7.24 to -1.52 ns, but the worst path, from
+``ctx_req_ready`` to ``ctx_req_tag[7]``, stayed: it runs 100 um south to
+the gate that combines the port's ready with a miss slot's request and back
+north to the register (closure record, r12c), and the ECO may not clone
+that gate or move a clock.

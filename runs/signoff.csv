@@ -1,0 +1,16 @@
+name,figure,value
+tpe,bench_hit_latency_cycles,12
+tpe,bench_segment_cycles,2
+tpe,bench_throughput_gbps,237.9
+tpe,cell_area_um2,19113
+tpe,core_area_um2,63171.6
+tpe,die_area_um2,65406.7
+tpe,excepted_endpoints,0
+tpe,exceptions,2
+tpe,hold_slack_ns,0.0021
+tpe,period_ns,1
+tpe,power_mw,101.85
+tpe,setup_slack_ns,-0.020814
+tpe,synth_cells,115448
+tpe,timed_endpoints,92540
+tpe,wire_length_um,1.2272e+06

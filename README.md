@@ -10,7 +10,7 @@ buffer. Misses park in miss slots and are fetched over the context port. The
 block is flat, in ASAP7 at 1.00 GHz, with 12 SRAM macros, and a clock-raise
 ECO takes it to 0.962 ns.
 
-![Layout of run r10c: macros, M7 bands, pins and cells by unit](runs/layout.png)
+![Layout of run r12c: macros, M7 bands, pins and cells by unit](runs/layout.png)
 
 The specification is in doc/: the plan with its floorplan and clocking
 (`doc/spec.rst`), the ports and registers (`doc/interface.rst`), the
@@ -19,35 +19,30 @@ miss-handling protocol (`doc/protocol.rst`), the design review
 
 ## Status
 
-The block is **not signed off**. The base whose views stand is run r10c
-(`runs/closure.rst`, "The north-edge branch and the closing stage (r10c)"):
-r10b's RTL, synthesis, placement, clock tree and route (115,460 cells after
-synthesis) through the closing stage of commit 5919d1c. Sign-off on r10c
-(sig-r10c, every check but the mutant check) passes 23 checks, among them
-routing, DRC, LVS, IR drop (1.45% on VDD, 1.47% on VSS), power (101.7 mW),
+The block is **not signed off**. The base whose views stand is run r12c
+(`runs/closure.rst`, "Third closing round: useful skew and the incremental
+route (r12c)"): r10b's RTL, synthesis, placement, clock tree and route
+(115,460 cells after synthesis) through the closing stage's three rounds
+(commit 4c1a40a; the third round's route as run at 9fa28ed). Sign-off on
+r12c (sig-r12c, every check but the mutant check, with `--record`) passes
+24 checks, among them routing, DRC, LVS, IR drop, power (101.85 mW),
 equivalence, gate-level simulation, hold at every corner and every clock
-item (port register skew 44.5 / 36.9 / 33.5 ps at SS / TT / FF against 50,
-clock-pin slew 54.4 ps against 60). It misses setup by 44.1 ps over 61 of
-45,662 endpoints at SS, and Liberty's slew limit on one pin (320.9 ps).
+item (port register skew 43.9 / 36.5 / 33.3 ps at SS / TT / FF against 50,
+clock-pin slew 53.5 ps against 60). It misses setup by 20.8 ps over 7 of
+45,662 endpoints at SS (-0.04 ns in all), all from `ctx_req_ready` to
+port-path registers, and Liberty's slew limit on 23 scan-enable pins of one
+net (476.3 ps).
 
-The flow has since gained, in its closing stage, detour clones (a gate far
-off its failing paths is cloned near them), delay buffers ahead of clock
-gates whose enables stay short, and a second repair round on the first
-round's extracted route (`runs/closure.rst`, "Detours and the header gate's
-clock (r12)" and "Second closing round (r12b)"). On r10b's route they mend
-both causes that sig-r10c showed: every header-gate enable meets, and two
-context request endpoints are left. But each full route from the guides
-moves a few hundred long nets to other layers and takes 25 to 100 ps off
-other paths: r12 (first round) reads -90.6 ps over 194 endpoints at sign-off
-(sig-r12: 24 checks pass, port skew 42.9 ps, hold met), and r12b (second
-round) -48.3 ps over 164 (sig-r12b: 24 checks pass, hold +10.7 ps at FF,
-slew on 23 pins), on the lookup unit's page-list path. The closing rounds need a route that keeps the wires of the nets that
-they leave alone. Every miss has a row in `signoff/pending`. The clock-raise
-ECO ran as a trial on r10c (one round, routed, views and sign-off,
-`runs/eco.rst`): its own checks pass (frozen design, touched-cell goal, port
-skew within 48 ps, macros and grid), and its setup misses 962 ps by 59.7 ps.
-On r12 its first round reached -42.1 ps before routing (eco1-r12, not
-routed).
+The closing stage's third round delays the clocks of capture registers that
+repair cannot reach (useful skew: delay chains on their own clock nets,
+port-path registers kept), which took the page-list paths of r12b (-48.3 ps
+over 164) off the list, and routes incrementally: the router keeps the wires
+of the nets that the round leaves alone, and a pin that it finds without
+access point (DRT-1231) is taken up in a further attempt with that cell's
+nets off too. Its route read 8 ps worse than its estimate, where the full
+routes of the first two rounds read 27 to 100 ps worse. A fourth round with
+detour clones on extracted wires (r12d) read -52.3 ps after its route and
+was dropped. Every miss has a row in `signoff/pending`.
 
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
 109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
@@ -59,49 +54,50 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | WNS not negative at SS, 5% OCV | setup -44.1 ps (61 of 45,662 endpoints, -1.01 ns, the `ctx_req_ready` paths), met at TT and FF; hold met at every corner (+10.5 ps at FF); r12: -90.6 ps (194 endpoints), hold +0.4 ps; r12b: -48.3 ps (164 endpoints, -5.35 ns), hold +10.7 ps at FF | sig-r10c, sig-r12, sig-r12b |
+| Core clock, routed | WNS not negative at SS, 5% OCV | setup -20.8 ps (7 of 45,662 endpoints, -0.04 ns, the `ctx_req_ready` paths), met at TT (+66.7 ps) and FF (+112.4 ps); hold met at every corner (+9.1 / +4.3 / +2.1 ps at SS / TT / FF); r12b: -48.3 ps (164 endpoints); r10c: -44.1 ps (61) | sig-r12c, sig-r12b, sig-r10c |
 | Core clock after global route | | -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r10b |
 | Core clock after the tree | | +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r10b |
 | Core clock, placed | WNS no worse than -50 ps at SS | +33.2 ps, TNS 0 (r5: -31.9 ps) | r8 |
-| Clock skew at SS | within 60 ps at every register (aim) | core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 88.1 ps (sig-r10bvt: 121.0 ps) | r10b, sig-r10c |
-| Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 54.4 ps, pass; port skew 44.5 / 36.9 / 33.5 ps at SS / TT / FF, pass; r12: 53.8 ps and 42.9 / 35.5 / 32.3 ps | sig-r10c, sig-r12 |
-| Slew | within Liberty's 320 ps | 1 pin over at SS, 320.9 ps; none at TT and FF; r12: 9 / 3 / 5 pins at SS / TT / FF, worst 380.3 ps; r12b: 23 pins at each corner, worst 476.3 ps | sig-r10c, sig-r12, sig-r12b |
-| Routing | no violation, no open or short | 0 router violations after the closing stage's full route from the guides; no open or short, DRC and LVS pass | r10c, sig-r10c |
-| Router memory | fits the 47 GiB build machine | 48,646,996 and 48,775,232 kB maximum resident in r12's two closing routes, 48,885,912 kB in r10c's (12 threads, swap in use), 48,894,988 kB (r10b, four glibc arenas) and 48,131,552 kB (r9); 40,372 MB on jemalloc (r8), which crashed on r9 | r12, r12b, r10c, r10b, r9, r8 |
-| IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r10c |
-| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | sig-r10c bench |
-| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | sig-r10c bench |
-| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | sig-r10c bench |
-| SLVT share | at most 28% of cells | 6.8% after the closing stage (r12b: 7.2%) | r10c, r12b |
+| Clock skew at SS | within 60 ps at every register (aim) | core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.6 ps on r12c with the third round's useful skew (sig-r10c: 88.1 ps) | r10b, sig-r12c |
+| Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.9 / 36.5 / 33.3 ps at SS / TT / FF, pass | sig-r12c |
+| Slew | within Liberty's 320 ps | 23 pins over at each corner, worst 476.3 ps at SS (scan-enable pins of two miss slots' header-gate clones on one net); r10c: 1 pin, 320.9 ps | sig-r12c, sig-r10c |
+| Routing | no violation, no open or short | 0 router violations after the third closing round's incremental route; no open or short, DRC and LVS pass | r12c, sig-r12c |
+| Router memory | fits the 47 GiB build machine | 48,949,396 kB maximum resident in r12c's incremental route (12 threads, swap in use), 48,746,752 kB in r12d's, 48,646,996 and 48,775,232 kB in r12's full routes, 48,131,552 kB (r9); 40,372 MB on jemalloc (r8), which crashed on r9 | r12c, r12d, r12, r12b, r9, r8 |
+| IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r12c |
+| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | sig-r12c bench |
+| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | sig-r12c bench |
+| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | sig-r12c bench |
+| SLVT share | at most 28% of cells | 7.2% after the closing stage | r12c |
 | Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 48.0% (49.0% with the early enables), die 312.17 x 209.52 um | r8, r9 |
 | Cells | about 50,000 (plan) | 109,580 after synthesis (115,460 with the early enables), 6 miss slots | r5, r9 |
-| `reg_clk` to `core_clk` insertion | within 30 ps | +8.1 / +3.1 / -1.9 ps at SS / TT / FF | sig-r10c |
+| `reg_clk` to `core_clk` insertion | within 30 ps | +7.8 / +2.9 / -2.2 ps at SS / TT / FF (mean insertion) | sig-r12c |
 | M7 bands | a third of M7 free | no block shape in the 6 bands | own check on r5 |
-| RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r10c |
-| Gate-level simulation | bench on the final netlist | pass | sig-r10c |
-| Equivalence | final netlist equals synthesis | pass | sig-r10c |
+| RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r12c |
+| Gate-level simulation | bench on the final netlist | pass | sig-r12c |
+| Equivalence | final netlist equals synthesis | pass | sig-r12c |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 15 of 20, of whose 7 survivors over all modules 4 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open | mut-8, prf-4 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | a trial of round 1 on r10c, routed to views and signed off: setup -59.7 ps at SS over 469 endpoints, hold met, port skew 46.8 ps against 48.1, 1,061 instances touched (0.80%, goal 5,290), frozen, DRC and LVS pass; round 2 not run | eco1-r10c, sig-eco1-r10c |
 
-Open: setup (-44.1 ps over 61 endpoints at SS on r10c; -48.3 ps over 164
-on r12b, the flow's latest run), which needs closing rounds whose route keeps
-the wires of the nets they leave alone; slew (one pin on r10c, 23 on r12b);
-the router's memory without swap (48,775,232 kB maximum resident on the
-47 GiB machine); the sign-off mutant build, which on an idle machine at one
-job grew past 48.6 GB resident and 35 GB of swap in 33 min and was stopped
-(mut-r10c); the record run; and the clock-raise ECO on a closed base, with
-both rounds. Two
-items are faults of the `signoff` command and stay open as 'tool:' rows with
-an own check in their place: its mutant check cannot build this design, so
-`scripts/mutants` stands in and CI runs it; and its RTL comparison leaves
-registers that synthesis merged, recoded or held constant without a partner
-(`runs/rtl_comparison.rst`; tried again on r9 and r10c with the same result),
-so `make rtl-compare` proves the RTL against the synthesized netlist, which
-`equiv` carries to the final one. The block is one level, so flat timing is
-the sign-off timing itself. `make ci` last passed in 1,690 s (28 min) against
-its 20-minute aim. A whole `make signoff` from a clean checkout has not been
-run.
+Open: setup (-20.8 ps over 7 endpoints at SS on r12c, all from
+`ctx_req_ready` to port-path registers through one gate among the miss
+slots); slew (23 scan-enable pins of one net on r12c); the router's memory
+without swap (48,949,396 kB maximum resident on the 47 GiB machine); the
+sign-off mutant build, which on an idle machine at one job grew past 48.6 GB
+resident and 35 GB of swap in 33 min and was stopped (mut-r10c; not tried
+again, since `signoff` is unchanged); and the clock-raise ECO's second round.
+Two items are faults of the `signoff` command and stay open as 'tool:' rows
+with an own check in their place: its mutant check cannot build this
+design, so `scripts/mutants` stands in and CI runs it; and its RTL comparison
+leaves registers that synthesis merged, recoded or held constant without a
+partner (`runs/rtl_comparison.rst`; tried again on r9, r10c and r12c with the
+same result), so `make rtl-compare` proves the RTL against the synthesized
+netlist, which `equiv` carries to the final one. The block is one level, so
+flat timing is the sign-off timing itself. `runs/signoff.csv` holds the
+figures of sig-r12c (`--record`). `make ci` last passed in 1,690 s (28 min)
+against its 20-minute aim. A whole `make signoff` from a clean checkout has
+not been run: it takes the whole flow (about 9 hours here, the closing
+stage's three rounds about 3 of them) and both sign-off runs.
 
 ## Tools
 
