@@ -24,8 +24,9 @@ Port          Base       ECO        Shift    Relation
 The two clocks must arrive edge-aligned at the block's pins. Every path between
 them is timed as a synchronous path inside the block, with no synchronizer, so
 skew between the two pins adds directly to those paths' setup and hold. The
-internal ``reg_clk`` tree is matched to the ``core_clk`` insertion (about
-300 ps at SS, an estimate until a routed run gives it) to within 30 ps. The
+internal ``reg_clk`` tree is matched to the ``core_clk`` insertion to within
+30 ps: on r12c the mean register insertion is 378.1 ps for ``core_clk`` and
+385.9 ps for ``reg_clk`` at SS (281.2 and 284.1 ps at TT, sig-r12c). The
 Liberty model carries the real insertion.
 
 Resets
@@ -181,33 +182,37 @@ the current one side by side.
 Figures of the base revision
 ----------------------------
 
-The base is not signed off. Its latest layout is run r10c, which went
-through the whole closing stage and was routed with no router violation,
-measured by sign-off in run sig-r10c. The integrator should budget with these
-figures and with the misses listed in ``signoff/pending``:
+The base is not signed off. Its layout of record is run r12c, which went
+through the closing stage's three rounds and was routed with no router
+violation, measured by sign-off in run sig-r12c. The integrator should
+budget with these figures and with the misses listed in ``signoff/pending``:
 
 ========================== ===============================================
-Figure                     r10c (sig-r10c); r10b (sig-r10bvt)
+Figure                     r12c (sig-r12c); r10c (sig-r10c)
 ========================== ===============================================
-Setup at SS, 1,000 ps      -44.1 ps over 61 of 45,662 endpoints, met at TT
-                           and FF; -24.0 ps over 35
-Hold                       met at every corner (+10.5 ps at FF); -4.0 ps
-                           at FF
-Port register skew         up to 44.5 ps from the clock's mean at SS, 36.9
-                           at TT, 33.5 at FF; 88.1 ps at SS
-Clock slew at TT           54.4 ps worst at register clock pins (limit 60)
-reg_clk against core_clk   +8.1 ps at SS, +3.1 ps at TT, -1.9 ps at FF
+Setup at SS, 1,000 ps      -20.8 ps over 7 of 45,662 endpoints, met at TT
+                           (+66.7 ps) and FF (+112.4 ps); -44.1 ps over 61
+Hold                       met at every corner (+2.1 ps at FF); +10.5 ps
+Port register skew         up to 43.9 ps from the clock's mean at SS, 36.5
+                           at TT, 33.3 at FF; 44.5 / 36.9 / 33.5 ps
+Clock slew at TT           53.5 ps worst at register clock pins (limit 60)
+reg_clk against core_clk   +7.8 ps at SS, +2.9 ps at TT, -2.2 ps at FF
                            (mean insertion)
 IR drop from the M7 pins   1.45% on VDD, 1.47% on VSS (of 3%)
-Power at 1 GHz             101.7 mW on the sustained workload
+Power at 1 GHz             101.85 mW on the sustained workload (101.7)
+Slew over 320 ps           23 scan-enable pins of one net (476.3 ps); 1 pin
 Routing, DRC, LVS          pass
 ========================== ===============================================
 
-Every port register now lies within 50 ps of its clock's mean insertion, so
-the port budgets hold at the pins. The setup miss is inside the block, on the
-paths from ``ctx_req_ready`` to the context request registers: the
-context memory sees no change in timing at the pins, but the block does not
-yet meet 1,000 ps at SS. A trial of the ECO revision on this base follows.
+Every port register lies within 50 ps of its clock's mean insertion, so the
+port budgets hold at the pins. The setup miss is inside the block, on the
+paths from ``ctx_req_ready`` to the context request registers and to miss
+slot 2's request registers: the context memory sees no change in timing at
+the pins, but the block does not yet meet 1,000 ps at SS. Inside the block
+some registers take their clock up to four delay buffers later than the
+tree gives (the closing stage's useful skew on the page-list cache's
+``first_page`` and ``next_page`` registers and a few others); no port-path
+register is among them.
 
 Figures of the ECO revision
 ---------------------------

@@ -20,6 +20,11 @@ A round does the following:
    from ``clk`` and ``reg_clk`` through the clock gates to the registers and
    SRAMs. The clock gates and scan flops are held by the flow's dont_use list,
    so no sink or gate changes size.
+#. Nets that miss Liberty's slew limit on their extracted wires and have at
+   least 16 loads are split into parts of at most eight loads, each behind a
+   BUFx4 at its centroid (on r12c, the scan-enable net of two miss slots'
+   header-gate clones, 476 ps at sign-off), since electrical repair on
+   placement estimates only doubled that net's driver.
 #. ``repair_design``, then ``repair_timing -setup`` with the moves
    ``vt_swap,sizeup,buffer,split`` (no pin swaps, cloning or buffer removal),
    then ``repair_timing -hold``. Repaired nets are estimated from placement,

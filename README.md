@@ -96,8 +96,8 @@ netlist, which `equiv` carries to the final one. The block is one level, so
 flat timing is the sign-off timing itself. `runs/signoff.csv` holds the
 figures of sig-r12c (`--record`). `make ci` last passed in 1,690 s (28 min)
 against its 20-minute aim. A whole `make signoff` from a clean checkout has
-not been run: it takes the whole flow (about 9 hours here, the closing
-stage's three rounds about 3 of them) and both sign-off runs.
+not been run: it takes the whole flow, the closing stage's three rounds
+with their routes, the ECO round and both sign-off runs.
 
 ## Tools
 
