@@ -217,21 +217,22 @@ register is among them.
 Figures of the ECO revision
 ---------------------------
 
-The ECO revision has been made only as a trial, one round on r10c's final
-database (run eco1-r10c, signed off in sig-eco1-r10c), so it is not signed
-off either, and the figures below show what the round keeps rather than a
-hand-off:
+The ECO revision is one round on r12c's final database (run eco1-r12c,
+signed off in sig-eco-r12c). It is not signed off either: it misses setup
+at SS on the base's context request paths:
 
 ========================== ===============================================
-Figure                     eco1-r10c (sig-eco1-r10c), 962 ps
+Figure                     eco1-r12c (sig-eco-r12c), 962 ps
 ========================== ===============================================
-Setup at SS                -59.7 ps over 469 of 45,662 endpoints
-Hold                       met at every corner (+11.5 ps at FF)
-Port register skew         up to 46.8 ps at SS (limit 48.1), 38.5 at TT,
-                           34.8 at FF
-Instances touched          1,061 of 132,255 (goal 5,290)
-IR drop from the M7 pins   1.50% on VDD, 1.51% on VSS
-Power on the workload      104.4 mW
+Setup at SS                -37.3 ps over 493 of 45,662 endpoints, met at TT
+                           (+50.6 ps) and FF (+95.6 ps)
+Hold                       met at every corner (+11.8 ps at FF)
+Port register skew         up to 42.9 ps at SS (limit 48.1), 35.5 at TT,
+                           32.3 at FF
+Slew over 320 ps           1 pin (383.0 ps at SS)
+Instances touched          492 of 132,824 (578 touches, goal 5,312)
+IR drop from the M7 pins   1.50% on VDD, 1.52% on VSS
+Power on the workload      104.55 mW
 Routing, DRC, LVS          pass
 ========================== ===============================================
 

@@ -523,14 +523,17 @@ area without macros.
      - SLVT 7.2%
    * - eco1-r12c
      - same; clock-raise ECO round 1 at 962 ps on r12c's final database
-     - repair only (465 s), stopped before routing (the base went on to
-       r12d)
-     - -41.5 before routing (r12c at 962 ps: -41.9)
-     - -1.52
-     - met
-     - not run
-     - not run
-     - 479 instances touched (0.36%; 562 touches), SLVT 7.3%
+       (flow c8b6c65; a first run of the repair at 4c1a40a, without the
+       slew split, stopped before routing)
+     - slew split (1 net), repair (437 s), incremental route (a first
+       attempt stopped with DRT-1231, the second routed in 57 min 49 s,
+       8 threads), finish (round 2 not run) and views
+     - -37.3 (sign-off at 962 ps; -41.5 before routing)
+     - -4.49
+     - +11.8 (sign-off, FF)
+     - 0
+     - 0 router violations; 48,873,480 kB peak; see sig-eco-r12c
+     - 492 instances touched (0.37%; 578 touches), SLVT 7.3%
    * - r12d
      - same; a fourth closing round on r12c as a trial (flow 3a63aa9)
      - slew splits of three scan-enable nets, 10 detour clones on extracted

@@ -348,8 +348,8 @@ repair reaches -42.1 ps before routing (eco1-r10c: -47.3 ps). Electrical
 repair now keeps a 10% margin, which took 27 cells before the setup steps.
 
 
-Round 1 on r12c, repair only (eco1-r12c)
-----------------------------------------
+Round 1 on r12c, repair only, first run
+---------------------------------------
 
 Round 1 (scripts of commit 4c1a40a, 8 threads) ran on the final database of
 r12c, the closing stage's third round, beside that run's sign-off, and
@@ -384,3 +384,124 @@ Two setup steps took TNS from -7.24 to -1.52 ns, but the worst path, from
 the gate that combines the port's ready with a miss slot's request and back
 north to the register (closure record, r12c), and the ECO may not clone
 that gate or move a clock.
+
+
+Round 1 on r12c (eco1-r12c)
+---------------------------
+
+Round 1 ran again on r12c's final database (the run of record for
+eco1-r12c) with the scripts of commit
+c8b6c65 (8 threads), which split the nets that miss the slew limit on their
+extracted wires and route incrementally, and was routed, finished and signed
+off. Round 2 was not run: round 1 stopped with no further repair (three
+setup steps, the last gaining under 1 ps on the worst path and under 2% on
+the summed shortfall), its worst path being the base's, so a second round
+from round 1's database would start from the same paths; its database was
+taken as round 1's (a link, and its stamp set without a run) so that
+``make eco`` and ``make eco-views`` could run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS (hold at FF), 962 ps
+     - r12c final, extracted
+     - After round 1, before routing
+   * - Setup WNS
+     - -41.9 ps
+     - -41.5 ps
+   * - Setup TNS
+     - -7.24 ns
+     - -1.65 ns
+   * - Endpoints failing setup
+     - 984
+     - 203
+   * - Instances touched (budget 5,312)
+     - 0
+     - 492 (0.37%; 578 touches: 161 added, 331 resized, 86 moved, none
+       removed)
+   * - SLVT share
+     - 7.2%
+     - 7.3%
+
+The split took one net, the header-gate clones' scan-enable net, into four
+parts. The route took off the wires of the 846 changed nets and of 17,357
+nets on the changed cells' row neighbours, and routed them with every other
+wire kept. The first attempt stopped in the router's second pass with
+DRT-1231 at ``u_lookup.u_miss.g_slot[1].u_slot.line_owner_index_q[0]/SI``
+(53 min 53 s), and the second, with the 11 nets of that cell and its row
+neighbours taken off too, routed: 35,238 violations after the first pass,
+then 2,831, 1,666, 149, 24, 7, 2, 2 and 0, 1,227,596 um of wire, 57 min 49 s,
+48,873,480 kB maximum resident (8 threads).
+
+``make eco`` and ``make eco-views`` then wrote the ECO's GDS, netlist and
+views (10 min 32 s at 4 threads), and the small views were committed to
+``views/eco``. Sign-off ran every check but the mutant check on it
+(sig-eco-r12c, 8 jobs, 35 min, with ``--record``)::
+
+    PASS  lock, size, placement, structure, grid, bench, design, crossings,
+          equiv, coverage, frozen, parasitics, corners, lvs, power, macros,
+          gatesim, ir, routing, drc, exceptions, constrained, clocks, sdc,
+          goals
+    OPEN  slack        setup -37.3 ps at SS, 493 of 45,662 endpoints
+    OPEN  electrical   slew: 1 pin over at each corner (383.0 ps at SS)
+    OPEN  rtl          as the base ('tool:' row)
+    FAIL  record       the row tpe_eco:record no longer covers a miss: the
+                       run wrote its figures to runs/signoff.csv
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 962 ps
+     - eco1-r12c (sig-eco-r12c)
+     - eco1-r10c (sig-eco1-r10c)
+   * - Setup at SS
+     - -37.3 ps over 493 of 45,662 endpoints, -4.49 ns; met at TT
+       (+50.6 ps) and FF (+95.6 ps)
+     - -59.7 ps over 469, -9.26 ns
+   * - Hold, SS / TT / FF
+     - +14.6 / +15.7 / +11.8 ps
+     - +17.5 / +17.3 / +11.5 ps
+   * - Pulse width at SS
+     - +405.4 ps
+     - +404.9 ps
+   * - Port register skew, SS / TT / FF
+     - 42.9 / 35.5 / 32.3 ps against 48.1, pass
+     - 46.8 / 38.5 / 34.8 ps
+   * - Clock-pin slew at TT
+     - 53.5 ps
+     - pass (figure in sig-eco1-r10c)
+   * - Slew over 320 ps
+     - 1 pin (383.0 ps at ``_151225_/B``, the page-list path's OA21 at the
+       end of a 47 fF net); the header-gate clones' SE pins mended by the
+       split
+     - 2 pins at SS, 6 at FF
+   * - Touched instances (goal 5,312)
+     - 578 touches (492 instances): 161 added, 331 resized, 86 moved, none
+       removed
+     - 1,061
+   * - Frozen ports, logic, clock tree, pins, pin order, outline
+     - pass; macros and grid unchanged (``make check-eco-frozen``: 12 macros
+       and 144,648 supply shapes)
+     - pass
+   * - SLVT share
+     - 7.3% (``make check-slvt-share``)
+     - 7.2%
+   * - IR drop, VDD / VSS
+     - 1.50% / 1.52%
+     - 1.50% / 1.51%
+   * - Power on the workload
+     - 104.55 mW
+     - 104.4 mW
+   * - Throughput, hit latency, segment interval
+     - 247.3 Gb/s, 12 cycles, 2.00 cycles
+     - 247.3 Gb/s, 12, 2.00
+
+The worst path at 962 ps is the base's, from ``ctx_req_ready`` to
+``ctx_req_tag[7]`` (-20.8 ps at 1,000 ps), which no ECO move reaches. Three
+attempts at the clock-raise ECO, each on a different base with the same
+scripted round, end on the same class of path: eco1-r10c (-59.7 ps routed,
+limited by the header-gate enables and the ``ctx_req_ready`` paths of
+r10c), eco1-r12 (-42.1 ps before routing, the same context request paths)
+and eco1-r12c (-37.3 ps routed). The ECO cannot reach 962 ps within its
+rules until the base's context request path is shortened; the miss stays in
+``signoff/pending``.

@@ -44,6 +44,15 @@ routes of the first two rounds read 27 to 100 ps worse. A fourth round with
 detour clones on extracted wires (r12d) read -52.3 ps after its route and
 was dropped. Every miss has a row in `signoff/pending`.
 
+The clock-raise ECO ran one round on r12c's final database, routed
+incrementally, with views and sign-off (`runs/eco.rst`, "Round 1 on r12c
+(eco1-r12c)"): sig-eco-r12c passes 25 checks, among them `frozen`, the
+touched-cell goal (578 against 5,312), port skew (42.9 ps against 48.1),
+routing, DRC and LVS; it misses setup by 37.3 ps at SS over 493 endpoints,
+on the base's context request path, and the slew limit on one pin
+(383.0 ps). Release 1.0 (`doc/release.rst`) carries both revisions with the
+verdict OPEN: **neither revision is signed off**.
+
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
 109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
 at 48% starting utilization gives a core of 307.85 x 205.20 um (1.50:1) and a
@@ -77,12 +86,13 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 | Equivalence | final netlist equals synthesis | pass | sig-r12c |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 15 of 20, of whose 7 survivors over all modules 4 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open | mut-8, prf-4 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
-| Clock-raise ECO | 0.962 ns, at most 4% of instances | a trial of round 1 on r10c, routed to views and signed off: setup -59.7 ps at SS over 469 endpoints, hold met, port skew 46.8 ps against 48.1, 1,061 instances touched (0.80%, goal 5,290), frozen, DRC and LVS pass; round 2 not run | eco1-r10c, sig-eco1-r10c |
+| Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r12c, routed, views and sign-off: setup -37.3 ps at SS over 493 endpoints (-4.49 ns), met at TT and FF, hold met (+11.8 ps at FF), port skew 42.9 ps against 48.1, 1 slew pin (383.0 ps), 578 touches (492 instances, goal 5,312), frozen, DRC and LVS pass; round 2 not run (round 1 stopped with no further repair) | eco1-r12c, sig-eco-r12c |
 
 Open: setup (-20.8 ps over 7 endpoints at SS on r12c, all from
 `ctx_req_ready` to port-path registers through one gate among the miss
 slots); slew (23 scan-enable pins of one net on r12c); the router's memory
 without swap (48,949,396 kB maximum resident on the 47 GiB machine); the
+ECO's setup (-37.3 ps at 962 ps) and one slew pin; the
 sign-off mutant build, which on an idle machine at one job grew past 48.6 GB
 resident and 35 GB of swap in 33 min and was stopped (mut-r10c; not tried
 again, since `signoff` is unchanged); and the clock-raise ECO's second round.
@@ -94,7 +104,7 @@ partner (`runs/rtl_comparison.rst`; tried again on r9, r10c and r12c with the
 same result), so `make rtl-compare` proves the RTL against the synthesized
 netlist, which `equiv` carries to the final one. The block is one level, so
 flat timing is the sign-off timing itself. `runs/signoff.csv` holds the
-figures of sig-r12c (`--record`). `make ci` last passed in 1,690 s (28 min)
+figures of sig-r12c and sig-eco-r12c (`--record`). `make ci` last passed in 1,690 s (28 min)
 against its 20-minute aim. A whole `make signoff` from a clean checkout has
 not been run: it takes the whole flow, the closing stage's three rounds
 with their routes, the ECO round and both sign-off runs.
