@@ -2,8 +2,8 @@ Release 1.0 of the tagged-placement engine
 ==========================================
 
 Release 1.0 delivers the two revisions of ``tpe`` that the statement of
-work asks for, each with its layout, views and sign-off run, from the
-commit tagged ``v1.0`` in this repository. **Neither revision is signed off.** Sign-off's
+work asks for, each with its layout, views and sign-off run, from
+commit 63b6cc5, tagged ``v1.0`` in this repository. **Neither revision is signed off.** Sign-off's
 verdict is OPEN for both: each misses setup at SS by a few tens of
 picoseconds on the paths from ``ctx_req_ready`` and Liberty's slew limit
 (the base on one scan-enable net, the ECO on one pin), and two checks are

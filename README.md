@@ -50,8 +50,8 @@ incrementally, with views and sign-off (`runs/eco.rst`, "Round 1 on r12c
 touched-cell goal (578 against 5,312), port skew (42.9 ps against 48.1),
 routing, DRC and LVS; it misses setup by 37.3 ps at SS over 493 endpoints,
 on the base's context request path, and the slew limit on one pin
-(383.0 ps). Release 1.0 (`doc/release.rst`) carries both revisions with the
-verdict OPEN: **neither revision is signed off**.
+(383.0 ps). Release 1.0 (`doc/release.rst`, commit 63b6cc5, tag `v1.0`) carries both
+revisions with the verdict OPEN: **neither revision is signed off**.
 
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
 109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
