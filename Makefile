@@ -141,7 +141,9 @@ $(CLOSE): $(ROUTE)
 	  ECO_ROUND=close2 $(ROUTE_ENV) /usr/bin/time -v -o $(LOGS)/close2_route.time $(OPENROAD) flow/eco.tcl && \
 	  ECO_ROUND=trim2 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim2 $(OPENROAD) flow/close.tcl && \
 	  $(call retried_round,close3,$(LOGS)/close3_route.time) && \
-	  ECO_ROUND=trim3 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim3 $(OPENROAD) flow/close.tcl; })
+	  ECO_ROUND=trim3 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim3 $(OPENROAD) flow/close.tcl && \
+	  $(call retried_round,close4,$(LOGS)/close4_route.time) && \
+	  ECO_ROUND=trim4 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim4 $(OPENROAD) flow/close.tcl; })
 
 $(FINISH): $(CLOSE)
 	$(call run_stage,finish,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })

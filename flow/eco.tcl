@@ -7,12 +7,14 @@ set round $::env(ECO_ROUND)
 # "close2" on the route that the first wrote, after its own Vt swaps, with
 # that route's extracted parasitics (see the second round's margin below),
 # "close3" likewise on the second's route, which also delays the clocks of
-# capture registers that repair cannot reach (useful skew, see below). A
-# fourth round, "close4", on the stage's result, outside make close, also
-# clones gates off the way of failing paths on extracted wires and splits
-# nets whose extracted slew is near Liberty's limit: on r12c it read -0.5 ps
-# before routing and -52.3 ps on its route's extraction (run r12d), so make
-# close ends with the third round
+# capture registers that repair cannot reach (useful skew, see below), and
+# "close4" on the third's route, which ahead of the third's steps splits the
+# nets over the slew limit on their extracted wires, takes off buffer chains
+# that add stages and no wire, and copies the gates that take an input
+# port's signal far from the port to the cells near it (see below). An
+# earlier fourth round that moved the first loads of gates off the way of
+# failing paths read -0.5 ps before routing and -52.3 ps on its route's
+# extraction (run r12d)
 set closing [expr {$round in {close close2 close3 close4}}]
 if {$round eq "close"} {
   set round_name close
@@ -34,7 +36,7 @@ if {$round eq "close"} {
   set output close3_routed
 } elseif {$round eq "close4"} {
   set round_name close4
-  set start $build_dir/closed.odb
+  set start $build_dir/close_trim3.odb
   set spef $build_dir/trim3_start.spef
   set sdc constraints/func.sdc
   set output close4_routed
@@ -333,6 +335,240 @@ proc detour_clones {slack_ps min_um max_clones} {
       [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
   }
   return $cloned
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Input pins of the cells that a net reaches through buffers
+proc net_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out [$inst findITerm Y]
+    if {[is_buffer $inst] && ![$inst isDoNotTouch] && $out ne "NULL" && [$out getNet] ne "NULL"} {
+      lappend leaves {*}[net_leaves [$out getNet]]
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  return $leaves
+}
+
+# Buffer chains (fourth round). On each path under slack_ps, a buffer that
+# drives one other buffer alone, with its own driver and that load both
+# within span_um of it, adds a stage and no wire: it is taken off and its
+# load joins its input's net. On r12c's route five such buffers in a row
+# (BUFx2 and BUFx3 within 3 um, about 17 ps each) stood between the gate
+# among the miss slots that combines the context port's ready with a slot's
+# request and the slot registers (run r12c). Returns the buffers taken off.
+proc collapse_buffer_chains {slack_ps span_um} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $slack_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[is_buffer $inst]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  set removed {}
+  foreach name [dict keys $names] {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL" || [$buffer isDoNotTouch]} {
+      continue
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net isDoNotTouch] || [$out_net isDoNotTouch]
+        || [$in_net getSigType] ne "SIGNAL" || [llength [$out_net getBTerms]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != 1 || ![is_buffer [[lindex $sinks 0] getInst]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$in_net getBTerms]]} {
+      continue
+    }
+    set here [inst_centre $buffer]
+    if {[manhattan $here [inst_centre $driver]] > $span_um || [manhattan $here [inst_centre [[lindex $sinks 0] getInst]]] > $span_um} {
+      continue
+    }
+    set sink [lindex $sinks 0]
+    $sink disconnect
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    $sink connect $in_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    lappend removed $name
+  }
+  return $removed
+}
+
+# Port-side copies (fourth round). On each path from an input port under
+# slack_ps, the first logic gate whose input on the path comes over more
+# than min_um from that input's driver (through buffers): the cells that the
+# gate reaches through its buffers and that lie nearer that driver than the
+# gate move to a copy of the gate placed at the driver, which takes that
+# input from the head of its buffer chain, so that the long net keeps its
+# wires, and its other inputs from the same nets (they arrive early: the
+# copy is made only where the gate's other inputs have at least late_ps of
+# slack). Buffers left without loads are
+# taken off. On r12c the gate among the miss slots that combines the context
+# port's ready with a slot's request sent the request load enable 100 um
+# south and back north to the context request registers at the port's edge
+# (run r12c; the first round's detour step, which moved the gate's first
+# loads and not its cells, made other paths worse in r12d). Returns the
+# gates copied.
+# Location in um of what drives a net: its cell's centre or its port
+proc net_source {net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  return {0 0}
+}
+
+set port_copy_index 0
+proc split_port_gates {slack_ps min_um late_ps max_gates} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gates [dict create]
+  # The paths are read out first: a slack asked for after an edit times the
+  # design again, and that frees the path objects
+  sta::worst_slack_cmd max
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $slack_ps] {
+    lappend paths [list [get_property $path slack] [lmap point [get_property $path points] {get_property $point pin}]]
+  }
+  foreach item $paths {
+    lassign $item slack pins
+    if {![[lindex $pins 0] is_top_level_port]} {
+      continue
+    }
+    for {set i 2} {$i < [llength $pins] - 1} {incr i} {
+      set pin [lindex $pins $i]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|DFF|SDF|ICG|DHL|DLL|HB|TIE|fakeram)} $master] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set input [sta::sta_to_db_pin [lindex $pins [expr {$i - 1}]]]
+      set from [net_source [buffer_root [$input getNet]]]
+      if {[manhattan $from [pin_location $pin]] <= $min_um} {
+        continue
+      }
+      set early 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $input && [$iterm getNet] ne "NULL"} {
+          set other [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+          if {[get_property $other slack_max] < $late_ps} {
+            set early 0
+          }
+        }
+      }
+      if {$early && ![dict exists $gates [$inst getName]]} {
+        dict set gates [$inst getName] [list $slack $from [[$input getMTerm] getName]]
+      }
+      break
+    }
+  }
+  set order [lsort -real -index 1 [lmap {name entry} $gates {list $name {*}$entry}]]
+  set copied {}
+  foreach item [lrange $order 0 [expr {$max_gates - 1}]] {
+    lassign $item name slack from input_name
+    set gate [$block findInst $name]
+    set critical [$gate findITerm $input_name]
+    set out [[$gate findITerm Y] getNet]
+    set here [inst_centre $gate]
+    set near {}
+    set far 0
+    foreach leaf [net_leaves $out] {
+      set at [inst_centre [$leaf getInst]]
+      if {[manhattan $at $from] < [manhattan $at $here]} {
+        lappend near $leaf
+      } else {
+        incr far
+      }
+    }
+    if {![llength $near] || !$far} {
+      continue
+    }
+    while {[$block findInst port_copy_$::port_copy_index] ne "NULL" || [$block findNet port_copy_net_$::port_copy_index] ne "NULL"} {
+      incr ::port_copy_index
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] port_copy_$::port_copy_index]
+    set net [odb::dbNet_create $block port_copy_net_$::port_copy_index]
+    incr ::port_copy_index
+    foreach iterm [$gate getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set twin [$copy findITerm [[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        $twin connect $net
+      } elseif {$iterm eq $critical} {
+        $twin connect [buffer_root $pin_net]
+      } else {
+        $twin connect $pin_net
+      }
+    }
+    set old_nets [dict create]
+    foreach leaf $near {
+      dict set old_nets [[$leaf getNet] getId] [$leaf getNet]
+      $leaf disconnect
+      $leaf connect $net
+    }
+    set removed 0
+    foreach old [dict values $old_nets] {
+      incr removed [remove_dead_buffers $old]
+    }
+    set box [$gate getBBox]
+    $copy setLocation [expr {round([lindex $from 0] * $dbu - ([$box xMax] - [$box xMin]) / 2.0)}] \
+      [expr {round([lindex $from 1] * $dbu - ([$box yMax] - [$box yMin]) / 2.0)}]
+    $copy setPlacementStatus PLACED
+    lappend copied [format "%s:%s:%d:%d:%d:%.1f,%.1f:%.1f" $name [[$gate getMaster] getName] [llength $near] $far $removed \
+      {*}$from $slack]
+  }
+  return $copied
 }
 
 # Setup repair in steps, as described where the round calls it. Returns why
@@ -990,16 +1226,29 @@ if {!$resume_route} {
       return 0
     }
     # Fourth round: nets over the slew limit on their extracted wires are
-    # split, and gates far off the way of paths under the round's margin are
-    # cloned near them (the first round's detour step, here on the third
-    # round's extracted wires). The nets that these steps change have their
-    # extracted parasitics dropped, and the resizer estimates them from
-    # placement as it does the nets that it changes itself.
+    # split (r12c: the scan-enable net of the header-gate clones, 476.3 ps at
+    # 23 pins), buffer chains without wire on paths under the round's margin
+    # are taken off, and gates that take an input port's signal far from its
+    # driver get a copy at the driver for their cells near it. The nets that
+    # these steps change have their extracted parasitics dropped, and the
+    # resizer estimates them from placement as it does the nets that it
+    # changes itself.
     if {$round eq "close4"} {
-      set split [split_slow_nets 320.0 0.9 8]
+      set split [split_slow_nets 320.0 1.0 8]
       report_lines [list "slew_split_nets [llength $split]" "slew_splits $split"]
-      set clones [detour_clones $setup_margin_eco_ps 60.0 10]
-      report_lines [list "detour_clones [llength $clones]" "detour_gates $clones"]
+      set collapsed [collapse_buffer_chains $setup_margin_eco_ps 5.0]
+      report_lines [list "chain_buffers_removed [llength $collapsed]" "chain_buffers $collapsed"]
+      # A gate shows on the worst path of an endpoint only once the gates
+      # ahead of it are copied: up to three passes
+      set copies {}
+      for {set pass 0} {$pass < 3} {incr pass} {
+        set found [split_port_gates $setup_margin_eco_ps 60.0 100.0 4]
+        if {![llength $found]} {
+          break
+        }
+        lappend copies {*}$found
+      }
+      report_lines [list "port_copies [llength $copies]" "port_copy_gates $copies"]
     }
     # The ECO rounds split only the nets that miss Liberty's limit on their
     # extracted wires (r12c: the scan-enable net of the header-gate clones,
@@ -1051,6 +1300,7 @@ if {!$resume_route} {
       repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization \
         -max_buffer_percent [expr {100.0 * $left / [llength [$block getInsts]]}]
       set_dont_use $hold_cells
+      report_lines [timing_figures hold_repair]
     }
     rename design_is_routed {}
     rename design_is_routed_db design_is_routed
@@ -1128,6 +1378,7 @@ if {!$resume_route} {
     error [format "SLVT share %.3f over its cap of %.2f" $share $slvt_share_limit]
   }
   report_lines [timing_figures after]
+  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {cap slew} -digits 1
   report_lines [list "rewired_nets [dict size $rewired]" "wires_destroyed $destroyed"]
   dict for {key value} $counts {
     if {$key ni {pending bound}} {
