@@ -132,7 +132,9 @@ $(ROUTE): $(GRT)
 # Vt swaps on the extracted wires, then a repair round for what the swaps
 # leave, routed again from the global router's guides, and Vt swaps on that
 # route's extraction; then a second repair round on those extracted wires,
-# routed again, and last Vt swaps on its extraction
+# routed again, and Vt swaps on its extraction; a third round (useful skew)
+# and a fourth (slew splits, buffer chains, port-side copies of gates), each
+# routed incrementally and followed by Vt swaps on its extraction
 $(CLOSE): $(ROUTE)
 	@test -x /usr/bin/time || { echo "close: /usr/bin/time is missing (Debian package time)"; exit 1; }
 	$(call run_stage,close,{ ECO_ROUND=close $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/close.tcl && \
