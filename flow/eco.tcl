@@ -1297,7 +1297,16 @@ if {!$resume_route} {
     set left [expr {$budget - [dict get [touched $base $round_start] bound]}]
     if {$left > 0 && [sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {
       unset_dont_use $hold_cells
-      repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization \
+      # The fourth round's hold repair keeps the round's setup margin. Its
+      # port-side copies give the context port short paths to the context
+      # request registers at the north edge (hold -9.6 ps before repair on
+      # r12c), and without the margin the repair put one HB4xp67 on the
+      # copies' shared input, where the port's paths to every register
+      # behind them crossed it: 104 ps on the route's extraction, -24.8 ps
+      # at ctx_req_key[32] (run r12e). With it, the buffers go to the short
+      # branches, whose setup slack has room.
+      set hold_setup_margin [expr {$round eq "close4" ? [list -setup_margin $setup_margin_eco_ps] : {}}]
+      repair_timing -hold -hold_margin $hold_margin_ps {*}$hold_setup_margin -max_utilization $repair_max_utilization \
         -max_buffer_percent [expr {100.0 * $left / [llength [$block getInsts]]}]
       set_dont_use $hold_cells
       report_lines [timing_figures hold_repair]
