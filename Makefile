@@ -133,8 +133,9 @@ $(ROUTE): $(GRT)
 # leave, routed again from the global router's guides, and Vt swaps on that
 # route's extraction; then a second repair round on those extracted wires,
 # routed again, and Vt swaps on its extraction; a third round (useful skew)
-# and a fourth (slew splits, buffer chains, port-side copies of gates), each
-# routed incrementally and followed by Vt swaps on its extraction
+# a fourth (slew splits, buffer chains, port-side copies of gates) and a
+# fifth (repeaters on nets over the slew limit), each routed incrementally
+# and followed by Vt swaps on its extraction
 $(CLOSE): $(ROUTE)
 	@test -x /usr/bin/time || { echo "close: /usr/bin/time is missing (Debian package time)"; exit 1; }
 	$(call run_stage,close,{ ECO_ROUND=close $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/close.tcl && \
@@ -145,7 +146,9 @@ $(CLOSE): $(ROUTE)
 	  $(call retried_round,close3,$(LOGS)/close3_route.time) && \
 	  ECO_ROUND=trim3 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim3 $(OPENROAD) flow/close.tcl && \
 	  $(call retried_round,close4,$(LOGS)/close4_route.time) && \
-	  ECO_ROUND=trim4 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim4 $(OPENROAD) flow/close.tcl; })
+	  ECO_ROUND=trim4 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim4 $(OPENROAD) flow/close.tcl && \
+	  $(call retried_round,close5,$(LOGS)/close5_route.time) && \
+	  ECO_ROUND=trim5 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim5 $(OPENROAD) flow/close.tcl; })
 
 $(FINISH): $(CLOSE)
 	$(call run_stage,finish,{ $(OPENROAD) flow/finish.tcl && $(call stream,final); })

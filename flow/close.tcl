@@ -1,17 +1,18 @@
 # Closing stage of tpe at 1000 ps: Vt swaps on the routed database, ahead of
 # the first repair round, again on its routed result (CLOSE_PASS=trim), on
 # the second round's routed result (CLOSE_PASS=trim2), and last on the third
-# round's (CLOSE_PASS=trim3), and last on the fourth round's
-# (CLOSE_PASS=trim4), which writes the stage's result
+# round's (CLOSE_PASS=trim3), on the fourth round's (CLOSE_PASS=trim4), and
+# last on the fifth round's (CLOSE_PASS=trim5), which writes the stage's
+# result
 source flow/common.tcl
 set pass [expr {[info exists ::env(CLOSE_PASS)] ? $::env(CLOSE_PASS) : "vt"}]
 set trim [expr {$pass ne "vt"}]
-set start $build_dir/[dict get {vt routed trim close_routed trim2 close2_routed trim3 close3_routed trim4 close4_routed} $pass].odb
-set spef $build_dir/[dict get {vt close_start trim trim_start trim2 trim2_start trim3 trim3_start trim4 trim4_start} $pass].spef
-set output [dict get {vt closed_vt trim close_trim trim2 close_trim2 trim3 close_trim3 trim4 closed} $pass]
+set start $build_dir/[dict get {vt routed trim close_routed trim2 close2_routed trim3 close3_routed trim4 close4_routed trim5 close5_routed} $pass].odb
+set spef $build_dir/[dict get {vt close_start trim trim_start trim2 trim2_start trim3 trim3_start trim4 trim4_start trim5 trim5_start} $pass].spef
+set output [dict get {vt closed_vt trim close_trim trim2 close_trim2 trim3 close_trim3 trim4 close_trim4 trim5 closed} $pass]
 open_stage $start
 set block [ord::get_db_block]
-set report_file $build_dir/reports/[dict get {vt close_vt trim close_trim trim2 close_trim2 trim3 close_trim3 trim4 close_trim4} $pass].rpt
+set report_file $build_dir/reports/[dict get {vt close_vt trim close_trim trim2 close_trim2 trim3 close_trim3 trim4 close_trim4 trim5 close_trim5} $pass].rpt
 set started [clock seconds]
 file mkdir $build_dir/reports
 set channel [open $report_file w]

@@ -11,11 +11,13 @@ set round $::env(ECO_ROUND)
 # "close4" on the third's route, which ahead of the third's steps splits the
 # nets over the slew limit on their extracted wires, takes off buffer chains
 # that add stages and no wire, and copies the gates that take an input
-# port's signal far from the port to the cells near it (see below). An
+# port's signal far from the port to the cells near it (see below), and
+# "close5" on the fourth's route, which only puts repeaters on the nets
+# whose extracted slew passes Liberty's limit (see below). An
 # earlier fourth round that moved the first loads of gates off the way of
 # failing paths read -0.5 ps before routing and -52.3 ps on its route's
 # extraction (run r12d)
-set closing [expr {$round in {close close2 close3 close4}}]
+set closing [expr {$round in {close close2 close3 close4 close5}}]
 if {$round eq "close"} {
   set round_name close
   set start $build_dir/closed_vt.odb
@@ -40,6 +42,12 @@ if {$round eq "close"} {
   set spef $build_dir/trim3_start.spef
   set sdc constraints/func.sdc
   set output close4_routed
+} elseif {$round eq "close5"} {
+  set round_name close5
+  set start $build_dir/close_trim4.odb
+  set spef $build_dir/trim4_start.spef
+  set sdc constraints/func.sdc
+  set output close5_routed
 } else {
   set round_name eco$round
   set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
@@ -569,6 +577,80 @@ proc split_port_gates {slack_ps min_um late_ps max_gates} {
       {*}$from $slack]
   }
   return $copied
+}
+
+# Repeaters (fifth round). For each net whose extracted slew at a load
+# passes share of limit_ps, a BUFx12f halfway between its driver and the
+# centroid of its loads farther than min_um from the driver, which take
+# their signal from it. Returns the nets with their far loads and worst slew.
+proc repeat_long_nets {limit_ps share min_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set repeated {}
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+    set from [inst_centre $driver]
+    set far {}
+    foreach iterm $loads {
+      if {[manhattan [inst_centre [$iterm getInst]] $from] > $min_um} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst < $share * $limit_ps} {
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $far {
+      lassign [inst_centre [$iterm getInst]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set mx [expr {([lindex $from 0] + $sx / [llength $far]) / 2.0}]
+    set my [expr {([lindex $from 1] + $sy / [llength $far]) / 2.0}]
+    while {[$block findInst repeater_$index] ne "NULL" || [$block findNet repeater_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master repeater_$index]
+    set new_net [odb::dbNet_create $block repeater_net_$index]
+    incr index
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation [expr {round($mx * $dbu)}] [expr {round($my * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend repeated [format "%s:%d:%.1f:%.1f,%.1f" [$net getName] [llength $far] $worst $mx $my]
+  }
+  return $repeated
 }
 
 # Setup repair in steps, as described where the round calls it. Returns why
@@ -1210,6 +1292,9 @@ if {!$resume_route} {
   # new route had 2.4 times the resistance (7.3 against 3.0 kOhm). The
   # second round keeps another 10 ps for that.
   set setup_margin_eco_ps [expr {10 + ([info exists placement_margin_ps] ? $placement_margin_ps : 0) + ($round in {close2 close3 close4} ? 10 : 0)}]
+  if {$round eq "close5"} {
+    set setup_margin_eco_ps 0
+  }
   set setup_moves vt_swap,sizeup,buffer,split
   set endpoint_cost 4.0
   set max_steps 20
@@ -1250,6 +1335,17 @@ if {!$resume_route} {
       }
       report_lines [list "port_copies [llength $copies]" "port_copy_gates $copies"]
     }
+    # Fifth round: a repeater on each net whose extracted slew at a load
+    # passes 95% of Liberty's limit, for its far loads, and nothing else
+    # unless setup or hold has turned negative (run r12f: the page-list
+    # path's 170 um net from a BUFx16f to one OA21, 385.0 ps, and the slot
+    # request net that the fourth round's copy of the AO21 drew 130 um north
+    # from an AND3x1, 373.1 ps at the copy and 343 ps at the slots)
+    if {$round eq "close5"} {
+      set repeated [repeat_long_nets 320.0 0.95 40.0]
+      report_lines [list "repeated_nets [llength $repeated]" "repeaters $repeated"]
+      report_lines [timing_figures repeat]
+    }
     # The ECO rounds split only the nets that miss Liberty's limit on their
     # extracted wires (r12c: the scan-enable net of the header-gate clones,
     # which no timing path crosses in func mode)
@@ -1260,7 +1356,9 @@ if {!$resume_route} {
     # Slew and capacitance are repaired with a margin of 10%: placement
     # estimates read a few wires short, and r10c kept one pin at 320.9 ps
     # against Liberty's 320 ps at SS (a BUFx2 over 86 um).
-    repair_design -max_utilization $repair_max_utilization -slew_margin 10 -cap_margin 10
+    if {$round ne "close5"} {
+      repair_design -max_utilization $repair_max_utilization -slew_margin 10 -cap_margin 10
+    }
     puts [format "ECO after repair_design: WNS %.1f ps, %s" [expr {[sta::worst_slack_cmd max] * 1e12}] [touched $base $round_start]]
     if {$round eq "close4"} {
       report_lines [timing_figures split_detour]
@@ -1295,7 +1393,7 @@ if {!$resume_route} {
       }
     }
     set left [expr {$budget - [dict get [touched $base $round_start] bound]}]
-    if {$left > 0 && [sta::worst_slack_cmd min] * 1e12 < $hold_margin_ps} {
+    if {$left > 0 && [sta::worst_slack_cmd min] * 1e12 < ($round eq "close5" ? 0 : $hold_margin_ps)} {
       unset_dont_use $hold_cells
       # The fourth round's hold repair keeps the round's setup margin. Its
       # port-side copies give the context port short paths to the context
@@ -1305,7 +1403,7 @@ if {!$resume_route} {
       # behind them crossed it: 104 ps on the route's extraction, -24.8 ps
       # at ctx_req_key[32] (run r12e). With it, the buffers go to the short
       # branches, whose setup slack has room.
-      set hold_setup_margin [expr {$round eq "close4" ? [list -setup_margin $setup_margin_eco_ps] : {}}]
+      set hold_setup_margin [expr {$round in {close4 close5} ? [list -setup_margin $setup_margin_eco_ps] : {}}]
       repair_timing -hold -hold_margin $hold_margin_ps {*}$hold_setup_margin -max_utilization $repair_max_utilization \
         -max_buffer_percent [expr {100.0 * $left / [llength [$block getInsts]]}]
       set_dont_use $hold_cells
@@ -1573,7 +1671,7 @@ if {!$resume_route} {
   set clear_insts [split [string trim [read $channel]] \n]
   close $channel
 }
-set incremental [expr {$round in {close3 close4} || !$closing}]
+set incremental [expr {$round in {close3 close4 close5} || !$closing}]
 if {[info exists ::env(ECO_ROUTE_INCREMENTAL)]} {
   set incremental [expr {$::env(ECO_ROUTE_INCREMENTAL) != 0}]
 }

@@ -18,6 +18,9 @@ if {$round eq "close"} {
 } elseif {$round eq "trim4"} {
   set start $build_dir/close4_routed.odb
   set spef $build_dir/trim4_start.spef
+} elseif {$round eq "trim5"} {
+  set start $build_dir/close5_routed.odb
+  set spef $build_dir/trim5_start.spef
 } else {
   set start $build_dir/[expr {$round == 1 ? "final" : "eco[expr {$round - 1}]"}].odb
   set spef $build_dir/eco${round}_start.spef
