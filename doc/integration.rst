@@ -25,8 +25,8 @@ The two clocks must arrive edge-aligned at the block's pins. Every path between
 them is timed as a synchronous path inside the block, with no synchronizer, so
 skew between the two pins adds directly to those paths' setup and hold. The
 internal ``reg_clk`` tree is matched to the ``core_clk`` insertion to within
-30 ps: on r12c the mean register insertion is 378.1 ps for ``core_clk`` and
-385.9 ps for ``reg_clk`` at SS (281.2 and 284.1 ps at TT, sig-r12c). The
+30 ps: on r12g the mean register insertion is 378.1 ps for ``core_clk`` and
+385.9 ps for ``reg_clk`` at SS (281.2 and 284.1 ps at TT, sig-r12g). The
 Liberty model carries the real insertion.
 
 Resets
@@ -182,37 +182,43 @@ the current one side by side.
 Figures of the base revision
 ----------------------------
 
-The base is not signed off. Its layout of record is run r12c, which went
-through the closing stage's three rounds and was routed with no router
-violation, measured by sign-off in run sig-r12c. The integrator should
-budget with these figures and with the misses listed in ``signoff/pending``:
+The base is not signed off: its sign-off run passes every check that ran
+but the RTL comparison, whose fault lies in the ``signoff`` command ('tool:'
+row), and the mutant check, which cannot build on this machine ('tool:'
+row), was left out. Its layout of record is run r12g, which went through
+the closing stage's five rounds and was routed with no router violation,
+measured by sign-off in run sig-r12g. The integrator should budget with
+these figures and with the rows listed in ``signoff/pending``:
 
 ========================== ===============================================
-Figure                     r12c (sig-r12c); r10c (sig-r10c)
+Figure                     r12g (sig-r12g); r12c (sig-r12c)
 ========================== ===============================================
-Setup at SS, 1,000 ps      -20.8 ps over 7 of 45,662 endpoints, met at TT
-                           (+66.7 ps) and FF (+112.4 ps); -44.1 ps over 61
-Hold                       met at every corner (+2.1 ps at FF); +10.5 ps
-Port register skew         up to 43.9 ps from the clock's mean at SS, 36.5
-                           at TT, 33.3 at FF; 44.5 / 36.9 / 33.5 ps
+Setup at SS, 1,000 ps      +13.4 ps, met at TT (+104.3 ps) and FF
+                           (+151.5 ps); -20.8 ps over 7 endpoints
+Hold                       met at every corner (+11.1 ps at FF); +2.1 ps
+Port register skew         up to 43.5 ps from the clock's mean at SS, 36.1
+                           at TT, 32.9 at FF; 43.9 / 36.5 / 33.3 ps
 Clock slew at TT           53.5 ps worst at register clock pins (limit 60)
-reg_clk against core_clk   +7.8 ps at SS, +2.9 ps at TT, -2.2 ps at FF
+reg_clk against core_clk   +7.8 ps at SS, +2.9 ps at TT, -2.1 ps at FF
                            (mean insertion)
 IR drop from the M7 pins   1.45% on VDD, 1.47% on VSS (of 3%)
-Power at 1 GHz             101.85 mW on the sustained workload (101.7)
-Slew over 320 ps           23 scan-enable pins of one net (476.3 ps); 1 pin
+Power at 1 GHz             101.85 mW on the sustained workload (101.85)
+Slew over 320 ps           none (worst 293.4 ps at SS); 23 pins
 Routing, DRC, LVS          pass
 ========================== ===============================================
 
 Every port register lies within 50 ps of its clock's mean insertion, so the
-port budgets hold at the pins. The setup miss is inside the block, on the
-paths from ``ctx_req_ready`` to the context request registers and to miss
-slot 2's request registers: the context memory sees no change in timing at
-the pins, but the block does not yet meet 1,000 ps at SS. Inside the block
-some registers take their clock up to four delay buffers later than the
-tree gives (the closing stage's useful skew on the page-list cache's
-``first_page`` and ``next_page`` registers and a few others); no port-path
-register is among them.
+port budgets hold at the pins. The paths with the least setup slack at SS
+start at ``ctx_req_ready`` (+13.4 ps to miss slot 5's request registers):
+that input's budget (55% of the period outside the block) leaves the least
+room inside, and a top that delivers it later than the budget will see these
+paths first. Inside the block some registers take their clock up to four
+delay buffers later than the tree gives (the closing stage's useful skew on
+the page-list cache's ``first_page`` and ``next_page`` registers and a few
+others); no port-path register is among them. The context request
+registers at the north edge take the port's ready through copies of two
+gates placed beside the port (the closing stage's fourth round), so the
+port's input net has two more loads there than synthesis gave it.
 
 Figures of the ECO revision
 ---------------------------

@@ -545,6 +545,40 @@ area without macros.
      - 0
      - 0 router violations; 48,746,752 kB peak
      - SLVT 7.3%; the closing stage ends with the third round again
+   * - r12e
+     - same; the fourth closing round on r12c's third round (flow abb5e1b)
+     - slew split (1 net), 7 chain buffers taken off, port-side copies of 2
+       gates, useful skew (17 chains), repair, hold repair (94 cells),
+       incremental route (33 min 37 s, one attempt), Vt swaps (4); finish
+     - -24.8 (flow's STA on the finished database; +7.6 before routing,
+       -58.6 on the route's extraction)
+     - -0.03
+     - met
+     - 0
+     - 0 router violations; 48,954,044 kB peak
+     - a hold buffer on the copies' shared input (104 ps); not signed off
+   * - r12f
+     - same; r12e's round with its hold repair held to the round's setup
+       margin (flow 5e7d3fb)
+     - as r12e (95 cells, 11 hold buffers), incremental route (28 min 58 s,
+       one attempt), Vt swaps (11); finish
+     - +7.1 (flow's STA on the finished database; +8.2 before routing,
+       -58.7 on the route's extraction)
+     - 0
+     - met
+     - 0
+     - 0 router violations; 48,883,424 kB peak
+     - 7 pins over the slew limit in the flow's STA; not signed off
+   * - r12g
+     - same; the fifth closing round on r12f's fourth (flow 52eb11d)
+     - repeaters on 4 nets over 95% of the slew limit (4 cells),
+       incremental route, Vt swaps; finish and views
+     - +13.4 (sign-off; +9.2 in the flow's STA)
+     - 0
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0 router violations; 48,774,936 kB peak; see sig-r12g
+     - SLVT 7.2%; no pin over the slew limit; 124,777 placed cells
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -557,22 +591,23 @@ trials ctsA, ctsB and t10V1 to t10V5 of the clock tree, the tree-only trials
 on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
-trial (r12d), sig-r9vt, sig-r10bvt,
-sig-r10c, sig-r12, sig-r12b and sig-r12c). Slack in the r1 and r6 global-route
+trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c and sig-r12g). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
 ``layout.png`` is generated. ``make layout-picture`` drew it from the final
-database of r12c (after the closing stage's three rounds, build r12c), with ``flow/layout_units.py`` and
+database of r12g (after the closing stage's five rounds, build r12g), with ``flow/layout_units.py`` and
 ``flow/layout_picture.py``. It outlines the 12 macros, the six reserved M7
 bands and the pins by interface, and colours the standard cells by unit. Flops
 and clock gates keep their unit in their names. Synthesized logic and the
 buffers of placement, clock tree and repair do not, and they take the unit of
 the nearest named cells along their signal nets, without crossing clock nets
 or nets of more than 24 pins. Their colour is therefore an attribution and not
-a fact of the netlist. In r12c, 21,063 of the 124,736 cells other than fill
+a fact of the netlist. In r12g, 21,063 of the 124,777 cells other than fill
 and taps are named by a unit (the 1,861 clock-gate clones among them), and
-2,425, mostly the clock tree, reach no named cell and are grey (r10c: 21,063
+2,440, mostly the clock tree, reach no named cell and are grey (r12c: 21,063
+of 124,736, and 2,425; r10c: 21,063
 of 124,167, and 2,228; r10b: 21,063
 of 124,013, and 2,227; r9: 19,935 of
 122,419, and 1,714; r8: 19,936 of 125,284, and 1,548).

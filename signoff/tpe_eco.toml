@@ -30,12 +30,12 @@ sdc = ["constraints/shift.sdc"]
 start = "$build/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
-# At most 4% of the base's instances touched over all rounds: 5,312 of the
-# 132,824 instances of run r12c's final database, fill and decap left out
+# At most 4% of the base's instances touched over all rounds: 5,314 of the
+# 132,865 instances of run r12g's final database, fill and decap left out
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 5312
+max = 5314
 
 [[macro]]
 name = "fakeram_256x128"
