@@ -223,22 +223,22 @@ port's input net has two more loads there than synthesis gave it.
 Figures of the ECO revision
 ---------------------------
 
-The ECO revision is one round on r12c's final database (run eco1-r12c,
-signed off in sig-eco-r12c). It is not signed off either: it misses setup
-at SS on the base's context request paths:
+The ECO revision is one round on r12g's final database (run eco1-r12g,
+measured by sign-off in sig-eco-r12g). It is not signed off: it misses setup
+at SS on the context response paths into the miss slots' registers:
 
 ========================== ===============================================
-Figure                     eco1-r12c (sig-eco-r12c), 962 ps
+Figure                     eco1-r12g (sig-eco-r12g), 962 ps
 ========================== ===============================================
-Setup at SS                -37.3 ps over 493 of 45,662 endpoints, met at TT
-                           (+50.6 ps) and FF (+95.6 ps)
-Hold                       met at every corner (+11.8 ps at FF)
-Port register skew         up to 42.9 ps at SS (limit 48.1), 35.5 at TT,
-                           32.3 at FF
-Slew over 320 ps           1 pin (383.0 ps at SS)
-Instances touched          492 of 132,824 (578 touches, goal 5,312)
-IR drop from the M7 pins   1.50% on VDD, 1.52% on VSS
-Power on the workload      104.55 mW
+Setup at SS                -38.1 ps over 262 of 45,662 endpoints, met at TT
+                           (+90.1 ps) and FF (+136.4 ps)
+Hold                       met at every corner (+11.7 ps at FF)
+Port register skew         up to 43.4 ps at SS (limit 48.1), 36.0 at TT,
+                           32.8 at FF
+Slew over 320 ps           none
+Instances touched          419 of 132,865 (492 touches, goal 5,314)
+IR drop from the M7 pins   1.50% on VDD, 1.53% on VSS
+Power on the workload      104.56 mW
 Routing, DRC, LVS          pass
 ========================== ===============================================
 

@@ -579,6 +579,18 @@ area without macros.
      - 0
      - 0 router violations; 48,774,936 kB peak; see sig-r12g
      - SLVT 7.2%; no pin over the slew limit; 124,777 placed cells
+   * - eco1-r12g
+     - same; clock-raise ECO round 1 at 962 ps on r12g's final database
+       (flow 52eb11d)
+     - repair (405 s), incremental route (a first attempt stopped with
+       DRT-1231, the second routed in 52 min 7 s, 8 threads), finish (round
+       2 not run) and views
+     - -38.1 (sign-off at 962 ps; -21.4 before routing)
+     - -2.84
+     - +11.7 (sign-off, FF)
+     - 0
+     - 0 router violations; 48,820,472 kB peak; see sig-eco-r12g
+     - 419 instances touched (0.32%; 492 touches), SLVT 7.3%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -592,7 +604,7 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c and sig-r12g). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c and sig-r12g; the ECO runs are in ``eco.rst``). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 

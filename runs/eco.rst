@@ -505,3 +505,119 @@ r10c), eco1-r12 (-42.1 ps before routing, the same context request paths)
 and eco1-r12c (-37.3 ps routed). The ECO cannot reach 962 ps within its
 rules until the base's context request path is shortened; the miss stays in
 ``signoff/pending``.
+
+Round 1 on r12g (eco1-r12g)
+---------------------------
+
+Round 1 ran on r12g's final database, the base after the closing stage's
+fourth and fifth rounds, with the scripts of commit 52eb11d (8 threads): its
+repair beside the base's sign-off run, stopped before routing for memory
+(``The route took off the wires of the
+754 changed nets and of 15,535 nets on the changed cells' row neighbours,
+and routed them with every other wire kept. The first attempt stopped in
+the router's second pass with DRT-1231 at
+``u_lookup.u_miss.g_slot[3].u_slot.region[96]/SI`` (38 min 21 s, 47,787,652
+kB), and the second, with the 2 nets of that cell and its row neighbours
+taken off too, routed: 32,728 violations after the first pass, then 2,765,
+1,523, 140, 4, 4 and 0, 1,227,461 um of wire, 52 min 7 s, 48,820,472 kB
+maximum resident (8 threads)._MIN_GB``), and its route once that run had ended. Round 2 was
+not run, for the same reason as on r12c: round 1 stopped with no further
+repair (the last step gaining under 1 ps on the worst path and under 2% on
+the summed shortfall); its database was taken as round 1's (a link, and its
+stamp set without a run) so that ``make eco`` and ``make eco-views`` could
+run. The base's instance count is now 132,865, and the goal 5,314.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS (hold at FF), 962 ps
+     - r12g final, extracted
+     - After round 1, before routing
+   * - Setup WNS
+     - -24.6 ps
+     - -21.4 ps
+   * - Setup TNS
+     - -5.55 ns
+     - -0.49 ns
+   * - Endpoints failing setup
+     - 801
+     - 59
+   * - Instances touched (budget 5,314)
+     - 0
+     - 419 (0.32%; 492 touches: 125 added, 294 resized, 73 moved, none
+       removed)
+   * - SLVT share
+     - 7.2%
+     - 7.3%
+
+No net missed the slew limit on the base's extraction, so nothing was
+split. The route took off the wires of the
+754 changed nets and of 15,535 nets on the changed cells' row neighbours,
+and routed them with every other wire kept. The first attempt stopped in
+the router's second pass with DRT-1231 at
+``u_lookup.u_miss.g_slot[3].u_slot.region[96]/SI`` (38 min 21 s, 47,787,652
+kB), and the second, with the 2 nets of that cell and its row neighbours
+taken off too, routed: 32,728 violations after the first pass, then 2,765,
+1,523, 140, 4, 4 and 0, 1,227,461 um of wire, 52 min 7 s, 48,820,472 kB
+maximum resident (8 threads).
+
+``make eco`` and ``make eco-views`` then wrote the ECO's GDS, netlist and
+views (10 min at 4 threads, beside the sign-off run), and the small views
+were copied to ``views/eco``. Sign-off ran every check but the mutant check
+on it (sig-eco-r12g, 8 jobs, with ``--record``; the electrical row taken out
+beforehand, since the base no longer had a pin near the limit), and
+``rebuilt`` alone on the copied views (sig-eco-r12g-rebuilt)::
+
+    PASS  26 checks, among them frozen, electrical, clocks, goals, routing,
+          drc, lvs, ir, power, equiv, gatesim
+    OPEN  slack        setup -38.1 ps at SS, 262 of 45,662 endpoints
+    OPEN  rtl          as the base ('tool:' row)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, 962 ps
+     - eco1-r12g (sig-eco-r12g)
+     - eco1-r12c (sig-eco-r12c)
+   * - Setup at SS
+     - -38.1 ps over 262 of 45,662 endpoints, -2.84 ns; met at TT
+       (+90.1 ps) and FF (+136.4 ps)
+     - -37.3 ps over 493, -4.49 ns
+   * - Hold, SS / TT / FF
+     - +16.9 / +17.2 / +11.7 ps
+     - +14.6 / +15.7 / +11.8 ps
+   * - Pulse width at SS
+     - +405.8 ps
+     - +405.4 ps
+   * - Port register skew, SS / TT / FF
+     - 43.4 / 36.0 / 32.8 ps against 48.1, pass
+     - 42.9 / 35.5 / 32.3 ps, pass
+   * - Slew
+     - no pin over
+     - 1 pin (383.0 ps)
+   * - IR drop, VDD / VSS
+     - 1.50% / 1.53%
+     - 1.50% / 1.52%
+   * - Power on the workload
+     - 104.56 mW
+     - 104.55 mW
+   * - Touches (goal), instances
+     - 492 (5,314), 419
+     - 578 (5,312), 492
+   * - SLVT share
+     - 7.3% (``make check-slvt-share``)
+     - 7.3%
+
+The project's own checks on the pair: ``make check-eco-frozen`` passes
+(12 macros and 144,648 supply shapes of the base's final database against
+the ECO's), and ``make check-slvt-share`` reads 7.3% SLVT of 124,902 cells.
+
+The worst path at SS is now register to register inside the miss handling:
+from the response select register ``rsp_select[3]`` through about 30 cells
+of the response match and a distribution net of 19 loads to a slot's
+``rest2[48]``, whose clock the closing stage's useful skew already delays
+(``capture_delay_123``); its last gate takes 144 ps at the end of that net.
+The base's context request paths, the limit of the three attempts before,
+no longer lead (r12g: +13.4 ps at 1,000 ps, r12c: -20.8 ps). A second round
+on round 1's extraction would be the next step; it was not run.
+

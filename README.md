@@ -10,7 +10,7 @@ buffer. Misses park in miss slots and are fetched over the context port. The
 block is flat, in ASAP7 at 1.00 GHz, with 12 SRAM macros, and a clock-raise
 ECO takes it to 0.962 ns.
 
-![Layout of run r12c: macros, M7 bands, pins and cells by unit](runs/layout.png)
+![Layout of run r12g: macros, M7 bands, pins and cells by unit](runs/layout.png)
 
 The specification is in doc/: the plan with its floorplan and clocking
 (`doc/spec.rst`), the ports and registers (`doc/interface.rst`), the
@@ -19,39 +19,44 @@ miss-handling protocol (`doc/protocol.rst`), the design review
 
 ## Status
 
-The block is **not signed off**. The base whose views stand is run r12c
-(`runs/closure.rst`, "Third closing round: useful skew and the incremental
-route (r12c)"): r10b's RTL, synthesis, placement, clock tree and route
-(115,460 cells after synthesis) through the closing stage's three rounds
-(commit 4c1a40a; the third round's route as run at 9fa28ed). Sign-off on
-r12c (sig-r12c, every check but the mutant check, with `--record`) passes
-24 checks, among them routing, DRC, LVS, IR drop, power (101.85 mW),
-equivalence, gate-level simulation, hold at every corner and every clock
-item (port register skew 43.9 / 36.5 / 33.3 ps at SS / TT / FF against 50,
-clock-pin slew 53.5 ps against 60). It misses setup by 20.8 ps over 7 of
-45,662 endpoints at SS (-0.04 ns in all), all from `ctx_req_ready` to
-port-path registers, and Liberty's slew limit on 23 scan-enable pins of one
-net (476.3 ps).
+The block is **not signed off**: sign-off prints SIGNOFF PASS only on a
+whole run, and two of its checks cannot serve this design ('tool:' rows,
+below). The base whose views stand is run r12g (`runs/closure.rst`, "Fourth
+and fifth closing rounds: port-side copies and repeaters (r12e to r12g)"):
+r10b's RTL, synthesis, placement, clock tree and route (115,460 cells after
+synthesis) through the closing stage's five rounds (rounds one to three as
+run for r12c, at commit 4c1a40a with the third's route at 9fa28ed; four and
+five at commit 52eb11d). Sign-off on r12g (sig-r12g, every check but
+the mutant check, with `--record`) passes 26 checks, among them slack (setup
++13.4 / +104.3 / +151.5 ps and hold +16.5 / +16.6 / +11.1 ps at SS / TT /
+FF), electrical (no pin over the slew or capacitance limit), clocks (port
+register skew 43.5 / 36.1 / 32.9 ps against 50, clock-pin slew 53.5 ps
+against 60), routing, DRC, LVS, IR drop (1.47%), power (101.85 mW),
+equivalence and gate-level simulation, and `rebuilt` on the committed views
+(sig-r12g-rebuilt). What stays open are the two 'tool:' rows: the RTL
+comparison (OPEN) and the mutant check, which was left out since its build
+does not fit the machine, so the printed verdict is PARTIAL.
 
-The closing stage's third round delays the clocks of capture registers that
-repair cannot reach (useful skew: delay chains on their own clock nets,
-port-path registers kept), which took the page-list paths of r12b (-48.3 ps
-over 164) off the list, and routes incrementally: the router keeps the wires
-of the nets that the round leaves alone, and a pin that it finds without
-access point (DRT-1231) is taken up in a further attempt with that cell's
-nets off too. Its route read 8 ps worse than its estimate, where the full
-routes of the first two rounds read 27 to 100 ps worse. A fourth round with
-detour clones on extracted wires (r12d) read -52.3 ps after its route and
-was dropped. Every miss has a row in `signoff/pending`.
+The closing stage's fourth round copies the two gates among the miss slots
+that took `ctx_req_ready` 100 um south and back north to the context request
+registers, placing each copy at the port for the cells near it, takes off
+buffer chains that drive no wire, and splits the scan-enable net that missed
+the slew limit; its hold repair keeps the round's setup margin. The fifth
+puts repeaters on the nets whose extracted slew passes 95% of the limit.
+Both route incrementally. r12c's -20.8 ps over 7 endpoints and 23 slew pins
+are gone.
 
-The clock-raise ECO ran one round on r12c's final database, routed
-incrementally, with views and sign-off (`runs/eco.rst`, "Round 1 on r12c
-(eco1-r12c)"): sig-eco-r12c passes 25 checks, among them `frozen`, the
-touched-cell goal (578 against 5,312), port skew (42.9 ps against 48.1),
-routing, DRC and LVS; it misses setup by 37.3 ps at SS over 493 endpoints,
-on the base's context request path, and the slew limit on one pin
-(383.0 ps). Release 1.0 (`doc/release.rst`, commit 63b6cc5, tag `v1.0`) carries both
-revisions with the verdict OPEN: **neither revision is signed off**.
+The clock-raise ECO ran one round on r12g's final database, routed
+incrementally, with views and sign-off (`runs/eco.rst`, "Round 1 on r12g
+(eco1-r12g)"): sig-eco-r12g passes 26 checks, among them `frozen`, the
+touched-cell goal (492 against 5,314), port register skew (43.4 ps against
+48.1), electrical (no pin over), hold, routing, DRC and LVS; it misses setup
+by 38.1 ps at SS over 262 endpoints (-2.84 ns), now on the context response
+paths into the miss slots' registers (`rsp_select` to a slot's `rest2`),
+where eco1-r12c missed by 37.3 ps over 493 endpoints on the base's context
+request path. Release 1.1 (`doc/release.rst`, commit REL_COMMIT, tag `v1.1`)
+carries both revisions: **neither revision is signed off**; release 1.0
+(commit 63b6cc5, tag `v1.0`) carried the r12c base and its ECO.
 
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
 109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
@@ -63,51 +68,52 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | WNS not negative at SS, 5% OCV | setup -20.8 ps (7 of 45,662 endpoints, -0.04 ns, the `ctx_req_ready` paths), met at TT (+66.7 ps) and FF (+112.4 ps); hold met at every corner (+9.1 / +4.3 / +2.1 ps at SS / TT / FF); r12b: -48.3 ps (164 endpoints); r10c: -44.1 ps (61) | sig-r12c, sig-r12b, sig-r10c |
+| Core clock, routed | WNS not negative at SS, 5% OCV | setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | sig-r12g, sig-r12c, sig-r12b |
 | Core clock after global route | | -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r10b |
 | Core clock after the tree | | +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r10b |
 | Core clock, placed | WNS no worse than -50 ps at SS | +33.2 ps, TNS 0 (r5: -31.9 ps) | r8 |
-| Clock skew at SS | within 60 ps at every register (aim) | core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.6 ps on r12c with the third round's useful skew (sig-r10c: 88.1 ps) | r10b, sig-r12c |
-| Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.9 / 36.5 / 33.3 ps at SS / TT / FF, pass | sig-r12c |
-| Slew | within Liberty's 320 ps | 23 pins over at each corner, worst 476.3 ps at SS (scan-enable pins of two miss slots' header-gate clones on one net); r10c: 1 pin, 320.9 ps | sig-r12c, sig-r10c |
-| Routing | no violation, no open or short | 0 router violations after the third closing round's incremental route; no open or short, DRC and LVS pass | r12c, sig-r12c |
-| Router memory | fits the 47 GiB build machine | 48,949,396 kB maximum resident in r12c's incremental route (12 threads, swap in use), 48,746,752 kB in r12d's, 48,646,996 and 48,775,232 kB in r12's full routes, 48,131,552 kB (r9); 40,372 MB on jemalloc (r8), which crashed on r9 | r12c, r12d, r12, r12b, r9, r8 |
-| IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r12c |
-| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | sig-r12c bench |
-| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | sig-r12c bench |
-| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | sig-r12c bench |
-| SLVT share | at most 28% of cells | 7.2% after the closing stage | r12c |
+| Clock skew at SS | within 60 ps at every register (aim) | core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r10b, sig-r12g |
+| Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.5 / 36.1 / 32.9 ps at SS / TT / FF, pass | sig-r12g |
+| Slew | within Liberty's 320 ps | no pin over at any corner (worst 293.4 ps at SS); r12c: 23 pins, worst 476.3 ps | sig-r12g, sig-r12c |
+| Routing | no violation, no open or short | 0 router violations after the fifth closing round's incremental route; no open or short, DRC and LVS pass | r12g, sig-r12g |
+| Router memory | fits the 47 GiB build machine | 48,774,936 kB maximum resident in r12g's incremental route (12 threads, swap in use), 48,883,424 kB in r12f's, 48,954,044 kB in r12e's, 48,949,396 kB in r12c's, 48,646,996 and 48,775,232 kB in r12's full routes; 40,372 MB on jemalloc (r8), which crashed on r9 | r12g, r12f, r12e, r12c, r12, r8 |
+| IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r12g |
+| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | sig-r12g bench |
+| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | sig-r12g bench |
+| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | sig-r12g bench |
+| SLVT share | at most 28% of cells | 7.2% after the closing stage | r12g |
 | Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 48.0% (49.0% with the early enables), die 312.17 x 209.52 um | r8, r9 |
 | Cells | about 50,000 (plan) | 109,580 after synthesis (115,460 with the early enables), 6 miss slots | r5, r9 |
-| `reg_clk` to `core_clk` insertion | within 30 ps | +7.8 / +2.9 / -2.2 ps at SS / TT / FF (mean insertion) | sig-r12c |
+| `reg_clk` to `core_clk` insertion | within 30 ps | +7.8 / +2.9 / -2.1 ps at SS / TT / FF (mean insertion) | sig-r12g |
 | M7 bands | a third of M7 free | no block shape in the 6 bands | own check on r5 |
-| RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r12c |
-| Gate-level simulation | bench on the final netlist | pass | sig-r12c |
-| Equivalence | final netlist equals synthesis | pass | sig-r12c |
+| RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r12g |
+| Gate-level simulation | bench on the final netlist | pass | sig-r12g |
+| Equivalence | final netlist equals synthesis | pass | sig-r12g |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 15 of 20, of whose 7 survivors over all modules 4 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open | mut-8, prf-4 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
-| Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r12c, routed, views and sign-off: setup -37.3 ps at SS over 493 endpoints (-4.49 ns), met at TT and FF, hold met (+11.8 ps at FF), port skew 42.9 ps against 48.1, 1 slew pin (383.0 ps), 578 touches (492 instances, goal 5,312), frozen, DRC and LVS pass; round 2 not run (round 1 stopped with no further repair) | eco1-r12c, sig-eco-r12c |
+| Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r12g, routed, views and sign-off: setup -38.1 ps at SS over 262 endpoints (-2.84 ns), met at TT (+90.1 ps) and FF (+136.4 ps), hold met (+11.7 ps at FF), port skew 43.4 ps against 48.1, no slew pin over, 492 touches (419 instances, goal 5,314), frozen, DRC and LVS pass; round 2 not run (round 1 stopped with no further repair); eco1-r12c: -37.3 ps over 493 | eco1-r12g, sig-eco-r12g, sig-eco-r12c |
 
-Open: setup (-20.8 ps over 7 endpoints at SS on r12c, all from
-`ctx_req_ready` to port-path registers through one gate among the miss
-slots); slew (23 scan-enable pins of one net on r12c); the router's memory
-without swap (48,949,396 kB maximum resident on the 47 GiB machine); the
-ECO's setup (-37.3 ps at 962 ps) and one slew pin; the
-sign-off mutant build, which on an idle machine at one job grew past 48.6 GB
-resident and 35 GB of swap in 33 min and was stopped (mut-r10c; not tried
-again, since `signoff` is unchanged); and the clock-raise ECO's second round.
-Two items are faults of the `signoff` command and stay open as 'tool:' rows
-with an own check in their place: its mutant check cannot build this
-design, so `scripts/mutants` stands in and CI runs it; and its RTL comparison
-leaves registers that synthesis merged, recoded or held constant without a
-partner (`runs/rtl_comparison.rst`; tried again on r9, r10c and r12c with the
-same result), so `make rtl-compare` proves the RTL against the synthesized
-netlist, which `equiv` carries to the final one. The block is one level, so
-flat timing is the sign-off timing itself. `runs/signoff.csv` holds the
-figures of sig-r12c and sig-eco-r12c (`--record`). `make ci` last passed in 1,690 s (28 min)
-against its 20-minute aim. A whole `make signoff` from a clean checkout has
-not been run: it takes the whole flow, the closing stage's three rounds
-with their routes, the ECO round and both sign-off runs.
+Open: the ECO's setup (-38.1 ps at SS and 962 ps over 262 endpoints on eco1-r12g, on the context response paths into the miss slots); the router's memory without swap
+(48,774,936 kB maximum resident in r12g's incremental route on the 47 GiB
+machine); the sign-off mutant build, which on an idle machine at one job grew
+past 48.6 GB resident and 35 GB of swap in 33 min and was stopped (mut-r10c;
+not tried again, since `signoff` is unchanged); and the clock-raise ECO's
+second round. Two items are faults of the `signoff` command and stay open as
+'tool:' rows with an own check in their place: its mutant check cannot build
+this design, so `scripts/mutants` stands in and CI runs it; and its RTL
+comparison leaves registers that synthesis merged, recoded or held constant
+without a partner (`runs/rtl_comparison.rst`; tried again on r9, r10c, r12c
+and r12g with the same result), so `make rtl-compare` proves the RTL against
+the synthesized netlist, which `equiv` carries to the final one. The block
+is one level, so flat timing is the sign-off timing itself.
+`runs/signoff.csv` holds the figures of sig-r12g and sig-eco-r12g (`--record`).
+`make ci` last passed in 2,034 s (34 min) against its 20-minute aim. A whole
+`make signoff` from a clean checkout has not been run: it takes the whole
+flow, the closing stage's five rounds with three incremental routes after
+the first two full ones, the ECO round and both sign-off runs, an estimated eleven to twelve
+hours on this machine from the stage times in the run record; rounds four
+and five of r12g ran from r12c's third
+round with the same scripts, not from a clean checkout.
 
 ## Tools
 
