@@ -7,7 +7,7 @@ Release 1.1
 Release 1.1 delivers the two revisions of ``tpe`` again, from the base of
 run r12g (the closing stage's fourth and fifth rounds on r12c) and one ECO
 round on it, each with its layout, views and sign-off run, from commit
-REL_COMMIT, tagged ``v1.1`` in this repository. **Neither revision is signed
+fd7cc2b, tagged ``v1.1`` in this repository. **Neither revision is signed
 off.** The base passes every check that ran but the RTL comparison, whose
 fault lies in the ``signoff`` command ('tool:' row); the mutant check, whose
 build cannot run on this machine ('tool:' row), was left out, so its

@@ -54,7 +54,7 @@ touched-cell goal (492 against 5,314), port register skew (43.4 ps against
 by 38.1 ps at SS over 262 endpoints (-2.84 ns), now on the context response
 paths into the miss slots' registers (`rsp_select` to a slot's `rest2`),
 where eco1-r12c missed by 37.3 ps over 493 endpoints on the base's context
-request path. Release 1.1 (`doc/release.rst`, commit REL_COMMIT, tag `v1.1`)
+request path. Release 1.1 (`doc/release.rst`, commit fd7cc2b, tag `v1.1`)
 carries both revisions: **neither revision is signed off**; release 1.0
 (commit 63b6cc5, tag `v1.0`) carried the r12c base and its ECO.
 
