@@ -38,7 +38,7 @@ ROUTE := $(STAMPS)/route.$(call chain,$(GRT),flow/drt.tcl $(FLOW_COMMON) $(SDC))
 CLOSE := $(STAMPS)/close.$(call chain,$(ROUTE),flow/eco_extract.tcl flow/close.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC))
 FINISH := $(STAMPS)/finish.$(call chain,$(CLOSE),flow/finish.tcl flow/stream.py $(FLOW_COMMON) $(SDC))
 VIEWS := $(STAMPS)/views.$(call chain,$(FINISH),flow/views.tcl $(FLOW_COMMON) $(SDC))
-ECO_FLOW := flow/eco_extract.tcl flow/eco.tcl $(FLOW_COMMON) $(ECO_SDC)
+ECO_FLOW := flow/eco_extract.tcl flow/eco_round.tcl flow/eco_steps.tcl flow/eco.tcl $(FLOW_COMMON) $(ECO_SDC)
 ECO1 := $(STAMPS)/eco1.$(call chain,$(FINISH),$(ECO_FLOW))
 ECO2 := $(STAMPS)/eco2.$(call chain,$(ECO1),$(ECO_FLOW))
 ECO_FINISH := $(STAMPS)/eco_finish.$(call chain,$(ECO2),flow/eco_finish.tcl flow/stream.py $(FLOW_COMMON))
@@ -87,9 +87,11 @@ endef
 
 # A round whose incremental route stops on a pin without access point
 # (code 4) is taken up again from its pre-route checkpoint; after its last
-# incremental attempt it routes every wire from the guides
-retried_round = { ECO_ROUND=$(1) $(ROUTE_ENV) /usr/bin/time -v -o $(2) $(OPENROAD) flow/eco.tcl; rc=$$?; \
-  while [ $$rc -eq 4 ]; do ECO_ROUND=$(1) ECO_RESUME_ROUTE=1 $(ROUTE_ENV) /usr/bin/time -v -a -o $(2) $(OPENROAD) flow/eco.tcl; rc=$$?; done; \
+# incremental attempt it routes every wire from the guides. The closing
+# rounds run flow/eco.tcl, the clock-raise ECO rounds flow/eco_round.tcl
+# (the third argument).
+retried_round = { ECO_ROUND=$(1) $(ROUTE_ENV) /usr/bin/time -v -o $(2) $(OPENROAD) $(or $(3),flow/eco.tcl); rc=$$?; \
+  while [ $$rc -eq 4 ]; do ECO_ROUND=$(1) ECO_RESUME_ROUTE=1 $(ROUTE_ENV) /usr/bin/time -v -a -o $(2) $(OPENROAD) $(or $(3),flow/eco.tcl); rc=$$?; done; \
   [ $$rc -eq 0 ]; }
 
 $(SYNTH):
@@ -166,7 +168,7 @@ $(VIEWS): $(FINISH)
 # checkpoint, and ECO_ROUTE_MIN_GB stops it before routing when less memory
 # than that is free.
 eco_round = $(call run_stage,eco$(1),{ $(if $(ECO_RESUME_ROUTE),,ECO_ROUND=$(1) $(OPENROAD) flow/eco_extract.tcl &&) \
-  $(call retried_round,$(1),$(LOGS)/eco$(1)_route.time); })
+  $(call retried_round,$(1),$(LOGS)/eco$(1)_route.time,flow/eco_round.tcl); })
 
 $(ECO1): $(FINISH)
 	$(call eco_round,1)
