@@ -604,7 +604,7 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c and sig-r12g; the ECO runs are in ``eco.rst``). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g and the whole run sig-r12g-whole; the ECO runs are in ``eco.rst``). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 

@@ -512,15 +512,7 @@ Round 1 on r12g (eco1-r12g)
 Round 1 ran on r12g's final database, the base after the closing stage's
 fourth and fifth rounds, with the scripts of commit 52eb11d (8 threads): its
 repair beside the base's sign-off run, stopped before routing for memory
-(``The route took off the wires of the
-754 changed nets and of 15,535 nets on the changed cells' row neighbours,
-and routed them with every other wire kept. The first attempt stopped in
-the router's second pass with DRT-1231 at
-``u_lookup.u_miss.g_slot[3].u_slot.region[96]/SI`` (38 min 21 s, 47,787,652
-kB), and the second, with the 2 nets of that cell and its row neighbours
-taken off too, routed: 32,728 violations after the first pass, then 2,765,
-1,523, 140, 4, 4 and 0, 1,227,461 um of wire, 52 min 7 s, 48,820,472 kB
-maximum resident (8 threads)._MIN_GB``), and its route once that run had ended. Round 2 was
+(``ECO_ROUTE_MIN_GB``), and its route once that run had ended. Round 2 was
 not run, for the same reason as on r12c: round 1 stopped with no further
 repair (the last step gaining under 1 ps on the worst path and under 2% on
 the summed shortfall); its database was taken as round 1's (a link, and its

@@ -33,9 +33,11 @@ FF), electrical (no pin over the slew or capacitance limit), clocks (port
 register skew 43.5 / 36.1 / 32.9 ps against 50, clock-pin slew 53.5 ps
 against 60), routing, DRC, LVS, IR drop (1.47%), power (101.85 mW),
 equivalence and gate-level simulation, and `rebuilt` on the committed views
-(sig-r12g-rebuilt). What stays open are the two 'tool:' rows: the RTL
-comparison (OPEN) and the mutant check, which was left out since its build
-does not fit the machine, so the printed verdict is PARTIAL.
+(sig-r12g-rebuilt). A whole run with no `--only` on r12g (sig-r12g-whole,
+70 min) printed **SIGNOFF OPEN** with 28 checks passed and only the two
+'tool:' rows open: the RTL comparison, and the mutant check, whose one C++
+compile the out-of-memory killer stopped after 2,053 s at 36.4 GB resident
+with the swap full. OPEN is not PASS: the base is not signed off.
 
 The closing stage's fourth round copies the two gates among the miss slots
 that took `ctx_req_ready` 100 um south and back north to the context request
@@ -96,9 +98,9 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 Open: the ECO's setup (-38.1 ps at SS and 962 ps over 262 endpoints on eco1-r12g, on the context response paths into the miss slots); the router's memory without swap
 (48,774,936 kB maximum resident in r12g's incremental route on the 47 GiB
 machine); the sign-off mutant build, which on an idle machine at one job grew
-past 48.6 GB resident and 35 GB of swap in 33 min and was stopped (mut-r10c;
-not tried again, since `signoff` is unchanged); and the clock-raise ECO's
-second round. Two items are faults of the `signoff` command and stay open as
+past 48.6 GB resident and 35 GB of swap in 33 min and was stopped (mut-r10c),
+and in the whole run sig-r12g-whole was stopped by the out-of-memory killer
+after 2,053 s; and the clock-raise ECO's second round. Two items are faults of the `signoff` command and stay open as
 'tool:' rows with an own check in their place: its mutant check cannot build
 this design, so `scripts/mutants` stands in and CI runs it; and its RTL
 comparison leaves registers that synthesis merged, recoded or held constant
@@ -107,8 +109,9 @@ and r12g with the same result), so `make rtl-compare` proves the RTL against
 the synthesized netlist, which `equiv` carries to the final one. The block
 is one level, so flat timing is the sign-off timing itself.
 `runs/signoff.csv` holds the figures of sig-r12g and sig-eco-r12g (`--record`).
-`make ci` last passed in 2,034 s (34 min) against its 20-minute aim. A whole
-`make signoff` from a clean checkout has not been run: it takes the whole
+`make ci` last passed in 1,804 s (30 min) against its 20-minute aim. A whole
+`make signoff` from a clean checkout, which would repeat sig-r12g-whole after
+the whole flow, has not been run: it takes the whole
 flow, the closing stage's five rounds with three incremental routes after
 the first two full ones, the ECO round and both sign-off runs, an estimated eleven to twelve
 hours on this machine from the stage times in the run record; rounds four
