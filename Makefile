@@ -308,9 +308,12 @@ model:
 
 # The own checks are called as make by name: a line with $(MAKE) runs even
 # under make -n, and it would start the whole sign-off run with it
+# Both revisions: the base with its views and pictures, sign-off and the
+# project's own checks, then the ECO rounds with theirs (signoff-eco)
 signoff: all
 	status=0; signoff run signoff/tpe.toml || status=1; \
-	  make --no-print-directory -k own-checks xcheck rtl-compare mutants-standin review || status=1; exit $$status
+	  make --no-print-directory -k own-checks xcheck rtl-compare mutants-standin review || status=1; \
+	  make --no-print-directory signoff-eco || status=1; exit $$status
 
 signoff-eco: eco-views
 	status=0; signoff run signoff/tpe_eco.toml || status=1; \

@@ -148,7 +148,7 @@ run alone.
 | `make ci` | the landing checks: function sign-off (lock, design, bench, coverage), the four-state check, the own mutation test, the flow through global placement, the floorplan check and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement into `build/tpe/` |
 | `make` | every stage to GDS and the hand-off views |
-| `make signoff` | a rebuild from a clean checkout, the whole sign-off run and the project's own checks |
+| `make signoff` | both revisions from a clean checkout: the base to its views, its whole sign-off run and the project's own checks, then the ECO rounds to their views, the ECO's whole sign-off run and its own checks (`make signoff-eco`) |
 | `make model` | the Murphi models of the miss protocol (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the mutation test's survivors (outside CI, about 2 minutes) |
 | `make review` | the figures for the design review's findings 9 to 12 at each stage |
