@@ -27,6 +27,13 @@ Both sign-off runs ran every check of their configuration but the mutant
 check, with ``--record``; ``runs/signoff.csv`` holds their figures, and
 ``rebuilt`` passed on the committed views of each in a run of its own.
 
+After the tag, the base's configuration ran as a whole with no ``--only``
+(sig-r12g-whole, commit 7405d0f, whose flow, configuration, views and record
+are release 1.1's): **SIGNOFF OPEN** with 28 checks passed and only the two
+'tool:' rows open, ``rtl`` as in sig-r12g and ``mutants``, whose one C++
+compile the out-of-memory killer stopped after 2,053 s. The base of release
+1.1 is still not signed off: only SIGNOFF PASS is.
+
 **Base, 1.00 GHz: not signed off; every check that ran passes but the
 'tool:' row** (sig-r12g: 26 checks pass, ``rtl`` OPEN, the mutant check not
 run)

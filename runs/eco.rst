@@ -25,11 +25,24 @@ A round does the following:
    BUFx4 at its centroid (on r12c, the scan-enable net of two miss slots'
    header-gate clones, 476 ps at sign-off), since electrical repair on
    placement estimates only doubled that net's driver.
+#. Detoured branches (``flow/eco_steps.tcl``, which the ECO rounds run
+   through ``flow/eco_round.tcl`` ahead of ``repair_design``, so that the
+   closing stage's ``flow/eco.tcl`` stays as the base ran it): on each path
+   under the round's setup margin, each chain of buffers between a gate and
+   its next logic load is read; its first buffer whose leaves lie within 40
+   um (half perimeter) is fed from a new BUFx12f beside the gate if the way
+   through the chain to those leaves is longer than the straight way by
+   more than 60 um, and that buffer and the buffers below it move to the
+   centres of their loads. On eco1-r12g the enable of miss slot 4's
+   ``rest2`` registers went from its OR2x6 below the region channel's mouth
+   139 um north-west to the west slots and back east through four buffers
+   west of region way 0: about 265 um of wire for 97 um of distance, 319 ps
+   from the gate to the registers, and the round's worst endpoints.
 #. ``repair_design``, then ``repair_timing -setup`` with the moves
    ``vt_swap,sizeup,buffer,split`` (no pin swaps, cloning or buffer removal),
    then ``repair_timing -hold``. Repaired nets are estimated from placement,
    and every other net keeps its extracted parasitics.
-#. Every cell that was not added or resized in the round is set LOCKED
+#. Every cell that was not added, resized or moved in the round is set LOCKED
    around ``detailed_placement`` and PLACED after it. Nets whose pins were
    added, moved or resized lose their wires (``odb::dbWire_destroy``), and
    the incremental global route is ended, which routes them again.
