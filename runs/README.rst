@@ -591,6 +591,30 @@ area without macros.
      - 0
      - 0 router violations; 48,820,472 kB peak; see sig-eco-r12g
      - 419 instances touched (0.32%; 492 touches), SLVT 7.3%
+   * - eco1-r12h
+     - same; ECO round 1 at 962 ps on r12g's final database with the
+       detour step (flow 373810d)
+     - 7 detoured branches fed, repair (528 s), incremental route (a first
+       attempt stopped with DRT-1231, the second routed in 62 min 24 s, 8
+       threads), finish with round 2 taken as round 1, and views
+     - -64.7 (sign-off at 962 ps; -21.4 before routing)
+     - -2.58
+     - +11.9 (sign-off, FF)
+     - 0
+     - 0 router violations; 48,731,604 kB peak; see sig-eco-r12h
+     - 378 instances touched (438 touches), SLVT 7.3%; 3 slew pins from
+       the step's move of a register's first buffer; not the ECO of record
+   * - eco2-r12h
+     - same; ECO round 2 on eco1-r12h's extraction (flow 373810d)
+     - 1 branch fed, repair (485 s), incremental route (a first attempt
+       stopped with DRT-1231 after 54 min 52 s; the second not in this
+       record)
+     - -24.4 (before routing)
+     - -0.44 (before routing)
+     - 0.0 (before routing)
+     - 0
+     - not routed in this record
+     - 550 instances touched over both rounds (631 touches), SLVT 7.3%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

@@ -621,8 +621,116 @@ The worst path at SS is now register to register inside the miss handling:
 from the response select register ``rsp_select[3]`` through about 30 cells
 of the response match and a distribution net of 19 loads to a slot's
 ``rest2[48]``, whose clock the closing stage's useful skew already delays
-(``capture_delay_123``); its last gate takes 144 ps at the end of that net.
+(``capture_delay_123``); the 143.6 ps that the report gives its last gate
+are 80.9 ps of wire from a BUFx10 west of region way 0 to the gate's input
+55 um east in the region channel, and 62.8 ps of the gate (read again on
+sign-off's SS parasitics, analysis ana15; see the next section).
 The base's context request paths, the limit of the three attempts before,
 no longer lead (r12g: +13.4 ps at 1,000 ps, r12c: -20.8 ps). A second round
 on round 1's extraction would be the next step; it was not run.
 
+Detoured branches on r12g (eco1-r12h)
+-------------------------------------
+
+The worst path of eco1-r12g, read on sign-off's SS parasitics with the ECO
+constraints (analysis ana15, which gives -38.1 ps as sign-off does), runs
+from the response select register at (123, 149) um west through a buffer
+tree to (66.8, 138.5), east to (154.6, 102.9) and up to an OR2x6 at (158.7,
+110.3) below the region channel's mouth. That gate's output, the enable of
+miss slot 4's ``rest2`` registers, went 139 um north-west to a BUFx6f at
+(97.5, 188.1) beside the west slots and came back east through four buffers
+at x = 125 um, west of region way 0 (x 128 to 161 um), to 38 loads at x 164
+to 181 um in the channel: about 265 um of wire for 97 um of distance, and
+319 ps from the OR2x6's output to the registers. Repair had built that tree
+at placement, and no repair move rebuilds a tree's topology. The detour step
+(commit 373810d, ``flow/eco_steps.tcl``) feeds such a branch from a new
+BUFx12f beside its gate and moves its buffers to their loads' centres.
+
+Three trials of round 1 on r12g's final database, stopped before routing
+(eco1-t1 to eco1-t3, 4 to 6 threads), came first:
+
+- eco1-t1, the detour step alone: 7 branches fed, among them that enable
+  (detour 125.6 um) and a page-list branch (205.7 um); after repair -21.4 ps
+  over 52 endpoints (-0.41 ns) in the resizer's frame, against -21.4 ps over
+  59 (-0.49 ns) for eco1-r12g. The worst endpoint stays the framing header
+  gate's clone enable (``u_hdr_gate.u_icg_clone_10``, about 25 levels of
+  logic from ``t_loaded``), which no ECO move reaches: a larger
+  ``t_loaded`` flop gains 0.5 ps before another start point of the same
+  cone takes over.
+- eco1-t2, the same with each cell of the failing paths moved to the place
+  that gives its nets the least half-perimeter wire (46 cells): -25.1 ps
+  after repair, on ``rx_hdr_valid`` to ``intake_near_end`` through a moved
+  detour clone of the closing stage.
+- eco1-t3, the same moves kept only where the worst slack through the
+  cell's nets gained: all 45 candidates refused. Reading the slack around a
+  move showed why no move could be judged there: a net whose pins are
+  connected again loses its extracted parasitics and has no estimate until
+  the resizer's next repair, so it reads as a wire of no length at either
+  place (``detour_clone_5``: -24.6 ps before, +4.0 ps once reconnected,
+  +4.0 ps at 20 and 60 um away). The moves were left out of the flow. The
+  same holds for the figures that a round reports straight after its own
+  steps (``detour_feed_*`` in ``reports/ecoN.rpt``): they are read before
+  the changed nets are estimated, and only the figures after repair count.
+
+Round 1 (eco1-r12h, commit 373810d, 8 threads, build r12h with links to
+r12g's base) then ran through ``make eco1``: the same 7 branches fed (7
+cells added, 20 buffers moved), 528 s of repair, -21.4 ps over 52 endpoints
+(-0.41 ns) before routing, 438 touches (116 added, 242 resized, 80 moved)
+on 378 instances. Its incremental route took off the wires of 674 changed
+nets and of 14,755 row neighbours' nets. The first attempt stopped with
+DRT-1231 at ``g_slot[1].u_slot.line_owner_index_q[0]/SI`` after its second
+pass (50 min 8 s, 48,010,484 kB); the second routed: 32,011 violations after
+the first pass, then 2,543, 1,567, 94, 13, 2 and 0, in 62 min 24 s and
+48,731,604 kB maximum resident. Round 2 was then taken as round 1 (a link,
+its stamp set without a run) for ``make eco``, ``make eco-views`` and a
+whole ECO sign-off run with ``--record`` (sig-eco-r12h, 8 jobs).
+
+The extraction of this route (round 2's start) read -64.7 ps at SS over 258
+endpoints (-2.58 ns).
+The slot enable is mended: the context response paths into the slots'
+``rest2`` registers fell from the top to about -26 ps. The new worst is
+one of the step's own moves: for ``rc_result_entry[144]`` the buffer that
+the step moved was the first of its chain, and with it moved 63 um away to
+its loads, the register's SDFHx1 drove the long wire itself (26.6 fF, 256
+ps of slew, 169.6 ps of clock-to-output) into a chain of 17 ORs to
+``u_protect.p2_pl_after_q[40]`` to ``[42]``. The placement estimate that
+repair saw did not show it. The step should keep a chain's first buffer
+beside a weak driver; that fix is not in the flow yet, since a change to
+the ECO scripts starts the ECO's rounds again. This is a listed weakness of
+the step.
+
+Sign-off on eco1-r12h, a whole run with no ``--only`` (sig-eco-r12h, 8
+jobs, 71 min 48 s)::
+
+    PASS  26 checks, among them frozen, goals (438 touches), clocks, routing,
+          drc, lvs, ir, power, equiv, gatesim, rebuilt
+    FAIL  electrical   3 pins over the slew limit at SS: wire24428/A 348 ps,
+                       rc_result_entry[60]/SI 341.2 ps (320 ps)
+    OPEN  slack        setup -64.7 ps at SS, 254 of 45,662 endpoints,
+                       -2.58 ns; rc_result_entry[144] to
+                       u_protect.p2_pl_after_q[42]
+    OPEN  mutants      the compile stopped by the out-of-memory killer
+                       after 1,964 s ('tool:' row)
+    OPEN  rtl          as the base ('tool:' row)
+    SIGNOFF FAIL tpe_eco (not signed off)
+
+Setup at TT and FF +89.5 and +135.5 ps; hold +17.3 / +17.0 / +11.9 ps at SS
+/ TT / FF; port register skew 43.3 ps against 48.1; IR drop 1.52%; power
+104.55 mW; throughput 247.3 Gb/s; 1,227,154 um of wire. The slew pins are
+the same move's: the register's QN net and the scan input on it. The run is
+worse than eco1-r12g's (-38.1 ps, no pin over), so the ECO of record stays
+eco1-r12g, and its views stay in ``views/eco``.
+
+Round 2 on eco1-r12h's extraction (eco2-r12h, same commit, ``make eco2``
+with the round 1 link taken off) fed one more branch and repaired the rest:
+-64.7 to -24.4 ps over 56 endpoints (-0.44 ns) before routing, 631 touches
+over both rounds (182 added, 347 resized, 102 moved) on 550 instances
+(0.47% of the base's 132,865 against the 4% budget), SLVT 7.3%.
+
+Its incremental route took off the wires of the 375 changed nets and of
+12,288 row neighbours' nets. The first attempt stopped with DRT-1231 at
+``u_stream.u_framing.sb_start_back[14]/SI`` after its second pass (29,864
+violations after the first, 2,315 after the second; 54 min 52 s, 48,160,196
+kB maximum resident), and the second attempt, with that cell's 14 nets taken
+off too, had not ended when this record was written: round 2 has no routed
+figure and no sign-off here.

@@ -56,7 +56,15 @@ touched-cell goal (492 against 5,314), port register skew (43.4 ps against
 by 38.1 ps at SS over 262 endpoints (-2.84 ns), now on the context response
 paths into the miss slots' registers (`rsp_select` to a slot's `rest2`),
 where eco1-r12c missed by 37.3 ps over 493 endpoints on the base's context
-request path. Release 1.1 (`doc/release.rst`, commit fd7cc2b, tag `v1.1`)
+request path. A fifth attempt (`runs/eco.rst`, "Detoured branches on r12g
+(eco1-r12h)") adds a step to the ECO rounds, at commit 373810d, that feeds
+buffer branches reached by a detour from a new buffer beside their gate: it
+mended the slot enable behind eco1-r12g's worst paths, but one of its moves
+took a register's first buffer 63 um away, and the whole ECO sign-off run on
+that round (sig-eco-r12h) read -64.7 ps over 254 endpoints and 3 slew pins
+(SIGNOFF FAIL); its second round read -24.4 ps before routing. The ECO of
+record therefore stays eco1-r12g, made with the ECO scripts of commit
+52eb11d; `make eco` at this commit runs the rounds with the step. Release 1.1 (`doc/release.rst`, commit fd7cc2b, tag `v1.1`)
 carries both revisions: **neither revision is signed off**; release 1.0
 (commit 63b6cc5, tag `v1.0`) carried the r12c base and its ECO.
 
@@ -95,12 +103,12 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r12g, routed, views and sign-off: setup -38.1 ps at SS over 262 endpoints (-2.84 ns), met at TT (+90.1 ps) and FF (+136.4 ps), hold met (+11.7 ps at FF), port skew 43.4 ps against 48.1, no slew pin over, 492 touches (419 instances, goal 5,314), frozen, DRC and LVS pass; round 2 not run (round 1 stopped with no further repair); eco1-r12c: -37.3 ps over 493 | eco1-r12g, sig-eco-r12g, sig-eco-r12c |
 
-Open: the ECO's setup (-38.1 ps at SS and 962 ps over 262 endpoints on eco1-r12g, on the context response paths into the miss slots); the router's memory without swap
+Open: the ECO's setup (-38.1 ps at SS and 962 ps over 262 endpoints on eco1-r12g, on the context response paths into the miss slots; the framing header gate's clone enables, about 25 levels of logic, stay near -21 to -26 ps in every attempt, which no ECO move reaches); the detour step's move of a chain's first buffer away from a weak driver (eco1-r12h); the router's memory without swap
 (48,774,936 kB maximum resident in r12g's incremental route on the 47 GiB
 machine); the sign-off mutant build, which on an idle machine at one job grew
 past 48.6 GB resident and 35 GB of swap in 33 min and was stopped (mut-r10c),
 and in the whole run sig-r12g-whole was stopped by the out-of-memory killer
-after 2,053 s; and the clock-raise ECO's second round. Two items are faults of the `signoff` command and stay open as
+after 2,053 s; and the route and sign-off of the ECO's second round on eco1-r12h (eco2-r12h, -24.4 ps before routing; its first route attempt stopped with DRT-1231). Two items are faults of the `signoff` command and stay open as
 'tool:' rows with an own check in their place: its mutant check cannot build
 this design, so `scripts/mutants` stands in and CI runs it; and its RTL
 comparison leaves registers that synthesis merged, recoded or held constant
