@@ -622,7 +622,7 @@ timing-5, r2, r3, the clock-gate enables after the tree, r6 at global route),
 ``congestion.rst`` (the global-route diagnosis, exp-band, r4, r4b and r5) and
 ``route_trial.rst`` (r1, r3, r5 and r6), ``signoff_r5.rst`` (the sign-off
 run sig-r5 on r5's GDS), ``rtl_comparison.rst`` (its ``rtl`` check traced,
-with sig-rtl-merge and sig-rtl-nofsm) and ``closure.rst`` (r7 to r11, the
+with sig-rtl-merge, sig-rtl-nofsm and sig-retimed1) and ``closure.rst`` (r7 to r11, the
 trials ctsA, ctsB and t10V1 to t10V5 of the clock tree, the tree-only trials
 on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with

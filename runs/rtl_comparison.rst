@@ -114,5 +114,33 @@ Yosys's own ``fsm`` pass, so the recoding itself is taken on trust, and it
 compares the functional mode only. The final netlist is covered only through
 sign-off's ``equiv``. The 39 registers left in sig-rtl-nofsm were not traced
 one by one beyond the check's note, and sign-off's own handling of merged and
-recoded registers was not read. Listing the affected registers under
-``[[retimed]]``, which the check suggests, was not tried.
+recoded registers was not read.
+
+Registers listed under ``[[retimed]]`` (sig-retimed1)
+------------------------------------------------------
+
+The check's help says that registers which synthesis moved may be listed
+under ``[[retimed]]``, so that what they feed rests on its random runs. A
+scratch copy of ``signoff/tpe.toml`` (not committed) listed ``core_rst_n``,
+the six miss slots' ``phase_q``, ``t10_after_q`` and the page-list
+``fill_state_q``, with the reason that synthesis merges the first with
+``ctx_rsp_ready`` and recodes the others one-hot, and ``rtl`` ran alone on
+r12g's final netlist (sig-retimed1, 40 min 28 s, 4,498,080 kB maximum
+resident)::
+
+    OPEN  rtl          3 of 6 items passed, 2418 s
+          fail outputs: 8 of 597 outputs differ from the RTL: pay_bytes[0] ...
+          fail registers: 18192 of 20699 registers' next states differ ...
+          fail macros: 32 of 1984 macro inputs differ from the RTL ...
+          note: no register of [[retimed]] reaches these, so they must be
+                proved: u_lookup.check_half ... and 43 more
+          note: 381 registers of the RTL have no partner ...
+          note: 225 registers of the final netlist have no partner ...
+
+The listed registers stay without a partner (``core_rst_n``,
+``t10_after_q``), and ``points.txt`` holds the same classes as before:
+6,190 registers that differ, 12,002 unmatched, 213 undecided, and 8 outputs
+and 4 macro inputs that differ, with no counterexample in ``abc.cases``. So
+the setting changes nothing that the check reports (against sig-r12g-whole:
+18,205 of 20,681 registers, 8 outputs, 32 macro inputs), and it is not kept.
+
