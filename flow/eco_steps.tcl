@@ -140,8 +140,9 @@ proc failing_paths {slack_ps} {
 # chain whose leaves lie within span_um (half perimeter) is taken; if the
 # way through the chain's buffers to those leaves' centre is longer than the
 # straight way from the gate by more than min_um, that buffer is fed from a
-# new BUFx12f beside the gate, on the gate's own net (unless it is the
-# chain's first), and it and the buffers below it move to the centres of
+# new BUFx12f beside the gate, on the gate's own net, and it and the
+# buffers below it move to the centres of their loads; the chain's first
+# buffer itself moves beside the gate instead, and the buffers below it to
 # their loads. Buffers left without loads are taken off. Returns one entry
 # a branch: buffer, gate, leaves, detour in um, feed, buffers taken off and
 # buffers moved.
@@ -225,36 +226,58 @@ proc feed_detoured_branches {slack_ps min_um span_um max_branches} {
     if {$gate_net eq "" || [$gate_net isDoNotTouch] || [$old_net isDoNotTouch]} {
       continue
     }
-    set feed ""
-    if {!$first} {
-      while {[$block findInst detour_feed_$::feed_index] ne "NULL" || [$block findNet detour_feed_net_$::feed_index] ne "NULL"} {
-        incr ::feed_index
+    # Beside the gate, 5 um toward the leaves
+    set box [leaf_box $buffer]
+    lassign [inst_centre $gate] gx gy
+    set dx [expr {[lindex $box 1] - $gx}]
+    set dy [expr {[lindex $box 2] - $gy}]
+    set length [expr {max(1e-3, abs($dx) + abs($dy))}]
+    set fx [expr {$gx + 5.0 * $dx / $length}]
+    set fy [expr {$gy + 5.0 * $dy / $length}]
+    if {$first} {
+      # The chain's first buffer stays the gate's driver of the long wire:
+      # it moves beside the gate, and the buffers below it to their loads
+      # (eco1-r12h moved it 63 um away to its loads, and the register's
+      # SDFHx1 then drove the wire itself: -64.7 ps and 3 slew pins)
+      set moved {}
+      set children {}
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst] && ![$inst isDoNotTouch] && [[$inst findITerm Y] getNet] ne "NULL"} {
+          lappend children $inst
+        }
       }
-      set feed [odb::dbInst_create $block $master detour_feed_$::feed_index]
-      set feed_net [odb::dbNet_create $block detour_feed_net_$::feed_index]
-      incr ::feed_index
-      [$feed findITerm A] connect $gate_net
-      [$feed findITerm Y] connect $feed_net
-      $input disconnect
-      $input connect $feed_net
-      # Beside the gate, 5 um toward the leaves
-      set box [leaf_box $buffer]
-      lassign [inst_centre $gate] gx gy
-      set dx [expr {[lindex $box 1] - $gx}]
-      set dy [expr {[lindex $box 2] - $gy}]
-      set length [expr {max(1e-3, abs($dx) + abs($dy))}]
-      set fx [expr {$gx + 5.0 * $dx / $length}]
-      set fy [expr {$gy + 5.0 * $dy / $length}]
-      $feed setLocation [expr {round($fx * $dbu)}] [expr {round($fy * $dbu)}]
-      $feed setPlacementStatus PLACED
+      foreach child $children {
+        lappend moved {*}[centre_buffers $child]
+      }
+      if {[manhattan [inst_centre $buffer] [list $fx $fy]] >= 2.0} {
+        move_cell $buffer $fx $fy
+        lappend moved $name
+      }
+      foreach moved_name $moved {
+        dict set done $moved_name 1
+      }
+      lappend fed [format "%s:%s:%d:%.1f:%s:%d:%s" $name $gate_name $leaves $detour - 0 [join $moved ,]]
+      continue
     }
+    while {[$block findInst detour_feed_$::feed_index] ne "NULL" || [$block findNet detour_feed_net_$::feed_index] ne "NULL"} {
+      incr ::feed_index
+    }
+    set feed [odb::dbInst_create $block $master detour_feed_$::feed_index]
+    set feed_net [odb::dbNet_create $block detour_feed_net_$::feed_index]
+    incr ::feed_index
+    [$feed findITerm A] connect $gate_net
+    [$feed findITerm Y] connect $feed_net
+    $input disconnect
+    $input connect $feed_net
+    $feed setLocation [expr {round($fx * $dbu)}] [expr {round($fy * $dbu)}]
+    $feed setPlacementStatus PLACED
     set moved [centre_buffers $buffer]
     foreach moved_name $moved {
       dict set done $moved_name 1
     }
-    set removed [expr {$feed ne "" ? [remove_dead_buffers $old_net] : 0}]
-    lappend fed [format "%s:%s:%d:%.1f:%s:%d:%s" $name $gate_name $leaves $detour \
-      [expr {$feed ne "" ? [$feed getName] : "-"}] $removed [join $moved ,]]
+    set removed [remove_dead_buffers $old_net]
+    lappend fed [format "%s:%s:%d:%.1f:%s:%d:%s" $name $gate_name $leaves $detour [$feed getName] $removed [join $moved ,]]
   }
   return $fed
 }
