@@ -223,24 +223,28 @@ port's input net has two more loads there than synthesis gave it.
 Figures of the ECO revision
 ---------------------------
 
-The ECO revision is one round on r12g's final database (run eco1-r12g,
-measured by sign-off in sig-eco-r12g). It is not signed off: it misses setup
-at SS on the context response paths into the miss slots' registers:
+The ECO revision is two rounds on r12g's final database (runs eco1-r12i
+and eco2-r12i, measured by sign-off in sig-eco-r12i). It is not signed off:
+it misses setup at SS on the framing-to-CRC paths:
 
 ========================== ===============================================
-Figure                     eco1-r12g (sig-eco-r12g), 962 ps
+Figure                     eco2-r12i (sig-eco-r12i), 962 ps
 ========================== ===============================================
-Setup at SS                -38.1 ps over 262 of 45,662 endpoints, met at TT
-                           (+90.1 ps) and FF (+136.4 ps)
-Hold                       met at every corner (+11.7 ps at FF)
-Port register skew         up to 43.4 ps at SS (limit 48.1), 36.0 at TT,
-                           32.8 at FF
+Setup at SS                -37.5 ps over 194 of 45,662 endpoints, met at TT
+                           (+89.6 ps) and FF (+135.4 ps)
+Hold                       met at every corner (+12.0 ps at FF)
+Port register skew         up to 43.6 ps at SS (limit 48.1), 36.1 at TT,
+                           32.9 at FF
 Slew over 320 ps           none
-Instances touched          419 of 132,865 (492 touches, goal 5,314)
-IR drop from the M7 pins   1.50% on VDD, 1.53% on VSS
+Instances touched          511 of 132,865 (597 touches, goal 5,314)
+IR drop from the M7 pins   1.50% on VDD, 1.52% on VSS
 Power on the workload      104.56 mW
 Routing, DRC, LVS          pass
 ========================== ===============================================
+
+Release 1.1 carries the earlier ECO, one round (eco1-r12g, sig-eco-r12g:
+-38.1 ps over 262 endpoints, hold +11.7 ps at FF, port skew 43.4 ps, 1.50% /
+1.53% IR drop, 104.56 mW).
 
 The pins, abstract and pin order equal the base's, so a top built around the
 base takes the ECO revision's views in place.

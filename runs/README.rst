@@ -615,6 +615,40 @@ area without macros.
      - 0
      - not routed in this record
      - 550 instances touched over both rounds (631 touches), SLVT 7.3%
+   * - eco1-r12i
+     - same; ECO round 1 at 962 ps on r12g's final database with the
+       detour step and its first-buffer fix (flow 6d799c8)
+     - 7 detoured branches fed, repair (548 s), incremental route (a first
+       attempt stopped with DRT-1231, the second routed in 79 min 18 s, 8
+       threads)
+     - -28.2 (extracted at round 2's start; -21.4 before routing)
+     - -2.51
+     - 0.0 (before routing)
+     - 0
+     - 0 router violations; 46,873,740 kB peak
+     - 378 instances touched (438 touches), SLVT 7.3%
+   * - eco2-r12i
+     - same; ECO round 2 on eco1-r12i's extraction
+     - 1 branch fed, repair (464 s), incremental route (a first attempt
+       stopped with DRT-1231 in the first pass, the second routed in 64 min
+       57 s), finish and views
+     - -37.5 (sign-off at 962 ps; -25.2 before routing)
+     - -2.15
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0 router violations; 46,645,900 kB peak; see sig-eco-r12i
+     - 511 instances touched over both rounds (597 touches), SLVT 7.3%; the
+       ECO of record
+   * - eco3-t1
+     - same; a third round on eco2-r12i's extraction, by hand
+       (``ECO_ROUND=3``), not in the flow
+     - repair (501 s), stopped before routing
+     - -23.3 (before routing; -37.5 at its start)
+     - -0.40 (before routing)
+     - 0.0 (before routing)
+     - 0
+     - not routed
+     - 581 instances touched over three rounds (681 touches), SLVT 7.3%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

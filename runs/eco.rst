@@ -33,7 +33,9 @@ A round does the following:
    um (half perimeter) is fed from a new BUFx12f beside the gate if the way
    through the chain to those leaves is longer than the straight way by
    more than 60 um, and that buffer and the buffers below it move to the
-   centres of their loads. On eco1-r12g the enable of miss slot 4's
+   centres of their loads; where that buffer is the chain's first, it moves
+   beside the gate instead, and only the buffers below it go to their loads
+   (commit 6d799c8). On eco1-r12g the enable of miss slot 4's
    ``rest2`` registers went from its OR2x6 below the region channel's mouth
    139 um north-west to the west slots and back east through four buffers
    west of region way 0: about 265 um of wire for 97 um of distance, 319 ps
@@ -732,5 +734,111 @@ Its incremental route took off the wires of the 375 changed nets and of
 ``u_stream.u_framing.sb_start_back[14]/SI`` after its second pass (29,864
 violations after the first, 2,315 after the second; 54 min 52 s, 48,160,196
 kB maximum resident), and the second attempt, with that cell's 14 nets taken
-off too, had not ended when this record was written: round 2 has no routed
-figure and no sign-off here.
+off too, was stopped before it ended. Round 2 on eco1-r12h has no routed
+figure and no sign-off, and was not taken further: the step's fix in the
+next section starts both rounds again.
+
+First buffer kept beside its gate (eco1-r12i, eco2-r12i)
+-------------------------------------------------------
+
+The detour step now takes a chain's first buffer apart (commit 6d799c8,
+``flow/eco_steps.tcl``): it moves beside its gate, 5 um toward the leaves,
+and only the buffers below it go to the centres of their loads, so that the
+gate keeps a buffer on the long wire. For ``rc_result_entry[144]``, r12g's
+final database has the register's SDFHx1 at (167.3, 142.3) um, its first
+buffer (``wire24428``, BUFx4f) at (155.6, 110.7) and the second
+(``wire24427``, BUFx6f) at (115.6, 118.8), with the loads near (109, 155).
+eco1-r12h moved both buffers to (109.2, 155.5) and left the register on a
+67 um wire; eco1-r12i puts ``wire24428`` at (163.9, 143.1), beside the
+register, and ``wire24427`` at (109.2, 155.5).
+
+Both rounds ran again on r12g's final database with this step (build r12i,
+links to r12g's base, worktree at the fix, 8 threads, ``make eco1``,
+``make eco2``, ``make eco``, ``make eco-views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS (hold at FF), 962 ps
+     - Round 1 (eco1-r12i)
+     - Round 2 (eco2-r12i)
+   * - Detoured branches fed
+     - 7 (the same as eco1-r12h)
+     - 1 (``place12834`` below ``_111669_``, 74.7 um of detour)
+   * - Setup at the round's start, extracted
+     - -24.6 ps over 801 endpoints, -5.55 ns (r12g final)
+     - -28.2 ps over 275 endpoints, -2.51 ns (round 1 routed)
+   * - Setup after repair, before routing
+     - -21.4 ps over 52, -0.41 ns
+     - -25.2 ps over 52, -0.43 ns
+   * - Repair
+     - 548 s
+     - 464 s
+   * - Instances touched over the rounds so far (goal 5,314)
+     - 378 (438 touches: 116 added, 242 resized, 80 moved)
+     - 511 (597 touches: 165 added, 325 resized, 107 moved; 0.45%)
+   * - SLVT share
+     - 7.3%
+     - 7.3%
+   * - Incremental route
+     - attempt 1 stopped with DRT-1231 at
+       ``g_slot[1].u_slot.line_owner_index_q[0]/SI`` after the second pass
+       (62 min 19 s, 46,873,740 kB), as in eco1-r12h; attempt 2 routed:
+       32,152 violations after the first pass, then 2,788, 1,535, 105, 19,
+       8, 8 and 0 (79 min 18 s, 46,853,476 kB)
+     - 350 nets rewired, wires of 301 nets and of 11,719 row neighbours'
+       nets taken off; attempt 1 stopped with DRT-1231 at
+       ``u_region_cache.g_way[0].u_sram.wdata[10]/D`` in the first pass (31
+       min 56 s, 46,529,256 kB); attempt 2 routed: 29,556 violations after
+       the first pass, then 2,169, 1,212, 86, 8, 4, 4 and 0 (64 min 57 s,
+       46,645,900 kB)
+
+Round 2 gained 3.0 ps on the worst path before routing and stopped with no
+further repair, as round 1 did.
+
+``make eco`` and ``make eco-views`` then wrote the ECO's GDS, netlist and
+views (4 threads), and ``make commit-eco-views`` copied the small views.
+Sign-off ran on it with ``--record`` (sig-eco-r12i, 8 jobs), every check but
+the mutant check (whose one compile the out-of-memory killer stops, the
+'tool:' row) and the RTL comparison (a 'tool:' row whose result has not
+changed since r5; left out for time)::
+
+    PASS  27 checks, among them frozen, goals (597 touches), electrical (no
+          pin over), clocks (port register skew 43.6 ps against 48.1, clock
+          slew 53.5 ps), hold, routing, drc, lvs, ir, power, equiv,
+          gatesim, rebuilt
+    OPEN  slack        setup -37.5 ps at SS, 194 of 45,662 endpoints,
+                       -2.15 ns; u_stream.u_framing.end_h[0] to
+                       u_stream.crc_data[176]
+    not run: mutants, rtl
+
+Setup at TT and FF +89.6 and +135.4 ps; hold +16.0 / +16.9 / +12.0 ps at SS
+/ TT / FF, in both modes; pulse width +405.8 ps at SS; port register skew
+43.6 / 36.1 / 32.9 ps at SS / TT / FF (``reg_clk`` 26.5 ps against 96.2);
+IR drop 1.50% on VDD and 1.52% on VSS; power 104.56 mW; throughput 247.3
+Gb/s; 1,227,680 um of wire; about 48 min for the run.
+
+The worst path at SS now runs from the framing's ``end_h[0]`` through
+ten logic cells and three placement buffers of 30 to 43 loads each to an
+OAI22x1 and a BUFx3 (``place10577``), which drives 28.8 fF of wire to its
+one load, the register ``crc_data[176]`` (155.4 ps of slew at its D pin): the ECO-side end of the framing-to-CRC group that read -20 to -26 ps
+before routing in every attempt. Against eco1-r12g (-38.1 ps over 262
+endpoints, -2.84 ns) the setup miss is 0.6 ps less deep and reaches 68
+fewer endpoints, with a quarter less in all (-2.15 ns), and no pin is over
+the slew limit. This is now the ECO of record: ``make eco`` at this commit
+makes it, its views are in ``views/eco``, and ``runs/signoff.csv`` holds its
+figures.
+
+The rounds lose 10 to 15 ps between repair and sign-off: round 1 went from
+-21.4 ps before routing to -28.2 ps once routed, round 2 from -25.2 ps to
+-37.5 ps. Repair sees the nets it changed through placement estimates, and
+the routed wire of this path's last net is longer than that estimate.
+
+A third round on eco2-r12i's route was tried and stopped before routing
+(eco3-t1, ``ECO_ROUND=3`` by hand, not in the flow): its start read -37.5 ps
+over 194 endpoints (-2.15 ns), as sign-off does, and its repair ended at
+-23.3 ps over 52 (-0.40 ns), with 681 touches on 581 instances over the three
+rounds (0.51%). With the 10 to 15 ps that each route has given back, a
+third round would end near -30 ps: the rounds converge toward the floor of
+about -21 to -25 ps before routing that the framing header gate's clone
+enables and the framing-to-CRC paths set, and do not reach 0.

@@ -17,16 +17,16 @@ tpe,wire_length_um,1.22718e+06
 tpe_eco,bench_hit_latency_cycles,12
 tpe_eco,bench_segment_cycles,2
 tpe_eco,bench_throughput_gbps,247.3
-tpe_eco,cell_area_um2,19134.5
+tpe_eco,cell_area_um2,19139.1
 tpe_eco,core_area_um2,63171.6
 tpe_eco,die_area_um2,65406.7
-tpe_eco,eco_touched_cells,492
+tpe_eco,eco_touched_cells,597
 tpe_eco,excepted_endpoints,0
 tpe_eco,exceptions,2
-tpe_eco,hold_slack_ns,0.011662
+tpe_eco,hold_slack_ns,0.011974
 tpe_eco,period_ns,0.962
-tpe_eco,power_mw,104.555
-tpe_eco,setup_slack_ns,-0.038107
+tpe_eco,power_mw,104.558
+tpe_eco,setup_slack_ns,-0.037474
 tpe_eco,synth_cells,115448
 tpe_eco,timed_endpoints,92540
-tpe_eco,wire_length_um,1.22746e+06
+tpe_eco,wire_length_um,1.22768e+06

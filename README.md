@@ -48,24 +48,21 @@ puts repeaters on the nets whose extracted slew passes 95% of the limit.
 Both route incrementally. r12c's -20.8 ps over 7 endpoints and 23 slew pins
 are gone.
 
-The clock-raise ECO ran one round on r12g's final database, routed
-incrementally, with views and sign-off (`runs/eco.rst`, "Round 1 on r12g
-(eco1-r12g)"): sig-eco-r12g passes 26 checks, among them `frozen`, the
-touched-cell goal (492 against 5,314), port register skew (43.4 ps against
-48.1), electrical (no pin over), hold, routing, DRC and LVS; it misses setup
-by 38.1 ps at SS over 262 endpoints (-2.84 ns), now on the context response
-paths into the miss slots' registers (`rsp_select` to a slot's `rest2`),
-where eco1-r12c missed by 37.3 ps over 493 endpoints on the base's context
-request path. A fifth attempt (`runs/eco.rst`, "Detoured branches on r12g
-(eco1-r12h)") adds a step to the ECO rounds, at commit 373810d, that feeds
-buffer branches reached by a detour from a new buffer beside their gate: it
-mended the slot enable behind eco1-r12g's worst paths, but one of its moves
-took a register's first buffer 63 um away, and the whole ECO sign-off run on
-that round (sig-eco-r12h) read -64.7 ps over 254 endpoints and 3 slew pins
-(SIGNOFF FAIL); its second round read -24.4 ps before routing. The ECO of
-record therefore stays eco1-r12g, made with the ECO scripts of commit
-52eb11d; `make eco` at this commit runs the rounds with the step. Release 1.1 (`doc/release.rst`, commit fd7cc2b, tag `v1.1`)
-carries both revisions: **neither revision is signed off**; release 1.0
+The clock-raise ECO runs two rounds on r12g's final database, each routed
+incrementally, with views and sign-off (`runs/eco.rst`, "First buffer kept
+beside its gate (eco1-r12i, eco2-r12i)"). Ahead of repair, each round feeds
+buffer branches that failing paths reach by a detour from a new buffer
+beside their gate, keeping a chain's first buffer beside its gate. Sign-off
+on the second round (sig-eco-r12i, every check but the mutant check and the
+RTL comparison) passes 27 checks, among them `frozen`, the touched-cell goal
+(597 against 5,314), port register skew (43.6 ps against 48.1), electrical
+(no pin over), hold, routing, DRC and LVS; it misses setup by 37.5 ps at SS
+over 194 endpoints (-2.15 ns), on the framing-to-CRC paths. Each round
+repairs to -21 to -25 ps before routing and its route gives 10 to 15 ps
+back; a third round, tried and stopped before routing (eco3-t1), reached
+-23.3 ps. The earlier ECO of record, eco1-r12g (one round, scripts of
+commit 52eb11d), missed by 38.1 ps over 262 endpoints (-2.84 ns). Release 1.1 (`doc/release.rst`, commit fd7cc2b, tag `v1.1`)
+carries both revisions, the ECO as eco1-r12g: **neither revision is signed off**; release 1.0
 (commit 63b6cc5, tag `v1.0`) carried the r12c base and its ECO.
 
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
@@ -101,30 +98,41 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 | Equivalence | final netlist equals synthesis | pass | sig-r12g |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 15 of 20, of whose 7 survivors over all modules 4 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open | mut-8, prf-4 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
-| Clock-raise ECO | 0.962 ns, at most 4% of instances | round 1 on r12g, routed, views and sign-off: setup -38.1 ps at SS over 262 endpoints (-2.84 ns), met at TT (+90.1 ps) and FF (+136.4 ps), hold met (+11.7 ps at FF), port skew 43.4 ps against 48.1, no slew pin over, 492 touches (419 instances, goal 5,314), frozen, DRC and LVS pass; round 2 not run (round 1 stopped with no further repair); eco1-r12c: -37.3 ps over 493 | eco1-r12g, sig-eco-r12g, sig-eco-r12c |
+| Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
-Open: the ECO's setup (-38.1 ps at SS and 962 ps over 262 endpoints on eco1-r12g, on the context response paths into the miss slots; the framing header gate's clone enables, about 25 levels of logic, stay near -21 to -26 ps in every attempt, which no ECO move reaches); the detour step's move of a chain's first buffer away from a weak driver (eco1-r12h); the router's memory without swap
-(48,774,936 kB maximum resident in r12g's incremental route on the 47 GiB
-machine); the sign-off mutant build, which on an idle machine at one job grew
-past 48.6 GB resident and 35 GB of swap in 33 min and was stopped (mut-r10c),
-and in the whole run sig-r12g-whole was stopped by the out-of-memory killer
-after 2,053 s; and the route and sign-off of the ECO's second round on eco1-r12h (eco2-r12h, -24.4 ps before routing; its first route attempt stopped with DRT-1231). Two items are faults of the `signoff` command and stay open as
-'tool:' rows with an own check in their place: its mutant check cannot build
-this design, so `scripts/mutants` stands in and CI runs it; and its RTL
-comparison leaves registers that synthesis merged, recoded or held constant
-without a partner (`runs/rtl_comparison.rst`; tried again on r9, r10c, r12c
-and r12g with the same result), so `make rtl-compare` proves the RTL against
+Open: the ECO's setup (-37.5 ps at SS and 962 ps over 194 endpoints on
+eco2-r12i, on the framing-to-CRC paths; the framing header gate's clone
+enables, about 25 levels of logic, stay near -21 to -26 ps before routing in
+every attempt, which no ECO move reaches); the router's memory without swap
+(46.5 to 48.8 GB maximum resident in every route and incremental route,
+against 49,490,100 kB of memory, with a swap file on the machine; r12g's
+incremental route 48,774,936 kB); the sign-off mutant build, which on an
+idle machine at one job grew past 48.6 GB resident and 35 GB of swap in 33
+min and was stopped (mut-r10c), and in the whole run sig-r12g-whole was
+stopped by the out-of-memory killer after 2,053 s. Two items are faults of
+the `signoff` command and stay open as 'tool:' rows with an own check in
+their place: its mutant check cannot build this design, so `scripts/mutants`
+stands in and CI runs it; and its RTL comparison leaves registers that
+synthesis merged, recoded or held constant without a partner
+(`runs/rtl_comparison.rst`; tried again on r9, r10c, r12c and r12g with the
+same result, and on r12g with those registers listed under `[[retimed]]`,
+sig-retimed1, with no change), so `make rtl-compare` proves the RTL against
 the synthesized netlist, which `equiv` carries to the final one. The block
 is one level, so flat timing is the sign-off timing itself.
-`runs/signoff.csv` holds the figures of sig-r12g and sig-eco-r12g (`--record`).
-`make ci` last passed in 1,804 s (30 min) against its 20-minute aim. A whole
-`make signoff` from a clean checkout, which would repeat sig-r12g-whole after
-the whole flow, has not been run: it takes the whole
-flow, the closing stage's five rounds with three incremental routes after
-the first two full ones, the ECO round and both sign-off runs, an estimated eleven to twelve
-hours on this machine from the stage times in the run record; rounds four
-and five of r12g ran from r12c's third
-round with the same scripts, not from a clean checkout.
+`runs/signoff.csv` holds the figures of sig-r12g and sig-eco-r12i (`--record`).
+`make ci` last passed in 2,290 s (38 min) against its 20-minute aim.
+
+**Clean checkout.** A whole `make signoff` from a clean clone (commit
+0612272, whose base flow is this commit's, in an empty build folder) was
+begun, and ran synthesis, floorplan, power grid, placement, tree and global
+route: `synth.v`, `floorplan.odb`, `pdn.odb`, `placed.odb`, `cts.odb` and
+`grt.odb` are byte for byte r12g's (MD5), with the same stage stamps. It was
+stopped at the detailed route, so the rest of the flow (route, the closing
+stage's five rounds, finish and views, the ECO's two rounds and both
+sign-off runs, about ten more hours from the stage times in the run record)
+has not yet run from a clean checkout, and sig-r12g-whole and sig-eco-r12i
+are not yet repeated by it. `make` takes it up from the last stage that
+ended, since each stage's stamp holds a hash of its inputs.
 
 ## Tools
 
