@@ -35,7 +35,12 @@ PLACE := $(STAMPS)/place.$(call chain,$(PDN),flow/place.tcl $(FLOW_COMMON) $(SDC
 CTS := $(STAMPS)/cts.$(call chain,$(PLACE),flow/cts.tcl $(FLOW_COMMON) $(SDC))
 GRT := $(STAMPS)/grt.$(call chain,$(CTS),flow/grt.tcl $(FLOW_COMMON) $(SDC))
 ROUTE := $(STAMPS)/route.$(call chain,$(GRT),flow/drt.tcl $(FLOW_COMMON) $(SDC))
-CLOSE := $(STAMPS)/close.$(call chain,$(ROUTE),flow/eco_extract.tcl flow/close.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC))
+CLOSE_FLOW := flow/eco_extract.tcl flow/close.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC)
+CLOSE1 := $(STAMPS)/close1.$(call chain,$(ROUTE),$(CLOSE_FLOW))
+CLOSE2 := $(STAMPS)/close2.$(call chain,$(CLOSE1),$(CLOSE_FLOW))
+CLOSE3 := $(STAMPS)/close3.$(call chain,$(CLOSE2),$(CLOSE_FLOW))
+CLOSE4 := $(STAMPS)/close4.$(call chain,$(CLOSE3),$(CLOSE_FLOW))
+CLOSE := $(STAMPS)/close.$(call chain,$(ROUTE),$(CLOSE_FLOW))
 FINISH := $(STAMPS)/finish.$(call chain,$(CLOSE),flow/finish.tcl flow/stream.py $(FLOW_COMMON) $(SDC))
 VIEWS := $(STAMPS)/views.$(call chain,$(FINISH),flow/views.tcl $(FLOW_COMMON) $(SDC))
 ECO_FLOW := flow/eco_extract.tcl flow/eco_round.tcl flow/eco_steps.tcl flow/eco.tcl $(FLOW_COMMON) $(ECO_SDC)
@@ -73,6 +78,10 @@ STAGE_THREADS_place := 6
 STAGE_THREADS_cts := 6
 STAGE_THREADS_route := 12
 STAGE_THREADS_close := 12
+STAGE_THREADS_close1 := 12
+STAGE_THREADS_close2 := 12
+STAGE_THREADS_close3 := 12
+STAGE_THREADS_close4 := 12
 stage_threads = $(or $(FLOW_THREADS),$(STAGE_THREADS_$(1)),8)
 
 # run_stage NAME COMMAND: the stage's log, and on success its new stamp
@@ -138,17 +147,30 @@ $(ROUTE): $(GRT)
 # a fourth (slew splits, buffer chains, port-side copies of gates) and a
 # fifth (repeaters on nets over the slew limit), each routed incrementally
 # and followed by Vt swaps on its extraction
-$(CLOSE): $(ROUTE)
+# Each of the first four rounds is a stage of its own, so that a stopped
+# build takes up again at the round it stopped in; the last round's stamp
+# keeps the name that the whole closing stage had, and the round stamps are
+# kept (.SECONDARY) but not asked for where that stamp is current
+.SECONDARY: $(CLOSE1) $(CLOSE2) $(CLOSE3) $(CLOSE4)
+$(CLOSE1): $(ROUTE)
 	@test -x /usr/bin/time || { echo "close: /usr/bin/time is missing (Debian package time)"; exit 1; }
-	$(call run_stage,close,{ ECO_ROUND=close $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/close.tcl && \
-	  ECO_ROUND=close $(ROUTE_ENV) /usr/bin/time -v -o $(LOGS)/close_route.time $(OPENROAD) flow/eco.tcl && \
-	  ECO_ROUND=trim $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim $(OPENROAD) flow/close.tcl && \
-	  ECO_ROUND=close2 $(ROUTE_ENV) /usr/bin/time -v -o $(LOGS)/close2_route.time $(OPENROAD) flow/eco.tcl && \
-	  ECO_ROUND=trim2 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim2 $(OPENROAD) flow/close.tcl && \
-	  $(call retried_round,close3,$(LOGS)/close3_route.time) && \
-	  ECO_ROUND=trim3 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim3 $(OPENROAD) flow/close.tcl && \
-	  $(call retried_round,close4,$(LOGS)/close4_route.time) && \
-	  ECO_ROUND=trim4 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim4 $(OPENROAD) flow/close.tcl && \
+	$(call run_stage,close1,{ ECO_ROUND=close $(OPENROAD) flow/eco_extract.tcl && $(OPENROAD) flow/close.tcl && \
+	  ECO_ROUND=close $(ROUTE_ENV) /usr/bin/time -v -o $(LOGS)/close_route.time $(OPENROAD) flow/eco.tcl; })
+
+$(CLOSE2): $(CLOSE1)
+	$(call run_stage,close2,{ ECO_ROUND=trim $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim $(OPENROAD) flow/close.tcl && \
+	  ECO_ROUND=close2 $(ROUTE_ENV) /usr/bin/time -v -o $(LOGS)/close2_route.time $(OPENROAD) flow/eco.tcl; })
+
+$(CLOSE3): $(CLOSE2)
+	$(call run_stage,close3,{ ECO_ROUND=trim2 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim2 $(OPENROAD) flow/close.tcl && \
+	  $(call retried_round,close3,$(LOGS)/close3_route.time); })
+
+$(CLOSE4): $(CLOSE3)
+	$(call run_stage,close4,{ ECO_ROUND=trim3 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim3 $(OPENROAD) flow/close.tcl && \
+	  $(call retried_round,close4,$(LOGS)/close4_route.time); })
+
+$(CLOSE): $(CLOSE4)
+	$(call run_stage,close,{ ECO_ROUND=trim4 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim4 $(OPENROAD) flow/close.tcl && \
 	  $(call retried_round,close5,$(LOGS)/close5_route.time) && \
 	  ECO_ROUND=trim5 $(OPENROAD) flow/eco_extract.tcl && CLOSE_PASS=trim5 $(OPENROAD) flow/close.tcl; })
 
