@@ -2,6 +2,7 @@
 # from the global router's guides: the base's closing round at 1000 ps after
 # its Vt swaps, or a clock-raise ECO round at 962 ps, which also fills
 source flow/common.tcl
+source flow/router.tcl
 set round $::env(ECO_ROUND)
 # The closing stage has three rounds: "close" on the Vt-swapped route,
 # "close2" on the route that the first wrote, after its own Vt swaps, with
@@ -1686,8 +1687,8 @@ if {$destroyed != 0} {
     report_lines [list "all_wires_destroyed [clear_all_wires]"]
   }
   set route_log $build_dir/logs/${round_name}_route_attempt.log
-  if {[catch {tee -file $route_log [list detailed_route -droute_end_iter $drt_iterations \
-    -output_drc $build_dir/reports/${round_name}_route_drc.rpt -verbose 1]} message]} {
+  if {[catch {with_router_gcells {tee -file $route_log [list detailed_route -droute_end_iter $drt_iterations \
+    -output_drc $build_dir/reports/${round_name}_route_drc.rpt -verbose 1]}} message]} {
     set pin ""
     if {$incremental && [string match *DRT-1231* $message]} {
       set channel [open $route_log]
