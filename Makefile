@@ -121,18 +121,14 @@ $(CTS): $(PLACE)
 $(GRT): $(CTS)
 	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
 
-# The detailed router keeps every worker of a batch, a quarter of the die,
-# until the batch ends, and with glibc's allocator the freed batches stay
-# resident (42 to 47 GB on r5 and r9). jemalloc hands them back (about 40 GB
-# on r7 and r8), but on r9's database the router crashed under it while
-# loading access points (signal 11 in io::Parser::setAccessPoints), in three
-# of four attempts, zeroed allocations included, and never under glibc. The
-# route and closing stages therefore run on glibc and log their peak. Four
-# glibc arenas in place of one a thread (MALLOC_ARENA_MAX=4, r10b) left the
-# peak where it was (46.4 GB at the first iteration) and made pin access four
-# times and the first passes twice as slow, with a quarter of the time in the
-# kernel, so the stages keep glibc's default. ROUTE_ENV passes a setting for
-# a trial.
+# The detailed router keeps every worker of a quarter of the die until that
+# quarter is done, and each worker's box is widened by 2 um on every side;
+# flow/router.tcl gives it gcells of 1,140 nm in place of the global
+# router's 570 nm, which took the route's peak from about 48.9 GB to
+# 30.0 GB resident (r13). The route and closing stages run on glibc's
+# allocator (jemalloc crashed the router on r9's database while it loaded
+# access points) and log their peak with /usr/bin/time. ROUTE_ENV passes a
+# setting for a trial.
 ROUTE_ENV ?=
 $(ROUTE): $(GRT)
 	@test -x /usr/bin/time || { echo "route: /usr/bin/time is missing (Debian package time)"; exit 1; }

@@ -649,6 +649,38 @@ area without macros.
      - 0
      - not routed
      - 581 instances touched over three rounds (681 touches), SLVT 7.3%
+   * - memtest
+     - r10b's; r12g's global route, glibc's mmap threshold fixed (a trial)
+     - detailed route (12 threads), stopped 20 min into the first pass
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 17,693 violations at 60% of the first pass, as r10b's route
+     - router's own figure 29,826 to 36,800 MB from 30% to 60% of the pass
+   * - gc2
+     - same; the detailed router on 1,140 nm gcells (a trial)
+     - detailed route, first two passes (12 threads), stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 52,077 and 7,714 violations after passes 0 and 1 (r10b: 42,107 and
+       6,482)
+     - router's peak 26,521 and 28,831 MB after passes 0 and 1 (r10b:
+       44,452 and 47,749)
+   * - r13
+     - same; ``make signoff`` in a clean clone of commit 84d52ac, empty
+       build folder
+     - synthesis to global route byte for byte r12g's; detailed route on
+       1,140 nm gcells at 64 iterations (1 h 39 min 38 s, 12 threads)
+     - -42.2 (extracted, ahead of the closing stage)
+     - -2.06
+     - -5.3
+     - 0
+     - 0 router violations after nine passes; 29,973,816 kB maximum
+       resident
+     - 1,220,811 um of wire; closing stage running
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -662,7 +694,7 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g and the whole run sig-r12g-whole; the ECO runs are in ``eco.rst``). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 

@@ -65,6 +65,17 @@ commit 52eb11d), missed by 38.1 ps over 262 endpoints (-2.84 ns). Release 1.1 (`
 carries both revisions, the ECO as eco1-r12g: **neither revision is signed off**; release 1.0
 (commit 63b6cc5, tag `v1.0`) carried the r12c base and its ECO.
 
+**Flow after r12g.** Since commit 84d52ac the detailed router runs on gcells
+of 1,140 nm in place of the global router's 570 nm (`flow/router.tcl`;
+`runs/closure.rst`, "The detailed router's gcell grid (gc2, r13)"): its
+workers widen each box by 2 um, which on 570 nm gcells gave each worker
+four times the area that it routes, and the route's peak fell from about
+48.9 GB to 29,973,816 kB resident (r13). The stages from the route on are
+therefore new, and r12g and r12i, routed on 570 nm gcells by the flow of
+commit 42db285, stay the layouts of record until r13 (`make signoff` in a
+clean clone of this flow, from an empty build folder) has run its closing
+rounds, ECO and sign-off.
+
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
 109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
 at 48% starting utilization gives a core of 307.85 x 205.20 um (1.50:1) and a
@@ -83,7 +94,7 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 | Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.5 / 36.1 / 32.9 ps at SS / TT / FF, pass | sig-r12g |
 | Slew | within Liberty's 320 ps | no pin over at any corner (worst 293.4 ps at SS); r12c: 23 pins, worst 476.3 ps | sig-r12g, sig-r12c |
 | Routing | no violation, no open or short | 0 router violations after the fifth closing round's incremental route; no open or short, DRC and LVS pass | r12g, sig-r12g |
-| Router memory | fits the 47 GiB build machine | 48,774,936 kB maximum resident in r12g's incremental route (12 threads, swap in use), 48,883,424 kB in r12f's, 48,954,044 kB in r12e's, 48,949,396 kB in r12c's, 48,646,996 and 48,775,232 kB in r12's full routes; 40,372 MB on jemalloc (r8), which crashed on r9 | r12g, r12f, r12e, r12c, r12, r8 |
+| Router memory | fits the 47 GiB build machine | 29,973,816 kB maximum resident in r13's route to no violation (12 threads, gcells of 1,140 nm, 1 h 40 min), about 19 GB free beside it; with 570 nm gcells 48,774,936 kB in r12g's incremental route (swap in use), 48,646,996 and 48,775,232 kB in r12's full routes | r13, r12g, r12 |
 | IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r12g |
 | Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | sig-r12g bench |
 | Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | sig-r12g bench |
@@ -103,10 +114,11 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 Open: the ECO's setup (-37.5 ps at SS and 962 ps over 194 endpoints on
 eco2-r12i, on the framing-to-CRC paths; the framing header gate's clone
 enables, about 25 levels of logic, stay near -21 to -26 ps before routing in
-every attempt, which no ECO move reaches); the router's memory without swap
-(46.5 to 48.8 GB maximum resident in every route and incremental route,
-against 49,490,100 kB of memory, with a swap file on the machine; r12g's
-incremental route 48,774,936 kB); the sign-off mutant build, which on an
+every attempt, which no ECO move reaches); the router's memory in the
+closing and ECO rounds' routes on 1,140 nm gcells, not yet measured (r13's
+route: 29,973,816 kB against 49,490,100 kB of memory; with 570 nm gcells
+every route held 46.5 to 48.8 GB and needed the machine's swap file); the
+rest of r13's `make signoff` from a clean checkout; the sign-off mutant build, which on an
 idle machine at one job grew past 48.6 GB resident and 35 GB of swap in 33
 min and was stopped (mut-r10c), and in the whole run sig-r12g-whole was
 stopped by the out-of-memory killer after 2,053 s. Two items are faults of
@@ -122,17 +134,16 @@ is one level, so flat timing is the sign-off timing itself.
 `runs/signoff.csv` holds the figures of sig-r12g and sig-eco-r12i (`--record`).
 `make ci` last passed in 2,290 s (38 min) against its 20-minute aim.
 
-**Clean checkout.** A whole `make signoff` from a clean clone (commit
-0612272, whose base flow is this commit's, in an empty build folder) was
-begun, and ran synthesis, floorplan, power grid, placement, tree and global
-route: `synth.v`, `floorplan.odb`, `pdn.odb`, `placed.odb`, `cts.odb` and
-`grt.odb` are byte for byte r12g's (MD5), with the same stage stamps. It was
-stopped at the detailed route, so the rest of the flow (route, the closing
-stage's five rounds, finish and views, the ECO's two rounds and both
-sign-off runs, about ten more hours from the stage times in the run record)
-has not yet run from a clean checkout, and sig-r12g-whole and sig-eco-r12i
-are not yet repeated by it. `make` takes it up from the last stage that
-ended, since each stage's stamp holds a hash of its inputs.
+**Clean checkout.** r13 is `make signoff` in a clean clone of the flow of
+commit 84d52ac, in an empty build folder. Its synthesis, floorplan, power
+grid, placement, tree and global route came out byte for byte r12g's (MD5,
+under the same stamps; those stages ran in a clone of 0612272, whose flow
+for them is unchanged). Its route, on 1,140 nm gcells, ended with no
+violation after nine passes (1 h 40 min, 29,973,816 kB). The closing
+stage's five rounds, finish, views, the ECO's two rounds and both sign-off
+runs are still to run, so no whole sign-off run is yet repeated from a clean
+checkout. `make` takes the build up from the last stage or closing round
+that ended, since each leaves a stamp that holds a hash of its inputs.
 
 ## Tools
 
@@ -142,20 +153,17 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). The
 protocol models need Rumur (Debian package `rumur`), and the proofs of the
 mutation test's survivors need SymbiYosys with Yices and Z3.
 
-The detailed router keeps every worker of a batch, a quarter of the die,
-until the batch ends, and with glibc's allocator the freed batches stay
-resident. jemalloc hands them back (40,372 MB in r8), but on r9's database
-the router crashed under it while loading access points, so the route and
-closing stages run on glibc and log their peak with `/usr/bin/time` (Debian
-package `time`). The route of r9 to zero violations peaked at 48,131,552 kB
-(45.9 GiB) on the 47 GiB machine, with 1.1 GB in a swap file that the
-machine had, r10b's at 48,894,988 kB (46.6 GiB) under four glibc arenas,
-which also doubled its time, and the closing stage's route of r10c at
-48,885,912 kB, so a route has almost no room beside it and
-needs swap to be safe. The stage fails if `time` is missing. The repair
-rounds of the closing stage and the ECO route the whole design again from
-the global router's guides, so each holds as much as a full route and must
-run alone.
+The detailed router keeps every worker of a quarter of the die until that
+quarter ends, and widens each worker's box by 2 um on every side. On the
+global router's 570 nm gcells that made each worker four times the area
+that it routes, and every route peaked at 46.5 to 48.9 GB on the 47 GiB
+machine, with the machine's swap file in use. `flow/router.tcl` gives the
+detailed router gcells of 1,140 nm for each route, and r13's route peaked at
+29,973,816 kB (28.6 GiB). The route and closing stages run on glibc's
+allocator (jemalloc crashed the router on r9's database) and log their peak
+with `/usr/bin/time` (Debian package `time`); the stage fails if `time` is
+missing. The closing and ECO rounds route the whole design again, so each
+holds about as much as a full route.
 
 ## Use
 
