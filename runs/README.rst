@@ -680,7 +680,17 @@ area without macros.
      - 0
      - 0 router violations after nine passes; 29,973,816 kB maximum
        resident
-     - 1,220,811 um of wire; closing stage running
+     - 1,220,811 um of wire
+   * - r13
+     - same; closing stage's first round (``make signoff`` goes on)
+     - Vt swaps, re-tap, detour clones, gate delays and repair (0.0 before
+       routing), every wire routed again (1 h 18 min 44 s); 5,349 s in all
+     - -50.4 (extracted, ahead of the second round)
+     - -1.14
+     - -3.7
+     - 0
+     - 0 router violations after six passes; 32,007,400 kB maximum resident
+     - 271 touches in the round; SLVT 6.7%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
