@@ -691,6 +691,16 @@ area without macros.
      - 0
      - 0 router violations after six passes; 32,007,400 kB maximum resident
      - 271 touches in the round; SLVT 6.7%
+   * - r13
+     - same; closing stage's second round
+     - 336 Vt swaps, repair (0.0 before routing), every wire routed again
+       (1 h 6 min 57 s); 4,431 s in all; the build stopped after it
+     - -125.8 (extracted, ahead of the third round)
+     - -15.16
+     - 0.0
+     - 0
+     - 0 router violations after eight passes; 33,499,468 kB maximum resident
+     - 188 touches in the round; SLVT 6.9%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

@@ -116,8 +116,8 @@ eco2-r12i, on the framing-to-CRC paths; the framing header gate's clone
 enables, about 25 levels of logic, stay near -21 to -26 ps before routing in
 every attempt, which no ECO move reaches); the router's memory in the
 incremental routes of the closing and ECO rounds on 1,140 nm gcells, not yet
-measured (r13's route 29,973,816 kB and its first closing round's full route
-32,007,400 kB, against 49,490,100 kB of memory; with 570 nm gcells every
+measured (r13's route 29,973,816 kB and its first two closing rounds' full
+routes 32,007,400 and 33,499,468 kB, against 49,490,100 kB of memory; with 570 nm gcells every
 route held 46.5 to 48.8 GB and needed the machine's swap file); the
 rest of r13's `make signoff` from a clean checkout; the sign-off mutant build, which on an
 idle machine at one job grew past 48.6 GB resident and 35 GB of swap in 33
@@ -141,8 +141,10 @@ grid, placement, tree and global route came out byte for byte r12g's (MD5,
 under the same stamps; those stages ran in a clone of 0612272, whose flow
 for them is unchanged). Its route, on 1,140 nm gcells, ended with no
 violation after nine passes (1 h 40 min, 29,973,816 kB), and the closing
-stage's first round in 5,349 s (its full route 1 h 19 min, 32,007,400 kB).
-Its other four rounds, finish, views, the ECO's two rounds and both sign-off
+stage's first two rounds in 5,349 and 4,431 s (their full routes 1 h 19 min
+and 1 h 7 min, 32,007,400 and 33,499,468 kB; -125.8 ps at SS over 157
+endpoints once extracted after the second, against r12g's -52.4 ps over 179).
+Its other three rounds, finish, views, the ECO's two rounds and both sign-off
 runs are still to run, so no whole sign-off run is yet repeated from a clean
 checkout. `make` takes the build up from the last stage or closing round
 that ended, since each leaves a stamp that holds a hash of its inputs.
