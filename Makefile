@@ -293,14 +293,11 @@ ci-function:
 mutants-standin:
 	python3 scripts/mutants/mutants.py --work build/mutants
 
-# A stand-in result under its bars passes here only while signoff/pending
-# lists it; a build or run failure always fails
+# A stand-in result under its bars passes only at or above the figures of
+# its row in signoff/pending, and never under the control-logic bar
 mutants-standin-open:
-	@python3 scripts/mutants/mutants.py --work build/mutants | tee build/mutants.log; status=$${PIPESTATUS[0]}; \
-	  if [ $$status -ne 0 ]; then \
-	    tail -1 build/mutants.log | grep -q '^FAIL mutants_standin: caught ' && grep -q '^mutants_standin ' signoff/pending \
-	      && echo "OPEN mutants_standin: listed in signoff/pending" || exit 1; \
-	  fi
+	@mkdir -p build; python3 scripts/mutants/mutants.py --work build/mutants | tee build/mutants.log; \
+	  python3 scripts/mutants/gate.py build/mutants.log
 
 # Figures for the plan review's findings 9 to 12 at each stage
 REVIEW_STAGES := placed:0 cts:1 grt:1
