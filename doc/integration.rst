@@ -87,10 +87,22 @@ Reserved M7 bands
 
 One third of the M7 tracks is left to the NIC for buses that cross the block.
 They form six vertical bands, each one eighteenth of the block's width, centred
-at (i + 1/2) / 6 of the width from the west edge for i = 0 to 5. With the
-plan's estimate of a 276 um width, the bands are 15.3 um wide and centred at
-23, 69, 115, 161, 207 and 253 um. The delivered LEF gives the exact edges. The
-block has no wire, strap or via on M7 inside a band, and nothing above M7.
+at (i + 1/2) / 6 of the width from the west edge for i = 0 to 5. The outline is
+312.174 um wide, so each band is 17.343 um wide, and the bands lie as follows,
+from the west edge:
+
+==== ========== ========== ===========
+Band West (um)  East (um)  Centre (um)
+==== ========== ========== ===========
+0    17.343     34.686     26.0
+1    69.372     86.715     78.0
+2    121.401    138.744    130.1
+3    173.430    190.773    182.1
+4    225.459    242.802    234.1
+5    277.488    294.831    286.2
+==== ========== ========== ===========
+
+The block has no wire, strap or via on M7 inside a band, and nothing above M7.
 
 In the abstract, M1 to M6 are obstructed over the whole block apart from the
 pins. On M7 the obstruction covers only the block's own wires between the

@@ -28,7 +28,9 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock ``core_clk``, 1.00 GHz. Every port except ``axil_*`` and ``err_irq`` is on it.
+     - Core clock ``core_clk``, 1.00 GHz. Every port except ``axil_*``, ``err_irq``,
+       ``reg_rst_n``, ``scan_in[15]`` and ``scan_out[15]`` is on it, and those are
+       on ``reg_clk``.
    * - ``reg_clk``
      - in
      - Register clock ``reg_clk``, 500 MHz. It comes from the same source as ``clk``
@@ -44,7 +46,8 @@ Clocks and resets
      - Scan shift enable. Must be 0 in functional operation.
    * - ``scan_in[15:0]``
      - in
-     - Scan chain inputs.
+     - Scan chain inputs. Chain 15 holds the ``reg_clk`` flip-flops and the
+       other chains the ``clk`` flip-flops.
    * - ``scan_out[15:0]``
      - out
      - Scan chain outputs. They have no function outside scan shift.
@@ -330,7 +333,11 @@ read and write.
      - Meaning
    * - 31:0
      - ``next_marker``
-     - TCP sequence number of the next marker.
+     - TCP sequence number of the next marker. While ``fpdu_left`` is not 0 or
+       ``split`` is set, bits 25:9 hold bits 16:0 of the sequence number of the
+       FPDU's first byte, and only bits 31:26 and 8:0 are the marker's. With
+       markers off the field is not used, and bits 25:9 still change in the
+       same way.
    * - 47:32
      - ``fpdu_left``
      - Bytes of the current FPDU still to come, markers excluded. 0 at an FPDU
@@ -370,6 +377,11 @@ read and write.
 The host sets a connection up at an FPDU boundary with ``fpdu_left`` = 0,
 ``split`` = 0, ``in_tail`` = 0, ``host`` = 0 and ``enable`` = 1. The other fields
 of a row that the engine updates are given for reading back only.
+
+For example, a row written with ``next_marker`` = 0xa71c0025 and markers on reads
+back ``next_marker`` = 0xa7fd9425 after a 40-byte segment at sequence number
+0xa71bfeca that starts a 336-byte FPDU. Bits 25:9 hold 0x1feca, the low 17 bits
+of 0xa71bfeca, and the other bits are those of the next marker, 0xa71c0025.
 
 Performance
 -----------

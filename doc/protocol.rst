@@ -104,15 +104,20 @@ counters.
 
 The region read is issued at most once every 2 cycles, and replays and new
 lookups share these issue cycles. A waiting replay takes the issue, except that
-after a replay a waiting new lookup goes first. The queue holds every new
-lookup between the region read (cycle 5) and the slot decision (end of cycle
-8), which is 2 at one issue per 2 cycles, plus one waiting entry, so its depth
-is 3.
+after a replay a waiting new lookup goes first. A new lookup keeps its entry
+from its acceptance in cycle 4 to its slot decision at the end of cycle 9, or
+at the end of cycle 10 for a page-crossing segment. At one new lookup every 2
+cycles, up to three entries are therefore taken when the next header arrives.
+The queue's ready is registered from its count and does not see a retire in
+the same cycle, so that header needs a fourth entry, and a fifth holds the
+header that waits while a replay takes the issue. The queue is 5 deep.
 
 New lookups are issued only when the output queue has room for the commands of
 every new lookup in flight, counted as 2 until the slot decision and as the
-real number after it. With no backpressure the issue rate needs 6 entries, so
-the output queue is 6 deep.
+real number after it. The count is updated a cycle late, so a lookup's 2
+entries are counted from cycle 5 to cycle 10. At one issue every 2 cycles the
+three lookups ahead of a new one then hold 6 entries, and the new one needs 2
+more, so the output queue is 8 deep.
 
 Order
 -----

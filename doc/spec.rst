@@ -447,12 +447,14 @@ Layers and power grid
 ---------------------
 
 Signals and supplies use M1 to M7. One third of the M7 tracks is reserved for
-NIC buses that cross the block. M7 runs vertically at a 64 nm pitch, and the
-plan's 276 um width holds 4,312 tracks, and 1,437 of them (92 um) are reserved.
-They form six bands of W / 18 (15.3 um, 240 tracks), centred at (i + 1/2) W / 6
-from the west edge for i = 0 to 5, where W is the block's width. The pattern is symmetric about the vertical centre line, and a
-mirrored instance keeps its bands in place. The bands carry no block wire or
-strap.
+NIC buses that cross the block. They form six bands of W / 18, centred at
+(i + 1/2) W / 6 from the west edge for i = 0 to 5, where W is the block's
+width. M7 runs vertically at a 64 nm pitch, and the fixed outline's width of
+312.174 um holds 4,878 tracks. Each band is then 17.343 um (271 tracks) wide,
+and the six hold 1,626 tracks. Their edges are listed in "Integration notes for
+the tagged-placement engine", section "Reserved M7 bands". The pattern is
+symmetric about the vertical centre line, and a mirrored instance keeps its
+bands in place. The bands carry no block wire or strap.
 
 The grid has M1 rails and M2 followpins along the rows, M5 and M6 straps over
 the whole core, macros included (the macros obstruct only M1 to M4 and have
