@@ -140,7 +140,10 @@ processing. It gets no placement command. A connection that is not enabled sends
 each TCP segment as one host segment. A connection that is handed to the host
 (see Errors) sends the rest of the segment in which it happened, from the first
 byte of the FPDU that could not be processed, and every later segment, as host
-segments, until its row is written again through the register window.
+segments, until its row is written again through the register window. When the
+FPDU began in an earlier segment, the host segment starts at byte 0 of the
+segment in which the error is found, under the FPDU's payload segment number,
+and the header bytes held from the earlier segment are not delivered.
 
 Placement commands (``plc_``)
 -----------------------------
@@ -292,9 +295,12 @@ Region entry
 ``e`` is half ``e[0]`` of line ``e >> 1``, and a line holds the host page
 address of entry ``2L`` in bits 63:0 and of entry ``2L+1`` in bits 127:64. The
 host address is that page address with its low ``page_shift`` bits replaced by
-the page offset. The segment crosses a page when page offset plus ``n`` is more
-than the page size. Its second command then starts at the next entry's page
-address, with ``plc_offset`` equal to the bytes in the first page.
+the page offset. The segment is inside the region when ``TO >= base`` and
+``TO + n <= base + length``, computed without wrap, so a segment of 0 bytes at
+``TO = base + length`` is inside. The segment crosses a page when page offset
+plus ``n`` is more than the page size. Its second command then starts at the
+next entry's page address with its low ``page_shift`` bits cleared, and its
+``plc_offset`` is the number of bytes in the first page.
 
 Wire format
 -----------
@@ -341,16 +347,19 @@ read and write.
    * - 47:32
      - ``fpdu_left``
      - Bytes of the current FPDU still to come, markers excluded. 0 at an FPDU
-       boundary.
+       boundary and while ``split`` is set.
    * - 79:48
      - ``crc``
-     - Running CRC32c state of the current FPDU.
+     - While ``fpdu_left`` is not 0, the running CRC32c register of the current
+       FPDU (initial value 0xFFFFFFFF, not inverted). 0 while ``split`` is set,
+       and not defined at an FPDU boundary.
    * - 95:80
      - ``pd``
      - Protection domain of the connection.
    * - 111:96
      - ``pay_seg``
-     - Payload segment number of the FPDU in progress.
+     - Payload segment number of the FPDU in progress. Not defined at an FPDU
+       boundary.
    * - 112
      - ``enable``
      - The connection is offloaded.
@@ -362,7 +371,8 @@ read and write.
      - The connection has been handed to the host.
    * - 116:115
      - ``pad``
-     - Pad bytes of the current FPDU.
+     - Pad bytes of the current FPDU. 0 at an FPDU boundary and while ``split``
+       is set.
    * - 117
      - ``split``
      - The FPDU's header is held in the split-header table.
@@ -376,7 +386,9 @@ read and write.
 
 The host sets a connection up at an FPDU boundary with ``fpdu_left`` = 0,
 ``split`` = 0, ``in_tail`` = 0, ``host`` = 0 and ``enable`` = 1. The other fields
-of a row that the engine updates are given for reading back only.
+of a row that the engine updates are given for reading back only. The row of a
+connection that is not enabled, or whose host bit is set, is not changed by its
+segments.
 
 For example, a row written with ``next_marker`` = 0xa71c0025 and markers on reads
 back ``next_marker`` = 0xa7fd9425 after a 40-byte segment at sequence number
@@ -400,7 +412,8 @@ Order
 
 Payload beats leave in the order in which their bytes arrived. Commands of one
 connection leave in DDP segment order, except that a later segment's commands may
-pass those of a segment that is parked on a miss. A command with the L bit
+pass those of a segment that is parked on a miss, or of a message end that waits
+behind one. A command with the L bit
 (message end), tagged or untagged, never passes an earlier command of its
 connection, so a message is complete at the DMA engine when its last segment's
 command arrives. Commands of different connections are in no fixed order.
@@ -423,9 +436,13 @@ Requests that meet on one resource resolve as follows.
        earlier segment's update, and a write is seen by the next segment of that
        connection.
    * - Invalidation and lookups
-     - Every segment of the STag that reaches its final command after the write
-       response is a discard with the invalid-STag error. A segment whose final
-       command left before the invalidation was accepted is not affected.
+     - A segment of the STag whose DDP header was accepted on ``rx_`` before the
+       ``INVAL`` write was accepted, and whose final command leaves after the
+       write response, is a discard with the invalid-STag error, unless it had
+       already been ended with another error (see Errors). One whose header is
+       accepted while the invalidation is in progress may be either. A segment
+       whose final command left before the invalidation was accepted is not
+       affected.
    * - Invalidation and fetches
      - A fill of that STag's entry, or of a page-list line, that was requested
        before the invalidation is not installed in the cache, and no new miss
@@ -466,7 +483,8 @@ Errors
      - Protection domain differs. Discard.
    * - 8
      - ``ACCESS``
-     - Opcode not allowed by the region's rights, or not defined. Discard.
+     - Opcode not allowed by the region's rights, or not defined for the
+       segment's type (T bit). Discard.
    * - 9
      - ``BOUNDS``
      - Segment not inside the region. Discard.
@@ -476,6 +494,10 @@ Errors
 
 Each error gives one event on ``err_*`` and one entry in the error log. Only the
 first applicable code, in the order of the table, is reported for a segment.
+A segment already ended with an error keeps its code when an invalidation of
+its STag comes later. The exception is a discard that still waits in a miss
+slot (that of a segment that was parked on a miss, or of a message end that
+waits behind one), which may be reported with ``STAG`` instead.
 
 .. list-table::
    :header-rows: 1
@@ -506,6 +528,7 @@ Register interface (``axil_``)
 The AXI4-Lite slave runs on ``reg_clk`` with 32-bit data and 12-bit addresses.
 Writes take ``axil_awaddr`` and ``axil_wdata`` together, and ``axil_wstrb`` is
 ignored. An access to an unlisted address returns ``OKAY`` with read data 0.
+Write-only registers and unused bits read 0.
 Ports: ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
 ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``,
 ``axil_bvalid``, ``axil_bready``, ``axil_bresp[1:0]``, ``axil_arvalid``,
@@ -545,7 +568,7 @@ Ports: ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
      - ``WIN_CMD``
      - WO
      - 1 reads the row into ``WIN_DATA``, 2 writes ``WIN_DATA`` to the row. The
-       write response follows the access.
+       write response follows the access. Other values are ignored.
    * - 0x030 to 0x03C
      - ``WIN_DATA0`` to ``WIN_DATA3``
      - RW
@@ -557,11 +580,12 @@ Ports: ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
    * - 0x044
      - ``IRQ_ENABLE``
      - RW
-     - Interrupt enable by code.
+     - Interrupt enable by code, in bits 10:1.
    * - 0x050
      - ``ERR_LOG0``
      - RO
      - Oldest logged error: bits 3:0 code, 25:16 connection, bit 31 entry valid.
+       An empty log reads 0 here and in ``ERR_LOG1``.
    * - 0x054
      - ``ERR_LOG1``
      - RO
@@ -619,8 +643,11 @@ Ports: ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
 Counters, ``IRQ_STATUS`` and the error log are kept in the core domain, and
 ``rst_n`` clears them. Counters are 32 bits and wrap. Writes to ``INVAL``,
 ``WIN_CMD``, ``IRQ_STATUS`` and ``ERR_POP`` are passed to the core as requests,
-one at a time, and their write response follows the core's acknowledge. A segment counts
-once for a hit or a miss in each cache, at its first lookup.
+one at a time, and their write response follows the core's acknowledge. A tagged
+segment that is not oversized counts once in the region counters, at its first
+lookup, and once in the page-list counters, at its first page-list lookup. Only a
+segment that passes the region checks and has not been ended by then reads the
+page-list cache.
 
 Resets
 ------
@@ -632,7 +659,9 @@ are low, and ``ctx_rsp_ready`` is low while ``rst_n`` is low and in the first cy
 after it rises. After ``rst_n``
 rises the core clears every connection row to 0, which takes 260 cycles, and then
 becomes ready. Cache contents are kept but all their valid bits are cleared.
-Context responses to requests made before the reset are dropped. The register
+Context responses to requests made before the reset are dropped. After ``rst_n``
+the receive stream starts again with a descriptor, and the rest of a segment cut
+by the reset must not be sent. The register
 domain sees the core as not ready, and ``axil_awready``, ``axil_wready`` and
 ``axil_arready`` stay low until it is ready. A register access in progress when
 ``rst_n`` falls completes when the core is ready again; an invalidation then
@@ -645,9 +674,11 @@ valid is low and ``err_irq`` is low. An invalidation or window access that the
 core has started is finished by the core. The register domain starts a new
 request only when the core shows neither acknowledge nor busy, so a request after
 the reset is never answered by the acknowledge of an earlier one. The core domain
-and its counters are not affected, except that the generation of the context
-request tags restarts at 0 when ``rst_n`` and ``reg_rst_n`` are low together
-(see "Context requests and responses" in "Miss, fill, fence and invalidation
-protocol").
+and its counters are not affected, except for the generation of the context
+request tags (see "Context requests and responses" in "Miss, fill, fence and
+invalidation protocol"). It restarts at 0 when both resets are low together for
+at least one ``reg_clk`` cycle. After a shorter overlap, or when one reset falls
+within a ``reg_clk`` cycle of the other's release, it restarts at 0 or steps by
+one.
 
 The two resets may be asserted in any order and may overlap.

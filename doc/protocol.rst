@@ -74,9 +74,11 @@ uses this copy for all its replays, so an eviction cannot change the entry under
 a parked segment. The slot then replays. The replay takes its region entry from
 the copy and reads the page-list cache; the one or two lines that miss are
 requested together, their fills are copied into the slot, and a further replay
-builds the commands from the copies. Region entries that are not registered
-(``valid`` = 0), that return with ``ctx_rsp_error`` or with a bad page size are
-never installed, so a later registration cannot be hidden by a cached invalid
+builds the commands from the copies. The first command of a crossing segment
+whose first line hits can leave before the second line is fetched. A region
+entry or page-list line that returns with ``ctx_rsp_error`` is never installed,
+and neither is a region entry that is not registered (``valid`` = 0) or has a
+bad page size, so a later registration cannot be hidden by a cached invalid
 entry.
 
 A miss on a key joins instead of fetching when another slot has an unmarked
@@ -149,8 +151,9 @@ The core handles it in one cycle in which the lookup stages do not advance:
    a discard carrying ``ERR_STAG``. Queued entries are rewritten in place, and a
    queued first command of a page-crossing segment is dropped, so the discard
    is its only command. Slots in ``WAIT``, ``REPLAY`` or ``CMD`` go to ``CMD``
-   with the discard, and a replay in the stages produces the discard when it
-   completes.
+   with the discard. A replay in the stages produces the discard when it
+   completes, and may still request its page-list lines in the cycle in which
+   it is ended.
 2. The region entry of that index is cleared, and the page-list lines of its
    range are cleared, or the whole page-list cache when the entry is not at
    hand.
@@ -159,9 +162,13 @@ The core handles it in one cycle in which the lookup stages do not advance:
    marked fetch takes no joiners and is never installed.
 4. ``inval_done`` is pulsed.
 
-A segment whose header was accepted before the invalidation and whose final
-command leaves after ``inval_done`` is a discard. Discards obey the order rules
-like any other final command.
+A segment of the STag whose DDP header was accepted on ``rx_`` before the
+``INVAL`` write was accepted, and whose final command leaves after the write
+response, is a discard with ``ERR_STAG``, unless it had already been ended with
+another error. One whose header is accepted while the invalidation is in
+progress may be either. A segment whose final command left before the
+invalidation was accepted is not affected. Discards obey the order rules like
+any other final command.
 
 The host writes a region entry and its page-list entries in context memory
 before the ``INVAL`` write that makes them visible. A re-registration that
