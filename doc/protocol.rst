@@ -74,9 +74,11 @@ uses this copy for all its replays, so an eviction cannot change the entry under
 a parked segment. The slot then replays. The replay takes its region entry from
 the copy and reads the page-list cache; the one or two lines that miss are
 requested together, their fills are copied into the slot, and a further replay
-builds the commands from the copies. Region entries that are not registered
-(``valid`` = 0), that return with ``ctx_rsp_error`` or with a bad page size are
-never installed, so a later registration cannot be hidden by a cached invalid
+builds the commands from the copies. The first command of a crossing segment
+whose first line hits can leave before the second line is fetched. A region
+entry or page-list line that returns with ``ctx_rsp_error`` is never installed,
+and neither is a region entry that is not registered (``valid`` = 0) or has a
+bad page size, so a later registration cannot be hidden by a cached invalid
 entry.
 
 A miss on a key joins instead of fetching when another slot has an unmarked
@@ -104,15 +106,20 @@ counters.
 
 The region read is issued at most once every 2 cycles, and replays and new
 lookups share these issue cycles. A waiting replay takes the issue, except that
-after a replay a waiting new lookup goes first. The queue holds every new
-lookup between the region read (cycle 5) and the slot decision (end of cycle
-8), which is 2 at one issue per 2 cycles, plus one waiting entry, so its depth
-is 3.
+after a replay a waiting new lookup goes first. A new lookup keeps its entry
+from its acceptance in cycle 4 to its slot decision at the end of cycle 9, or
+at the end of cycle 10 for a page-crossing segment. At one new lookup every 2
+cycles, up to three entries are therefore taken when the next header arrives.
+The queue's ready is registered from its count and does not see a retire in
+the same cycle, so that header needs a fourth entry, and a fifth holds the
+header that waits while a replay takes the issue. The queue is 5 deep.
 
 New lookups are issued only when the output queue has room for the commands of
 every new lookup in flight, counted as 2 until the slot decision and as the
-real number after it. With no backpressure the issue rate needs 6 entries, so
-the output queue is 6 deep.
+real number after it. The count is updated a cycle late, so a lookup's 2
+entries are counted from cycle 5 to cycle 10. At one issue every 2 cycles the
+three lookups ahead of a new one then hold 6 entries, and the new one needs 2
+more, so the output queue is 8 deep.
 
 Order
 -----
@@ -144,8 +151,9 @@ The core handles it in one cycle in which the lookup stages do not advance:
    a discard carrying ``ERR_STAG``. Queued entries are rewritten in place, and a
    queued first command of a page-crossing segment is dropped, so the discard
    is its only command. Slots in ``WAIT``, ``REPLAY`` or ``CMD`` go to ``CMD``
-   with the discard, and a replay in the stages produces the discard when it
-   completes.
+   with the discard. A replay in the stages produces the discard when it
+   completes, and may still request its page-list lines in the cycle in which
+   it is ended.
 2. The region entry of that index is cleared, and the page-list lines of its
    range are cleared, or the whole page-list cache when the entry is not at
    hand.
@@ -154,9 +162,13 @@ The core handles it in one cycle in which the lookup stages do not advance:
    marked fetch takes no joiners and is never installed.
 4. ``inval_done`` is pulsed.
 
-A segment whose header was accepted before the invalidation and whose final
-command leaves after ``inval_done`` is a discard. Discards obey the order rules
-like any other final command.
+A segment of the STag whose DDP header was accepted on ``rx_`` before the
+``INVAL`` write was accepted, and whose final command leaves after the write
+response, is a discard with ``ERR_STAG``, unless it had already been ended with
+another error. One whose header is accepted while the invalidation is in
+progress may be either. A segment whose final command left before the
+invalidation was accepted is not affected. Discards obey the order rules like
+any other final command.
 
 The host writes a region entry and its page-list entries in context memory
 before the ``INVAL`` write that makes them visible. A re-registration that
