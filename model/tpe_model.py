@@ -279,6 +279,13 @@ class Segment:
         """err_info of a lookup error: the STag of a tagged segment, the QN of an untagged one."""
         return self.stag if self.tagged else self.qn
 
+    @property
+    def discard_event(self):
+        """A discard reports its own code only when the stream reported none for the segment,
+        because a segment reports only the first applicable code of the table, and the stream's
+        codes (1 to 3) come before every lookup code."""
+        return self.stream_error is None
+
 
 @dataclass
 class PayItem:

@@ -719,12 +719,13 @@ module tpe_tb;
     matched = 1'b0;
     if (seg_inval[g] != 2 && same_cmd(seen, final_cmd) && (seg_first[g] || !rec.has_first)) begin
       matched = 1'b1;
-      if (final_cmd.kind == 2'd2) begin
+      if (final_cmd.kind == 2'd2 && rec.discard_event) begin
         err_expected[event_key(final_cmd.error, rec.conn, rec.stag)]++;
       end
     end else if (stag_alt && same_cmd(seen, stag_discard(g))) begin
       matched = 1'b1;
-      err_expected[event_key(4'd5, rec.conn, rec.stag)]++;
+      if (rec.discard_event)
+        err_expected[event_key(4'd5, rec.conn, rec.stag)]++;
     end
     if (!matched) begin
       fail($sformatf("plc_ final command of segment %0d: seen %s, expected %s%s%s", plc_seg, cmd_text(seen),

@@ -105,7 +105,8 @@ typedef struct packed {
   logic [15:0] pay_bytes;
   logic        lookup_error;
   logic        certain_hit;
-  logic [67:0] unused;
+  logic        discard_event;
+  logic [66:0] unused;
 } seg_rec_t;
 
 // Command record

@@ -541,7 +541,7 @@ def segment_record(s):
              | (s.event_info & m.MASK32) << 182 | (s.length & 0xFFFF) << 166
              | (error[1] & m.MASK32) << 134 | due << 114 | max(s.header_beat, 0) << 106
              | s.start_tcp << 86 | s.pay_bytes << 70 | int(s.lookup_error != 0) << 69
-             | int(s.certain_hit) << 68)
+             | int(s.certain_hit) << 68 | int(s.discard_event) << 67)
     return value
 
 
@@ -1033,7 +1033,62 @@ def errors():
         case.wait(100)
         case.release_key(other_line)
         case.drain()
+    crc_and_lookup_errors(case)
     return finish(case)
+
+
+def crc_and_lookup_errors(case):
+    """A bad CRC on segments that also end in every lookup error. Each reports CRC alone."""
+    case.note(8)
+    conn, other_conn = 1001, 1002
+    for number in (conn, other_conn):
+        case.setup(number, markers=0)
+    pd = case.pd[conn]
+    good = case.region(pages=4, pd=pd)
+    read_only = case.region(pages=2, pd=pd, write_ok=0)
+    invalid = case.region(pages=2, pd=pd, valid=0)
+    other_pd = case.region(pages=2, pd=pd ^ 0x5A5A)
+    broken = case.region(pages=2, pd=pd, region_error=True)
+    bad_shift = case.region(pages=2, pd=pd, page_shift=11, length=1 << 14)
+    bad_line = case.region(pages=2, pd=pd, load=False)
+    case.install_region(bad_line, line_errors=set(bad_line.lines()))
+    filler = case.region(pages=2, pd=case.pd[other_conn])
+    case.load_ctx()
+    warm(case, conn, good)
+    warm(case, other_conn, filler)
+    case.drain()
+
+    tagged = [
+        (good, good.entry.base - 1, 20, m.OP_WRITE, None),          # BOUNDS
+        (good, good.to(0, 64), 20, m.OP_WRITE, good.stag ^ 0x01),   # KEY
+        (good, good.to(0, 0), 4100, m.OP_WRITE, None),              # OVERSIZE
+        (good, good.to(1, 64), 20, m.OP_SEND_SE, None),             # ACCESS, opcode
+        (read_only, read_only.to(0, 64), 20, m.OP_WRITE, None),     # ACCESS, rights
+        (invalid, invalid.to(0, 64), 20, m.OP_WRITE, None),         # STAG
+        (other_pd, other_pd.to(0, 64), 20, m.OP_WRITE, None),       # PD
+        (broken, broken.to(0, 64), 20, m.OP_WRITE, None),           # CONTEXT, fetch
+        (bad_shift, bad_shift.entry.base + 64, 20, m.OP_WRITE, None),  # CONTEXT, page size
+        (bad_line, bad_line.to(0, 64), 20, m.OP_WRITE, None),       # CONTEXT, line fetch
+    ]
+    for region, to, length, opcode, stag in tagged:
+        case.tagged_segment(conn, region, to, length, opcode=opcode, stag=stag, crc_error=True)
+    case.untagged_segment(conn, 20, opcode=m.OP_WRITE, crc_error=True)
+    case.untagged_segment(conn, 4100, opcode=m.OP_SEND, crc_error=True)
+    case.tagged_segment(conn, good, good.entry.base - 1, 20)
+    case.drain()
+    case.check_errors(pops=5)
+    case.clear_irq()
+
+    # The CRC in a later TCP segment, long after the discard has left
+    for region, to, length, opcode, stag in tagged[:3]:
+        wire = case.queue_tagged(conn, region, to, length, opcode=opcode, stag=stag, crc_error=True)
+        case.send(conn, wire - 2)
+        case.tagged_segment(other_conn, filler, filler.to(0, 128), 40)
+        case.wait(60)
+        case.send(conn)
+    case.drain()
+    case.check_errors()
+    case.clear_irq()
 
 
 def split():
