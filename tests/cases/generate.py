@@ -1208,7 +1208,35 @@ def split():
     case.send(conn)
     case.drain()
     case.pay_mode(100)
+    longest_fpdus(case)
     return finish(case)
+
+
+def longest_fpdus(case):
+    """FPDUs with U near 65,535, in TCP segments of 16,383 bytes, each with a Send behind it.
+    Payload over 4,096 bytes is an OVERSIZE discard, but every payload byte still leaves on pay_."""
+    case.note(5)
+    sender_conn, writer_conn = 1010, 1011
+    for conn in (sender_conn, writer_conn):
+        case.setup(conn, markers=0)
+    region = case.region(pages=2, pd=case.pd[writer_conn])
+    case.load_ctx()
+
+    def send_all(conn):
+        sender = case.senders[conn]
+        while len(sender.stream) > 16383:
+            case.send(conn, 16383)
+        case.send(conn)
+
+    # 65,533 first, so that a failure of the longer ones cannot hide it
+    for untagged_u, tagged_u in ((65533, 65533), (65534, 65535)):
+        case.queue_untagged(sender_conn, untagged_u - m.UNTAGGED_HEADER, opcode=m.OP_SEND)
+        case.queue_untagged(sender_conn, 20, opcode=m.OP_SEND)
+        send_all(sender_conn)
+        case.queue_tagged(writer_conn, region, region.to(0, 64), tagged_u - m.TAGGED_HEADER)
+        case.queue_untagged(writer_conn, 20, opcode=m.OP_SEND)
+        send_all(writer_conn)
+        case.drain()
 
 
 def pages():
