@@ -1983,7 +1983,68 @@ def regs():
     case.check_row(conns[9], full=True)
     for conn in conns[:5]:
         case.check_row(conn)
+    window_during_stream(case)
     return finish(case)
+
+
+def window_during_stream(case):
+    """WIN_CMD and INVAL taken while short segments of one connection stream back to back.
+    Connection 370 streams; 648 (another bank) and 642 (the stream's bank) are idle."""
+    case.note(5)
+    rng = case.rng
+    streamer, idle_other_bank, idle_same_bank = 370, 648, 642
+    case.ctx_mode(10, 10)
+    case.setup(streamer, markers=0)
+    accesses = [("read", idle_other_bank), ("write", idle_other_bank), ("read", idle_same_bank),
+                ("write", idle_same_bank), ("read", streamer), ("inval", None)]
+
+    def stream():
+        for _ in range(3):
+            case.queue_untagged(streamer, 33, opcode=m.OP_SEND)
+        sender = case.senders[streamer]
+        while sender.stream:
+            case.send(streamer, min(57, len(sender.stream)))
+
+    # The command is posted from 6 cycles before the first descriptor to 13 cycles after it
+    for offset in range(-6, 14):
+        for kind, conn in accesses:
+            if kind == "write":
+                # an idle row at an FPDU boundary, not enabled
+                boundary = (0xFFFF << 32) | (1 << 112) | (1 << 114) | (1 << 117) | (1 << 118)
+                value = rng.randrange(1 << 128) & ~boundary
+                for k in range(4):
+                    case.reg_write(m.REG_WIN_DATA + 4 * k, value >> (32 * k) & m.MASK32)
+                case.model.window_write(conn, value)
+            if kind != "inval":
+                case.reg_write(m.REG_WIN_CONN, conn)
+                expected, mask = case.model.window_read(conn)
+                if conn == streamer:
+                    mask = m.ROW_MASK_HOST_FIELDS
+                elif kind == "write":
+                    expected, mask = value, m.ROW_MASK_ALL
+
+            def command():
+                if kind == "inval":
+                    case.inval(0x00F00000 | (offset & 0xFF) << 8, nonblocking=True)
+                else:
+                    case.reg_write(m.REG_WIN_CMD, 1 if kind == "read" else 2, nonblocking=True)
+
+            if offset < 0:
+                command()
+                case.wait(-offset)
+                stream()
+            else:
+                stream()
+                case.wait(offset)
+                command()
+            case.reg_wait()
+            case.drain(timeout=4000)
+            if kind == "read":
+                for k in range(4):
+                    case.reg_read(m.REG_WIN_DATA + 4 * k, expected >> (32 * k) & m.MASK32,
+                                  mask >> (32 * k) & m.MASK32)
+            elif kind == "write":
+                case.read_row(conn, expected, mask)
 
 
 RUNS = [workload, miss, errors, split, pages, inval, reset_core, reset_reg, reset_both,
