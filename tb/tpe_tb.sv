@@ -1059,6 +1059,13 @@ module tpe_tb;
   logic [1:0] axil_b_q;
   longint reg_edges;
 
+  // rst_n as the register domain sampled it at the previous reg_clk edge
+  logic reg_core_q;
+
+  always @(posedge reg_clk) begin
+    reg_core_q <= rst_n;
+  end
+
   always @(posedge reg_clk) begin
     rand_axi = xorshift(rand_axi);
     reg_rst_q <= reg_rst_n;
@@ -1075,9 +1082,9 @@ module tpe_tb;
         if (err_irq)
           fail("err_irq high in the register reset");
       end
-      if (judge_core && cycle >= core_fall + 8 && (core_rise < core_fall || cycle < core_rise + WALK_MIN) &&
+      if (judge_core && !(reg_core_q && !rst_n) && (core_rise < core_fall || cycle < core_rise + WALK_MIN) &&
           (axil_awready || axil_wready || axil_arready))
-        fail($sformatf("axil_ ready high while the core is not ready: aw %0b w %0b ar %0b",
+        fail($sformatf("axil_ ready high at a reg_clk edge after one that sampled rst_n low, before the core is ready: aw %0b w %0b ar %0b",
                        axil_awready, axil_wready, axil_arready));
       if (reg_rst_q && reg_rst_n) begin
         if (axil_bvalid_q && !axil_bready_q && (!axil_bvalid || axil_bresp != axil_b_q))
@@ -1643,6 +1650,7 @@ module tpe_tb;
     reg_rst_n = 1'b0;
     rst_q = 1'b1;
     reg_rst_q = 1'b1;
+    reg_core_q = 1'b1;
     scan_en = 1'b0;
     scan_in = 16'h0;
     rx_hdr_valid = 1'b0;

@@ -1744,7 +1744,30 @@ def reset_core():
             case.reset(core=True)
             case.bring_up()
             case.check_counters()
+    access_at_core_reset(case)
     return finish(case)
+
+
+def access_at_core_reset(case):
+    """An access whose valid is raised in the cycles around the fall of rst_n, at each phase
+    against reg_clk. The bench's reset rule holds the axil_ readies low from the second reg_clk
+    edge that sees rst_n low until the core is ready."""
+    case.note(9)
+    accesses = [(True, m.REG_IRQ_STATUS, 0x7FE), (True, m.REG_INVAL, 0x00A5A500),
+                (False, m.REG_CTR_SEGMENTS, 0), (False, m.REG_STATUS, 0)]
+    for write, addr, data in accesses:
+        for delay in range(0, 6):
+            if addr == m.REG_INVAL:
+                case.inval(data | delay, nonblocking=True)
+            elif write:
+                case.reg_write(addr, data, nonblocking=True)
+            else:
+                case.reg_read(addr, mask=0, flags=F_NONBLOCKING)
+            case.wait(delay)
+            case.reset(core=True)
+            case.reg_wait()
+            case.bring_up()
+            case.reg_read(m.REG_CTR_SEGMENTS, 0)
 
 
 def reset_reg():
