@@ -541,7 +541,7 @@ def segment_record(s):
              | (s.event_info & m.MASK32) << 182 | (s.length & 0xFFFF) << 166
              | (error[1] & m.MASK32) << 134 | due << 114 | max(s.header_beat, 0) << 106
              | s.start_tcp << 86 | s.pay_bytes << 70 | int(s.lookup_error != 0) << 69
-             | int(s.certain_hit) << 68)
+             | int(s.certain_hit) << 68 | int(s.discard_event) << 67)
     return value
 
 
@@ -1033,7 +1033,62 @@ def errors():
         case.wait(100)
         case.release_key(other_line)
         case.drain()
+    crc_and_lookup_errors(case)
     return finish(case)
+
+
+def crc_and_lookup_errors(case):
+    """A bad CRC on segments that also end in every lookup error. Each reports CRC alone."""
+    case.note(8)
+    conn, other_conn = 1001, 1002
+    for number in (conn, other_conn):
+        case.setup(number, markers=0)
+    pd = case.pd[conn]
+    good = case.region(pages=4, pd=pd)
+    read_only = case.region(pages=2, pd=pd, write_ok=0)
+    invalid = case.region(pages=2, pd=pd, valid=0)
+    other_pd = case.region(pages=2, pd=pd ^ 0x5A5A)
+    broken = case.region(pages=2, pd=pd, region_error=True)
+    bad_shift = case.region(pages=2, pd=pd, page_shift=11, length=1 << 14)
+    bad_line = case.region(pages=2, pd=pd, load=False)
+    case.install_region(bad_line, line_errors=set(bad_line.lines()))
+    filler = case.region(pages=2, pd=case.pd[other_conn])
+    case.load_ctx()
+    warm(case, conn, good)
+    warm(case, other_conn, filler)
+    case.drain()
+
+    tagged = [
+        (good, good.entry.base - 1, 20, m.OP_WRITE, None),          # BOUNDS
+        (good, good.to(0, 64), 20, m.OP_WRITE, good.stag ^ 0x01),   # KEY
+        (good, good.to(0, 0), 4100, m.OP_WRITE, None),              # OVERSIZE
+        (good, good.to(1, 64), 20, m.OP_SEND_SE, None),             # ACCESS, opcode
+        (read_only, read_only.to(0, 64), 20, m.OP_WRITE, None),     # ACCESS, rights
+        (invalid, invalid.to(0, 64), 20, m.OP_WRITE, None),         # STAG
+        (other_pd, other_pd.to(0, 64), 20, m.OP_WRITE, None),       # PD
+        (broken, broken.to(0, 64), 20, m.OP_WRITE, None),           # CONTEXT, fetch
+        (bad_shift, bad_shift.entry.base + 64, 20, m.OP_WRITE, None),  # CONTEXT, page size
+        (bad_line, bad_line.to(0, 64), 20, m.OP_WRITE, None),       # CONTEXT, line fetch
+    ]
+    for region, to, length, opcode, stag in tagged:
+        case.tagged_segment(conn, region, to, length, opcode=opcode, stag=stag, crc_error=True)
+    case.untagged_segment(conn, 20, opcode=m.OP_WRITE, crc_error=True)
+    case.untagged_segment(conn, 4100, opcode=m.OP_SEND, crc_error=True)
+    case.tagged_segment(conn, good, good.entry.base - 1, 20)
+    case.drain()
+    case.check_errors(pops=5)
+    case.clear_irq()
+
+    # The CRC in a later TCP segment, long after the discard has left
+    for region, to, length, opcode, stag in tagged[:3]:
+        wire = case.queue_tagged(conn, region, to, length, opcode=opcode, stag=stag, crc_error=True)
+        case.send(conn, wire - 2)
+        case.tagged_segment(other_conn, filler, filler.to(0, 128), 40)
+        case.wait(60)
+        case.send(conn)
+    case.drain()
+    case.check_errors()
+    case.clear_irq()
 
 
 def split():
@@ -1153,7 +1208,35 @@ def split():
     case.send(conn)
     case.drain()
     case.pay_mode(100)
+    longest_fpdus(case)
     return finish(case)
+
+
+def longest_fpdus(case):
+    """FPDUs with U near 65,535, in TCP segments of 16,383 bytes, each with a Send behind it.
+    Payload over 4,096 bytes is an OVERSIZE discard, but every payload byte still leaves on pay_."""
+    case.note(5)
+    sender_conn, writer_conn = 1010, 1011
+    for conn in (sender_conn, writer_conn):
+        case.setup(conn, markers=0)
+    region = case.region(pages=2, pd=case.pd[writer_conn])
+    case.load_ctx()
+
+    def send_all(conn):
+        sender = case.senders[conn]
+        while len(sender.stream) > 16383:
+            case.send(conn, 16383)
+        case.send(conn)
+
+    # 65,533 first, so that a failure of the longer ones cannot hide it
+    for untagged_u, tagged_u in ((65533, 65533), (65534, 65535)):
+        case.queue_untagged(sender_conn, untagged_u - m.UNTAGGED_HEADER, opcode=m.OP_SEND)
+        case.queue_untagged(sender_conn, 20, opcode=m.OP_SEND)
+        send_all(sender_conn)
+        case.queue_tagged(writer_conn, region, region.to(0, 64), tagged_u - m.TAGGED_HEADER)
+        case.queue_untagged(writer_conn, 20, opcode=m.OP_SEND)
+        send_all(writer_conn)
+        case.drain()
 
 
 def pages():
@@ -1661,7 +1744,30 @@ def reset_core():
             case.reset(core=True)
             case.bring_up()
             case.check_counters()
+    access_at_core_reset(case)
     return finish(case)
+
+
+def access_at_core_reset(case):
+    """An access whose valid is raised in the cycles around the fall of rst_n, at each phase
+    against reg_clk. The bench's reset rule holds the axil_ readies low from the second reg_clk
+    edge that sees rst_n low until the core is ready."""
+    case.note(9)
+    accesses = [(True, m.REG_IRQ_STATUS, 0x7FE), (True, m.REG_INVAL, 0x00A5A500),
+                (False, m.REG_CTR_SEGMENTS, 0), (False, m.REG_STATUS, 0)]
+    for write, addr, data in accesses:
+        for delay in range(0, 6):
+            if addr == m.REG_INVAL:
+                case.inval(data | delay, nonblocking=True)
+            elif write:
+                case.reg_write(addr, data, nonblocking=True)
+            else:
+                case.reg_read(addr, mask=0, flags=F_NONBLOCKING)
+            case.wait(delay)
+            case.reset(core=True)
+            case.reg_wait()
+            case.bring_up()
+            case.reg_read(m.REG_CTR_SEGMENTS, 0)
 
 
 def reset_reg():
@@ -1900,7 +2006,68 @@ def regs():
     case.check_row(conns[9], full=True)
     for conn in conns[:5]:
         case.check_row(conn)
+    window_during_stream(case)
     return finish(case)
+
+
+def window_during_stream(case):
+    """WIN_CMD and INVAL taken while short segments of one connection stream back to back.
+    Connection 370 streams; 648 (another bank) and 642 (the stream's bank) are idle."""
+    case.note(5)
+    rng = case.rng
+    streamer, idle_other_bank, idle_same_bank = 370, 648, 642
+    case.ctx_mode(10, 10)
+    case.setup(streamer, markers=0)
+    accesses = [("read", idle_other_bank), ("write", idle_other_bank), ("read", idle_same_bank),
+                ("write", idle_same_bank), ("read", streamer), ("inval", None)]
+
+    def stream():
+        for _ in range(3):
+            case.queue_untagged(streamer, 33, opcode=m.OP_SEND)
+        sender = case.senders[streamer]
+        while sender.stream:
+            case.send(streamer, min(57, len(sender.stream)))
+
+    # The command is posted from 6 cycles before the first descriptor to 13 cycles after it
+    for offset in range(-6, 14):
+        for kind, conn in accesses:
+            if kind == "write":
+                # an idle row at an FPDU boundary, not enabled
+                boundary = (0xFFFF << 32) | (1 << 112) | (1 << 114) | (1 << 117) | (1 << 118)
+                value = rng.randrange(1 << 128) & ~boundary
+                for k in range(4):
+                    case.reg_write(m.REG_WIN_DATA + 4 * k, value >> (32 * k) & m.MASK32)
+                case.model.window_write(conn, value)
+            if kind != "inval":
+                case.reg_write(m.REG_WIN_CONN, conn)
+                expected, mask = case.model.window_read(conn)
+                if conn == streamer:
+                    mask = m.ROW_MASK_HOST_FIELDS
+                elif kind == "write":
+                    expected, mask = value, m.ROW_MASK_ALL
+
+            def command():
+                if kind == "inval":
+                    case.inval(0x00F00000 | (offset & 0xFF) << 8, nonblocking=True)
+                else:
+                    case.reg_write(m.REG_WIN_CMD, 1 if kind == "read" else 2, nonblocking=True)
+
+            if offset < 0:
+                command()
+                case.wait(-offset)
+                stream()
+            else:
+                stream()
+                case.wait(offset)
+                command()
+            case.reg_wait()
+            case.drain(timeout=4000)
+            if kind == "read":
+                for k in range(4):
+                    case.reg_read(m.REG_WIN_DATA + 4 * k, expected >> (32 * k) & m.MASK32,
+                                  mask >> (32 * k) & m.MASK32)
+            elif kind == "write":
+                case.read_row(conn, expected, mask)
 
 
 RUNS = [workload, miss, errors, split, pages, inval, reset_core, reset_reg, reset_both,
