@@ -725,6 +725,12 @@ class Engine:
         if segment.may_park:
             state.parked = True
 
+    def lookup_unknown(self):
+        """The last segment may be ended by an invalidation before its lookup, so whether it
+        counts as a hit or a miss is not known."""
+        self._uncertain("rc")
+        self._uncertain("pl")
+
     def counter_values(self):
         """Counter values and whether each is certain."""
         return {name: (c.value, c.exact) for name, c in self.counters.items()}

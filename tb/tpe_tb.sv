@@ -1568,6 +1568,9 @@ module tpe_tb;
           if (desc_time[int'(op_a(op))] < 0)
             fail($sformatf("descriptor of TCP segment %0d not taken", op_a(op)));
         end
+        OP_WAIT_BEAT: wait_beat(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
+        OP_FINAL_BY: final_by(int'(op_a(op)), longint'(op_b(op)));
+        OP_PACE: pace(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_MEASURE: measure(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_CTX_DUP: begin
           if (ctx_have_last) begin
@@ -1621,6 +1624,78 @@ module tpe_tb;
         end
       endcase
     end
+  endtask
+
+  // Final-command deadlines, from the descriptor of the segment's header
+  typedef struct {
+    int     segment;
+    longint bound;
+  } deadline_t;
+
+  deadline_t deadline_q [$];
+
+  always @(posedge clk) begin
+    if (judge_core && rst_n) begin
+      for (int i = deadline_q.size() - 1; i >= 0; i--) begin
+        int     g;
+        longint start;
+        g = deadline_q[i].segment;
+        start = desc_time[segs[g].due_tcp];
+        if (seg_final[g]) begin
+          deadline_q.delete(i);
+        end else if (start >= 0 && cycle > start + deadline_q[i].bound) begin
+          fail($sformatf("no final command for segment %0d within %0d cycles of its descriptor",
+                         g - seg_base, deadline_q[i].bound));
+          deadline_q.delete(i);
+        end
+      end
+    end
+  end
+
+  task automatic final_by(input int segment, input longint bound);
+    deadline_t d;
+    d.segment = segment;
+    d.bound = bound;
+    deadline_q.push_back(d);
+  endtask
+
+  task automatic wait_beat(input int tcp, input int beat, input int limit);
+    longint limit_cycle;
+    limit_cycle = cycle + limit;
+    while (!(desc_time[tcp] >= 0 && beat_time[tcp_word[tcp] + beat] > desc_time[tcp] &&
+             beat_time[tcp_word[tcp] + beat] <= cycle) && cycle < limit_cycle)
+      tick();
+    if (cycle >= limit_cycle)
+      fail($sformatf("beat %0d of TCP segment %0d not taken in %0d cycles, which the case needs",
+                     beat, tcp, limit));
+  endtask
+
+  // Receive pace of hits with every ready high and every beat offered at once: n + 1 cycles
+  // for a TCP segment of n beats, and no wait after its first beat
+  task automatic pace(input int first, input int last, input int beats);
+    longint span;
+    real    mean;
+    int     stalls;
+    string  where;
+    stalls = 0;
+    where = "";
+    for (int t = first; t <= last; t++) begin
+      for (int k = 1; k < beats; k++) begin
+        if (beat_time[tcp_word[t] + k] - beat_time[tcp_word[t] + k - 1] != 1) begin
+          if (stalls == 0)
+            where = $sformatf("beat %0d of TCP segment %0d taken %0d cycles after beat %0d", k, t,
+                              beat_time[tcp_word[t] + k] - beat_time[tcp_word[t] + k - 1], k - 1);
+          stalls++;
+        end
+      end
+    end
+    span = beat_time[tcp_word[last] + beats - 1] - beat_time[tcp_word[first]] + 1;
+    mean = real'(span) / real'(last - first + 1);
+    $display("pace: %0d TCP segments of %0d beats in %0d cycles, %0.2f cycles a segment", last - first + 1,
+             beats, span, mean);
+    if (mean > real'(beats + 1) || stalls != 0)
+      fail($sformatf("%0.2f cycles a TCP segment of %0d beats on hits, at most %0d allowed; rx_ready low ahead of %0d beats that are not the first of their segment%s%s",
+                     mean, beats, beats + 1, stalls, stalls != 0 ? ", first " : "", where));
   endtask
 
   // Watchdog

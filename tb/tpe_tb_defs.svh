@@ -137,3 +137,8 @@ typedef struct packed {
 } pay_rec_t;
 
 localparam logic [19:0] NEVER_DUE = 20'hFFFFF;
+
+// Beat waits, final-command deadlines and the pace of the receive stream
+localparam int OP_WAIT_BEAT = 'h30;
+localparam int OP_FINAL_BY  = 'h31;
+localparam int OP_PACE      = 'h32;

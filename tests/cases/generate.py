@@ -67,6 +67,11 @@ MISS_SLOTS = 6
 MEASURE_THROUGHPUT = 1
 MEASURE_INTERVAL = 2
 
+# Beat waits, final-command deadlines and the receive pace
+OP_WAIT_BEAT = 0x30
+OP_FINAL_BY = 0x31
+OP_PACE = 0x32
+
 COUNTER_REGS = {
     "segments": m.REG_CTR_SEGMENTS, "ddp": m.REG_CTR_DDP, "crc_err": m.REG_CTR_CRC_ERR,
     "rc_hit": m.REG_CTR_RC_HIT, "rc_miss": m.REG_CTR_RC_MISS, "pl_hit": m.REG_CTR_PL_HIT,
@@ -619,6 +624,7 @@ def workload():
     last = case.model.tcp_count - 1
     case.drain()
     case.op(OP_MEASURE, a=MEASURE_THROUGHPUT, b=first, c=last)
+    case.op(OP_PACE, a=first, b=last, c=46)
 
     # One-beat segments back to back
     case.note(3)
@@ -634,6 +640,7 @@ def workload():
 
     for conn in conns[:4]:
         case.check_row(conn)
+    fpdu_pace(case)
     return finish(case)
 
 
@@ -811,6 +818,7 @@ def miss():
         case.drain()
         case.nofetch()
     case.ctx_mode(4, 30)
+    fence_stall(case)
     return finish(case)
 
 
@@ -1294,6 +1302,7 @@ def pages():
         case.load_ctx()
         case.inval(head.stag, deregister=False)
         case.drain()
+    pagelist_starvation(case)
     return finish(case)
 
 
@@ -1467,6 +1476,7 @@ def inval():
     for k in range(4):
         case.tagged_segment(conns[1], other, other.to(k, 700), 64)
     case.drain()
+    inval_escape(case)
     return finish(case)
 
 
@@ -1901,6 +1911,156 @@ def regs():
     for conn in conns[:5]:
         case.check_row(conn)
     return finish(case)
+
+
+def fresh_conns(case, count, start):
+    """Connections that the case has not set up, spread over the four banks."""
+    conns = [conn for conn in spread(count + len(case.senders), start) if conn not in case.senders]
+    return conns[:count]
+
+
+def fence_stall(case):
+    """Message ends waiting for a parked Write on one connection, hits on another."""
+    rng = case.rng
+    case.note(9)
+    case.ctx_mode(4, 20)
+    fencer, hitter = fresh_conns(case, 2, 700)
+    for conn in (fencer, hitter):
+        case.setup(conn, markers=0)
+    hits = case.region(pages=4, pd=case.pd[hitter])
+    case.load_ctx()
+    case.no_latency = True
+    warm(case, hitter, hits)
+    case.drain()
+    case.no_latency = False
+    for sends in (MISS_SLOTS, MISS_SLOTS + 4):
+        parked = case.region(pages=1, pd=case.pd[fencer])
+        case.load_ctx()
+        case.ctx_mode(4, 20, hold=True)
+        case.tagged_segment(fencer, parked, parked.to(0, 64), 8, last=0)
+        for k in range(sends):
+            case.queue_untagged(fencer, 8, opcode=m.OP_SEND, last=1)
+            if k % 2:
+                case.send(fencer, 64)
+        case.wait(200)
+        for k in range(30):
+            case.tagged_segment(hitter, hits, hits.to(k % 4, rng.randrange(3000)),
+                                rng.randrange(8, 1000), last=rng.randrange(2), gap=19)
+        case.wait(30 * 20 + 200)
+        case.ctx_mode(4, 20)
+        case.release()
+        case.drain()
+
+
+def inval_escape(case):
+    """Invalidations while the DDP header of a Write to the STag waits behind full slots."""
+    case.note(7)
+    case.check_counters()
+    case.ctx_mode(4, 20)
+    writer, misser = fresh_conns(case, 2, 400)
+    for conn in (writer, misser):
+        case.setup(conn, markers=0)
+    target = case.region(pages=4, pd=case.pd[writer])
+    pool = [case.region(pages=1, pd=case.pd[misser]) for _ in range(MISS_SLOTS + 6)]
+    case.load_ctx()
+    rounds = [(extra, delay, False) for extra in (3, 4, 5, 6) for delay in range(0, 121, 10)]
+    rounds += [(extra, delay, True) for extra in (5, 6) for delay in range(0, 121, 20)]
+    for extra, delay, reregister in rounds:
+        case.no_latency = True
+        warm(case, writer, target, pages=[1])
+        case.drain()
+        case.ctx_mode(4, 20, hold=True)
+        for region in pool[:MISS_SLOTS + extra]:
+            case.tagged_segment(misser, region, region.to(0, 64), 8)
+        # 1,460 bytes: a 1,400-byte Write to the STag, then a 16-byte Send
+        case.queue_tagged(writer, target, target.to(1, 1000), 1400, last=1)
+        case.queue_untagged(writer, 16, opcode=m.OP_SEND, last=1)
+        tcp = case.send(writer, 1460)
+        case.model.lookup_unknown()
+        case.op(OP_WAIT_BEAT, a=tcp, b=0, c=2000)
+        case.wait(delay)
+        # The STag stays registered, so only the invalidation rule makes the Write a discard.
+        if reregister:
+            # the same region on new pages: page list rewritten, INVAL, INVAL again
+            size = target.size
+            target.pages = [case.rng.randrange(1 << 52) << 12 & ~(size - 1) & m.MASK64
+                            for _ in target.pages]
+            case.install_region(target)
+            case.load_ctx()
+            case.inval(target.stag, deregister=False)
+        case.inval(target.stag, deregister=False)
+        case.ctx_mode(4, 20)
+        case.release()
+        case.drain()
+        # the pool misses again in the next round
+        for region in pool[:MISS_SLOTS + extra]:
+            case.inval(region.stag, deregister=False)
+    case.no_latency = False
+
+
+def pagelist_starvation(case):
+    """Invalidations of an STag that is never cached, more often than a line fetch returns."""
+    case.note(6)
+    case.ctx_mode(4, 20)
+    conn = fresh_conns(case, 1, 300)[0]
+    case.setup(conn, markers=0)
+    region = case.region(pages=40, pd=case.pd[conn])
+    case.load_ctx()
+    case.no_latency = True
+    warm(case, conn, region, pages=[0])
+    case.drain()
+    unused = [(index << 8 | 0x3C) for index in range(0x5A0000, 0x5A0100)
+              if index not in case.model.ctx.regions][:15]
+    round_trip = 1000
+    case.ctx_mode(round_trip, round_trip)
+    # One Write to a line that is not cached, then every slot held by such Writes
+    for pages in ([21], [2 * k + 22 for k in range(MISS_SLOTS)]):
+        for page in pages:
+            case.tagged_segment(conn, region, region.to(page, 100), 40)
+            # The line is fetched once, and once more after an invalidation that came in
+            # its round trip: two round trips, with a third for the replay and slack.
+            case.op(OP_FINAL_BY, a=len(case.model.segments) - 1, b=3 * round_trip)
+        for k in range(15):
+            case.wait(400)
+            case.inval(unused[k])
+        case.drain(timeout=4 * round_trip + 2000)
+    case.ctx_mode(4, 20)
+    case.no_latency = False
+
+
+def fpdu_pace(case):
+    """Back-to-back hits of n beats each, one or several FPDUs a TCP segment, markers off."""
+    rng = case.rng
+    case.note(4)
+    conns = fresh_conns(case, 16, 602)
+    regions = {}
+    for conn in conns:
+        case.setup(conn, markers=0)
+        regions[conn] = case.region(pages=4, pd=case.pd[conn])
+    case.load_ctx()
+    case.no_latency = True
+    for conn in conns:
+        warm(case, conn, regions[conn])
+    case.drain()
+    case.no_latency = False
+    for beats, fpdus, count in ((2, 1, 64), (3, 1, 64), (4, 1, 64), (8, 1, 64), (46, 1, 64),
+                                (4, 2, 32), (8, 2, 32), (12, 3, 32), (46, 2, 32)):
+        first = case.model.tcp_count
+        for k in range(count):
+            conn = conns[k % len(conns)]
+            region = regions[conn]
+            parts = [beats // fpdus] * fpdus
+            parts[-1] += beats - sum(parts)
+            for part in parts:
+                # an FPDU of 32 * part bytes, so that its payload fills part beats on pay_
+                length = 32 * part - 20
+                to = region.to(rng.randrange(4), rng.randrange(4096 - length))
+                case.queue_tagged(conn, region, to, length, last=rng.randrange(2),
+                                  opcode=rng.choice((m.OP_WRITE, m.OP_READ_RSP)))
+            case.send(conn)
+        last = case.model.tcp_count - 1
+        case.drain()
+        case.op(OP_PACE, a=first, b=last, c=beats)
 
 
 RUNS = [workload, miss, errors, split, pages, inval, reset_core, reset_reg, reset_both,
