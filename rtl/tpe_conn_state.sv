@@ -97,8 +97,10 @@ module tpe_conn_state
 
   assign read_bank = read_conn[1:0];
   assign write_bank = write_conn[1:0];
+  // Only a read that can be granted is a clash. A read held back by a window request would
+  // otherwise hold the write-back too, and the window waits for the write-back to retire.
   assign open = core_ready && !win_valid;
-  assign clash = read_request && write_valid && read_bank == write_bank;
+  assign clash = open && read_request && write_valid && read_bank == write_bank;
   assign read_grant = open && read_request && !(clash && write_yielded);
   assign write_ready = core_ready && write_valid && !win_go && !(clash && !write_yielded);
 
@@ -107,7 +109,7 @@ module tpe_conn_state
       write_yielded <= 1'b0;
     end else if (write_ready) begin
       write_yielded <= 1'b0;
-    end else if (clash && open) begin
+    end else if (clash) begin
       write_yielded <= 1'b1;
     end
   end
