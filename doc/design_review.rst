@@ -77,9 +77,9 @@ testbench cases unless another check is given.
        acknowledge high, and the next invalidation got its write response
        before the core had swept.
      - medium
-     - Core-ready is held in the register domain and keeps ``axil_awready``,
-       ``axil_wready`` and ``axil_arready`` low. Every request between the
-       domains is four-phase.
+     - Core-ready is held in the register domain and, with ``rst_n``
+       itself, keeps ``axil_awready``, ``axil_wready`` and ``axil_arready``
+       low. Every request between the domains is four-phase.
      - Each reset alone in mid-transfer and both together, at the minimum
        lengths and from a random start, with an access in the first cycle
        after each reset.

@@ -622,7 +622,8 @@ rises the core clears every connection row to 0, which takes 260 cycles, and the
 becomes ready. Cache contents are kept but all their valid bits are cleared.
 Context responses to requests made before the reset are dropped. The register
 domain sees the core as not ready, and ``axil_awready``, ``axil_wready`` and
-``axil_arready`` stay low until it is ready. A register access in progress when
+``axil_arready`` are low from the first ``reg_clk`` edge that samples ``rst_n``
+low until the core is ready. A register access in progress when
 ``rst_n`` falls completes when the core is ready again; an invalidation then
 has nothing left to clear, and a window access is carried out after the walk.
 

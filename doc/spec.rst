@@ -347,7 +347,8 @@ AXI4-Lite slave holds its readies low. The core takes ``rst_n`` through one
 register, so that the reset tree has a whole cycle to reach the flops across
 the die, and its reset and walk follow the port by a cycle. The ready and valid
 registers of the ports take ``rst_n`` directly and are low from the first edge
-of the reset. Requests between the domains are
+of the reset. The AXI4-Lite readies take it too, so they are low from the first
+``reg_clk`` edge that samples it low, before core-ready has fallen. Requests between the domains are
 four-phase, and the register domain starts one only when the core shows neither acknowledge
 nor busy. The minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4
 ``reg_clk`` cycles for ``reg_rst_n``. The first spans four ``reg_clk`` edges, so

@@ -110,6 +110,7 @@ module tpe_regs
     .axil_rdata    (axil_rdata),
     .axil_rresp    (axil_rresp),
     .err_irq       (err_irq),
+    .port_rst_n    (port_rst_n),
     .core_ready    (ready),
     .core_busy     (busy),
     .core_ack      (ack),

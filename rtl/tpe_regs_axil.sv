@@ -31,7 +31,8 @@ module tpe_regs_axil
   output logic [1:0]        axil_rresp,
   output logic              err_irq,
 
-  // core status and data, from core_clk flops
+  // core reset port and core status and data, from core_clk flops
+  input  logic              port_rst_n,
   input  logic              core_ready,
   input  logic              core_busy,
   input  logic              core_ack,
@@ -121,6 +122,9 @@ module tpe_regs_axil
   assign write_win_data[3] = write_fire & (axil_awaddr == ADDR_WIN_DATA3);
 
   // Write channel and request handshake
+  // The readies also take the rst_n port, because core_ready falls two or three clk cycles
+  // after it. rst_n is timed like any other input of the common clock source, so it needs no
+  // synchronizer, and one would let a transfer in after the core has gone into reset.
   assign core_idle = ~core_ack & ~core_busy;
   assign request_done = req & core_ack;
 
@@ -131,7 +135,7 @@ module tpe_regs_axil
       pending <= 1'b0;
       req <= 1'b0;
     end else begin
-      write_ready <= ~write_ready & ~axil_bvalid & ~pending & axil_awvalid & axil_wvalid & core_ready;
+      write_ready <= ~write_ready & ~axil_bvalid & ~pending & axil_awvalid & axil_wvalid & core_ready & port_rst_n;
       axil_bvalid <= (write_fire & ~write_request) | request_done | (axil_bvalid & ~axil_bready);
       pending <= (write_fire & write_request) | (pending & ~request_done);
       req <= (pending & ~req & core_idle) | (req & ~core_ack);
@@ -240,7 +244,7 @@ module tpe_regs_axil
       read_ready <= 1'b0;
       axil_rvalid <= 1'b0;
     end else begin
-      read_ready <= ~read_ready & ~axil_rvalid & axil_arvalid & core_ready;
+      read_ready <= ~read_ready & ~axil_rvalid & axil_arvalid & core_ready & port_rst_n;
       axil_rvalid <= read_fire | (axil_rvalid & ~axil_rready);
     end
   end
