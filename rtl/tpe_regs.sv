@@ -32,6 +32,16 @@ module tpe_regs
   output logic [1:0]  axil_rresp,
   output logic        err_irq,
 
+  // command and payload handshakes that pair discard events with verdicts, on clk
+  input  logic        plc_valid,
+  input  logic        plc_ready,
+  input  logic [15:0] plc_seg,
+  input  logic        pay_valid,
+  input  logic        pay_ready,
+  input  logic        pay_last,
+  input  logic [1:0]  pay_status,
+  input  logic [15:0] pay_seg,
+
   // error events, on clk
   output logic        err_valid,
   output logic [3:0]  err_code,
@@ -160,6 +170,46 @@ module tpe_regs
     .err_pop        (err_pop)
   );
 
+  // Segment of each discard and verdict. The lookup reports a discard's event in
+  // the cycle after its transfer on plc_, so the number is taken at the transfer.
+  logic        discard_seg_clk;
+  logic [15:0] discard_seg;
+  logic        verdict_clk;
+  logic        verdict_valid;
+  logic        verdict_bad;
+  logic [15:0] verdict_seg;
+
+  tpe_clock_gate u_gate_discard_seg (
+    .clk         (clk),
+    .enable      (plc_valid & plc_ready),
+    .test_enable (scan_en),
+    .gclk        (discard_seg_clk)
+  );
+
+  always_ff @(posedge discard_seg_clk) begin
+    discard_seg <= plc_seg;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_valid <= 1'b0;
+    end else begin
+      verdict_valid <= pay_valid & pay_ready & pay_last;
+    end
+  end
+
+  tpe_clock_gate u_gate_verdict (
+    .clk         (clk),
+    .enable      (pay_valid & pay_last),
+    .test_enable (scan_en),
+    .gclk        (verdict_clk)
+  );
+
+  always_ff @(posedge verdict_clk) begin
+    verdict_bad <= pay_status == PAY_CRC_BAD;
+    verdict_seg <= pay_seg;
+  end
+
   tpe_regs_events u_events (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -169,6 +219,10 @@ module tpe_regs
     .stream_err       (stream_err),
     .lookup_err_valid (lookup_err_valid),
     .lookup_err       (lookup_err),
+    .lookup_err_seg   (discard_seg),
+    .verdict_valid    (verdict_valid),
+    .verdict_seg      (verdict_seg),
+    .verdict_bad      (verdict_bad),
     .irq_clear        (irq_clear),
     .irq_clear_mask   (irq_clear_mask),
     .err_pop          (err_pop),

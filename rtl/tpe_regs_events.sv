@@ -3,6 +3,11 @@
 // may report in the same cycle and events leave in arrival order, the stream's
 // first within one cycle. The error log, IRQ_STATUS and the lost-event pulse
 // follow the events as they leave.
+//
+// A discard's event comes after its command on plc_ and names its payload segment.
+// The segment's verdict on pay_ decides it: a bad CRC was reported by the stream,
+// which comes first in the order of codes, so the discard's event is dropped. An
+// event whose verdict has not passed pay_ yet is held until it does.
 module tpe_regs_events
   import tpe_pkg::*;
 (
@@ -14,6 +19,10 @@ module tpe_regs_events
   input  err_event_t  stream_err,
   input  logic        lookup_err_valid,
   input  err_event_t  lookup_err,
+  input  logic [15:0] lookup_err_seg,
+  input  logic        verdict_valid,
+  input  logic [15:0] verdict_seg,
+  input  logic        verdict_bad,
   input  logic        irq_clear,
   input  logic [10:1] irq_clear_mask,
   input  logic        err_pop,
@@ -55,12 +64,210 @@ module tpe_regs_events
   logic [10:1]                       irq_set;
   logic [10:1]                       irq_keep;
 
+  // Verdicts of the last 32 payload segment numbers up to the newest one seen, each
+  // with bits 6:5 of its number, and the numbers of the last four bad verdicts for
+  // discards that come later than that, after a miss.
+  localparam int RECENT = 32;
+  localparam int BAD_DEPTH = 4;
+  localparam int HELD_DEPTH = 4;
+
+  logic [15:0]                       newest_seg;
+  logic [15:0]                       verdict_distance;
+  logic                              verdict_newer;
+  logic                              verdict_recent;
+  logic [RECENT-1:0]                 recent_valid;
+  logic [RECENT-1:0][1:0]            recent_tag;
+  logic [RECENT-1:0]                 recent_bad;
+  logic [BAD_DEPTH-1:0]              bad_valid;
+  logic [BAD_DEPTH-1:0][15:0]        bad_seg;
+  logic [1:0]                        bad_next;
+  logic [15:0]                       discard_distance;
+  logic [4:0]                        discard_index;
+  logic                              discard_pending;
+  logic                              discard_recent;
+  logic                              discard_passed;
+  logic                              discard_was_bad;
+  logic                              discard_listed;
+  logic                              discard_same;
+  logic                              discard_drop;
+  logic                              discard_hold;
+  logic                              discard_send;
+  logic [HELD_DEPTH-1:0]             held_valid;
+  logic [HELD_DEPTH-1:0]             held_ready;
+  logic [HELD_DEPTH-1:0][15:0]       held_seg;
+  err_event_t [HELD_DEPTH-1:0]       held_event;
+  logic [HELD_DEPTH-1:0]             held_match;
+  logic                              held_free;
+  logic [1:0]                        held_slot;
+  logic                              release_go;
+  logic                              release_any;
+  logic [1:0]                        release_slot;
+  logic                              lookup_valid;
+  err_event_t                        lookup_event;
+
+  // Newest segment number with a verdict, and the recent verdicts
+  assign verdict_distance = verdict_seg - newest_seg;
+  assign verdict_newer = verdict_distance != 16'd0 && !verdict_distance[15];
+  assign verdict_recent = verdict_newer || (16'(newest_seg - verdict_seg) < 16'(RECENT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_seg <= 16'hFFFF;
+      recent_valid <= '0;
+      bad_valid <= '0;
+      bad_next <= '0;
+    end else begin
+      // A listed number half a wrap behind the newest is dropped, so that it never
+      // matches a later segment of the same number
+      for (int i = 0; i < BAD_DEPTH; i++) begin
+        if (bad_seg[i][15:14] == newest_seg[15:14] + 2'd2) begin
+          bad_valid[i] <= 1'b0;
+        end
+      end
+      if (verdict_valid) begin
+        if (verdict_newer) begin
+          newest_seg <= verdict_seg;
+        end
+        if (verdict_recent) begin
+          recent_valid[verdict_seg[4:0]] <= 1'b1;
+        end
+        if (verdict_bad) begin
+          bad_valid[bad_next] <= 1'b1;
+          bad_next <= bad_next + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_valid && verdict_recent) begin
+      recent_tag[verdict_seg[4:0]] <= verdict_seg[6:5];
+      recent_bad[verdict_seg[4:0]] <= verdict_bad;
+    end
+    if (verdict_valid && verdict_bad) begin
+      bad_seg[bad_next] <= verdict_seg;
+    end
+  end
+
+  // Discard decision. A number above the newest has no verdict yet. Within the
+  // recent ones its own entry says, and older ones count as passed and are
+  // looked up among the bad verdicts.
+  assign discard_distance = newest_seg - lookup_err_seg;
+  assign discard_index = lookup_err_seg[4:0];
+  assign discard_pending = discard_distance[15];
+  assign discard_recent = !discard_pending && discard_distance < 16'(RECENT);
+  assign discard_passed = recent_valid[discard_index] && recent_tag[discard_index] == lookup_err_seg[6:5];
+  assign discard_was_bad = recent_bad[discard_index];
+  assign discard_same = verdict_valid && verdict_seg == lookup_err_seg;
+
+  always_comb begin
+    discard_listed = 1'b0;
+    for (int i = 0; i < BAD_DEPTH; i++) begin
+      if (bad_valid[i] && bad_seg[i] == lookup_err_seg) begin
+        discard_listed = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    discard_drop = 1'b0;
+    discard_hold = 1'b0;
+    if (discard_same) begin
+      discard_drop = verdict_bad;
+    end else if (discard_pending) begin
+      discard_hold = 1'b1;
+    end else if (discard_recent) begin
+      discard_hold = !discard_passed;
+      discard_drop = discard_passed && discard_was_bad;
+    end else begin
+      discard_drop = discard_listed;
+    end
+  end
+
+  // With every held entry in use a pending event goes out at once
+  always_comb begin
+    held_free = 1'b0;
+    held_slot = '0;
+    for (int h = HELD_DEPTH - 1; h >= 0; h--) begin
+      if (!held_valid[h]) begin
+        held_free = 1'b1;
+        held_slot = 2'(h);
+      end
+    end
+  end
+  assign discard_send = lookup_err_valid && !discard_drop && (!discard_hold || !held_free);
+
+  // Held events. A good verdict makes an entry ready, a bad one frees it, and a
+  // ready entry goes out only while nothing else is on its way out, so that it
+  // never adds to a burst that the queue must take.
+  for (genvar h = 0; h < HELD_DEPTH; h++) begin : g_held_match
+    assign held_match[h] = held_valid[h] && !held_ready[h] && verdict_valid && held_seg[h] == verdict_seg;
+  end
+
+  always_comb begin
+    release_any = 1'b0;
+    release_slot = '0;
+    for (int h = HELD_DEPTH - 1; h >= 0; h--) begin
+      if (held_ready[h]) begin
+        release_any = 1'b1;
+        release_slot = 2'(h);
+      end
+    end
+  end
+
+  assign release_go = release_any && !discard_send && queue_empty && !stream_err_valid && !lookup_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_ready <= '0;
+    end else begin
+      for (int h = 0; h < HELD_DEPTH; h++) begin
+        if (held_match[h]) begin
+          held_valid[h] <= !verdict_bad;
+          held_ready[h] <= !verdict_bad;
+        end
+      end
+      if (release_go) begin
+        held_valid[release_slot] <= 1'b0;
+        held_ready[release_slot] <= 1'b0;
+      end
+      if (lookup_err_valid && discard_hold && held_free) begin
+        held_valid[held_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_err_valid && discard_hold && held_free) begin
+      held_seg[held_slot] <= lookup_err_seg;
+      held_event[held_slot] <= lookup_err;
+    end
+  end
+
+  // Lookup events as the queue takes them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= discard_send || release_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (discard_send) begin
+      lookup_event <= lookup_err;
+    end else if (release_go) begin
+      lookup_event <= held_event[release_slot];
+    end
+  end
+
   // Oldest event out, the rest into the queue
   assign queue_empty = queue_count == 4'd0;
   assign queue_full = queue_count == 4'(QUEUE_DEPTH);
   assign queue_next = queue_tail + 3'd1;
 
-  assign send_valid = ~queue_empty | stream_err_valid | lookup_err_valid;
+  assign send_valid = ~queue_empty | stream_err_valid | lookup_valid;
 
   always_comb begin
     if (!queue_empty) begin
@@ -68,15 +275,15 @@ module tpe_regs_events
     end else if (stream_err_valid) begin
       send_event = stream_err;
     end else begin
-      send_event = lookup_err;
+      send_event = lookup_event;
     end
   end
 
   // With an empty queue only a second event waits, and it is the lookup's. A
   // full queue still takes one event, because its head leaves in the same cycle.
-  assign push_first = queue_empty ? (stream_err_valid & lookup_err_valid)
-                                   : (stream_err_valid | lookup_err_valid);
-  assign push_second = ~queue_empty & ~queue_full & stream_err_valid & lookup_err_valid;
+  assign push_first = queue_empty ? (stream_err_valid & lookup_valid)
+                                   : (stream_err_valid | lookup_valid);
+  assign push_second = ~queue_empty & ~queue_full & stream_err_valid & lookup_valid;
   assign first_from_stream = ~queue_empty & stream_err_valid;
 
   always_ff @(posedge clk) begin
@@ -111,7 +318,7 @@ module tpe_regs_events
       if (at_tail & first_from_stream) begin
         entry <= stream_err;
       end else begin
-        entry <= lookup_err;
+        entry <= lookup_event;
       end
     end
 
@@ -194,7 +401,7 @@ module tpe_regs_events
   // A second waiting event that finds the queue full is lost
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(queue_full & stream_err_valid & lookup_err_valid));
+      assert (!(queue_full & stream_err_valid & lookup_valid));
     end
   end
 
