@@ -932,7 +932,7 @@ module tpe_framing
   assign pad_h = 2'd2 - ulen[1:0];
   assign pay_start_h = 7'(hlen2) - f_kmf;
   assign pay_len_h = ulen[5:0] - 6'(hlen);
-  assign pay_all_h = ulen + 16'd2 <= 16'(known_held);
+  assign pay_all_h = 17'(ulen) + 17'd2 <= 17'(known_held);
   assign pay_count_h = pay_all_h ? pay_len_h : 6'(7'(sb_count) - pay_start_h);
   assign rem_h = {{1'b0, ulen[15:2]} + 15'(len_inc), 2'b00} + 17'd8 - 17'(known_held);
 
