@@ -3,9 +3,10 @@
 // Descriptors take a ring slot when their row read is granted, one cycle before they are
 // accepted. Each beat gets its marker run from the connection's marker phase at intake, is
 // stripped in the next stage and then walked by the tracker, which makes one pass per FPDU
-// piece in the beat: it captures and checks headers, hands DDP headers to the lookup path,
-// and issues byte ranges to the CRC unit and to the payload packer. The tracker holds the
-// FPDU state of the connection it is working on and writes the row back at the end of each
+// piece in the beat: it checks headers, hands DDP headers to the lookup path, and issues byte
+// ranges to the CRC unit and to the payload packer. Each pass also registers the header window
+// of the next one, so an FPDU start costs no pass of its own. The tracker holds the FPDU
+// state of the connection it is working on and writes the row back at the end of each
 // segment through a small queue, which also serves later segments of that connection until
 // every read that could have missed the write has returned.
 module tpe_framing
@@ -81,6 +82,11 @@ module tpe_framing
   localparam logic [1:0] BOUNDARY = 2'd0;
   localparam logic [1:0] HEADER   = 2'd1;
   localparam logic [1:0] BODY     = 2'd2;
+
+  localparam logic [1:0] WIN_NEXT    = 2'd0;
+  localparam logic [1:0] WIN_CAPTURE = 2'd1;
+  localparam logic [1:0] WIN_SAME    = 2'd2;
+  localparam logic [1:0] WIN_HOLD    = 2'd3;
 
   // byte k of the result is byte k + amount of the input, modulo 32
   function automatic logic [255:0] rotate_bytes(input logic [255:0] x, input logic [4:0] amount);
@@ -627,9 +633,11 @@ module tpe_framing
   logic sb_first_clock;
   logic sb_first_load;
   logic sb_first_possible;
+  logic pre_same;
 
   assign sb_first_load = sb_load && head_first;
   assign sb_first_possible = s0_used[s0_read] && head_first;
+  assign pre_same = last_known && last_conn == pre_conn;
 
   tpe_clock_gate u_sb_gate (
     .clk         (clk),
@@ -665,7 +673,7 @@ module tpe_framing
       sb_pq_index <= pre_pq_index;
       sb_split_index <= pre_split_index;
       sb_split_count <= pre_split_count;
-      sb_same <= last_known && last_conn == pre_conn;
+      sb_same <= pre_same;
       sb_seg_end <= pre_end;
       sb_mark_end <= pre_row.next_marker[8:0] - pre_end[8:0];
       sb_start_back <= pre_seq[16:0] - pre_row.next_marker[25:9];
@@ -785,9 +793,13 @@ module tpe_framing
   logic [18:0][7:0]  f_hdr;
   logic [5:0]        f_off;
   logic              f_cap;
+  logic              f_prep;
   logic [4:0]        f_rot;
   logic [19:0]       f_kmask;
   logic [6:0]        f_kmf;
+  logic [1:0]        cap_phase;
+  logic [6:0]        cap_kmf;
+  logic              cap_host;
   logic [255:0]      raw_prev;
   logic [5:0]        nraw_prev;
 
@@ -902,7 +914,7 @@ module tpe_framing
     end
   end
 
-  // capture cycle: the header register is loaded straight from the window
+  // capture pass, for the windows that the previous pass could not register
   assign ulen_c = {fb_c[0], fb_c[1]};
   assign tagged_c = fb_c[2][7];
   assign hlen_c = tagged_c ? 5'd14 : 5'd18;
@@ -910,27 +922,27 @@ module tpe_framing
   assign framing_ok_c = fb_c[2][1:0] == 2'b01 && fb_c[3][7:6] == 2'b01 && ulen_c >= 16'(hlen_c);
   assign pay_len_c = tagged_c ? ulen_c - 16'd14 : ulen_c - 16'd18;
 
-  // job cycle: everything else works from the captured copy
+  // job pass: everything else works from the registered window
   assign fb = f_hdr;
 
   assign ulen = {fb[0], fb[1]};
   assign tagged_hdr = fb[2][7];
   assign hlen = tagged_hdr ? 5'd14 : 5'd18;
   assign hlen2 = tagged_hdr ? 6'd16 : 6'd20;
-  // A header is captured before its FPDU starts, and no segment ends in a capture pass, so a
-  // pass with f_cap set never loads a segment: its window offset and known count come straight
-  // from the held state, and everything below that only such a pass uses is taken from there.
+  // A pass with f_cap set loads a segment only at an FPDU boundary at byte 0, and the window
+  // context (cap_*) is then set for that start. Its window offset and known count therefore come
+  // straight from registers, and everything below that only such a pass uses is taken from there.
   assign known = 7'(sb_count) + es_kmf;
-  assign known_held = 7'(sb_count) + f_kmf;
+  assign known_held = 7'(sb_count) + cap_kmf;
   assign complete = known_held >= 7'(hlen2);
   assign framing_ok = fb[2][1:0] == 2'b01 && fb[3][7:6] == 2'b01 && ulen >= 16'(hlen);
   assign len_inc = ulen[1:0] == 2'b11;
   assign len_big = ulen[15:6] != 10'd0;
   assign len_small = {ulen[5:2] + 5'(len_inc), 2'b00} + 7'd8;
   assign term_h = !len_big && len_small <= known_held;
-  assign end_h = 6'(len_small - f_kmf);
+  assign end_h = 6'(len_small - cap_kmf);
   assign pad_h = 2'd2 - ulen[1:0];
-  assign pay_start_h = 7'(hlen2) - f_kmf;
+  assign pay_start_h = 7'(hlen2) - cap_kmf;
   assign pay_len_h = ulen[5:0] - 6'(hlen);
   assign pay_all_h = 17'(ulen) + 17'd2 <= 17'(known_held);
   assign pay_count_h = pay_all_h ? pay_len_h : 6'(7'(sb_count) - pay_start_h);
@@ -986,7 +998,6 @@ module tpe_framing
   logic         nx_conn_host;
   logic [15:0]  nx_host_seg;
   logic         nx_cap;
-  logic         capture;
   logic         cj_v;
   logic [4:0]   cj_first;
   logic [5:0]   cj_count;
@@ -1015,6 +1026,10 @@ module tpe_framing
   logic         split_full;
   logic [2:0]   split_insert_index;
 
+  logic         next_ok;
+  logic         fresh_clean;
+  logic         nx_prep;
+  logic [1:0]   win_source;
   logic         boundary;
   logic [15:0]  seg_here;
   logic [31:0]  seq_here;
@@ -1024,6 +1039,12 @@ module tpe_framing
   assign seg_here = boundary ? g_seg : es_seg;
   assign seq_here = boundary ? seq_first : es_seq;
   assign crc_end_h = term_h ? end_h : sb_count;
+
+  // The next beat is at hand for a pass at its byte 0: the segment's own, or the first beat of
+  // a segment that starts at an FPDU boundary (same connection, or a clean row)
+  assign fresh_clean = pre_row.enable && !pre_row.host && pre_row.fpdu_left == 16'd0
+                    && pre_split_count == 5'd0;
+  assign next_ok = s0_used[s0_read] && (!sb_last || pre_same || fresh_clean);
 
   always_comb begin
     adv = 1'b0;
@@ -1041,7 +1062,8 @@ module tpe_framing
     nx_conn_host = cx_conn_host;
     nx_host_seg = t_host_seg;
     nx_cap = 1'b0;
-    capture = 1'b0;
+    nx_prep = 1'b0;
+    win_source = WIN_NEXT;
     cj_v = 1'b0;
     cj_start = 1'b0;
     cj_resume = load;
@@ -1081,6 +1103,8 @@ module tpe_framing
     end else if (boundary && es_off == sb_count) begin
       // nothing left of the beat, which held marker bytes only
       adv = 1'b1;
+      nx_cap = next_ok;
+      nx_prep = next_ok;
     end else if (es_phase == BODY) begin
       cj_v = 1'b1;
       cj_end = term_b;
@@ -1093,17 +1117,20 @@ module tpe_framing
         nx_phase = BOUNDARY;
         off_n = rem_b;
         adv = rem_b == sb_count;
+        nx_cap = !adv || next_ok;
+        nx_prep = !adv || next_ok;
+        win_source = adv ? WIN_NEXT : WIN_SAME;
       end else begin
         nx_rem = rem_c;
         nx_in_tail = es_in_tail || pay_end_b;
         adv = 1'b1;
       end
     end else if (!f_cap) begin
-      // capture cycle: take the header window, hand a complete DDP header on
-      capture = 1'b1;
+      // capture pass: take the header window, hand a complete DDP header on
+      nx_cap = 1'b1;
+      win_source = WIN_CAPTURE;
       hdr_load = complete_c && framing_ok_c;
       ddp_pulse = complete_c && framing_ok_c;
-      nx_cap = 1'b1;
       // The CRC of a header cut by a beat or segment end starts only once the header is
       // complete, from the bytes held in the window, so a segment that ends inside a header
       // leaves no CRC state for the next one to wait for.
@@ -1148,6 +1175,8 @@ module tpe_framing
           end
         end
       end else if (complete) begin
+        hdr_load = f_prep;
+        ddp_pulse = f_prep;
         cj_v = 1'b1;
         cj_start = boundary;
         cj_resume = 1'b0;
@@ -1165,6 +1194,9 @@ module tpe_framing
           nx_phase = BOUNDARY;
           off_n = end_h;
           adv = end_h == sb_count;
+          nx_cap = !adv || next_ok;
+          nx_prep = !adv || next_ok;
+          win_source = adv ? WIN_NEXT : WIN_SAME;
         end else begin
           nx_phase = BODY;
           nx_rem = rem_h;
@@ -1177,6 +1209,7 @@ module tpe_framing
         nx_hk = known_held[4:0];
         split_insert = sb_last;
         adv = 1'b1;
+        win_source = WIN_HOLD;
       end else begin
         err_load = 1'b1;
         err_code_n = ERR_SPLIT_FULL;
@@ -1208,23 +1241,23 @@ module tpe_framing
 
   // CRC byte range. Only passes that hand the CRC unit bytes need it, and an abort's range is
   // dropped, so the choice follows the phase alone.
-  assign cj_first = (f_cap && f_phase != BODY) ? f_off[4:0] : 5'd0;
+  assign cj_first = (f_cap && cap_phase != BODY) ? f_off[4:0] : 5'd0;
   assign cj_count = (es_phase == BODY) ? (term_b ? rem_b : sb_count)
                   : (!f_cap ? {1'b0, es_kmf[4:0]} : crc_end_h - f_off);
 
   // Job data source. Only the passes that load the job register need the right source, so
   // the select leaves out the header and split-table checks: a capture pass takes the header
   // window, and an abort takes the previous beat, whose bytes the CRC unit drops.
-  // A pass with f_cap set loads no segment, so its choice comes from the held state alone.
+  // A pass with f_cap set takes its choice from the window context alone.
   always_comb begin
     if (f_cap) begin
-      if (t_host) begin
+      if (cap_host) begin
         data_source = 2'd1;
-      end else if (f_phase == BODY) begin
+      end else if (cap_phase == BODY) begin
         data_source = 2'd0;
       end else if (complete && framing_ok) begin
         data_source = 2'd0;
-      end else if (f_phase == BOUNDARY) begin
+      end else if (cap_phase == BOUNDARY) begin
         data_source = 2'd1;
       end else begin
         data_source = 2'd2;
@@ -1264,7 +1297,7 @@ module tpe_framing
 
   assign job_free = (!job_crc || crc_ready) && (!job_pay || pay_in_ready);
   assign hdr_free = !hdr_valid;
-  assign may_header = !cx_host && es_phase != BODY && !f_cap;
+  assign may_header = !cx_host && es_phase != BODY && (!f_cap || f_prep);
   assign need_resume = load && !host_start && es_phase == BODY;
   assign pq_room = pq_fill != 3'd4;
   assign go = sb_valid && job_free && (!may_header || hdr_free) && (!f_cap || !terr_valid)
@@ -1316,11 +1349,29 @@ module tpe_framing
     end
   end
 
-  logic hdr_keep_clock;
-  logic hdr_keep;
-  logic prev_clock;
+  // Header window of the next pass. After an FPDU that ends inside the beat it is the same beat
+  // from the FPDU's end, and after one that ends with the beat it is the next beat from byte 0.
+  // A segment that starts at an FPDU boundary gets its first beat from byte 0. Any other start
+  // takes a capture pass, and a header cut by the beat end keeps its bytes here. The end offset
+  // inside the beat is taken as es_rem (equal to rem_b whenever the FPDU ends) or end_h, so the
+  // rotation does not wait for the subtraction.
+  logic [4:0]   same_amount;
+  logic [151:0] same_window;
+  logic         idle_first;
+  logic         idle_clean;
+  logic         hdr_keep_clock;
+  logic         hdr_keep;
+  logic         prev_clock;
 
-  assign hdr_keep = go && capture;
+  assign same_amount = (es_phase == BODY) ? es_rem[4:0] : end_h[4:0];
+  assign same_window = 152'(rotate_bytes(sb_data, same_amount));
+
+  // A segment's first beat that reaches an idle tracker is registered as the window unless
+  // the window holds a header that continues in the next segment of its connection
+  assign idle_first = !sb_valid && sb_first_possible;
+  assign idle_clean = f_phase != HEADER
+                   && (pre_same ? (f_phase == BOUNDARY && !t_host) : fresh_clean);
+  assign hdr_keep = go || (idle_first && f_phase != HEADER);
 
   tpe_clock_gate u_hdr_keep_gate (
     .clk         (clk),
@@ -1330,7 +1381,33 @@ module tpe_framing
   );
 
   always_ff @(posedge hdr_keep_clock) begin
-    f_hdr <= fb_c[18:0];
+    if (!sb_valid) begin
+      f_hdr <= stripped[151:0];
+    end else begin
+      case (win_source)
+        WIN_CAPTURE: f_hdr <= fb_c[18:0];
+        WIN_SAME:    f_hdr <= same_window;
+        WIN_HOLD:    f_hdr <= f_hdr;
+        default:     f_hdr <= stripped[151:0];
+      endcase
+    end
+  end
+
+  // window context of the next pass, clean for a new connection's segment
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_phase <= BOUNDARY;
+      cap_kmf <= 7'd0;
+      cap_host <= 1'b0;
+    end else if (go) begin
+      cap_phase <= nx_phase;
+      cap_kmf <= next_kmf;
+      cap_host <= nx_host;
+    end else if (idle_first && !pre_same) begin
+      cap_phase <= BOUNDARY;
+      cap_kmf <= 7'd0;
+      cap_host <= 1'b0;
+    end
   end
 
   tpe_clock_gate u_prev_gate (
@@ -1377,6 +1454,7 @@ module tpe_framing
       f_hk <= 5'd0;
       f_off <= 6'd0;
       f_cap <= 1'b0;
+      f_prep <= 1'b0;
       f_rot <= 5'd0;
       f_kmask <= 20'd0;
       f_kmf <= 7'd0;
@@ -1422,10 +1500,17 @@ module tpe_framing
         f_rstart <= nx_rstart;
         f_hk <= nx_hk;
         f_off <= next_off;
-        f_cap <= nx_cap;
         f_rot <= next_rot;
         f_kmask <= next_kmask;
         f_kmf <= next_kmf;
+      end
+      // f_prep: the window came with the previous pass, so this pass hands the DDP header on
+      if (go) begin
+        f_cap <= nx_cap;
+        f_prep <= nx_prep;
+      end else if (idle_first) begin
+        f_cap <= idle_clean;
+        f_prep <= idle_clean;
       end
     end
   end

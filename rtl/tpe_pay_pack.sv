@@ -56,16 +56,20 @@ module tpe_pay_pack
 
   logic         room;
   logic         take;
+  logic [5:0]   fill_base;
   logic [4:0]   shift;
   logic [255:0] rotated;
   logic [6:0]   total;
   logic [255:0] merged;
 
-  assign in_ready = !pend_valid && room;
+  // A pending beat leaves while the next segment's first range is taken, unless that range
+  // must leave at once too
+  assign in_ready = room && (!pend_valid || !(in_last || in_flush));
   assign take = in_valid && in_ready;
-  assign shift = in_first - fill[4:0];
+  assign fill_base = pend_valid ? 6'd0 : fill;
+  assign shift = in_first - fill_base[4:0];
   assign rotated = rotate_bytes(in_data, shift);
-  assign total = {1'b0, fill} + {1'b0, in_count};
+  assign total = {1'b0, fill_base} + {1'b0, in_count};
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
@@ -103,8 +107,16 @@ module tpe_pay_pack
         emit_data = held;
         emit_bytes = fill;
         emit_last = pend_last;
+        emit_seg = held_seg;
+        emit_conn = held_conn;
+        emit_host = held_host;
         fill_next = 6'd0;
         pend_next = 1'b0;
+      end
+      if (take) begin
+        held_next = rotated;
+        held_load = 1'b1;
+        fill_next = total[5:0];
       end
     end else if (take && total > 7'd32) begin
       emit = 1'b1;
@@ -157,7 +169,7 @@ module tpe_pay_pack
   end
 
   // Beat queue, deep enough to cover the wait for a verdict
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
   localparam int PW = 2;
 
   logic [DEPTH-1:0]        queue_used;
