@@ -4,7 +4,9 @@ Design review of the tagged-placement engine
 Each fault below was shown against the specification by a concrete failing
 case, and the specification was fixed before design work went on. No limit was
 eased. Rows 1 to 12 come from the first review of the plan, and rows 13 to 17
-from a second review of the fixed plan. Tests named here are top-level
+from a second review of the fixed plan. Rows 18 to 20 are faults of the miss
+protocol that showed in the RTL, and the protocol and its models were fixed
+with it. Tests named here are top-level
 testbench cases unless another check is given.
 
 .. list-table::
@@ -209,3 +211,19 @@ testbench cases unless another check is given.
        first command of a crossing segment has left.
      - A wrong-key segment, and an invalidation between the two commands of
        a crossing segment.
+   * - 18
+     - Region X (4 KB pages, 40 pages) is cached and the context round trip is
+       1,000 cycles. A Write of 40 bytes to a page of X whose page-list line
+       is not cached parks, and from then on the host writes ``INVAL`` with
+       another, never cached STag every 400 cycles. Every invalidation marks
+       every line fetch in flight, and the slot threw its marked response
+       away and fetched again, so the segment got no command until the
+       invalidations stopped (20,623 cycles), and slots so held stop the
+       engine once all are taken.
+     - high
+     - A marked line is never installed, but its own slot takes it for its
+       replay, since a live segment's own STag was not the one invalidated.
+       A line request that has not left when the invalidation comes stays
+       unmarked.
+     - Miss-slot protocol model, run ``no_marked_line`` (a segment fetches
+       each line at most once). No testbench case yet.

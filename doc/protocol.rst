@@ -62,8 +62,12 @@ A response is accepted when its slot is not ``FREE``, its generation equals the
 current one, and the slot has an outstanding fetch of the same kind and key.
 Every other response is dropped and counted (``count_ctx_drop``). A response to
 a marked fetch (see Invalidation) is accepted, which clears the outstanding
-fetch, but it is neither copied into the slot nor installed, and the segment,
-if it is still live, replays and fetches again. ``ctx_rsp_ready`` is high
+fetch, but it is never installed. A marked region entry is not copied into the
+slot either, because a region fetch is marked only for the slot's own STag,
+whose segment the invalidation has ended. A marked page-list line is copied for
+the slot's own replay. Its segment is still live only if its own STag was not
+the one invalidated, so its own entries in the line are current, and the
+segment completes however often invalidations come. ``ctx_rsp_ready`` is high
 outside reset, so a response never waits.
 
 Fetching, joining and replay
@@ -151,7 +155,9 @@ The core handles it in one cycle in which the lookup stages do not advance:
    hand.
 3. Every outstanding fetch of that region entry, and every outstanding page-list
    line fetch, is marked, and their fills waiting to install are dropped. A
-   marked fetch takes no joiners and is never installed.
+   marked fetch takes no joiners and is never installed. A line request that
+   has not yet left the slot stays unmarked, because it reads the context
+   memory after the invalidation.
 4. ``inval_done`` is pulsed.
 
 A segment whose header was accepted before the invalidation and whose final
@@ -229,6 +235,9 @@ The checks are:
    * - Deadlock
      - A state in which nothing can move is an error unless every segment has
        its final command and every slot is free.
+   * - Progress
+     - A segment fetches each of its page-list lines at most once, so no
+       invalidation of another STag sends it round again.
    * - Structure
      - The page-list macros are read at most once per cycle, and the output
        queue never overflows (cycle model).
@@ -277,6 +286,11 @@ directed test in the protocol test cases.
        fetches the same key, and the segment is placed from the entry that was
        invalidated during the reset.
      - The generation changes at each core reset.
+   * - ``no_marked_line``
+     - A parked segment's line fetch is marked by an invalidation of another
+       STag. Its response is thrown away, and the segment fetches the line
+       again, which each further invalidation repeats.
+     - A marked line serves its own slot's replay.
    * - ``pipe_no_cadence``
      - A replay issued in the cycle after a new lookup reads its first line in
        the cycle in which the straddling new lookup reads its second.
@@ -305,7 +319,7 @@ and were decided here.
   read the region.
 * Every outstanding page-list line fetch is marked on any invalidation, since
   the range of a line fetch is not known to the slot that made it. A marked
-  fill is not used by its own slot either.
+  line still serves its own slot's replay, so only its install is lost.
 * Fills of invalid entries are never installed.
 * The lookup path does not stall after the region read. It cancels and reissues
   from the holding queue instead, and issues only with output-queue credit, so
@@ -374,8 +388,8 @@ found and varies between runs with the threads' interleaving.
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1
      - no error
-     - 813,266
-     - 23
+     - 861,066
+     - 21
    * - ``reset2``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=1 EVICTIONS=0 CONNS=1 STAGS=1
@@ -430,6 +444,12 @@ found and varies between runs with the threads' interleaving.
      - fails: stale
      - 166,266
      - 3
+   * - ``no_marked_line``
+     - miss_slots
+     - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1 USE_MARKED_LINE=false
+     - fails: fetched a page-list line twice
+     - 65,514
+     - 1
    * - ``pipe_no_cadence``
      - lookup_pipeline
      - SEGS=2 CADENCE=false

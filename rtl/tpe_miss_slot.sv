@@ -177,9 +177,11 @@ module tpe_miss_slot
                    && !(join_line_q[0] && line_busy_all[line_owner_q[0]][line_owner_index_q[0]])
                    && !(join_line_q[1] && line_busy_all[line_owner_q[1]][line_owner_index_q[1]]);
 
-  // Copies are taken only by a waiting slot from an unmarked fetch
+  // Copies are taken by a waiting slot. A region fetch is marked only for the slot's own STag,
+  // whose segment the invalidation has ended. A marked line is still copied for the slot's own
+  // replay, since a live segment's STag was not the one invalidated, but it is never installed.
   assign region_copy = response && !response_line && !marked_region_q && waiting;
-  assign line_copy = response && response_line && !marked_line_q[response_index] && waiting;
+  assign line_copy = response && response_line && waiting;
 
   // A slot is held until its fills are installed, so that every fetched line and entry
   // reaches its cache once and a later hit does not fetch it again
@@ -334,7 +336,8 @@ module tpe_miss_slot
           join_line_q <= 2'b00;
         end
 
-        // A request that has not left yet is simply withdrawn when it is marked
+        // A region request that has not left yet is withdrawn when it is marked. A line request
+        // that has not left reads the memory after the invalidation, so it stays unmarked.
         if (mark) begin
           if (hdr.is_tagged && (hdr.stag[31:8] == kill_index)) begin
             if (want_region && !sent_region) begin
@@ -345,10 +348,7 @@ module tpe_miss_slot
             end
           end
           for (int i = 0; i < 2; i++) begin
-            if (want_line[i] && !sent_line[i]) begin
-              out_line[i] <= 1'b0;
-              want_line[i] <= 1'b0;
-            end else begin
+            if (!want_line[i] || sent_line[i]) begin
               marked_line_q[i] <= out_line[i];
             end
           end
@@ -372,7 +372,7 @@ module tpe_miss_slot
         if (mark) begin
           install_line_q[i] <= 1'b0;
           filling_line_q[i] <= 1'b0;
-        end else if (line_copy && !response_error && (response_index == i[0])) begin
+        end else if (line_copy && !response_error && !marked_line_q[i] && (response_index == i[0])) begin
           install_line_q[i] <= 1'b1;
         end else if (line_install_taken[i]) begin
           install_line_q[i] <= 1'b0;

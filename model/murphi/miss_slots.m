@@ -23,6 +23,7 @@ const
   MARK_FETCHES: true;
   TAG_CHECK: true;
   SLOT_ORDER: true;
+  USE_MARKED_LINE: true;
 
 type
   slot_t: scalarset(SLOTS);
@@ -61,6 +62,7 @@ type
     killed: boolean;
     parked: boolean;
     doomed: boolean;
+    line_fetched: array[line_t] of boolean;
   end;
 
   cmd_t: record
@@ -376,6 +378,10 @@ begin
       if line_in_flight(l) then
         slots[s].join_line[l] := true;
       else
+        -- every line fetch of a segment completes it: an invalidation of another STag
+        -- must not send it round again
+        assert !segs[slots[s].seg].line_fetched[l] "a segment fetched a page-list line twice";
+        segs[slots[s].seg].line_fetched[l] := true;
         slots[s].out_line[l] := true;
         slots[s].marked_line[l] := false;
         request(s, K_LINE, st, l);
@@ -639,6 +645,9 @@ ruleset c: conn_t; t: boolean; st: stag_t; l: boolean; x: boolean do
       g.killed := false;
       g.parked := false;
       g.doomed := false;
+      for k: line_t do
+        g.line_fetched[k] := false;
+      end;
     end;
     hq[hq_count] := born;
     hq_count := hq_count + 1;
@@ -804,10 +813,11 @@ ruleset p: pool_t do
       else
         l := pool[p].line;
         slots[s].out_line[l] := false;
-        if !slots[s].marked_line[l] & slots[s].phase = S_WAIT then
+        -- a marked line serves its own slot's replay but is never installed
+        if (USE_MARKED_LINE | !slots[s].marked_line[l]) & slots[s].phase = S_WAIT then
           slots[s].have_line[l] := true;
           slots[s].lines[l] := pool[p].lines;
-          slots[s].install_line[l] := true;
+          slots[s].install_line[l] := !slots[s].marked_line[l];
         end;
       end;
       if slots[s].phase = S_DRAIN & !any_out(s) then
