@@ -227,3 +227,21 @@ testbench cases unless another check is given.
        unmarked.
      - Miss-slot protocol model, run ``no_marked_line`` (a segment fetches
        each line at most once). No testbench case yet.
+   * - 19
+     - Region X is cached. Connection B sends ``MISS_SLOTS`` + 5 tagged
+       Writes of 8 bytes, each to its own new STag whose region fetch is
+       answered after 1,500 cycles, so every slot is busy and the holding
+       queue fills. Connection A then sends a 1,460-byte TCP segment with a
+       1,400-byte Write to X, whose first beat holds the DDP header and is
+       accepted, and 0 to 120 cycles later the host writes ``INVAL`` for X.
+       The header waits in the framing, which no compare covers, enters the
+       holding queue after the write response and is placed about 1,500
+       cycles later, also in X's new pages after a re-registration.
+     - high
+     - The acknowledge waits until every header accepted before the
+       invalidation has entered the holding queue, where it is compared. The
+       core counts down the beats that were between ``rx_`` and the framing's
+       tracker when it started, then waits for the framing's header register
+       to be seen empty or taken.
+     - Miss-slot protocol model, run ``no_stream_drain`` (the old rule fails
+       on a placement after the acknowledge). No testbench case yet.

@@ -158,11 +158,24 @@ The core handles it in one cycle in which the lookup stages do not advance:
    marked fetch takes no joiners and is never installed. A line request that
    has not yet left the slot stays unmarked, because it reads the context
    memory after the invalidation.
-4. ``inval_done`` is pulsed.
+4. The compare stays on until every header that was accepted on ``rx_``
+   before the invalidation has entered the holding queue, which compares each
+   header as it enters. Such a header can wait in the framing behind a full
+   holding queue for as long as the slots take to free. The core takes the
+   number of beats between ``rx_`` and the framing's tracker at step 1, counts
+   them down as the tracker passes them, and then waits until the framing's
+   header register is seen empty or taken.
+5. ``inval_done`` is pulsed.
+
+The lookup stages, slots and fetches go on during step 4, and nothing that
+drains the holding queue waits for the invalidation, so the wait ends. When
+the holding queue is full it lasts until a slot frees, about a fetch round
+trip.
 
 A segment whose header was accepted before the invalidation and whose final
-command leaves after ``inval_done`` is a discard. Discards obey the order rules
-like any other final command.
+command leaves after ``inval_done`` is a discard. A segment whose header is
+accepted while the invalidation is in progress may be either. Discards obey
+the order rules like any other final command.
 
 The host writes a region entry and its page-list entries in context memory
 before the ``INVAL`` write that makes them visible. A re-registration that
@@ -196,9 +209,9 @@ failure that the rule prevents.
 
 The message model (``miss_slots.m``) has 2 slots, 2 STags in one region-cache
 set of 2 ways, 2 page-list lines in one set of 2 ways that all STags share, 2
-connections, a holding queue of 2, a region stage, an output queue and a
-context memory that reads at any time after the request and answers in any
-order. A line holds a version of every STag's page-list entries. The host may
+connections, the framing's header register, a holding queue of 2, a region
+stage, an output queue and a context memory that reads at any time after the
+request and answers in any order. A line holds a version of every STag's page-list entries. The host may
 deregister or re-register one STag and then invalidate it, and the core may be
 reset once. Tagged segments may straddle two lines. Caches may lose one way to
 other traffic.
@@ -286,6 +299,12 @@ directed test in the protocol test cases.
        fetches the same key, and the segment is placed from the entry that was
        invalidated during the reset.
      - The generation changes at each core reset.
+   * - ``no_stream_drain``
+     - A header waits in the framing while the invalidation runs, and enters
+       the holding queue after the acknowledge. Its lookup fetches the
+       re-registered entry, and the old segment is placed with the new one.
+     - The acknowledge waits until the headers accepted before the
+       invalidation have met the compare.
    * - ``no_marked_line``
      - A parked segment's line fetch is marked by an invalidation of another
        STag. Its response is thrown away, and the segment fetches the line
@@ -317,6 +336,12 @@ and were decided here.
 * The invalidation compare covers the holding queue, so a segment whose header
   was accepted before the invalidation is a discard even if it had not yet
   read the region.
+* The acknowledge waits for the framing to hand over the headers accepted
+  before the invalidation, rather than keeping a compare armed after the write
+  response. Only the beats then in the framing need counting, and a segment
+  accepted after the write response is never ended by the invalidation. The
+  cost is a write response that can wait about a fetch round trip when the
+  holding queue is full.
 * Every outstanding page-list line fetch is marked on any invalidation, since
   the range of a line fetch is not known to the slot that made it. A marked
   line still serves its own slot's replay, so only its install is lost.
@@ -336,8 +361,10 @@ What the models leave out
 
 * Tags are abstracted to slot and generation. The message model has one core
   reset, so a generation that wraps is not checked.
-* The message model treats the invalidation as one atomic step and the page-list
-  range as all lines. The walk of the tag rows over several cycles is not
+* The message model treats the invalidation's compare, clear and marking as one
+  atomic step, followed by its acknowledge, and the page-list range as all
+  lines. Its framing is the one header register, so the beat count of step 4
+  is not modelled, only the wait for the header that it stands for. The walk of the tag rows over several cycles is not
   modelled, nor ``ctx_rsp_error``, bad page sizes, protection errors other than
   an unregistered STag, or oversized segments.
 * The message model has no page-crossing commands. At its full size with 3
@@ -388,14 +415,14 @@ found and varies between runs with the threads' interleaving.
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1
      - no error
-     - 861,066
-     - 21
+     - 1,223,778
+     - 28
    * - ``reset2``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=1 EVICTIONS=0 CONNS=1 STAGS=1
      - no error
-     - 1,433,608
-     - 43
+     - 1,938,184
+     - 51
    * - ``pipeline3``
      - lookup_pipeline
      - CONNS=1
@@ -444,6 +471,12 @@ found and varies between runs with the threads' interleaving.
      - fails: stale
      - 166,266
      - 3
+   * - ``no_stream_drain``
+     - miss_slots
+     - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1 DRAIN_STREAM=false
+     - fails: after its acknowledge
+     - 6,336
+     - 0
    * - ``no_marked_line``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1 USE_MARKED_LINE=false

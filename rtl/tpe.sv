@@ -96,6 +96,8 @@ module tpe
   logic        hdr_valid;
   logic        hdr_ready;
   ddp_hdr_t    hdr;
+  logic [1:0]  beats_held;
+  logic        beat_done;
   logic        core_ready;
   logic        reg_reset;
   logic        win_valid;
@@ -159,6 +161,8 @@ module tpe
     .hdr_valid       (hdr_valid),
     .hdr_ready       (hdr_ready),
     .hdr             (hdr),
+    .beats_held      (beats_held),
+    .beat_done       (beat_done),
     .win_valid       (win_valid),
     .win_write       (win_write),
     .win_conn        (win_conn),
@@ -185,6 +189,8 @@ module tpe
     .hdr_valid      (hdr_valid),
     .hdr_ready      (hdr_ready),
     .hdr            (hdr),
+    .beats_held     (beats_held),
+    .beat_done      (beat_done),
     .plc_valid      (plc_valid),
     .plc_ready      (plc_ready),
     .plc_kind       (plc_kind),

@@ -69,6 +69,8 @@ module tpe_framing
   output logic         hdr_valid,
   input  logic         hdr_ready,
   output ddp_hdr_t     hdr,
+  output logic [1:0]   beats_held,
+  output logic         beat_done,
   // events
   output logic         err_valid,
   output err_event_t   err,
@@ -1794,6 +1796,17 @@ module tpe_framing
   end
 
   assign quiet = ring_count == 3'd0 && s0_fill == 2'd0 && !sb_valid && pq_fill == 3'd0;
+
+  // Beats taken on rx_ that the tracker has not yet passed, for the invalidation's count
+  assign beats_held = s0_fill + 2'(sb_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_done <= 1'b0;
+    end else begin
+      beat_done <= t_advance;
+    end
+  end
 
   // ---------------------------------------------------------------------------------------
   // Error events and counters

@@ -15,6 +15,8 @@ module tpe_lookup
   input  logic         hdr_valid,
   output logic         hdr_ready,
   input  ddp_hdr_t     hdr,
+  input  logic [1:0]   beats_held,
+  input  logic         beat_done,
 
   output logic         plc_valid,
   input  logic         plc_ready,
@@ -244,6 +246,8 @@ module tpe_lookup
     .hdr_valid         (hdr_valid),
     .hdr_ready         (hdr_ready),
     .hdr               (hdr),
+    .beats_held        (beats_held),
+    .beat_done         (beat_done),
     .rc_lookup_valid   (rc_lookup_valid),
     .rc_lookup_index   (rc_lookup_index),
     .rc_override_valid (rc_override_valid),

@@ -26,6 +26,8 @@ module tpe_miss
   input  logic          hdr_valid,
   output logic          hdr_ready,
   input  ddp_hdr_t      hdr,
+  input  logic [1:0]    beats_held,
+  input  logic          beat_done,
 
   // Region cache
   output logic          rc_lookup_valid,
@@ -1581,6 +1583,32 @@ module tpe_miss
   end
 
   assign mark = (inval_state_q == INVAL_IDLE) && inval_valid_q;
+
+  // Headers taken before the invalidation
+  // A header can wait in the framing, behind a full holding queue, for as long as the slots
+  // take to drain, and only the holding queue compares it. The beats between rx_ and the
+  // framing's tracker are counted down from the start as they pass it, and then the header
+  // register must be seen empty or taken, so that every header from those beats has met the
+  // compare before the acknowledge. The count is registered on both sides of the long wire.
+  logic [1:0] stream_left_q;
+  logic       stream_clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_left_q <= 2'd0;
+      stream_clear_q <= 1'b1;
+    end else if (mark) begin
+      stream_left_q <= beats_held;
+      stream_clear_q <= 1'b0;
+    end else begin
+      if ((stream_left_q != 2'd0) && beat_done) begin
+        stream_left_q <= stream_left_q - 2'd1;
+      end
+      if ((stream_left_q == 2'd0) && (!hdr_valid || hdr_ready)) begin
+        stream_clear_q <= 1'b1;
+      end
+    end
+  end
   assign kill_valid = mark || ((inval_state_q != INVAL_IDLE) && (inval_state_q != INVAL_HOLD));
   assign kill_index = inval_index_q;
   assign inval_read_now = (inval_state_q == INVAL_COPY) && !override_now;
@@ -1679,7 +1707,7 @@ module tpe_miss
           end
         end
         INVAL_FINISH: begin
-          if (!kill_busy) begin
+          if (!kill_busy && stream_clear_q) begin
             inval_done <= 1'b1;
             inval_state_q <= INVAL_HOLD;
           end

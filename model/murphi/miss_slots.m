@@ -24,6 +24,7 @@ const
   TAG_CHECK: true;
   SLOT_ORDER: true;
   USE_MARKED_LINE: true;
+  DRAIN_STREAM: true;
 
 type
   slot_t: scalarset(SLOTS);
@@ -133,6 +134,9 @@ var
   hq: array[hq_index_t] of seg_t;
   hq_count: hq_count_t;
   hq_issued: hq_count_t;
+  stream_full: boolean;
+  stream_seg: seg_t;
+  stream_old: boolean;
   stage_r: stage_t;
   stage_p: stage_t;
   oq: array[oq_index_t] of cmd_t;
@@ -144,6 +148,7 @@ var
   mem_valid: array[stag_t] of boolean;
   mem_ver: array[stag_t] of ver_t;
   inval_pending: boolean;
+  inval_armed: boolean;
   inval_stag: stag_t;
   old_valid: boolean;
   old_ver: ver_t;
@@ -302,6 +307,11 @@ var
   n: 0..8;
 begin
   n := 0;
+  if stream_full then
+    if stream_seg = g then
+      n := n + 1;
+    end;
+  end;
   for i: hq_index_t do
     if i < hq_count then
       if hq[i] = g then
@@ -592,6 +602,9 @@ begin
   undefine hq;
   hq_count := 0;
   hq_issued := 0;
+  stream_full := false;
+  undefine stream_seg;
+  stream_old := false;
   clear_stage(stage_r);
   clear_stage(stage_p);
   undefine oq;
@@ -615,6 +628,7 @@ begin
     mem_ver[st] := 0;
   end;
   inval_pending := false;
+  inval_armed := false;
   undefine inval_stag;
   undefine old_valid;
   undefine old_ver;
@@ -625,10 +639,10 @@ begin
   quiet := false;
 end;
 
--- DDP headers
+-- DDP headers, taken on rx_ into the framing's header register
 ruleset c: conn_t; t: boolean; st: stag_t; l: boolean; x: boolean do
   rule "header"
-    born < SEGS & hq_count < HQ_DEPTH & (t | !x)
+    born < SEGS & !stream_full & (t | !x)
   ==>
   begin
     alias g: segs[born] do
@@ -649,10 +663,32 @@ ruleset c: conn_t; t: boolean; st: stag_t; l: boolean; x: boolean do
         g.line_fetched[k] := false;
       end;
     end;
-    hq[hq_count] := born;
-    hq_count := hq_count + 1;
+    stream_full := true;
+    stream_seg := born;
+    stream_old := false;
     born := born + 1;
   end;
+end;
+
+-- The header enters the holding queue, and meets the compare of an invalidation that is
+-- still in progress
+rule "header into holding queue"
+  stream_full & hq_count < HQ_DEPTH
+==>
+begin
+  alias g: segs[stream_seg] do
+    if inval_armed & g.tagged then
+      if g.stag = inval_stag then
+        g.killed := true;
+        g.doomed := true;
+      end;
+    end;
+  end;
+  hq[hq_count] := stream_seg;
+  hq_count := hq_count + 1;
+  stream_full := false;
+  undefine stream_seg;
+  stream_old := false;
 end;
 
 -- Region read: replays first
@@ -909,7 +945,7 @@ end;
 
 -- Core: compare, clear, mark, then acknowledge
 rule "invalidation"
-  inval_pending
+  inval_pending & !inval_armed
 ==>
 var
   st: stag_t;
@@ -1013,7 +1049,24 @@ begin
     end;
   end;
 
+  -- a header still in the framing must reach the compare before the acknowledge
+  if DRAIN_STREAM then
+    inval_armed := true;
+    stream_old := stream_full;
+  else
+    inval_pending := false;
+    undefine inval_stag;
+    undefine old_valid;
+    undefine old_ver;
+  end;
+end;
+
+rule "invalidation acknowledge"
+  inval_armed & !stream_old
+==>
+begin
   inval_pending := false;
+  inval_armed := false;
   undefine inval_stag;
   undefine old_valid;
   undefine old_ver;
@@ -1032,6 +1085,11 @@ begin
   undefine hq;
   hq_count := 0;
   hq_issued := 0;
+  stream_full := false;
+  undefine stream_seg;
+  stream_old := false;
+  -- an invalidation in progress starts again once the core is ready
+  inval_armed := false;
   clear_stage(stage_r);
   clear_stage(stage_p);
   undefine oq;
