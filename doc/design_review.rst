@@ -245,3 +245,23 @@ testbench cases unless another check is given.
        to be seen empty or taken.
      - Miss-slot protocol model, run ``no_stream_drain`` (the old rule fails
        on a placement after the acknowledge). No testbench case yet.
+   * - 20
+     - Connection A sends a tagged Write whose region fetch is answered after
+       3,000 cycles, so it parks, then ``MISS_SLOTS`` untagged Sends of 8
+       bytes with the L bit in 64-byte TCP segments. 200 cycles later
+       connection B sends a cached hit every 20 cycles, 30 in all. Each Send
+       takes a slot as a fence, the last finds none and is cancelled with
+       every younger lookup, and B's hits leave 2,855 cycles after their
+       descriptors, when A's fetch returns. The 16-slot build does the same
+       with 16 Sends.
+     - high
+     - A fence that finds no free slot, or older fences queued, waits as a
+       header in a fence queue of 4 entries and replays from a slot once one
+       frees. Queued fences count as parked, and a later message end of
+       their connection queues behind them. A full fence queue still stops
+       the lookup path, because no finite storage holds every message end
+       that one TCP segment can carry.
+     - Miss-slot and lookup-pipeline models, runs ``fence3``,
+       ``pipe_fence3``, ``no_fence_queue`` and ``pipe_no_fence_q`` (a
+       message end that waits for order never cancels another connection's
+       lookup while the queue has room). No testbench case yet.

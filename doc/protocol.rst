@@ -4,7 +4,9 @@ Miss, fill, fence and invalidation protocol
 The lookup path parks every region or page-list miss in one of ``MISS_SLOTS``
 miss slots, fetches what is missing over the context port, and replays the
 lookup once the fill is in. The same slots hold message-end commands that must
-wait for earlier parked segments of their connection. An STag invalidation from
+wait for earlier parked segments of their connection, and a small fence queue
+keeps those that find no free slot out of the way of other connections' lookups.
+An STag invalidation from
 the register domain reaches every lookup, slot and queued command before it is
 acknowledged. This document gives the rules that ``tpe_miss`` and the lookup
 stages implement, and the results of the two Murphi models that check them.
@@ -27,6 +29,8 @@ A slot is owned by exactly one segment from its allocation until it is freed.
    * - ``FREE``
      - Not owned.
      - ``WAIT`` on a miss, ``CMD`` on a fence, at the end of the page-list stage.
+       ``REPLAY`` when it takes the oldest entry of the fence queue, or ``CMD``
+       with the discard if an invalidation ended that entry.
    * - ``WAIT``
      - Own fetches outstanding, or joined fetches still in flight.
      - ``REPLAY`` when neither is left. ``CMD`` (discard) on an invalidation.
@@ -100,9 +104,10 @@ Holding queue and the full-slot stall
 
 Headers enter a holding queue ahead of the region read. An entry leaves the
 queue only when its lookup, at the end of the page-list stage, has put its
-commands into the output queue or has taken a slot. If it needs a slot and none
-is free, that lookup and every younger new lookup in the stages are cancelled,
-and the queue issues them again from its head later. Replays in the stages go
+commands into the output queue, has taken a slot or has entered the fence queue
+(see Order). If a miss needs a slot and none is free, or a fence finds the fence
+queue full, that lookup and every younger new lookup in the stages are
+cancelled, and the queue issues them again from its head later. Replays in the stages go
 on. A lookup that is issued again is not counted again by the hit and miss
 counters.
 
@@ -121,9 +126,27 @@ the output queue is 6 deep.
 Order
 -----
 
-A final command with the L bit, placement or discard, tagged or untagged, goes to
-a slot of its own when a slot holds an older live segment of its connection. A
-command held in a slot is sent to ``plc_`` only when both of these hold:
+A segment whose final command has the L bit, placement or discard, tagged or
+untagged, is a *fence* when its lookup is complete and a slot holds an older
+live segment of its connection, or whenever the fence queue holds a message end
+of its connection, also if it misses. A fence takes a free slot of its own when
+the fence queue is empty. Otherwise it enters the fence queue, which keeps the
+headers of up to 4 fences in decision order. In a cycle without a slot decision
+the oldest entry takes the lowest free slot and replays from there, or holds
+its ``ERR_STAG`` discard if an invalidation ended it in the queue. A queued
+fence counts as parked, so later segments of its connection without the L bit
+pass it as they pass a parked miss, and a later message end queues behind it.
+
+For example, with 6 slots a Write of connection A parks on a miss, and A then
+sends untagged Sends with the L bit. The first 5 take the free slots as fences
+and the next 4 wait in the fence queue, while hits of connection B leave within
+their latency. A further message end of A finds the queue full and stops the lookup
+path until a slot frees, as a miss does when every slot is taken. Since a
+single TCP segment can carry hundreds of message ends of one connection and
+the receive stream is one ordered stream, no finite queue avoids this for every
+input.
+
+A command held in a slot is sent to ``plc_`` only when both of these hold:
 
 * for a final command with the L bit, no other slot holds an older live
   segment of its connection;
@@ -143,8 +166,8 @@ The register domain passes an invalidation to the core as a four-phase request.
 The core handles it in one cycle in which the lookup stages do not advance:
 
 1. The STag index is compared with every holding-queue entry (these include all
-   new lookups in the stages), every slot that holds a live segment, the
-   command stage and every output-queue entry. A matching segment is ended with
+   new lookups in the stages), every fence-queue entry, every slot that holds a
+   live segment, the command stage and every output-queue entry. A matching segment is ended with
    a discard carrying ``ERR_STAG``. Queued entries are rewritten in place, and a
    queued first command of a page-crossing segment is dropped, so the discard
    is its only command. Slots in ``WAIT``, ``REPLAY`` or ``CMD`` go to ``CMD``
@@ -209,9 +232,10 @@ failure that the rule prevents.
 
 The message model (``miss_slots.m``) has 2 slots, 2 STags in one region-cache
 set of 2 ways, 2 page-list lines in one set of 2 ways that all STags share, 2
-connections, the framing's header register, a holding queue of 2, a region
-stage, an output queue and a context memory that reads at any time after the
-request and answers in any order. A line holds a version of every STag's page-list entries. The host may
+connections, the framing's header register, a holding queue of 2, a fence
+queue of 1, a region stage, an output queue and a context memory that reads at
+any time after the request and answers in any order. A line holds a version of
+every STag's page-list entries. The host may
 deregister or re-register one STag and then invalidate it, and the core may be
 reset once. Tagged segments may straddle two lines. Caches may lose one way to
 other traffic.
@@ -220,7 +244,7 @@ The cycle model (``lookup_pipeline.m``) has one rule per clock cycle with the
 region read, protection, two page-list cycles, the command stage, the output
 queue with ``plc_ready`` backpressure, replay injection, the slot-entry
 arbiter, the region and page-list valid bits and their fills, 2 slots, a
-holding queue of 3 and an output queue of 4. Its inputs in each cycle are a
+holding queue of 3, a fence queue of 1 and an output queue of 4. Its inputs in each cycle are a
 header (1 or 2 pages, straddling a line or not, L bit), ``plc_ready``, one
 slot's response and an invalidation.
 
@@ -251,6 +275,9 @@ The checks are:
    * - Progress
      - A segment fetches each of its page-list lines at most once, so no
        invalidation of another STag sends it round again.
+   * - Other connections
+     - A message end that waits for order never cancels a lookup of another
+       connection while the fence queue has room.
    * - Structure
      - The page-list macros are read at most once per cycle, and the output
        queue never overflows (cycle model).
@@ -299,6 +326,11 @@ directed test in the protocol test cases.
        fetches the same key, and the segment is placed from the entry that was
        invalidated during the reset.
      - The generation changes at each core reset.
+   * - ``no_fence_queue``, ``pipe_no_fence_q``
+     - A Write of connection A is parked in the only slot, and a Send of A with
+       the L bit finds no free slot. It is cancelled with the lookups behind
+       it, and a hit of connection B waits for A's fetch.
+     - Fences that find no free slot wait in the fence queue.
    * - ``no_stream_drain``
      - A header waits in the framing while the invalidation runs, and enters
        the holding queue after the acknowledge. Its lookup fetches the
@@ -346,6 +378,14 @@ and were decided here.
   the range of a line fetch is not known to the slot that made it. A marked
   line still serves its own slot's replay, so only its install is lost.
 * Fills of invalid entries are never installed.
+* A fence that finds no free slot waits as a header in the fence queue and
+  replays once it has a slot, rather than keeping its command, so that an
+  entry costs a header and not a slot's copies. The replay costs one region
+  read issue (2 cycles), which comes out of the latency reserve as any replay
+  does. The queue holds 4 entries.
+* A message end of a connection with a queued fence queues as well, also on a
+  miss, because a slot's order rule looks at slots only and would let it pass
+  the queued fence.
 * The lookup path does not stall after the region read. It cancels and reissues
   from the holding queue instead, and issues only with output-queue credit, so
   no stage holds an SRAM output beyond the cycle after its read.
@@ -364,9 +404,10 @@ What the models leave out
 * The message model treats the invalidation's compare, clear and marking as one
   atomic step, followed by its acknowledge, and the page-list range as all
   lines. Its framing is the one header register, so the beat count of step 4
-  is not modelled, only the wait for the header that it stands for. The walk of the tag rows over several cycles is not
-  modelled, nor ``ctx_rsp_error``, bad page sizes, protection errors other than
-  an unregistered STag, or oversized segments.
+  is not modelled, only the wait for the header that it stands for. The walk
+  of the tag rows over several cycles is not modelled, nor ``ctx_rsp_error``,
+  bad page sizes, protection errors other than an unregistered STag, or
+  oversized segments.
 * The message model has no page-crossing commands. At its full size with 3
   segments it explored more than 23 million states in 10 minutes without
   finishing, so its runs are cut down as the table of runs shows. Three
@@ -375,19 +416,25 @@ What the models leave out
   and one line, the reset run one connection and one STag, and neither has
   evictions. A run that must fail stops at its first error, so some of them
   use a larger configuration than the passing run they mirror.
-* The cycle model runs 3 segments on one connection, or 2 segments on two.
+* Both models have a fence queue of 1, against 4 in the RTL, and their fence
+  runs have one slot, so that a queued fence and a full queue both occur with
+  3 segments. The check on other connections holds only while the queue has
+  room, and a queue that fills is the stall described under Order.
+* The cycle model runs 3 segments on one connection, or 2 segments on two, or
+  3 on two with one slot.
 * The cycle model has one STag, no evictions, no core reset, no context tags or
   stale responses, and a response granularity of one fetch per slot. It does not
   check throughput or latency, only that nothing deadlocks.
 * Deadlock detection finds states in which nothing can move. Livelock under an
   unfair arbiter, such as a lookup that is cancelled and reissued forever while
-  slots free and fill again, is not checked.
+  slots free and fill again, or a queued fence whose free slot is taken by a
+  new miss each time, is not checked.
 
 Runs
 ----
 
 The figures are from ``make -C model/murphi model`` (4 threads, rumur 2025.02.02), which took
-4 min 51 s in all. For the runs that must fail, the state count is where the first error was
+8 min 5 s in all. For the runs that must fail, the state count is where the first error was
 found and varies between runs with the threads' interleaving.
 
 .. list-table::
@@ -403,107 +450,137 @@ found and varies between runs with the threads' interleaving.
      - miss_slots
      - SEGS=3 CONNS=1 STAGS=1 LINES=1 OQ_DEPTH=1 EVICTIONS=0 CHANGES=0 RESETS=0
      - no error
-     - 418,402
-     - 10
+     - 579,814
+     - 13
    * - ``collide2``
      - miss_slots
      - SEGS=2 CHANGES=0 RESETS=0
      - no error
-     - 829,954
-     - 26
+     - 888,358
+     - 25
    * - ``inval2``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1
      - no error
      - 1,223,778
-     - 28
+     - 30
+   * - ``fence3``
+     - miss_slots
+     - SEGS=3 SLOTS=1 STAGS=1 LINES=1 CHANGES=0 RESETS=0 EVICTIONS=0
+     - no error
+     - 642,086
+     - 13
+   * - ``fence_inval3``
+     - miss_slots
+     - SEGS=3 SLOTS=1 CONNS=1 STAGS=1 LINES=1 CHANGES=1 RESETS=0 EVICTIONS=0
+     - no error
+     - 2,227,810
+     - 43
    * - ``reset2``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=1 EVICTIONS=0 CONNS=1 STAGS=1
      - no error
      - 1,938,184
-     - 51
+     - 49
    * - ``pipeline3``
      - lookup_pipeline
      - CONNS=1
      - no error
-     - 2,680,132
-     - 19
+     - 2,777,196
+     - 18
    * - ``pipeline2``
      - lookup_pipeline
      - SEGS=2
      - no error
      - 138,988
-     - 2
+     - 1
+   * - ``pipe_fence3``
+     - lookup_pipeline
+     - SLOTS=1
+     - no error
+     - 2,810,608
+     - 23
    * - ``no_hold_queue``
      - miss_slots
      - SEGS=3 CONNS=1 STAGS=1 LINES=1 OQ_DEPTH=1 EVICTIONS=0 CHANGES=0 RESETS=0 HOLD_QUEUE=false
      - fails: deadlock
-     - 11,251
-     - 0
+     - 22,602
+     - 1
    * - ``no_slot_order``
      - miss_slots
      - SEGS=2 CHANGES=0 RESETS=0 SLOT_ORDER=false
      - fails: not parked
-     - 114,146
-     - 3
+     - 3,756
+     - 0
    * - ``no_tag_check``
      - miss_slots
      - SEGS=2 CHANGES=0 RESETS=0 TAG_CHECK=false
      - fails: held in one way
-     - 2,694
+     - 5,014
      - 0
    * - ``no_marking``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 MARK_FETCHES=false
      - fails: stale
-     - 181,332
-     - 3
+     - 570,936
+     - 12
    * - ``free_on_kill``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 KEEP_SLOT=false
      - fails: stale
-     - 407,203
-     - 9
+     - 638,965
+     - 15
    * - ``no_reset_epoch``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=1 EVICTIONS=0 CONNS=1 STAGS=1 RESET_EPOCH=false
      - fails: stale
-     - 166,266
-     - 3
+     - 316,525
+     - 6
+   * - ``no_fence_queue``
+     - miss_slots
+     - SEGS=3 SLOTS=1 STAGS=1 LINES=1 CHANGES=0 RESETS=0 EVICTIONS=0 FENCE_QUEUE=false
+     - fails: stopped another connection
+     - 9,334
+     - 0
    * - ``no_stream_drain``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1 DRAIN_STREAM=false
      - fails: after its acknowledge
-     - 6,336
-     - 0
+     - 100,069
+     - 2
    * - ``no_marked_line``
      - miss_slots
      - SEGS=2 CHANGES=1 RESETS=0 EVICTIONS=0 CONNS=1 LINES=1 USE_MARKED_LINE=false
      - fails: fetched a page-list line twice
-     - 65,514
+     - 76,368
      - 1
    * - ``pipe_no_cadence``
      - lookup_pipeline
      - SEGS=2 CADENCE=false
      - fails: read twice
-     - 10,871
+     - 22,089
      - 0
    * - ``pipe_no_read_cmp``
      - lookup_pipeline
      - SEGS=2 COMPARE_READ=false
      - fails: invalidated STag
-     - 9,202
+     - 12,272
      - 0
    * - ``pipe_no_credit``
      - lookup_pipeline
      - CONNS=1 OQ_DEPTH=2 CREDIT=false
      - fails: overflow
-     - 59,018
+     - 57,803
      - 1
+   * - ``pipe_no_fence_q``
+     - lookup_pipeline
+     - SLOTS=1 FENCE_QUEUE=false
+     - fails: stopped another connection
+     - 51,954
+     - 0
    * - ``pipe_no_hold_queue``
      - lookup_pipeline
      - CONNS=1 HOLD_QUEUE=false
      - fails: deadlock
-     - 455
+     - 2,955
      - 0

@@ -2,8 +2,9 @@
 //
 // New lookups from the holding queue and replays from the miss slots share one region read
 // every 2 cycles, and each lookup is decided in cycle 9, or in cycle 10 when its pages lie in
-// two page-list lines: a hit goes to the placement unit, a miss or a fence takes a slot, and
-// with no slot free the lookup and the younger new ones are issued again later. Slots fetch
+// two page-list lines: a hit goes to the placement unit, a miss takes a slot, and with no slot
+// free the lookup and the younger new ones are issued again later. A fence takes a slot or
+// waits in the fence queue for one, and replays from it. Slots fetch
 // over the context port or join a fetch in flight, keep copies of what returns, install fills
 // and replay, and an STag invalidation ends that STag's segments everywhere while it lasts.
 module tpe_miss
@@ -375,6 +376,7 @@ module tpe_miss
   logic [MISS_SLOTS-1:0] decide_dep;
   logic                  decide_first_sent;
   logic                  decide_cmd;
+  logic                  decide_replay;
   logic [1:0]            decide_left;
   logic                  decide_discard;
   logic [3:0]            decide_error;
@@ -438,6 +440,7 @@ module tpe_miss
       .decide_dep              (decide_dep),
       .decide_first_sent       (decide_first_sent),
       .decide_cmd              (decide_cmd),
+      .decide_replay           (decide_replay),
       .decide_left             (decide_left),
       .decide_discard          (decide_discard),
       .decide_error            (decide_error),
@@ -918,19 +921,136 @@ module tpe_miss
   logic                  need_slot;
   logic                  alloc;
 
+  // Fence queue
+  // Message ends that wait for order keep only their header here, in decision order, so that
+  // a connection's waiting message ends take no slot until one is free and never stop other
+  // connections' lookups while the queue has room.
+
+  localparam int FENCE_DEPTH = 4;
+  localparam int FENCE_BITS = 2;
+  localparam int FENCE_STORED = $bits(ddp_hdr_t) - 32;
+
+  logic [FENCE_DEPTH-1:0]                   fence_valid_q;
+  logic [FENCE_DEPTH-1:0]                   fence_first_sent_q;
+  logic [FENCE_DEPTH-1:0]                   fence_killed_q;
+  logic [FENCE_DEPTH-1:0][FENCE_STORED-1:0] fence_stored;
+  logic [FENCE_BITS-1:0]                    fence_head_q;
+  logic [FENCE_BITS-1:0]                    fence_tail_q;
+  logic [FENCE_BITS:0]                      fence_count_q;
+  logic                                     fence_any;
+  logic                                     fence_full;
+  logic                                     fence_push;
+  logic                                     fence_pop;
+  logic                                     conn_fenced;
+  logic                                     decide_possible_now;
+  ddp_hdr_t [FENCE_DEPTH-1:0]               fence_hdr;
+  ddp_hdr_t                                 fence_head_hdr;
+  logic                                     fence_head_first_sent;
+  logic                                     fence_head_killed;
+  logic [MISS_SLOTS-1:0]                    fence_conn_live;
+
+  assign fence_any = (fence_count_q != '0);
+  assign fence_full = (fence_count_q == (FENCE_BITS + 1)'(FENCE_DEPTH));
+
+  // The head leaves for the lowest free slot in a cycle without a slot decision, which comes
+  // from the stage tokens alone
+  assign decide_possible_now = t9_q.valid || (t10_q.valid && (t10_after_q == AFTER_DECIDE));
+  assign fence_pop = fence_any && any_free && !decide_possible_now;
+
+  always_comb begin
+    conn_fenced = 1'b0;
+    for (int i = 0; i < FENCE_DEPTH; i++) begin
+      fence_hdr[i] = {fence_stored[i][FENCE_STORED-1:32], 32'd0, fence_stored[i][31:0]};
+      fence_hdr[i].qn = fence_hdr[i].stag;
+      if (fence_valid_q[i] && (fence_hdr[i].conn == hq_head_hdr.conn)) begin
+        conn_fenced = 1'b1;
+      end
+    end
+    fence_head_hdr = fence_hdr[fence_head_q];
+    fence_head_first_sent = fence_first_sent_q[fence_head_q];
+    fence_head_killed = fence_killed_q[fence_head_q];
+    for (int k = 0; k < MISS_SLOTS; k++) begin
+      fence_conn_live[k] = s_live[k] && (s_hdr[k].conn == fence_head_hdr.conn);
+    end
+  end
+
+  for (genvar i = 0; i < FENCE_DEPTH; i++) begin : g_fence
+    logic write;
+    logic entry_clk;
+
+    assign write = fence_push && (fence_tail_q == FENCE_BITS'(i));
+
+    tpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    logic [FENCE_STORED-1:0] stored_value;
+
+    always_ff @(posedge entry_clk) begin
+      stored_value <= {hq_head_hdr[$bits(ddp_hdr_t)-1:64], hq_head_hdr[31:0]};
+    end
+
+    assign fence_stored[i] = stored_value;
+
+    // Oversized segments are ended by their own error and never use the STag's entry
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fence_valid_q[i] <= 1'b0;
+        fence_first_sent_q[i] <= 1'b0;
+        fence_killed_q[i] <= 1'b0;
+      end else if (write) begin
+        fence_valid_q[i] <= 1'b1;
+        fence_first_sent_q[i] <= dec_first_sent;
+        fence_killed_q[i] <= dec_killed || (kill_valid && hq_head_hdr.is_tagged && (hq_head_hdr.len <= 16'(MAX_DDP_PAYLOAD))
+                                            && (hq_head_hdr.stag[31:8] == kill_index));
+      end else begin
+        if (fence_pop && (fence_head_q == FENCE_BITS'(i))) begin
+          fence_valid_q[i] <= 1'b0;
+        end
+        if (kill_valid && fence_valid_q[i] && fence_hdr[i].is_tagged && (fence_hdr[i].len <= 16'(MAX_DDP_PAYLOAD))
+            && (fence_hdr[i].stag[31:8] == kill_index)) begin
+          fence_killed_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_head_q <= '0;
+      fence_tail_q <= '0;
+      fence_count_q <= '0;
+    end else begin
+      if (fence_push) begin
+        fence_tail_q <= fence_tail_q + FENCE_BITS'(1);
+      end
+      if (fence_pop) begin
+        fence_head_q <= fence_head_q + FENCE_BITS'(1);
+      end
+      fence_count_q <= fence_count_q + (FENCE_BITS + 1)'(fence_push) - (FENCE_BITS + 1)'(fence_pop);
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < MISS_SLOTS; k++) begin
       conn_live[k] = s_live[k] && (s_hdr[k].conn == hq_head_hdr.conn);
     end
   end
 
-  // Only a new lookup can be a fence, so its header comes from the holding queue
-  assign fence = ready && hq_head_hdr.last && (|conn_live);
+  // Only a new lookup can be a fence, so its header comes from the holding queue. A fence goes
+  // to the fence queue when no slot is free, or when older fences are queued. A message end
+  // of a connection with a queued fence joins the queue also when it misses, since a slot
+  // does not wait for queued fences. Only a full fence queue cancels a fence.
+  assign fence = hq_head_hdr.last && ((ready && (|conn_live)) || conn_fenced);
   assign any_free = |s_free;
   assign free_slot = pick(s_free, '0);
   assign need_slot = !ready || fence;
-  assign alloc = dec_valid && !dec.replay && need_slot && any_free;
-  assign hq_cancel = dec_valid && !dec.replay && need_slot && !any_free;
+  assign fence_push = dec_valid && !dec.replay && fence && (!any_free || fence_any) && !fence_full;
+  assign alloc = dec_valid && !dec.replay && need_slot && any_free && !(fence && fence_any);
+  assign hq_cancel = dec_valid && !dec.replay && need_slot && !alloc && !fence_push;
   assign hq_cancel_first_sent = at_second && t10_first_emitted_q;
   assign hq_cancel_pages_counted = need_first;
   assign flush = hq_cancel;
@@ -967,16 +1087,17 @@ module tpe_miss
   assign want_first_line = !region_miss && !page_error && (missing_first || (missing_second && !dec_two_lines));
   assign want_second_line = !region_miss && !page_error && missing_second && dec_two_lines;
 
+  // A fence taken from its queue fetches nothing before its replay
   always_comb begin
-    decide_fetch_region = region_miss && !(|region_owners);
-    decide_join_region = region_miss && (|region_owners);
+    decide_fetch_region = region_miss && !(|region_owners) && !fence_pop;
+    decide_join_region = region_miss && (|region_owners) && !fence_pop;
     decide_region_owner = pick(region_owners, '0);
-    decide_fetch_line[0] = want_first_line && !(|(first_owners_a | first_owners_b));
-    decide_join_line[0] = want_first_line && (|(first_owners_a | first_owners_b));
+    decide_fetch_line[0] = want_first_line && !(|(first_owners_a | first_owners_b)) && !fence_pop;
+    decide_join_line[0] = want_first_line && (|(first_owners_a | first_owners_b)) && !fence_pop;
     decide_line_owner[0] = (|first_owners_a) ? pick(first_owners_a, '0) : pick(first_owners_b, '0);
     decide_line_owner_index[0] = !(|first_owners_a);
-    decide_fetch_line[1] = want_second_line && !(|(second_owners_a | second_owners_b));
-    decide_join_line[1] = want_second_line && (|(second_owners_a | second_owners_b));
+    decide_fetch_line[1] = want_second_line && !(|(second_owners_a | second_owners_b)) && !fence_pop;
+    decide_join_line[1] = want_second_line && (|(second_owners_a | second_owners_b)) && !fence_pop;
     decide_line_owner[1] = (|second_owners_a) ? pick(second_owners_a, '0) : pick(second_owners_b, '0);
     decide_line_owner_index[1] = !(|second_owners_a);
   end
@@ -990,7 +1111,7 @@ module tpe_miss
 
   always_comb begin
     decide_slot = '0;
-    if (alloc) begin
+    if (alloc || fence_pop) begin
       decide_slot[free_slot] = 1'b1;
     end
     if (dec_valid && dec.replay) begin
@@ -1016,14 +1137,17 @@ module tpe_miss
     end
   end
 
-  assign decide_alloc = alloc;
-  assign decide_hdr = hq_head_hdr;
-  assign decide_dep = conn_live;
-  assign decide_first_sent = dec_first_sent;
-  assign decide_cmd = ready;
-  assign decide_left = parts;
-  assign decide_discard = is_discard;
-  assign decide_error = discard_code;
+  // A fence from the queue replays, or becomes its STAG discard when an invalidation ended it
+  // while it waited. The queue gives out its head only in cycles without a slot decision.
+  assign decide_alloc = alloc || fence_pop;
+  assign decide_hdr = fence_pop ? fence_head_hdr : hq_head_hdr;
+  assign decide_dep = fence_pop ? fence_conn_live : conn_live;
+  assign decide_first_sent = fence_pop ? fence_head_first_sent : dec_first_sent;
+  assign decide_cmd = fence_pop ? fence_head_killed : ready;
+  assign decide_replay = fence_pop;
+  assign decide_left = fence_pop ? 2'd1 : parts;
+  assign decide_discard = fence_pop || is_discard;
+  assign decide_error = fence_pop ? ERR_STAG : discard_code;
   assign decide_line = dec_line;
   assign decide_half = dec_half;
   assign decide_crossing = dec_crossing;
@@ -1032,10 +1156,10 @@ module tpe_miss
   assign decide_to_low = dec_to_low;
   assign decide_first_bytes = dec_first_bytes;
   assign decide_second_len = dec_second_len;
-  assign decide_page1_valid = page1_valid;
+  assign decide_page1_valid = page1_valid && !fence_pop;
   assign decide_page1_error = page1_error;
   assign decide_page1 = page1;
-  assign decide_page2_valid = page2_valid;
+  assign decide_page2_valid = page2_valid && !fence_pop;
   assign decide_page2_error = page2_error;
   assign decide_page2 = page2;
 
@@ -1093,8 +1217,8 @@ module tpe_miss
   // a hit waits behind a slot command
   assign pipe_soon = (t9_q.valid && !t9_q.replay) || (t10_q.valid && !t10_q.replay);
 
-  assign hq_retire = (at_first && !dec.replay && ((new_ready && (parts == 2'd1)) || alloc))
-                  || (at_second && !dec.replay && (new_ready || alloc))
+  assign hq_retire = (at_first && !dec.replay && ((new_ready && (parts == 2'd1)) || alloc || fence_push))
+                  || (at_second && !dec.replay && (new_ready || alloc || fence_push))
                   || (t10_q.valid && (t10_after_q == AFTER_SECOND));
 
   // Credits: a new lookup returns what it reserved and does not send through the pipeline
@@ -1166,7 +1290,9 @@ module tpe_miss
       pages_uncounted_q <= '0;
     end else begin
       for (int k = 0; k < MISS_SLOTS; k++) begin
-        if (alloc && (free_slot == slot_index_t'(k))) begin
+        if (fence_pop && (free_slot == slot_index_t'(k))) begin
+          pages_uncounted_q[k] <= 1'b0;
+        end else if (alloc && (free_slot == slot_index_t'(k))) begin
           pages_uncounted_q[k] <= region_miss && !hq_head_pages_counted;
         end else if (dec_valid && dec.replay && (dec.slot == slot_index_t'(k)) && need_first) begin
           pages_uncounted_q[k] <= 1'b0;

@@ -1,7 +1,8 @@
 // One miss slot: the parked segment, its fetches, its copies of fetched data and its commands
 //
-// A slot is allocated for a miss (WAIT) or a fence (CMD), waits for its own and its joined
-// fetches, replays (REPLAY, PIPE) and holds the segment's commands for the slot entry (CMD).
+// A slot is allocated for a miss (WAIT), a fence (CMD) or a fence from the fence queue (REPLAY),
+// waits for its own and its joined fetches, replays (REPLAY, PIPE) and holds the segment's
+// commands for the slot entry (CMD).
 // It is freed after the final command once its responses are back and its fills installed
 // (DRAIN until then).
 module tpe_miss_slot
@@ -26,6 +27,7 @@ module tpe_miss_slot
   input  logic [SLOTS-1:0]         decide_dep,
   input  logic                     decide_first_sent,
   input  logic                     decide_cmd,
+  input  logic                     decide_replay,
   input  logic [1:0]               decide_left,
   input  logic                     decide_discard,
   input  logic [3:0]               decide_error,
@@ -196,7 +198,7 @@ module tpe_miss_slot
     case (phase_q)
       PHASE_FREE: begin
         if (decide_here && decide_alloc) begin
-          phase_next = decide_cmd ? PHASE_CMD : PHASE_WAIT;
+          phase_next = decide_cmd ? PHASE_CMD : decide_replay ? PHASE_REPLAY : PHASE_WAIT;
         end
       end
       PHASE_WAIT: begin

@@ -6,6 +6,7 @@ const
   SEGS: 3;
   HQ_DEPTH: 3;
   OQ_DEPTH: 4;
+  FQ_DEPTH: 1;
   INVALS: 1;
 
   -- Protocol rules under test (the model target also runs each one turned off)
@@ -13,6 +14,7 @@ const
   COMPARE_READ: true;
   CREDIT: true;
   HOLD_QUEUE: true;
+  FENCE_QUEUE: true;
 
 type
   slot_t: 0..SLOTS-1;
@@ -24,6 +26,8 @@ type
   hq_count_t: 0..HQ_DEPTH;
   oq_index_t: 0..OQ_DEPTH-1;
   oq_count_t: 0..OQ_DEPTH;
+  fq_index_t: 0..FQ_DEPTH-1;
+  fq_count_t: 0..FQ_DEPTH;
   line_t: 0..1;
   pages_t: 1..2;
   credit_t: 0..12;
@@ -96,6 +100,8 @@ var
   hq: array[hq_index_t] of seg_t;
   hq_count: hq_count_t;
   hq_issued: hq_count_t;
+  fq: array[fq_index_t] of seg_t;
+  fq_count: fq_count_t;
   st_region: look_t;
   st_protect: look_t;
   st_line0: look_t;
@@ -208,6 +214,18 @@ begin
   return false;
 end;
 
+function conn_fenced(g: seg_t): boolean;
+begin
+  for i: fq_index_t do
+    if i < fq_count then
+      if segs[fq[i]].conn = segs[g].conn then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function needs_line(g: seg_t; l: line_t): boolean;
 begin
   return l = 0 | segs[g].straddle;
@@ -287,6 +305,7 @@ var
   hit: boolean;
   ver: ver_t;
   found: boolean;
+  fence: boolean;
   s: slot_t;
 begin
   g := l.seg;
@@ -329,7 +348,9 @@ begin
     return;
   end;
 
-  if hit & !(segs[g].last & conn_parked(g)) then
+  -- a message end waits behind a parked segment, or behind a queued fence also on a miss
+  fence := segs[g].last & ((hit & conn_parked(g)) | conn_fenced(g));
+  if hit & !fence then
     cmd_next.full := true;
     cmd_next.seg := g;
     cmd_next.discard := segs[g].killed;
@@ -348,7 +369,23 @@ begin
       found := true;
     end;
   end;
-  if !found then
+  if FENCE_QUEUE & fence & (!found | fq_count > 0) & fq_count < FQ_DEPTH then
+    fq[fq_count] := g;
+    fq_count := fq_count + 1;
+    segs[g].parked := true;
+    retire := true;
+    return;
+  end;
+  if !found | (FENCE_QUEUE & fence & fq_count > 0) then
+    -- only a full fence queue lets a message end that waits for order stop the lookups
+    if fence then
+      for i: hq_index_t do
+        if i < hq_count then
+          assert segs[hq[i]].conn = segs[g].conn
+            "a message end waiting for order stopped another connection's lookup";
+        end;
+      end;
+    end;
     flush := HOLD_QUEUE;
     return;
   end;
@@ -394,6 +431,8 @@ begin
   undefine hq;
   hq_count := 0;
   hq_issued := 0;
+  undefine fq;
+  fq_count := 0;
   clear_look(st_region);
   clear_look(st_protect);
   clear_look(st_line0);
@@ -504,10 +543,47 @@ ruleset arrive: 0..6; conn: conn_t; ready: boolean; rsp: 0..SLOTS; inval: boolea
       end;
     end;
 
-    -- second page-list cycle: slot decision
+    -- second page-list cycle: slot decision, or else the oldest fence takes a free slot
     clear_out(cmd_next);
     retire := false;
     flush := false;
+    if !st_line1.full & fq_count > 0 then
+      done := false;
+      for s: slot_t do
+        if !done & slots[s].phase = S_FREE then
+          done := true;
+          g := fq[0];
+          clear_slot(slots[s]);
+          slots[s].seg := g;
+          slots[s].fetch := false;
+          slots[s].fetch_region := false;
+          slots[s].fetch_lines[0] := false;
+          slots[s].fetch_lines[1] := false;
+          slots[s].marked := false;
+          slots[s].joined := false;
+          slots[s].install_region := false;
+          slots[s].install_lines[0] := false;
+          slots[s].install_lines[1] := false;
+          slots[s].region_known := false;
+          slots[s].line_known[0] := false;
+          slots[s].line_known[1] := false;
+          if segs[g].killed then
+            slots[s].phase := S_CMD;
+            slots[s].discard := true;
+            slots[s].left := 1;
+          else
+            slots[s].phase := S_REPLAY;
+          end;
+          for i: fq_index_t do
+            if i + 1 < fq_count then
+              fq[i] := fq[i + 1];
+            end;
+          end;
+          fq_count := fq_count - 1;
+          undefine fq[fq_count];
+        end;
+      end;
+    end;
     if st_line1.full then
       if !st_line1.replay then
         assert hq_issued > 0 & hq[0] = st_line1.seg "holding queue out of order";
@@ -688,6 +764,11 @@ ruleset arrive: 0..6; conn: conn_t; ready: boolean; rsp: 0..SLOTS; inval: boolea
           if i < hq_count then
             segs[hq[i]].killed := true;
           end;
+        end;
+      end;
+      for i: fq_index_t do
+        if i < fq_count then
+          segs[fq[i]].killed := true;
         end;
       end;
       if st_protect.full then segs[st_protect.seg].killed := true; end;

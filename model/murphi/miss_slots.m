@@ -7,6 +7,7 @@ const
   LINES: 2;
   SEGS: 3;
   HQ_DEPTH: 2;
+  FQ_DEPTH: 1;
   OQ_DEPTH: 2;
   POOL: 6;
   RC_WAYS: 2;
@@ -25,6 +26,7 @@ const
   SLOT_ORDER: true;
   USE_MARKED_LINE: true;
   DRAIN_STREAM: true;
+  FENCE_QUEUE: true;
 
 type
   slot_t: scalarset(SLOTS);
@@ -40,6 +42,8 @@ type
   epoch_t: 0..RESETS;
   hq_index_t: 0..HQ_DEPTH-1;
   hq_count_t: 0..HQ_DEPTH;
+  fq_index_t: 0..FQ_DEPTH-1;
+  fq_count_t: 0..FQ_DEPTH;
   oq_index_t: 0..OQ_DEPTH-1;
   oq_count_t: 0..OQ_DEPTH;
 
@@ -137,6 +141,8 @@ var
   stream_full: boolean;
   stream_seg: seg_t;
   stream_old: boolean;
+  fq: array[fq_index_t] of seg_t;
+  fq_count: fq_count_t;
   stage_r: stage_t;
   stage_p: stage_t;
   oq: array[oq_index_t] of cmd_t;
@@ -290,6 +296,18 @@ begin
   return false;
 end;
 
+function conn_fenced(g: seg_t): boolean;
+begin
+  for i: fq_index_t do
+    if i < fq_count then
+      if segs[fq[i]].conn = segs[g].conn then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function conn_queued(g: seg_t): boolean;
 begin
   for i: oq_index_t do
@@ -307,6 +325,13 @@ var
   n: 0..8;
 begin
   n := 0;
+  for i: fq_index_t do
+    if i < fq_count then
+      if fq[i] = g then
+        n := n + 1;
+      end;
+    end;
+  end;
   if stream_full then
     if stream_seg = g then
       n := n + 1;
@@ -535,23 +560,39 @@ begin
   end;
 
   assert hq_issued > 0 & hq[0] = g "lookup left the holding queue out of order";
-  fence := ready & segs[g].last & conn_parked(g);
+  -- a message end of a connection with a queued fence queues too, also on a miss, because a
+  -- slot does not wait for queued fences
+  fence := segs[g].last & ((ready & conn_parked(g)) | conn_fenced(g));
+  found := false;
+  for t: slot_t do
+    if !found & slots[t].phase = S_FREE then
+      s := t;
+      found := true;
+    end;
+  end;
 
-  if ready & !fence then
+  if FENCE_QUEUE & fence & (!found | fq_count > 0) & fq_count < FQ_DEPTH then
+    -- the message end waits for a slot in the fence queue, behind older fences
+    fq[fq_count] := g;
+    fq_count := fq_count + 1;
+    segs[g].parked := true;
+  elsif ready & !fence then
     if oq_count = OQ_DEPTH then
       return;
     end;
     oq[oq_count] := c;
     oq_count := oq_count + 1;
   else
-    found := false;
-    for t: slot_t do
-      if !found & slots[t].phase = S_FREE then
-        s := t;
-        found := true;
+    if !found | (FENCE_QUEUE & fence & fq_count > 0) then
+      -- only a full fence queue lets a message end that waits for order stop the lookups
+      if fence then
+        for i: hq_index_t do
+          if i < hq_count then
+            assert segs[hq[i]].conn = segs[g].conn
+              "a message end waiting for order stopped another connection's lookup";
+          end;
+        end;
       end;
-    end;
-    if !found then
       if HOLD_QUEUE then
         -- no slot: return the lookups in flight to the holding queue
         clear_stage(stage_p);
@@ -605,6 +646,8 @@ begin
   stream_full := false;
   undefine stream_seg;
   stream_old := false;
+  undefine fq;
+  fq_count := 0;
   clear_stage(stage_r);
   clear_stage(stage_p);
   undefine oq;
@@ -703,14 +746,15 @@ ruleset s: slot_t do
     stage_r.replay := true;
     stage_r.slot := s;
     stage_r.seg := slots[s].seg;
+    stage_r.have_region := false;
     if slots[s].have_region then
       stage_r.have_region := true;
       stage_r.region := slots[s].region;
-    elsif rc_hit(segs[slots[s].seg].stag, e) then
-      stage_r.have_region := true;
-      stage_r.region := e;
-    else
-      stage_r.have_region := false;
+    elsif segs[slots[s].seg].tagged then
+      if rc_hit(segs[slots[s].seg].stag, e) then
+        stage_r.have_region := true;
+        stage_r.region := e;
+      end;
     end;
     slots[s].phase := S_PIPE;
   end;
@@ -748,6 +792,37 @@ begin
     -- stalled: the lookup stays in the region stage
     stage_r := stage_p;
     clear_stage(stage_p);
+  end;
+end;
+
+-- The oldest fence takes a free slot and replays, or becomes its discard when an
+-- invalidation ended it while it waited
+ruleset s: slot_t do
+  rule "fence queue to slot"
+    fq_count > 0 & slots[s].phase = S_FREE
+  ==>
+  var
+    g: seg_t;
+  begin
+    g := fq[0];
+    clear_slot(slots[s]);
+    set_region_state(slots[s]);
+    slots[s].seg := g;
+    if segs[g].killed then
+      slots[s].cmd.seg := g;
+      slots[s].cmd.discard := true;
+      slots[s].cmd.killed := true;
+      slots[s].phase := S_CMD;
+    else
+      slots[s].phase := S_REPLAY;
+    end;
+    for i: fq_index_t do
+      if i + 1 < fq_count then
+        fq[i] := fq[i + 1];
+      end;
+    end;
+    fq_count := fq_count - 1;
+    undefine fq[fq_count];
   end;
 end;
 
@@ -960,7 +1035,16 @@ begin
     end;
   end;
 
-  -- compare: holding queue, stages, slots, output queue
+  -- compare: fence queue, holding queue, stages, slots, output queue
+  for i: fq_index_t do
+    if i < fq_count then
+      if segs[fq[i]].tagged then
+        if segs[fq[i]].stag = st then
+          segs[fq[i]].killed := true;
+        end;
+      end;
+    end;
+  end;
   for i: hq_index_t do
     if i < hq_count then
       if segs[hq[i]].tagged then
@@ -1090,6 +1174,8 @@ begin
   stream_old := false;
   -- an invalidation in progress starts again once the core is ready
   inval_armed := false;
+  undefine fq;
+  fq_count := 0;
   clear_stage(stage_r);
   clear_stage(stage_p);
   undefine oq;
