@@ -6,10 +6,10 @@ miss slots, fetches what is missing over the context port, and replays the
 lookup once the fill is in. The same slots hold message-end commands that must
 wait for earlier parked segments of their connection, and a small fence queue
 keeps those that find no free slot out of the way of other connections' lookups.
-An STag invalidation from
-the register domain reaches every lookup, slot and queued command before it is
-acknowledged. This document gives the rules that ``tpe_miss`` and the lookup
-stages implement, and the results of the two Murphi models that check them.
+An STag invalidation from the register domain reaches every lookup, slot and
+queued command before it is acknowledged. This document gives the rules that
+``tpe_miss`` and the lookup stages implement, and the results of the two Murphi
+models that check them.
 
 In this document a segment is *older* than another when its payload segment
 number (``plc_seg``) is smaller, compared as a signed 16-bit difference. The
@@ -107,9 +107,9 @@ queue only when its lookup, at the end of the page-list stage, has put its
 commands into the output queue, has taken a slot or has entered the fence queue
 (see Order). If a miss needs a slot and none is free, or a fence finds the fence
 queue full, that lookup and every younger new lookup in the stages are
-cancelled, and the queue issues them again from its head later. Replays in the stages go
-on. A lookup that is issued again is not counted again by the hit and miss
-counters.
+cancelled, and the queue issues them again from its head later. Replays in the
+stages go on. A lookup that is issued again is not counted again by the hit and
+miss counters.
 
 The region read is issued at most once every 2 cycles, and replays and new
 lookups share these issue cycles. A waiting replay takes the issue, except that
@@ -140,11 +140,11 @@ pass it as they pass a parked miss, and a later message end queues behind it.
 For example, with 6 slots a Write of connection A parks on a miss, and A then
 sends untagged Sends with the L bit. The first 5 take the free slots as fences
 and the next 4 wait in the fence queue, while hits of connection B leave within
-their latency. A further message end of A finds the queue full and stops the lookup
-path until a slot frees, as a miss does when every slot is taken. Since a
-single TCP segment can carry hundreds of message ends of one connection and
-the receive stream is one ordered stream, no finite queue avoids this for every
-input.
+their latency. A further message end of A finds the queue full and stops the
+lookup path until a slot frees, as a miss does when every slot is taken. Since
+a single TCP segment can carry hundreds of message ends of one connection and
+the receive stream is one ordered stream, no finite queue avoids this for
+every input.
 
 A command held in a slot is sent to ``plc_`` only when both of these hold:
 
@@ -163,16 +163,16 @@ Invalidation
 ------------
 
 The register domain passes an invalidation to the core as a four-phase request.
-The core handles it in one cycle in which the lookup stages do not advance:
+The core handles it in these steps:
 
 1. The STag index is compared with every holding-queue entry (these include all
    new lookups in the stages), every fence-queue entry, every slot that holds a
-   live segment, the command stage and every output-queue entry. A matching segment is ended with
-   a discard carrying ``ERR_STAG``. Queued entries are rewritten in place, and a
-   queued first command of a page-crossing segment is dropped, so the discard
-   is its only command. Slots in ``WAIT``, ``REPLAY`` or ``CMD`` go to ``CMD``
-   with the discard, and a replay in the stages produces the discard when it
-   completes.
+   live segment, the command stage and every output-queue entry. A matching
+   segment is ended with a discard carrying ``ERR_STAG``. Queued entries are
+   rewritten in place, and a queued first command of a page-crossing segment is
+   dropped, so the discard is its only command. Slots in ``WAIT``, ``REPLAY`` or
+   ``CMD`` go to ``CMD`` with the discard, and a replay in the stages produces
+   the discard when it completes.
 2. The region entry of that index is cleared, and the page-list lines of its
    range are cleared, or the whole page-list cache when the entry is not at
    hand.
@@ -235,18 +235,17 @@ set of 2 ways, 2 page-list lines in one set of 2 ways that all STags share, 2
 connections, the framing's header register, a holding queue of 2, a fence
 queue of 1, a region stage, an output queue and a context memory that reads at
 any time after the request and answers in any order. A line holds a version of
-every STag's page-list entries. The host may
-deregister or re-register one STag and then invalidate it, and the core may be
-reset once. Tagged segments may straddle two lines. Caches may lose one way to
-other traffic.
+every STag's page-list entries. The host may deregister or re-register one STag
+and then invalidate it, and the core may be reset once. Tagged segments may
+straddle two lines. Caches may lose one way to other traffic.
 
 The cycle model (``lookup_pipeline.m``) has one rule per clock cycle with the
 region read, protection, two page-list cycles, the command stage, the output
 queue with ``plc_ready`` backpressure, replay injection, the slot-entry
 arbiter, the region and page-list valid bits and their fills, 2 slots, a
-holding queue of 3, a fence queue of 1 and an output queue of 4. Its inputs in each cycle are a
-header (1 or 2 pages, straddling a line or not, L bit), ``plc_ready``, one
-slot's response and an invalidation.
+holding queue of 3, a fence queue of 1 and an output queue of 4. Its inputs in
+each cycle are a header (1 or 2 pages, straddling a line or not, L bit),
+``plc_ready``, one slot's response and an invalidation.
 
 The checks are:
 
