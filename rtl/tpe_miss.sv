@@ -924,7 +924,8 @@ module tpe_miss
   // Fence queue
   // Message ends that wait for order keep only their header here, in decision order, so that
   // a connection's waiting message ends take no slot until one is free and never stop other
-  // connections' lookups while the queue has room.
+  // connections' lookups while the queue has room. A region miss that queues keeps its
+  // page-list count for its replay, as a slot does.
 
   localparam int FENCE_DEPTH = 4;
   localparam int FENCE_BITS = 2;
@@ -933,6 +934,7 @@ module tpe_miss
   logic [FENCE_DEPTH-1:0]                   fence_valid_q;
   logic [FENCE_DEPTH-1:0]                   fence_first_sent_q;
   logic [FENCE_DEPTH-1:0]                   fence_killed_q;
+  logic [FENCE_DEPTH-1:0]                   fence_uncounted_q;
   logic [FENCE_DEPTH-1:0][FENCE_STORED-1:0] fence_stored;
   logic [FENCE_BITS-1:0]                    fence_head_q;
   logic [FENCE_BITS-1:0]                    fence_tail_q;
@@ -947,6 +949,7 @@ module tpe_miss
   ddp_hdr_t                                 fence_head_hdr;
   logic                                     fence_head_first_sent;
   logic                                     fence_head_killed;
+  logic                                     fence_head_uncounted;
   logic [MISS_SLOTS-1:0]                    fence_conn_live;
 
   assign fence_any = (fence_count_q != '0);
@@ -969,6 +972,7 @@ module tpe_miss
     fence_head_hdr = fence_hdr[fence_head_q];
     fence_head_first_sent = fence_first_sent_q[fence_head_q];
     fence_head_killed = fence_killed_q[fence_head_q];
+    fence_head_uncounted = fence_uncounted_q[fence_head_q];
     for (int k = 0; k < MISS_SLOTS; k++) begin
       fence_conn_live[k] = s_live[k] && (s_hdr[k].conn == fence_head_hdr.conn);
     end
@@ -1001,9 +1005,11 @@ module tpe_miss
         fence_valid_q[i] <= 1'b0;
         fence_first_sent_q[i] <= 1'b0;
         fence_killed_q[i] <= 1'b0;
+        fence_uncounted_q[i] <= 1'b0;
       end else if (write) begin
         fence_valid_q[i] <= 1'b1;
         fence_first_sent_q[i] <= dec_first_sent;
+        fence_uncounted_q[i] <= region_miss && !hq_head_pages_counted;
         fence_killed_q[i] <= dec_killed || (kill_valid && hq_head_hdr.is_tagged && (hq_head_hdr.len <= 16'(MAX_DDP_PAYLOAD))
                                             && (hq_head_hdr.stag[31:8] == kill_index));
       end else begin
@@ -1291,7 +1297,7 @@ module tpe_miss
     end else begin
       for (int k = 0; k < MISS_SLOTS; k++) begin
         if (fence_pop && (free_slot == slot_index_t'(k))) begin
-          pages_uncounted_q[k] <= 1'b0;
+          pages_uncounted_q[k] <= fence_head_uncounted;
         end else if (alloc && (free_slot == slot_index_t'(k))) begin
           pages_uncounted_q[k] <= region_miss && !hq_head_pages_counted;
         end else if (dec_valid && dec.replay && (dec.slot == slot_index_t'(k)) && need_first) begin
