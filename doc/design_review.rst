@@ -4,7 +4,9 @@ Design review of the tagged-placement engine
 Each fault below was shown against the specification by a concrete failing
 case, and the specification was fixed before design work went on. No limit was
 eased. Rows 1 to 12 come from the first review of the plan, and rows 13 to 17
-from a second review of the fixed plan. Tests named here are top-level
+from a second review of the fixed plan. Rows 18 to 20 are faults of the miss
+protocol that showed in the RTL, and the protocol and its models were fixed
+with it. Tests named here are top-level
 testbench cases unless another check is given.
 
 .. list-table::
@@ -209,3 +211,57 @@ testbench cases unless another check is given.
        first command of a crossing segment has left.
      - A wrong-key segment, and an invalidation between the two commands of
        a crossing segment.
+   * - 18
+     - Region X (4 KB pages, 40 pages) is cached and the context round trip is
+       1,000 cycles. A Write of 40 bytes to a page of X whose page-list line
+       is not cached parks, and from then on the host writes ``INVAL`` with
+       another, never cached STag every 400 cycles. Every invalidation marks
+       every line fetch in flight, and the slot threw its marked response
+       away and fetched again, so the segment got no command until the
+       invalidations stopped (20,623 cycles), and slots so held stop the
+       engine once all are taken.
+     - high
+     - A marked line is never installed, but its own slot takes it for its
+       replay, since a live segment's own STag was not the one invalidated.
+       A line request that has not left when the invalidation comes stays
+       unmarked.
+     - Miss-slot protocol model, run ``no_marked_line`` (a segment fetches
+       each line at most once). No testbench case yet.
+   * - 19
+     - Region X is cached. Connection B sends ``MISS_SLOTS`` + 5 tagged
+       Writes of 8 bytes, each to its own new STag whose region fetch is
+       answered after 1,500 cycles, so every slot is busy and the holding
+       queue fills. Connection A then sends a 1,460-byte TCP segment with a
+       1,400-byte Write to X, whose first beat holds the DDP header and is
+       accepted, and 0 to 120 cycles later the host writes ``INVAL`` for X.
+       The header waits in the framing, which no compare covers, enters the
+       holding queue after the write response and is placed about 1,500
+       cycles later, also in X's new pages after a re-registration.
+     - high
+     - The acknowledge waits until every header accepted before the
+       invalidation has entered the holding queue, where it is compared. The
+       core counts down the beats that were between ``rx_`` and the framing's
+       tracker when it started, then waits for the framing's header register
+       to be seen empty or taken.
+     - Miss-slot protocol model, run ``no_stream_drain`` (the old rule fails
+       on a placement after the acknowledge). No testbench case yet.
+   * - 20
+     - Connection A sends a tagged Write whose region fetch is answered after
+       3,000 cycles, so it parks, then ``MISS_SLOTS`` untagged Sends of 8
+       bytes with the L bit in 64-byte TCP segments. 200 cycles later
+       connection B sends a cached hit every 20 cycles, 30 in all. Each Send
+       takes a slot as a fence, the last finds none and is cancelled with
+       every younger lookup, and B's hits leave 2,855 cycles after their
+       descriptors, when A's fetch returns. The 16-slot build does the same
+       with 16 Sends.
+     - high
+     - A fence that finds no free slot, or older fences queued, waits as a
+       header in a fence queue of 4 entries and replays from a slot once one
+       frees. Queued fences count as parked, and a later message end of
+       their connection queues behind them. A full fence queue still stops
+       the lookup path, because no finite storage holds every message end
+       that one TCP segment can carry.
+     - Miss-slot and lookup-pipeline models, runs ``fence3``,
+       ``pipe_fence3``, ``no_fence_queue`` and ``pipe_no_fence_q`` (a
+       message end that waits for order never cancels another connection's
+       lookup while the queue has room). No testbench case yet.

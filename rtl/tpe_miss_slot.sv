@@ -1,7 +1,8 @@
 // One miss slot: the parked segment, its fetches, its copies of fetched data and its commands
 //
-// A slot is allocated for a miss (WAIT) or a fence (CMD), waits for its own and its joined
-// fetches, replays (REPLAY, PIPE) and holds the segment's commands for the slot entry (CMD).
+// A slot is allocated for a miss (WAIT), a fence (CMD) or a fence from the fence queue (REPLAY),
+// waits for its own and its joined fetches, replays (REPLAY, PIPE) and holds the segment's
+// commands for the slot entry (CMD).
 // It is freed after the final command once its responses are back and its fills installed
 // (DRAIN until then).
 module tpe_miss_slot
@@ -26,6 +27,7 @@ module tpe_miss_slot
   input  logic [SLOTS-1:0]         decide_dep,
   input  logic                     decide_first_sent,
   input  logic                     decide_cmd,
+  input  logic                     decide_replay,
   input  logic [1:0]               decide_left,
   input  logic                     decide_discard,
   input  logic [3:0]               decide_error,
@@ -177,9 +179,11 @@ module tpe_miss_slot
                    && !(join_line_q[0] && line_busy_all[line_owner_q[0]][line_owner_index_q[0]])
                    && !(join_line_q[1] && line_busy_all[line_owner_q[1]][line_owner_index_q[1]]);
 
-  // Copies are taken only by a waiting slot from an unmarked fetch
+  // Copies are taken by a waiting slot. A region fetch is marked only for the slot's own STag,
+  // whose segment the invalidation has ended. A marked line is still copied for the slot's own
+  // replay, since a live segment's STag was not the one invalidated, but it is never installed.
   assign region_copy = response && !response_line && !marked_region_q && waiting;
-  assign line_copy = response && response_line && !marked_line_q[response_index] && waiting;
+  assign line_copy = response && response_line && waiting;
 
   // A slot is held until its fills are installed, so that every fetched line and entry
   // reaches its cache once and a later hit does not fetch it again
@@ -194,7 +198,7 @@ module tpe_miss_slot
     case (phase_q)
       PHASE_FREE: begin
         if (decide_here && decide_alloc) begin
-          phase_next = decide_cmd ? PHASE_CMD : PHASE_WAIT;
+          phase_next = decide_cmd ? PHASE_CMD : decide_replay ? PHASE_REPLAY : PHASE_WAIT;
         end
       end
       PHASE_WAIT: begin
@@ -334,7 +338,8 @@ module tpe_miss_slot
           join_line_q <= 2'b00;
         end
 
-        // A request that has not left yet is simply withdrawn when it is marked
+        // A region request that has not left yet is withdrawn when it is marked. A line request
+        // that has not left reads the memory after the invalidation, so it stays unmarked.
         if (mark) begin
           if (hdr.is_tagged && (hdr.stag[31:8] == kill_index)) begin
             if (want_region && !sent_region) begin
@@ -345,10 +350,7 @@ module tpe_miss_slot
             end
           end
           for (int i = 0; i < 2; i++) begin
-            if (want_line[i] && !sent_line[i]) begin
-              out_line[i] <= 1'b0;
-              want_line[i] <= 1'b0;
-            end else begin
+            if (!want_line[i] || sent_line[i]) begin
               marked_line_q[i] <= out_line[i];
             end
           end
@@ -372,7 +374,7 @@ module tpe_miss_slot
         if (mark) begin
           install_line_q[i] <= 1'b0;
           filling_line_q[i] <= 1'b0;
-        end else if (line_copy && !response_error && (response_index == i[0])) begin
+        end else if (line_copy && !response_error && !marked_line_q[i] && (response_index == i[0])) begin
           install_line_q[i] <= 1'b1;
         end else if (line_install_taken[i]) begin
           install_line_q[i] <= 1'b0;
