@@ -2152,10 +2152,16 @@ def inval_escape(case):
                             for _ in target.pages]
             case.install_region(target)
             case.load_ctx()
-            case.inval(target.stag, deregister=False)
-        case.inval(target.stag, deregister=False)
+        case.inval(target.stag, nonblocking=True, deregister=False)
+        # The write response may wait for the slots to free, so the held
+        # responses go first, as a context memory answers without waiting
+        # for register accesses
+        case.wait(300)
         case.ctx_mode(4, 20)
         case.release()
+        case.reg_wait()
+        if reregister:
+            case.inval(target.stag, deregister=False)
         case.drain()
         # the pool misses again in the next round
         for region in pool[:MISS_SLOTS + extra]:
