@@ -243,7 +243,9 @@ return in any order.
 
 A response whose tag, kind and key do not match an outstanding request is
 dropped and counted (``CTR_CTX_DROP``). The context memory is expected to answer
-within about 1,000 cycles, and the engine does not depend on any bound.
+within about 1,000 cycles, and the engine does not depend on any bound. It must
+answer every request without waiting for a register access, because the write
+response of an ``INVAL`` can wait for fetches to return.
 
 Region entry
 ~~~~~~~~~~~~
@@ -555,7 +557,9 @@ Ports: ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
      - ``INVAL``
      - WO
      - Writing an STag invalidates it. The write response follows the
-       invalidation's completion. Context memory must already hold the new
+       invalidation's completion, which waits until every DDP header taken on
+       ``rx_`` before the write has reached the lookup. With every miss slot
+       held that takes until a fetch returns, about a round trip. Context memory must already hold the new
        contents of a region that is being changed, and a re-registration that
        rewrites page-list entries needs a further ``INVAL`` once it is written,
        because a line shared with another region can be fetched again in
