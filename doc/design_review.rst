@@ -256,7 +256,7 @@ testbench cases unless another check is given.
        with 16 Sends.
      - high
      - A fence that finds no free slot, or older fences queued, waits as a
-       header in a fence queue of 4 entries and replays from a slot once one
+       header in a fence queue of 8 entries and replays from a slot once one
        frees. Queued fences count as parked, and a later message end of
        their connection queues behind them. A full fence queue still stops
        the lookup path, because no finite storage holds every message end

@@ -138,7 +138,7 @@ untagged, is a *fence* when its lookup is complete and a slot holds an older
 live segment of its connection, or whenever the fence queue holds a message end
 of its connection, also if it misses. A fence takes a free slot of its own when
 the fence queue is empty. Otherwise it enters the fence queue, which keeps the
-headers of up to 4 fences in decision order. In a cycle without a slot decision
+headers of up to 8 fences in decision order. In a cycle without a slot decision
 the oldest entry takes the lowest free slot and replays from there, or holds
 its ``ERR_STAG`` discard if an invalidation ended it in the queue. A queued
 fence counts as parked, so later segments of its connection without the L bit
@@ -146,12 +146,13 @@ pass it as they pass a parked miss, and a later message end queues behind it.
 
 For example, with 6 slots a Write of connection A parks on a miss, and A then
 sends untagged Sends with the L bit. The first 5 take the free slots as fences
-and the next 4 wait in the fence queue, while hits of connection B leave within
+and the next 8 wait in the fence queue, while hits of connection B leave within
 their latency. A further message end of A finds the queue full and stops the
 lookup path until a slot frees, as a miss does when every slot is taken. Since
 a single TCP segment can carry hundreds of message ends of one connection and
 the receive stream is one ordered stream, no finite queue avoids this for
-every input.
+every input. Eight entries keep 13 message ends waiting behind one parked
+segment with 6 slots, at 164 flip-flops an entry.
 
 A command held in a slot is sent to ``plc_`` only when both of these hold:
 
@@ -426,7 +427,7 @@ What the models leave out
   and one line, the reset run one connection and one STag, and neither has
   evictions. A run that must fail stops at its first error, so some of them
   use a larger configuration than the passing run they mirror.
-* Both models have a fence queue of 1, against 4 in the RTL, and their fence
+* Both models have a fence queue of 1, against 8 in the RTL, and their fence
   runs have one slot, so that a queued fence and a full queue both occur with
   3 segments. The check on other connections holds only while the queue has
   room, and a queue that fills is the stall described under Order.

@@ -61,12 +61,14 @@ The plan's cell counts were estimates before scan and repair, 47,500 in all.
 The first synthesis replaces them, and ``MISS_SLOTS`` is then set within 4 to
 16 so that the synthesized logic cells, without buffers, come nearest 50,000.
 The first synthesis gave 117,472 cells at 8 slots, and each slot costs about
-2,640 cells, so no count comes near 50,000. Four slots would come nearest, but
-then a parked Write followed by four message ends on one connection needs a
-fifth slot and stops every other connection for about 1,400 cycles in the
-bench, against the rule that fence waits never block other connections. We use
-6, the smallest count at which every bench run passes: 108,758 cells, 9,107 of
-them buffers (run ci-1 in runs/). The planned size is corrected to that figure.
+2,640 cells, so no count comes near 50,000. Four slots would come nearest. We
+chose 6 when message ends that wait for order each took a slot: with 4, a
+parked Write followed by four message ends on one connection stopped every
+other connection for about 1,400 cycles in the bench, against the rule that
+fence waits never block other connections. Six gave 108,758 cells, 9,107 of
+them buffers (run ci-1 in runs/), and the planned size is corrected to that
+figure. Such message ends now wait in a fence queue once the slots are taken
+("Miss-handling protocol", Order), and the count stays at 6.
 SRAMs are used only through the ``tpe_sram_*`` wrappers and clock gates only
 through ``tpe_clock_gate``.
 
@@ -295,8 +297,9 @@ asserted together, so that it starts from a known value at power-up. A slot keep
 its own copy of the fetched entry, and replays its lookup through the region
 and page-list stages when it is filled. A miss on a key that is already being
 fetched joins that fetch. Later hits pass parked lookups. A message end (L bit)
-on a connection with a parked segment waits in a slot of its own as a fence,
-and slot commands reach ``plc_`` through their own arbitrated entry.
+on a connection with a parked segment waits as a fence in a slot of its own,
+or in a fence queue of 8 headers while no slot is free, and slot commands
+reach ``plc_`` through their own arbitrated entry.
 
 When every slot is taken, a lookup that needs one moves into a holding queue
 and intake stops ahead of the region read. Replays always get the region and

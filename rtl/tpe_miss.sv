@@ -927,8 +927,8 @@ module tpe_miss
   // connections' lookups while the queue has room. A region miss that queues keeps its
   // page-list count for its replay, as a slot does.
 
-  localparam int FENCE_DEPTH = 4;
-  localparam int FENCE_BITS = 2;
+  localparam int FENCE_DEPTH = 8;
+  localparam int FENCE_BITS = 3;
   localparam int FENCE_STORED = $bits(ddp_hdr_t) - 32;
 
   logic [FENCE_DEPTH-1:0]                   fence_valid_q;
