@@ -231,6 +231,7 @@ module tpe_tb;
   // TCP segment state
   longint   desc_time  [0:MAX_TCP-1];
   int       tcp_word   [0:MAX_TCP-1];
+  int       tcp_len    [0:MAX_TCP-1];
   longint   pay_bytes_tcp [0:MAX_TCP-1];
   longint   pay_last_tcp  [0:MAX_TCP-1];
   longint   beat_time  [0:MAX_WORDS-1];
@@ -1473,6 +1474,7 @@ module tpe_tb;
       due_head[t] = -1;
       desc_time[t] = -1;
       tcp_word[t] = 0;
+      tcp_len[t] = 0;
       pay_bytes_tcp[t] = 0;
       pay_last_tcp[t] = 0;
     end
@@ -1510,6 +1512,7 @@ module tpe_tb;
           s.word = int'(op_w(op)[31:0]);
           s.tcp = int'(op_w(op)[63:32]);
           tcp_word[s.tcp] = s.word;
+          tcp_len[s.tcp] = s.len;
           prog_pay_end = int'(op_w(op)[95:64]);
           prog_seg_end = int'(op_w(op)[127:96]);
           rx_q.push_back(s);
@@ -1578,7 +1581,7 @@ module tpe_tb;
         end
         OP_WAIT_BEAT: wait_beat(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_FINAL_BY: final_by(int'(op_a(op)), longint'(op_b(op)));
-        OP_PACE: pace(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
+        OP_PACE: pace(int'(op_a(op)), int'(op_b(op)));
         OP_MEASURE: measure(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_CTX_DUP: begin
           if (ctx_have_last) begin
@@ -1678,32 +1681,67 @@ module tpe_tb;
                      beat, tcp, limit));
   endtask
 
-  // Receive pace of hits with every ready high and every beat offered at once: n + 1 cycles
-  // for a TCP segment of n beats, and no wait after its first beat
-  task automatic pace(input int first, input int last, input int beats);
+  // Receive pace of hits with every ready high and every beat offered at once. A TCP segment
+  // of n beats whose DDP segments need P beats on pay_ may take max(n, P) + 1 cycles, since
+  // every DDP segment starts a new pay_ beat and one without payload still takes its verdict
+  // beat. Where no segment of the set has P > n, no beat but the first of a segment may wait.
+  task automatic pace(input int first, input int last);
     longint span;
+    longint allowed;
     real    mean;
+    real    bound;
     int     stalls;
+    int     over;
+    int     beats;
+    int     pay_beats [int];
     string  where;
+
+    // pay_ beats of each TCP segment
+    for (int g = 0; g < seg_total; g++) begin
+      int t;
+      int bytes;
+      t = int'(segs[g].start_tcp);
+      bytes = int'(segs[g].pay_bytes);
+      if (t >= first && t <= last && segs[g].kind != 2'd2)
+        pay_beats[t] = (pay_beats.exists(t) ? pay_beats[t] : 0) + (bytes == 0 ? 1 : (bytes + 31) / 32);
+    end
+
+    allowed = 0;
+    over = 0;
+    for (int t = first; t <= last; t++) begin
+      int need;
+      beats = beats_of(tcp_len[t]);
+      need = pay_beats.exists(t) ? pay_beats[t] : 0;
+      if (need > beats) begin
+        over++;
+        allowed += need + 1;
+      end else
+        allowed += beats + 1;
+    end
+
     stalls = 0;
     where = "";
-    for (int t = first; t <= last; t++) begin
-      for (int k = 1; k < beats; k++) begin
-        if (beat_time[tcp_word[t] + k] - beat_time[tcp_word[t] + k - 1] != 1) begin
-          if (stalls == 0)
-            where = $sformatf("beat %0d of TCP segment %0d taken %0d cycles after beat %0d", k, t,
-                              beat_time[tcp_word[t] + k] - beat_time[tcp_word[t] + k - 1], k - 1);
-          stalls++;
-        end
-      end
-    end
+    if (over == 0)
+      for (int t = first; t <= last; t++)
+        for (int k = 1; k < beats_of(tcp_len[t]); k++)
+          if (beat_time[tcp_word[t] + k] - beat_time[tcp_word[t] + k - 1] != 1) begin
+            if (stalls == 0)
+              where = $sformatf(", first beat %0d of TCP segment %0d taken %0d cycles after beat %0d", k, t,
+                                beat_time[tcp_word[t] + k] - beat_time[tcp_word[t] + k - 1], k - 1);
+            stalls++;
+          end
+
+    beats = beats_of(tcp_len[last]);
     span = beat_time[tcp_word[last] + beats - 1] - beat_time[tcp_word[first]] + 1;
     mean = real'(span) / real'(last - first + 1);
-    $display("pace: %0d TCP segments of %0d beats in %0d cycles, %0.2f cycles a segment", last - first + 1,
-             beats, span, mean);
-    if (mean > real'(beats + 1) || stalls != 0)
-      fail($sformatf("%0.2f cycles a TCP segment of %0d beats on hits, at most %0d allowed; rx_ready low ahead of %0d beats that are not the first of their segment%s%s",
-                     mean, beats, beats + 1, stalls, stalls != 0 ? ", first " : "", where));
+    bound = real'(allowed) / real'(last - first + 1);
+    $display("pace: TCP segments %0d to %0d, %0d with more pay_ beats than beats, %0d cycles, %0.2f cycles a segment, at most %0.2f",
+             first, last, over, span, mean, bound);
+    if (span > allowed || stalls != 0)
+      fail($sformatf("pace of TCP segments %0d to %0d on hits: %0.2f cycles a segment, at most %0.2f allowed; %s",
+                     first, last, mean, bound, over != 0 ?
+                     $sformatf("beat waits not judged, since %0d segments need more pay_ beats than beats", over) :
+                     $sformatf("rx_ready low ahead of %0d beats that are not the first of their segment%s", stalls, where)));
   endtask
 
   // Watchdog

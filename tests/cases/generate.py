@@ -624,7 +624,7 @@ def workload():
     last = case.model.tcp_count - 1
     case.drain()
     case.op(OP_MEASURE, a=MEASURE_THROUGHPUT, b=first, c=last)
-    case.op(OP_PACE, a=first, b=last, c=46)
+    case.op(OP_PACE, a=first, b=last)
 
     # One-beat segments back to back
     case.note(3)
@@ -641,6 +641,7 @@ def workload():
     for conn in conns[:4]:
         case.check_row(conn)
     fpdu_pace(case)
+    fpdu_pace_inside(case)
     return finish(case)
 
 
@@ -2225,7 +2226,94 @@ def fpdu_pace(case):
             case.send(conn)
         last = case.model.tcp_count - 1
         case.drain()
-        case.op(OP_PACE, a=first, b=last, c=beats)
+        case.op(OP_PACE, a=first, b=last)
+
+
+def fpdu_pace_inside(case):
+    """Back-to-back hits of 2, 3 and 5 FPDUs a TCP segment, FPDU boundaries inside beats."""
+    rng = case.rng
+    case.note(5)
+    plain = fresh_conns(case, 8, 640)
+    for conn in plain:
+        case.setup(conn, markers=0)
+    marked = fresh_conns(case, 8, 660)
+    for conn in marked:
+        case.setup(conn, markers=1)
+    regions = {conn: case.region(pages=4, pd=case.pd[conn]) for conn in plain + marked}
+    case.load_ctx()
+
+    # These hits are not held to the hit latency, because a descriptor is taken while beats of
+    # the segment before may still wait, and two DDP headers can complete in one beat.
+    case.no_latency = True
+    for conn in plain + marked:
+        warm(case, conn, regions[conn])
+    case.drain()
+
+    # FPDUs, beats, untagged FPDUs too, markers
+    for fpdus, beats, mixed, markers in ((2, 4, False, 0), (2, 6, True, 0), (3, 6, False, 0),
+                                         (3, 8, True, 0), (5, 10, False, 0), (5, 12, True, 0),
+                                         (2, 6, True, 1), (3, 8, True, 1), (5, 12, True, 1)):
+        # The lookup path takes one DDP header every 2 cycles, so it never limits these sets.
+        assert 2 * fpdus <= beats + 1
+        conns = marked if markers else plain
+        first = case.model.tcp_count
+        offsets = set()
+        cuts = set()
+        for k in range(32):
+            conn = conns[k % len(conns)]
+            region = regions[conn]
+            sender = case.senders[conn]
+            wire = 32 * beats
+            room = wire - sender.markers_in(wire)
+            tagged = [not mixed or rng.randrange(2) == 1 for _ in range(fpdus)]
+            overhead = [20 if t else 24 for t in tagged]
+
+            # FPDU lengths in 4-byte units, cut at random, each at least its headers and CRC, with
+            # the first boundary stepping through the offsets of a beat. An empty DDP segment still
+            # takes a beat on pay_, which can make P exceed n.
+            target = 4 * (1 + k % 7)
+            while True:
+                empty = [rng.randrange(4) == 0 for _ in range(fpdus)]
+                empty[rng.randrange(fpdus)] = False
+                full = [least for least, none in zip(overhead, empty) if not none]
+                spare = (room - sum(least for least, none in zip(overhead, empty) if none)) // 4
+                points = sorted(rng.sample(range(1, spare), len(full) - 1))
+                parts = [4 * (b - a) for a, b in zip([0] + points, points + [spare])]
+                if any(part < least for part, least in zip(parts, full)):
+                    continue
+                lengths = [least if none else parts.pop(0) for least, none in zip(overhead, empty)]
+                if (sender.wire_for(lengths[0] + 1) - 1) % 32 == target:
+                    break
+
+            position = 0
+            for length, is_tagged, least in zip(lengths, tagged, overhead):
+                offset = (sender.wire_for(position + 1) - 1) % 32
+                if position:
+                    offsets.add(offset)
+                if offset + least - 4 > 32:
+                    cuts.add(is_tagged)
+                pad = rng.randrange(min(4, length - least + 1))
+                payload = length - least - pad
+                if is_tagged:
+                    to = region.to(rng.randrange(4), rng.randrange(4096 - payload))
+                    case.queue_tagged(conn, region, to, payload, last=rng.randrange(2),
+                                      opcode=rng.choice((m.OP_WRITE, m.OP_READ_RSP)))
+                else:
+                    case.queue_untagged(conn, payload, last=rng.randrange(2))
+                position += length
+            assert sender.markers_in(wire) == wire - len(sender.stream)
+            tcp = case.send(conn, wire)
+
+            for segment in case.model.segments[-fpdus:]:
+                assert segment.start_tcp == segment.due_tcp == tcp
+                assert segment.final is not None and not segment.may_park
+                assert not segment.lookup_error
+        last = case.model.tcp_count - 1
+        assert offsets >= set(range(4, 32, 4)), (fpdus, beats, markers, offsets)
+        assert cuts == ({True, False} if mixed else {True}), (fpdus, beats, markers, cuts)
+        case.drain()
+        case.op(OP_PACE, a=first, b=last)
+    case.no_latency = False
 
 
 RUNS = [workload, miss, errors, split, pages, inval, reset_core, reset_reg, reset_both,
