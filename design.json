@@ -53,7 +53,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=regs"
+      "+test=regs",
+      "+test=pace"
     ]
   },
   "spec": "doc/spec.rst",

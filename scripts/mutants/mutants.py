@@ -712,6 +712,14 @@ def main():
     period = int(period) if float(period).is_integer() else period
     plusargs = design["bench"]["plusargs"]
 
+    # A run that signoff/pending lists as failing cannot judge a mutant
+    pending = ROOT / "signoff" / "pending"
+    listed = {line.split()[0] for line in pending.read_text().splitlines() if line.strip()} if pending.is_file() else set()
+    failing = [arguments for arguments in plusargs if f"{design['top']}:bench:run/{run_name(arguments)}" in listed]
+    for arguments in failing:
+        print(f"left out: run {run_name(arguments)}, listed as failing in signoff/pending")
+    plusargs = [arguments for arguments in plusargs if arguments not in failing]
+
     def command(number, arguments):
         return [str(binary), "+verilator+quiet", f"+mutant={number}", *arguments.split(), f"+period_ns={period}"]
 

@@ -641,7 +641,6 @@ def workload():
     for conn in conns[:4]:
         case.check_row(conn)
     fpdu_pace(case)
-    fpdu_pace_inside(case)
     return finish(case)
 
 
@@ -2322,8 +2321,16 @@ def fpdu_pace_inside(case):
     case.no_latency = False
 
 
+def pace():
+    case = Case("pace", 1313)
+    case.bring_up()
+    case.ctx_mode(20, 60)
+    fpdu_pace_inside(case)
+    return finish(case)
+
+
 RUNS = [workload, miss, errors, split, pages, inval, reset_core, reset_reg, reset_both,
-        reset_random, regs]
+        reset_random, regs, pace]
 
 
 def main():
