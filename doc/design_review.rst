@@ -226,7 +226,8 @@ testbench cases unless another check is given.
        A line request that has not left when the invalidation comes stays
        unmarked.
      - Miss-slot protocol model, run ``no_marked_line`` (a segment fetches
-       each line at most once). No testbench case yet.
+       each line at most once). Testbench case ``line_fetch_under_invals``
+       (``pages`` run), whose final command is due within 3,000 cycles.
    * - 19
      - Region X is cached. Connection B sends ``MISS_SLOTS`` + 5 tagged
        Writes of 8 bytes, each to its own new STag whose region fetch is
@@ -244,7 +245,9 @@ testbench cases unless another check is given.
        tracker when it started, then waits for the framing's header register
        to be seen empty or taken.
      - Miss-slot protocol model, run ``no_stream_drain`` (the old rule fails
-       on a placement after the acknowledge). No testbench case yet.
+       on a placement after the acknowledge). Testbench case
+       ``header_waits_at_inval`` (``inval`` run), at 0 to 120 cycles after
+       the first beat, also with a re-registration.
    * - 20
      - Connection A sends a tagged Write whose region fetch is answered after
        3,000 cycles, so it parks, then ``MISS_SLOTS`` untagged Sends of 8
@@ -264,4 +267,5 @@ testbench cases unless another check is given.
      - Miss-slot and lookup-pipeline models, runs ``fence3``,
        ``pipe_fence3``, ``no_fence_queue`` and ``pipe_no_fence_q`` (a
        message end that waits for order never cancels another connection's
-       lookup while the queue has room). No testbench case yet.
+       lookup while the queue has room). Testbench case
+       ``fence_beside_hits`` (``miss`` run), with 6 and 10 Sends.
