@@ -401,8 +401,13 @@ Performance
 -----------
 
 On hits the engine accepts one beat per cycle and one descriptor every 2 cycles.
-The first beat of a segment waits one cycle for its connection state. The
-placement command of a hit leaves ``plc_valid`` at most 12 cycles after the
+The first beat of a segment waits one cycle for its connection state, so a TCP
+segment of n beats takes n + 1 cycles when each of its FPDUs starts on a beat
+edge. A beat in which one FPDU ends and the next begins takes one more cycle,
+and so does a DDP header cut by the end of a beat, because the CRC unit and the
+payload packer take one FPDU a cycle. Each DDP segment starts on a new beat of
+``pay_``, so a TCP segment whose DDP segments need P payload beats takes at
+least P + 1 cycles. The placement command of a hit leaves ``plc_valid`` at most 12 cycles after the
 descriptor's acceptance, counted from the acceptance of the beat that completes
 the DDP header when that is not the first beat, provided that no earlier segment
 of its connection is parked. Replays of parked segments take the region read
@@ -500,6 +505,14 @@ A segment already ended with an error keeps its code when an invalidation of
 its STag comes later. The exception is a discard that still waits in a miss
 slot (that of a segment that was parked on a miss, or of a message end that
 waits behind one), which may be reported with ``STAG`` instead.
+
+A lookup error of a segment whose CRC verdict has not yet left on ``pay_`` is
+held until it does, and is not reported when the CRC was bad. Four such errors
+can be held at once, and the verdicts of the last 32 segment numbers and of the
+last four bad CRCs are kept. A segment with a bad CRC still gives two events
+when its lookup error comes while four others are held, or when its number is
+more than 32 behind the newest verdict at its discard and its bad CRC is not
+among the last four.
 
 .. list-table::
    :header-rows: 1
