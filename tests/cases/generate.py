@@ -1098,6 +1098,47 @@ def crc_and_lookup_errors(case):
     case.check_errors()
     case.clear_irq()
 
+    # Four lookup discards whose CRCs come in later TCP segments wait at once, and a fifth
+    # discard, of a whole segment, leaves meanwhile
+    case.note(9)
+    waiting = fresh_conns(case, 5, 600)
+    for number in waiting:
+        case.setup(number, markers=0)
+    targets = {number: case.region(pages=2, pd=case.pd[number]) for number in waiting}
+    case.load_ctx()
+    for number in waiting:
+        warm(case, number, targets[number])
+    case.drain()
+    for k, number in enumerate(waiting[:4]):
+        region = targets[number]
+        if k % 2:
+            wire = case.queue_tagged(number, region, region.to(0, 64), 200, stag=region.stag ^ 1)
+        else:
+            wire = case.queue_tagged(number, region, region.entry.base - 1, 200)
+        case.send(number, wire - 2)
+    case.wait(40)
+    region = targets[waiting[4]]
+    case.tagged_segment(waiting[4], region, region.entry.base - 1, 20)
+    case.wait(40)
+    for number in waiting[:4]:
+        case.send(number)
+    case.drain()
+    case.check_errors()
+    case.clear_irq()
+
+    # Discards with and without a bad CRC between other segments' commands, a segment every
+    # 2 cycles
+    case.note(10)
+    mixed = [(waiting[k], targets[waiting[k]]) for k in range(4)]
+    for step in range(16):
+        number, region = mixed[step % 4]
+        error = step % 3
+        to = region.entry.base - 1 if error else region.to(step % 2, 64)
+        case.tagged_segment(number, region, to, 8 + step % 5, crc_error=(error == 1 or step % 5 == 0))
+    case.drain()
+    case.check_errors()
+    case.clear_irq()
+
 
 def split():
     case = Case("split", 404)
@@ -2115,6 +2156,27 @@ def fence_stall(case):
         case.ctx_mode(4, 20)
         case.release()
         case.drain()
+
+    # Message ends that hit after the fence queue has drained, on its connection, the hit
+    # connection and connection 0, each held to the hit latency
+    case.note(10)
+    case.setup(0, markers=0)
+    ends = {conn: case.region(pages=4, pd=case.pd[conn]) for conn in (fencer, 0)}
+    ends[hitter] = hits
+    case.load_ctx()
+    case.no_latency = True
+    for conn in (fencer, 0):
+        warm(case, conn, ends[conn])
+    case.drain()
+    case.no_latency = False
+    for k in range(8):
+        for conn, region in ends.items():
+            if k % 2:
+                to = region.to(k % 3, region.size - rng.randrange(8, 300))
+            else:
+                to = region.to(k % 4, rng.randrange(3000))
+            case.tagged_segment(conn, region, to, rng.randrange(300, 1000), gap=19)
+    case.drain()
 
 
 def inval_escape(case):
