@@ -814,6 +814,7 @@ module tpe_tb;
   logic [41:0]  nofetch_lo;
   logic [41:0]  nofetch_hi;
   longint       ctx_last_event;
+  longint       ctx_fill_time [bit [63:0]];
   bit           gen_known;
   int           gen_expect;
   string        gen_reason;
@@ -893,6 +894,7 @@ module tpe_tb;
       if (!ctx_cur.dup && !ctx_cur.stale) begin
         ctx_last = ctx_cur;
         ctx_have_last = 1'b1;
+        ctx_fill_time[ctx_index(ctx_cur.kind, ctx_cur.key)] = cycle;
       end
       ctx_busy = 1'b0;
       ctx_last_event <= cycle;
@@ -1581,6 +1583,7 @@ module tpe_tb;
         end
         OP_WAIT_BEAT: wait_beat(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_FINAL_BY: final_by(int'(op_a(op)), longint'(op_b(op)));
+        OP_FINAL_AFTER_FILL: final_after_fill(int'(op_a(op)), longint'(op_b(op)), op_w(op)[64], op_w(op)[41:0]);
         OP_PACE: pace(int'(op_a(op)), int'(op_b(op)));
         OP_MEASURE: measure(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_CTX_DUP: begin
@@ -1668,6 +1671,61 @@ module tpe_tb;
     d.segment = segment;
     d.bound = bound;
     deadline_q.push_back(d);
+  endtask
+
+  // Final-command deadlines from a context response, judged while plc_ready stays high
+  typedef struct {
+    int          segment;
+    longint      bound;
+    logic        kind;
+    logic [41:0] key;
+    longint      posted;
+  } fill_deadline_t;
+
+  fill_deadline_t fill_deadline_q [$];
+
+  always @(posedge clk) begin
+    if (judge_core && rst_n) begin
+      for (int i = fill_deadline_q.size() - 1; i >= 0; i--) begin
+        fill_deadline_t d;
+        bit [63:0]      index;
+        longint         fill;
+        string          what;
+        d = fill_deadline_q[i];
+        index = ctx_index(d.kind, d.key);
+        fill = -1;
+        if (ctx_fill_time.exists(index) && ctx_fill_time[index] >= d.posted)
+          fill = ctx_fill_time[index];
+        if (d.kind)
+          what = $sformatf("the response to line %011h", d.key);
+        else
+          what = $sformatf("the response to region %011h", d.key);
+        if (seg_final[d.segment]) begin
+          if (fill < 0)
+            fail($sformatf("final command of segment %0d left before %s", d.segment - seg_base, what));
+          fill_deadline_q.delete(i);
+        end else if (fill >= 0 && last_plc_stall >= fill) begin
+          fail($sformatf("plc_ready fell after %s at cycle %0d, so the bound of segment %0d cannot be judged",
+                         what, fill, d.segment - seg_base));
+          fill_deadline_q.delete(i);
+        end else if (fill >= 0 && cycle > fill + d.bound) begin
+          fail($sformatf("no final command for segment %0d within %0d cycles of %s at cycle %0d, with plc_ready high",
+                         d.segment - seg_base, d.bound, what, fill));
+          fill_deadline_q.delete(i);
+        end
+      end
+    end
+  end
+
+  task automatic final_after_fill(input int segment, input longint bound, input logic kind,
+                                  input logic [41:0] key);
+    fill_deadline_t d;
+    d.segment = segment;
+    d.bound = bound;
+    d.kind = kind;
+    d.key = key;
+    d.posted = cycle;
+    fill_deadline_q.push_back(d);
   endtask
 
   task automatic wait_beat(input int tcp, input int beat, input int limit);

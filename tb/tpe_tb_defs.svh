@@ -100,13 +100,13 @@ typedef struct packed {
   logic [15:0] length;
   logic [31:0] stream_info;
   logic [19:0] due_tcp;
-  logic [7:0]  header_beat;
+  logic [15:0] header_beat;
   logic [19:0] start_tcp;
   logic [15:0] pay_bytes;
   logic        lookup_error;
   logic        certain_hit;
   logic        discard_event;
-  logic [66:0] unused;
+  logic [58:0] unused;
 } seg_rec_t;
 
 // Command record
@@ -143,3 +143,4 @@ localparam logic [19:0] NEVER_DUE = 20'hFFFFF;
 localparam int OP_WAIT_BEAT = 'h30;
 localparam int OP_FINAL_BY  = 'h31;
 localparam int OP_PACE      = 'h32;
+localparam int OP_FINAL_AFTER_FILL = 'h33;

@@ -71,6 +71,7 @@ MEASURE_INTERVAL = 2
 OP_WAIT_BEAT = 0x30
 OP_FINAL_BY = 0x31
 OP_PACE = 0x32
+OP_FINAL_AFTER_FILL = 0x33
 
 COUNTER_REGS = {
     "segments": m.REG_CTR_SEGMENTS, "ddp": m.REG_CTR_DDP, "crc_err": m.REG_CTR_CRC_ERR,
@@ -535,19 +536,34 @@ class Case:
                 f.write(f"{value:032x}\n")
 
 
+def pack_fields(fields, total=256):
+    """Fields from the most significant bit down, each (name, value, width)."""
+    assert sum(width for _, _, width in fields) == total
+    value = 0
+    for name, field, width in fields:
+        if not 0 <= field < 1 << width:
+            raise ValueError(f"{name} = {field} does not fit the {width} bits of its record field")
+        value = value << width | field
+    return value
+
+
 def segment_record(s):
     kind = 2 if s.host else (0 if s.tagged else 1)
     due = s.due_tcp if s.due_tcp >= 0 and not s.host else (1 << 20) - 1
     error = s.stream_error or (0, 0)
-    value = (kind << 254 | s.last << 253 | int(s.may_park) << 252 | int(s.latency_ok) << 251
-             | int(s.first is not None and not s.first_optional) << 250
-             | int(s.first_optional) << 249 | int(s.stream_error is not None) << 248
-             | error[0] << 244 | s.opcode << 240 | s.conn << 230 | s.number << 214
-             | (s.event_info & m.MASK32) << 182 | (s.length & 0xFFFF) << 166
-             | (error[1] & m.MASK32) << 134 | due << 114 | max(s.header_beat, 0) << 106
-             | s.start_tcp << 86 | s.pay_bytes << 70 | int(s.lookup_error != 0) << 69
-             | int(s.certain_hit) << 68 | int(s.discard_event) << 67)
-    return value
+    return pack_fields([
+        ("kind", kind, 2), ("last", s.last, 1), ("may_park", int(s.may_park), 1),
+        ("latency_ok", int(s.latency_ok), 1),
+        ("has_first", int(s.first is not None and not s.first_optional), 1),
+        ("first_optional", int(s.first_optional), 1),
+        ("has_stream_error", int(s.stream_error is not None), 1), ("stream_code", error[0], 4),
+        ("opcode", s.opcode, 4), ("conn", s.conn, 10), ("number", s.number, 16),
+        ("stag", s.event_info & m.MASK32, 32), ("length", s.length & 0xFFFF, 16),
+        ("stream_info", error[1] & m.MASK32, 32), ("due_tcp", due, 20),
+        ("header_beat", max(s.header_beat, 0), 16), ("start_tcp", s.start_tcp, 20),
+        ("pay_bytes", s.pay_bytes, 16), ("lookup_error", int(s.lookup_error != 0), 1),
+        ("certain_hit", int(s.certain_hit), 1), ("discard_event", int(s.discard_event), 1),
+        ("unused", 0, 59)])
 
 
 def command_record(c):
@@ -819,6 +835,7 @@ def miss():
         case.nofetch()
     case.ctx_mode(4, 30)
     fence_stall(case)
+    fence_behind_crossing_hits(case)
     return finish(case)
 
 
@@ -1042,6 +1059,7 @@ def errors():
         case.release_key(other_line)
         case.drain()
     crc_and_lookup_errors(case)
+    orphan_discards(case)
     return finish(case)
 
 
@@ -2197,6 +2215,102 @@ def pagelist_starvation(case):
         case.drain(timeout=4 * round_trip + 2000)
     case.ctx_mode(4, 20)
     case.no_latency = False
+
+
+def final_after_fill(case, segment, bound, key, line=True):
+    """The final command of a segment due within bound cycles of the context response to key."""
+    case.op(OP_FINAL_AFTER_FILL, a=segment, b=bound, w=key | int(line) << 64)
+
+
+def fence_behind_crossing_hits(case):
+    """A parked Write and 6 message ends behind it, while another connection sends one TCP
+    segment of small Writes that cross a page and a page-list line, two commands each."""
+    case.note(10)
+    case.ctx_mode(4, 20)
+    fencer, hitter = fresh_conns(case, 2, 700)
+    for conn in (fencer, hitter):
+        case.setup(conn, markers=0)
+    hits = case.region(pages=4, pd=case.pd[hitter])
+    parked = case.region(pages=1, pd=case.pd[fencer])
+    case.load_ctx()
+    case.no_latency = True
+    warm(case, hitter, hits)
+    case.drain()
+    case.no_latency = False
+
+    # Write parked on its region fetch, 5 Sends in the free slots and one in the fence queue
+    case.ctx_mode(4, 20, hold=True)
+    case.tagged_segment(fencer, parked, parked.to(0, 64), 8, last=0)
+    for _ in range(MISS_SLOTS):
+        case.untagged_segment(fencer, 8, opcode=m.OP_SEND, last=1)
+
+    # After its line fill the Write replays: up to 2 cycles for the region read issue, the
+    # region and page-list stages (cycles 4 to 9 of a lookup), and with plc_ready high at most
+    # one output-queue command ahead of it at plc_, so about 12 cycles, of which we allow 40.
+    # The Sends then leave one slot turn apart, the last after a replay from the fence queue,
+    # about 40 cycles after the fill, of which we allow 100.
+    line = parked.lines()[0]
+    count = len(case.model.segments)
+    final_after_fill(case, count - MISS_SLOTS - 1, 40, line)
+    for segment in range(count - MISS_SLOTS, count):
+        final_after_fill(case, segment, 100, line)
+    case.wait(100)
+
+    # 240 crossing Writes of 8 bytes, about 530 cycles of commands, released 60 cycles in
+    case.no_latency = True
+    for _ in range(240):
+        case.queue_tagged(hitter, hits, hits.to(1, hits.size - 4), 8, last=1)
+    case.send(hitter)
+    case.wait(60)
+    case.ctx_mode(4, 20)
+    case.release()
+    case.drain()
+    case.no_latency = False
+
+
+def orphan_discards(case):
+    """Discards whose FPDUs a window write abandons before their CRCs come, then a bad CRC on
+    a split FPDU whose discard waits for its verdict."""
+    case.note(9)
+    case.ctx_mode(4, 20)
+    writer, hitter, splitter = fresh_conns(case, 3, 500)
+    for conn in (writer, hitter, splitter):
+        case.setup(conn, markers=0)
+    hits = case.region(pages=4, pd=case.pd[hitter])
+    unknown = case.region(pages=4, pd=case.pd[writer], valid=0)
+    unknown_split = case.region(pages=4, pd=case.pd[splitter], valid=0)
+    case.load_ctx()
+    case.no_latency = True
+    warm(case, hitter, hits)
+    case.drain()
+    case.no_latency = False
+    case.check_errors()
+
+    # Each discard still reports STAG once, though no verdict of its FPDU ever comes
+    for rounds in (1, 3):
+        for _ in range(rounds):
+            length = case.queue_tagged(writer, unknown, unknown.to(1, 100), 64)
+            case.send(writer, length - 8)
+            case.wait(300)
+            case.setup(writer, markers=0)
+            case.wait(100)
+        case.drain()
+        case.check_errors()
+
+    # With 4 such discards behind it, the split FPDU reports its bad CRC alone
+    case.ctx_mode(4, 20, hold=True)
+    length = case.queue_tagged(splitter, unknown_split, unknown_split.to(1, 100), 64,
+                               crc_error=True)
+    case.send(splitter, length - 8)
+    case.wait(40)
+    for k in range(10):
+        case.tagged_segment(hitter, hits, hits.to(k % 4, 200), 8, gap=2)
+    case.wait(600)
+    case.ctx_mode(4, 20)
+    case.release()
+    case.wait(200)
+    case.send(splitter)
+    case.drain()
 
 
 def fpdu_pace(case):
