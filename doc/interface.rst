@@ -514,6 +514,16 @@ when its lookup error comes while four others are held, or when its number is
 more than 32 behind the newest verdict at its discard and its bad CRC is not
 among the last four.
 
+A window write of a connection's row (``WIN_CMD`` = 2) ends the FPDU that was in
+progress past its header (in the old row, ``enable`` set, ``host`` clear, and
+``fpdu_left`` not 0 or ``in_tail`` set), and that FPDU never gets its verdict on
+``pay_``. The write counts as a good verdict for the FPDU's segment. A lookup
+error held for it leaves on ``err_*`` before the write response, and one whose
+discard comes later, after a miss, is reported with the discard. For example, a
+Write to an invalid STag whose TCP segment ends before the CRC gives its
+``STAG`` event when the host rewrites the connection's row, even though the rest
+of the FPDU never arrives.
+
 .. list-table::
    :header-rows: 1
 

@@ -106,6 +106,8 @@ module tpe
   conn_row_t   win_wdata;
   logic        win_done;
   conn_row_t   win_rdata;
+  logic        win_abandon;
+  logic [15:0] win_abandon_seg;
   logic        inval_valid;
   logic [31:0] inval_stag;
   logic        inval_done;
@@ -169,6 +171,8 @@ module tpe
     .win_wdata       (win_wdata),
     .win_done        (win_done),
     .win_rdata       (win_rdata),
+    .win_abandon     (win_abandon),
+    .win_abandon_seg (win_abandon_seg),
     .core_ready      (core_ready),
     .err_valid       (stream_err_valid),
     .err             (stream_err),
@@ -274,6 +278,8 @@ module tpe
     .win_wdata        (win_wdata),
     .win_done         (win_done),
     .win_rdata        (win_rdata),
+    .win_abandon      (win_abandon),
+    .win_abandon_seg  (win_abandon_seg),
     .inval_valid      (inval_valid),
     .inval_stag       (inval_stag),
     .inval_done       (inval_done),

@@ -5,7 +5,9 @@
 // A write-back yields its bank once to a read presented in the same cycle and wins the next
 // time; the framing keeps a written row visible to later segments until every read that
 // could have missed it has returned. A register-window access waits until the stream is
-// quiet, and no read is granted while one is requested.
+// quiet, and no read is granted while one is requested. A window write first reads the old
+// row: when that row has an FPDU in progress past its header, the FPDU is abandoned and its
+// payload segment number is reported, because its verdict will never come.
 module tpe_conn_state
   import tpe_pkg::conn_row_t;
 (
@@ -32,6 +34,8 @@ module tpe_conn_state
   output logic         win_done,
   output conn_row_t    win_rdata,
   output logic         win_cleared,
+  output logic         win_abandon,
+  output logic [15:0]  win_abandon_seg,
   output logic         core_ready
 );
 
@@ -59,8 +63,14 @@ module tpe_conn_state
   logic win_go;
   logic win_read_1;
   logic win_read_2;
+  logic win_put;
+  logic win_open;
 
   assign win_go = win_valid && core_ready && quiet && !win_started && !win_finished;
+
+  // Old row read back for a write, in win_rdata
+  assign win_open = win_rdata.enable && !win_rdata.host
+                 && (win_rdata.fpdu_left != 16'd0 || win_rdata.in_tail);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,13 +78,17 @@ module tpe_conn_state
       win_finished <= 1'b0;
       win_read_1 <= 1'b0;
       win_read_2 <= 1'b0;
+      win_put <= 1'b0;
       win_done <= 1'b0;
       win_cleared <= 1'b0;
+      win_abandon <= 1'b0;
     end else begin
-      win_read_1 <= win_go && !win_write;
+      win_read_1 <= win_go;
       win_read_2 <= win_read_1;
-      win_cleared <= win_go && win_write;
-      win_done <= (win_go && win_write) || win_read_2;
+      win_put <= win_read_2 && win_write;
+      win_cleared <= win_put;
+      win_abandon <= win_put && win_open;
+      win_done <= win_put || (win_read_2 && !win_write);
       if (win_go) begin
         win_started <= 1'b1;
       end else if (win_done) begin
@@ -102,7 +116,7 @@ module tpe_conn_state
   assign open = core_ready && !win_valid;
   assign clash = open && read_request && write_valid && read_bank == write_bank;
   assign read_grant = open && read_request && !(clash && write_yielded);
-  assign write_ready = core_ready && write_valid && !win_go && !(clash && !write_yielded);
+  assign write_ready = core_ready && write_valid && !win_go && !win_started && !(clash && !write_yielded);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,9 +151,9 @@ module tpe_conn_state
         addr_next[b] = walk_count[7:0];
       end
       wdata_next = 128'd0;
-    end else if (win_go) begin
+    end else if (win_go || win_put) begin
       ce_next[win_conn[1:0]] = 1'b1;
-      we_next[win_conn[1:0]] = win_write;
+      we_next[win_conn[1:0]] = win_put;
       addr_next[win_conn[1:0]] = win_conn[9:2];
       wdata_next = win_wdata;
     end else begin
@@ -233,6 +247,9 @@ module tpe_conn_state
   always_ff @(posedge clk) begin
     if (win_read_2) begin
       win_rdata <= row;
+    end
+    if (win_put) begin
+      win_abandon_seg <= win_rdata.pay_seg;
     end
   end
 

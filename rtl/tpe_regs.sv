@@ -56,6 +56,8 @@ module tpe_regs
   output conn_row_t   win_wdata,
   input  logic        win_done,
   input  conn_row_t   win_rdata,
+  input  logic        win_abandon,
+  input  logic [15:0] win_abandon_seg,
   output logic        inval_valid,
   output logic [31:0] inval_stag,
   input  logic        inval_done,
@@ -98,6 +100,11 @@ module tpe_regs
   logic              log_lost;
   logic [10:0]       count;
   logic [10:0][31:0] counters;
+  logic              abandon_wait;
+  logic              abandon_verdict;
+  logic              abandon_hold;
+  logic [15:0]       abandon_seg;
+  logic              events_busy;
 
   tpe_regs_axil u_axil (
     .reg_clk       (reg_clk),
@@ -144,6 +151,7 @@ module tpe_regs
     .clk            (clk),
     .rst_n          (rst_n),
     .core_ready     (core_ready),
+    .hold           (abandon_hold),
     .req            (req),
     .req_inval      (req_inval),
     .req_win_read   (req_win_read),
@@ -174,6 +182,8 @@ module tpe_regs
   // the cycle after its transfer on plc_, so the number is taken at the transfer.
   logic        discard_seg_clk;
   logic [15:0] discard_seg;
+  logic        pay_verdict;
+  logic        abandon_take;
   logic        verdict_clk;
   logic        verdict_valid;
   logic        verdict_bad;
@@ -190,24 +200,42 @@ module tpe_regs
     discard_seg <= plc_seg;
   end
 
+  // An FPDU abandoned by a window write never gets its verdict, so it is given a good
+  // one, in the first cycle without a verdict on pay_. The write is acknowledged once
+  // that verdict has passed and the events it readied have left, so a second write
+  // never finds the first one's verdict still waiting.
+  assign pay_verdict = pay_valid & pay_ready & pay_last;
+  assign abandon_take = abandon_wait & ~pay_verdict;
+  assign abandon_hold = win_abandon | abandon_wait | abandon_verdict | events_busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_valid <= 1'b0;
+      abandon_wait <= 1'b0;
+      abandon_verdict <= 1'b0;
     end else begin
-      verdict_valid <= pay_valid & pay_ready & pay_last;
+      verdict_valid <= pay_verdict | abandon_wait;
+      abandon_wait <= win_abandon | (abandon_wait & pay_verdict);
+      abandon_verdict <= abandon_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (win_abandon) begin
+      abandon_seg <= win_abandon_seg;
     end
   end
 
   tpe_clock_gate u_gate_verdict (
     .clk         (clk),
-    .enable      (pay_valid & pay_last),
+    .enable      ((pay_valid & pay_last) | abandon_wait),
     .test_enable (scan_en),
     .gclk        (verdict_clk)
   );
 
   always_ff @(posedge verdict_clk) begin
-    verdict_bad <= pay_status == PAY_CRC_BAD;
-    verdict_seg <= pay_seg;
+    verdict_bad <= ~abandon_take & (pay_status == PAY_CRC_BAD);
+    verdict_seg <= abandon_take ? abandon_seg : pay_seg;
   end
 
   tpe_regs_events u_events (
@@ -231,7 +259,8 @@ module tpe_regs
     .irq_status       (irq_status),
     .log_valid        (log_valid),
     .log_head         (log_head),
-    .log_lost         (log_lost)
+    .log_lost         (log_lost),
+    .busy             (events_busy)
   );
 
   assign err_code = err.code;

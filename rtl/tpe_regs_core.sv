@@ -3,13 +3,16 @@
 // own data, whatever the phase of reg_clk and even across a register reset. A
 // request starts once the core is ready. An invalidation or window access holds
 // inval_valid or win_valid until its unit answers, the other requests act at once,
-// and the acknowledge then stays high until the request level falls.
+// and the acknowledge then stays high until the request level falls. A window
+// write is acknowledged only once hold is low, so that the error event of an FPDU
+// that the write abandons leaves ahead of the write response.
 module tpe_regs_core
   import tpe_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_ready,
+  input  logic        hold,
 
   // request from the register domain, from reg_clk flops
   input  logic        req,
@@ -55,6 +58,8 @@ module tpe_regs_core
   logic        capture;
   logic        start;
   logic        start_unit;
+  logic        answered;
+  logic        unit_done;
   logic        done;
   logic        read_done;
 
@@ -62,7 +67,8 @@ module tpe_regs_core
   assign capture = idle & ~req_seen;
   assign start = idle & req_seen & ready;
   assign start_unit = start & (cmd_inval | cmd_win_read | cmd_win_write);
-  assign done = (inval_valid & inval_done) | (win_valid & win_done);
+  assign answered = (inval_valid & inval_done) | (win_valid & win_done);
+  assign done = (answered | unit_done) & ~(cmd_win_write & hold);
   assign read_done = win_valid & win_done & ~cmd_win_write;
 
   // Handshake and unit requests
@@ -72,6 +78,7 @@ module tpe_regs_core
       req_seen <= 1'b0;
       busy <= 1'b0;
       ack <= 1'b0;
+      unit_done <= 1'b0;
       inval_valid <= 1'b0;
       win_valid <= 1'b0;
     end else begin
@@ -79,6 +86,7 @@ module tpe_regs_core
       req_seen <= req;
       busy <= start_unit | (busy & ~done);
       ack <= (start & ~start_unit) | (busy & done) | (ack & req_seen);
+      unit_done <= busy & ~done & (answered | unit_done);
       inval_valid <= (start & cmd_inval) | (inval_valid & ~inval_done);
       win_valid <= (start & (cmd_win_read | cmd_win_write)) | (win_valid & ~win_done);
     end

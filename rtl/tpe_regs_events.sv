@@ -7,7 +7,8 @@
 // A discard's event comes after its command on plc_ and names its payload segment.
 // The segment's verdict on pay_ decides it: a bad CRC was reported by the stream,
 // which comes first in the order of codes, so the discard's event is dropped. An
-// event whose verdict has not passed pay_ yet is held until it does.
+// event whose verdict has not passed pay_ yet is held until it does. A window write
+// that abandons an FPDU gives that FPDU a good verdict here, since pay_ never will.
 module tpe_regs_events
   import tpe_pkg::*;
 (
@@ -31,7 +32,8 @@ module tpe_regs_events
   output logic [10:1] irq_status,
   output logic        log_valid,
   output err_event_t  log_head,
-  output logic        log_lost
+  output logic        log_lost,
+  output logic        busy
 );
 
   // The queue grows only in a cycle where both units report while it holds
@@ -244,6 +246,9 @@ module tpe_regs_events
       held_event[held_slot] <= lookup_err;
     end
   end
+
+  // Events readied or on their way out
+  assign busy = (|held_ready) | lookup_valid | ~queue_empty;
 
   // Lookup events as the queue takes them
   always_ff @(posedge clk) begin

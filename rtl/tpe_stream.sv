@@ -34,6 +34,8 @@ module tpe_stream
   input  conn_row_t    win_wdata,
   output logic         win_done,
   output conn_row_t    win_rdata,
+  output logic         win_abandon,
+  output logic [15:0]  win_abandon_seg,
   output logic         core_ready,
   output logic         err_valid,
   output err_event_t   err,
@@ -99,6 +101,8 @@ module tpe_stream
     .win_done     (win_done),
     .win_rdata    (win_rdata),
     .win_cleared  (win_cleared),
+    .win_abandon  (win_abandon),
+    .win_abandon_seg (win_abandon_seg),
     .core_ready   (core_ready)
   );
 
