@@ -162,10 +162,30 @@ A command held in a slot is sent to ``plc_`` only when both of these hold:
   to an older segment of its connection.
 
 The second condition keeps a replayed command from passing an older hit of its
-connection that waits in the output queue under ``plc_ready`` backpressure. The
-slot entry and the output queue alternate at ``plc_`` when both have a command
-ready. The output queue never waits for a slot, and a slot waits for the output
-queue only through the second condition, which ``plc_ready`` alone resolves.
+connection that waits in the output queue under ``plc_ready`` backpressure. Only
+the output queue has to be compared, because a slot offers a command two cycles
+after its segment's decision at the earliest, and every older lookup has sent its
+commands through the command stage by then.
+
+The slot entry shares ``plc_`` with the output queue and the command stage. A
+slot command is sent in any cycle in which neither of them holds a command.
+Otherwise it stands back for two of their commands and takes the next cycle, and
+a command that is in the command stage in that cycle goes into the output queue,
+in the entry that its lookup reserved. The queue therefore needs no room beyond
+the reservations. With ``plc_ready`` high, a slot command that meets both
+conditions is sent at most 2 cycles after it is first offered, however busy the
+lookups are. It waits longer only through the second condition, which
+``plc_ready`` alone resolves, since the slot entry takes at most one cycle in
+three while the queue holds commands. No command of the output queue depends on
+a slot.
+
+For example, connection A has a Write parked and 5 message ends waiting as
+fences, while connection B sends a long run of small Writes that each cross a
+page, so its lookups give a command every cycle. When A's fill arrives, the
+Write's replay takes a region read, and its command goes out in the gap that
+this leaves on ``plc_``. The message ends then follow as their slots become
+eligible, and each takes one cycle from B, so B's commands behind it are one
+cycle later.
 
 Invalidation
 ------------

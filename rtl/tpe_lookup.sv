@@ -206,7 +206,6 @@ module tpe_lookup
   // Miss slots and sequencing
 
   logic          pipe_valid;
-  logic          pipe_soon;
   logic [1:0]    pipe_part;
   ddp_hdr_t      pipe_hdr;
   logic [3:0]    pipe_error;
@@ -301,7 +300,6 @@ module tpe_lookup
     .pl_walk_done      (pl_walk_done),
     .pl_starving       (pl_starving),
     .pipe_valid        (pipe_valid),
-    .pipe_soon         (pipe_soon),
     .pipe_part         (pipe_part),
     .pipe_hdr          (pipe_hdr),
     .pipe_error        (pipe_error),
@@ -359,7 +357,6 @@ module tpe_lookup
     .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .pipe_valid       (pipe_valid),
-    .pipe_soon        (pipe_soon),
     .pipe_part        (pipe_part),
     .pipe_hdr         (pipe_hdr),
     .pipe_error       (pipe_error),

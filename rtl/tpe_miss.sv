@@ -92,7 +92,6 @@ module tpe_miss
 
   // Placement
   output logic          pipe_valid,
-  output logic          pipe_soon,
   output logic [1:0]    pipe_part,
   output ddp_hdr_t      pipe_hdr,
   output logic [3:0]    pipe_error,
@@ -1218,10 +1217,6 @@ module tpe_miss
       pipe_page = (final_part == PART_SECOND) ? next_page : first_page;
     end
   end
-
-  // New lookups in their decision cycles keep the slot entry off plc_, so that no command of
-  // a hit waits behind a slot command
-  assign pipe_soon = (t9_q.valid && !t9_q.replay) || (t10_q.valid && !t10_q.replay);
 
   assign hq_retire = (at_first && !dec.replay && ((new_ready && (parts == 2'd1)) || alloc || fence_push))
                   || (at_second && !dec.replay && (new_ready || alloc || fence_push))

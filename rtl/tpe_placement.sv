@@ -2,8 +2,9 @@
 //
 // The lookup pipeline and the miss slots each hand over one command part a cycle, from which
 // the command is built. Pipeline commands wait in a queue whose room intake reserves, and slot
-// commands take their own entry, alternating with the queue, once no queued command of their
-// connection is as old. During an invalidation, commands of that STag become STAG discards.
+// commands take their own entry, after at most two queued or pipeline commands, once no
+// queued command of their connection is as old. During an invalidation, commands of that STag
+// become STAG discards.
 module tpe_placement
   import tpe_pkg::ERR_STAG;
   import tpe_pkg::ERR_OVERSIZE;
@@ -23,7 +24,6 @@ module tpe_placement
 
   // Command parts from the lookup pipeline
   input  logic          pipe_valid,
-  input  logic          pipe_soon,
   input  logic [1:0]    pipe_part,
   /* verilator lint_off UNUSEDSIGNAL */
   input  ddp_hdr_t      pipe_hdr,
@@ -257,17 +257,23 @@ module tpe_placement
 
   assign slot_blocked = (|older_here) || slot_kill;
 
-  // Output arbitration: the slot entry and the queue take turns while both hold a command,
-  // and the pipeline goes straight to the register when the queue is empty. The slot entry
-  // also stands back while a new lookup is in its decision cycles and the queue is empty,
-  // because a hit has no cycle of its latency to spare. The turn is decided before the order
-  // compare and the invalidation compares, so that only the load enables wait for those: a
-  // slot command that is blocked in its turn gives the cycle up, and the queue goes next.
+  // Output arbitration
+  // A slot command goes in a cycle in which neither the queue nor the command register holds
+  // a command, and otherwise after two of theirs, so that it falls into the gap after a
+  // two-command hit where there is one and takes a cycle from hits only when their commands
+  // come three or more in a row.
+  // A pipeline command that meets the slot's turn is queued, in the entry its lookup reserved.
+  // The command register needs no order compare: a slot command is offered two cycles after
+  // its segment's decision at the earliest, when every older lookup has sent its commands.
+  // The turn is decided before the order compare and the invalidation compare, so that only
+  // the load enables wait for those: a slot command that is blocked in its turn gives the
+  // cycle up, and the queue goes next.
 
   logic     load_ok;
   logic     queued;
   logic     slot_turn;
-  logic     slot_turn_q;
+  logic     slot_lost_q;
+  logic     slot_due_q;
   logic     head_live;
   logic     slot_take;
   logic     head_dead;
@@ -286,7 +292,7 @@ module tpe_placement
   assign queued = (count_q != '0);
   assign head_dead = queued && (dead_q[head_q] || (entry_kill[head_q] && !entry_q[head_q].last));
   assign head_live = queued && !head_dead;
-  assign slot_turn = load_ok && slot_valid && (queued ? slot_turn_q : !(pipe_soon || pipe_valid_q));
+  assign slot_turn = load_ok && slot_valid && (slot_due_q || !(queued || pipe_valid_q));
   assign slot_take = slot_turn && !slot_blocked;
   assign slot_ready = slot_take;
   assign queue_take = load_ok && head_live && !slot_turn;
@@ -295,11 +301,14 @@ module tpe_placement
   assign enqueue = pipe_live && !bypass;
   assign load = slot_take || queue_take || bypass;
 
+  // Turns lost in a row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_turn_q <= 1'b0;
-    end else if (load_ok && slot_valid && queued) begin
-      slot_turn_q <= !slot_turn;
+      slot_lost_q <= 1'b0;
+      slot_due_q <= 1'b0;
+    end else if (load_ok && slot_valid) begin
+      slot_lost_q <= !slot_turn;
+      slot_due_q <= !slot_turn && slot_lost_q;
     end
   end
 
