@@ -411,8 +411,10 @@ least P + 1 cycles. The placement command of a hit leaves ``plc_valid`` at most 
 descriptor's acceptance, counted from the acceptance of the beat that completes
 the DDP header when that is not the first beat, provided that no earlier segment
 of its connection is parked. Replays of parked segments take the region read
-ahead of new lookups, one every 2 cycles, so the bound holds for a hit that finds
-no other lookup waiting for the region read.
+ahead of new lookups, one every 2 cycles, and a parked segment's finished
+command takes ``plc_`` after at most two others, so the bound holds for a hit
+that finds no other lookup waiting for the region read and no such command
+ahead of its own at ``plc_``.
 
 Order
 -----
