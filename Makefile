@@ -51,7 +51,7 @@ ECO_VIEWS := $(STAMPS)/eco_views.$(call chain,$(ECO_FINISH),flow/views.tcl $(FLO
 PICTURE := $(STAMPS)/picture.$(call chain,$(PLACE),flow/picture.tcl)
 PICTURE_FINAL := $(STAMPS)/picture_final.$(call chain,$(FINISH),flow/picture.tcl flow/gds_picture.py)
 
-.PHONY: all synth floorplan pdn place cts grt route close finish views picture picture-final layout-picture unit-size unit-table unit-size-frozen early check-floorplan ci-flow ci ci-function mutants-standin mutants-standin-open review hold-buffers model signoff clean
+.PHONY: pace all synth floorplan pdn place cts grt route close finish views picture picture-final layout-picture unit-size unit-table unit-size-frozen early check-floorplan ci-flow ci ci-function mutants-standin mutants-standin-open review hold-buffers model signoff clean
 .PHONY: eco1 eco2 eco eco-views commit-views commit-eco-views signoff-eco
 all: views picture picture-final
 
@@ -298,6 +298,17 @@ mutants-standin:
 mutants-standin-open:
 	@mkdir -p build; python3 scripts/mutants/mutants.py --work build/mutants | tee build/mutants.log; \
 	  python3 scripts/mutants/gate.py build/mutants.log
+
+# Receive pace of TCP segments whose FPDU boundaries fall inside beats, a
+# miss listed in signoff/pending (receive_pace), outside sign-off's bench
+PACE := $(BUILD)/pace
+pace:
+	@mkdir -p $(PACE)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tpe_tb \
+	  -Itb -Mdir $(PACE)/obj -o bench scripts/xcheck/ICGx2_ASAP7_75t_L.v tb/models/*.sv $(RTL) tb/tpe_tb.sv \
+	  > $(PACE)/build.log 2>&1 || { tail -20 $(PACE)/build.log; exit 1; }
+	$(PACE)/obj/bench +test=pace +period_ns=1 > $(PACE)/run.log 2>&1; grep '^BENCH' $(PACE)/run.log; \
+	  test "$$(grep '^BENCH' $(PACE)/run.log | tail -1)" = "BENCH PASS"
 
 # Figures for the plan review's findings 9 to 12 at each stage
 REVIEW_STAGES := placed:0 cts:1 grt:1

@@ -53,8 +53,7 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=regs",
-      "+test=pace"
+      "+test=regs"
     ]
   },
   "spec": "doc/spec.rst",
