@@ -134,8 +134,8 @@ unused.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 44c07ac (``rtl/`` and ``design.json``, unchanged
-since). Its synthesis, with the flow of that commit, gives:
+The RTL was frozen at commit 44c07ac (``rtl/`` and ``design.json``). Its
+synthesis, with the flow of that commit, gives:
 
 ============================== ==========================================
 Figure                         Value
@@ -188,11 +188,41 @@ region and first-line gates) keep their enables: a hold there costs
 about 1.9 cells for each held bit over 190 to 1,086 bits a gate, and the
 closing ECO is to mend them instead.
 
+The second change mends faults at the ports that the testbench showed with
+legal input (commit 0b63090): a window command taken while segments stream in
+no longer hangs the connection banks, a DDP header taken before an ``INVAL``
+is covered however long it waits in the framing, message ends that wait for
+order queue as headers instead of stopping other connections, a marked
+page-list line serves its own slot's replay, a segment with a bad CRC and a
+lookup error gives one event, an FPDU start no longer costs a cycle on the
+receive stream, U of 65,534 and 65,535 keeps its payload, the register
+interface takes no transfer once it sees ``rst_n`` low, and a slot's finished
+command reaches ``plc_`` behind at most two others. The outline stays as it
+was, so the core fills further (run r14):
+
+============================== ==========================
+Figure                         Mended RTL
+============================== ==========================
+Cells after synthesis          127,560
+Standard-cell area             17,057 um2
+Core (fixed)                   307.85 x 205.20 um
+Starting use of the core       51.4%
+Die (2.16 um margin)           312.17 x 209.52 um
+============================== ==========================
+
+A core sized to 48% for this netlist would be 67,621 um2, over the die limit
+of 65,407 um2, so the starting use stays above its target, which
+``signoff/pending`` lists.
+
 The unit table in the specification gives the sizes of the frozen RTL and of
 the current one side by side.
 
 Figures of the base revision
 ----------------------------
+
+The figures below are of run r12g, the layout of the RTL before commit
+0b63090, which the views in ``views/`` describe. The current RTL is being laid
+out again (run r14), and these figures and views stand until it is done.
 
 The base is not signed off: its sign-off run passes every check that ran
 but the RTL comparison, whose fault lies in the ``signoff`` command ('tool:'
