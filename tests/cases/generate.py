@@ -334,7 +334,8 @@ class Case:
             self.reg_write(m.REG_WIN_DATA + 4 * k, value >> (32 * k) & m.MASK32)
         self.reg_write(m.REG_WIN_CMD, 2, nonblocking)
 
-    def setup(self, conn, markers=1, seq=None, marker=None, pd=None, enable=1):
+    def setup(self, conn, markers=1, seq=None, marker=None, pd=None, enable=1,
+              nonblocking=False):
         """Set a connection up at an FPDU boundary through the register window."""
         rng = self.rng
         seq = rng.randrange(1 << 32) if seq is None else seq
@@ -345,7 +346,7 @@ class Case:
                     pay_seg=rng.randrange(1 << 16), enable=enable, markers=markers, host=0,
                     pad=rng.randrange(4), split=0, in_tail=0, reserved=rng.randrange(512))
         value = row.pack()
-        self.win_write(conn, value)
+        self.win_write(conn, value, nonblocking)
         self.model.window_write(conn, value)
         self.senders[conn] = Sender(rng, seq, marker, markers)
         self.pd[conn] = pd
@@ -1814,6 +1815,7 @@ def reset_core():
             case.bring_up()
             case.check_counters()
     access_at_core_reset(case)
+    window_write_at_core_reset(case)
     return finish(case)
 
 
@@ -1837,6 +1839,45 @@ def access_at_core_reset(case):
             case.reg_wait()
             case.bring_up()
             case.reg_read(m.REG_CTR_SEGMENTS, 0)
+
+
+def window_write_at_core_reset(case):
+    """rst_n in each cycle of a window write that finds an FPDU open past its header, with
+    the FPDU's segment number 41. The first segment after the walk is a discard whose bad CRC
+    comes in a later TCP segment, so that its lookup error waits for the verdict and is then
+    dropped."""
+    rng = case.rng
+    case.note(10)
+    case.ctx_mode(4, 20)
+    opener, checker = fresh_conns(case, 2, 700)
+    for delay in range(0, 24):
+        for conn in (opener, checker):
+            case.setup(conn, markers=0)
+        region = case.region(pages=2, pd=case.pd[opener])
+        unknown = case.region(pages=2, pd=case.pd[checker], valid=0)
+        case.load_ctx()
+        case.no_latency = True
+        for _ in range(40):
+            case.queue_tagged(opener, region, region.to(0, 64), 8)
+        case.send(opener)
+        length = case.queue_tagged(opener, region, region.to(1, 100), 64)
+        tcp = case.send(opener, length - 8)
+        case.op(OP_WAIT_DESC, a=tcp)
+        case.wait(100)
+        case.no_latency = False
+        value = rng.randrange(1 << 128) & ~(1 << 112)
+        case.win_write(opener, value, nonblocking=True)
+        case.wait(delay)
+        case.reset(core=True)
+        case.reg_wait()
+        case.read_row(opener, 0, m.ROW_MASK_ALL, flags=F_RESET_RULE, alt=value)
+        case.setup(checker, markers=0)
+        length = case.queue_tagged(checker, unknown, unknown.to(0, 100), 64, crc_error=True)
+        case.send(checker, length - 8)
+        case.wait(60)
+        case.send(checker)
+        case.drain()
+        case.check_errors()
 
 
 def reset_reg():
@@ -2356,6 +2397,34 @@ def orphan_discards(case):
             case.wait(300)
             case.setup(writer, markers=0)
             case.wait(100)
+        case.drain()
+        case.check_errors()
+
+    # The write on an idle stream, with another connection's segment last on pay_, so that
+    # pay_seg there is not the abandoned FPDU's
+    length = case.queue_tagged(writer, unknown, unknown.to(1, 100), 64)
+    case.send(writer, length - 8)
+    case.tagged_segment(hitter, hits, hits.to(2, 300), 8)
+    case.wait(300)
+    case.setup(writer, markers=0)
+    case.check_errors()
+    case.drain()
+
+    # The write while verdicts leave back to back: three discards whose events wait for their
+    # verdicts behind a stopped pay_, which restarts 8 to 23 cycles after the write is posted.
+    # The write's own verdict then meets none, or one to three in a row, ahead of it.
+    for delay in range(8, 24):
+        length = case.queue_tagged(writer, unknown, unknown.to(1, 100), 64)
+        case.send(writer, length - 8)
+        case.wait(100)
+        case.pay_mode(0)
+        for _ in range(3):
+            case.tagged_segment(hitter, unknown, unknown.to(0, 200), 8)
+        case.wait(100)
+        case.setup(writer, markers=0, nonblocking=True)
+        case.wait(delay)
+        case.pay_mode(100)
+        case.reg_wait()
         case.drain()
         case.check_errors()
 

@@ -107,7 +107,7 @@ cells, run r9; `doc/integration.rst`, "RTL freeze").
 | RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r12g |
 | Gate-level simulation | bench on the final netlist | pass | sig-r12g |
 | Equivalence | final netlist equals synthesis | pass | sig-r12g |
-| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 23 of 30 and 14 of 20, of whose 7 survivors over all modules 4 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 6 control survivors is proved; its gate fails against the 15 of 20 listed in `signoff/pending` | mut-10, prf-12 |
+| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
