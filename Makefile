@@ -338,7 +338,7 @@ model:
 # project's own checks, then the ECO rounds with theirs (signoff-eco)
 signoff: all
 	status=0; signoff run signoff/tpe.toml || status=1; \
-	  make --no-print-directory -k own-checks xcheck rtl-compare mutants-standin review || status=1; \
+	  make --no-print-directory -k own-checks xcheck rtl-compare mutants-standin pace review || status=1; \
 	  make --no-print-directory signoff-eco || status=1; exit $$status
 
 signoff-eco: eco-views
