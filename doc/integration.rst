@@ -184,9 +184,8 @@ Die (2.16 um margin)           312.17 x 209.52 um         312.17 x 209.52 um
 
 Gates whose enables still failed by up to 40 ps after r8's global route (the
 framing header and ring-row gates, the hold-queue entries and the slots' page,
-region and first-line gates) keep their enables: a hold there costs
-about 1.9 cells for each held bit over 190 to 1,086 bits a gate, and the
-closing ECO is to mend them instead.
+region and first-line gates) kept their enables at first, because a hold there
+costs about 1.9 cells for each held bit over 190 to 1,086 bits a gate.
 
 The second change mends faults at the ports that the testbench showed with
 legal input (commit 0b63090): a window command taken while segments stream in
@@ -213,6 +212,36 @@ Die (2.16 um margin)           312.17 x 209.52 um
 A core sized to 48% for this netlist would be 67,621 um2, over the die limit
 of 65,407 um2, so the starting use stays above its target, which
 ``signoff/pending`` lists.
+
+The clock tree of run r14 puts every clock gate at the top of the tree, so a
+gate's clock pin arrives 130 to 280 ps before the registers that launch its
+enable, and the gates that had kept their enables failed setup by up to
+216.6 ps. Five groups of them now open early without wide holds. Each opens
+on a superset whose added cycles leave nothing that is read afterwards:
+
+================================ ===================================== ==============
+Gate                             Opens on                              Held bits
+================================ ===================================== ==============
+DDP header (framing)             a beat at the tracker while the       none
+                                 header register is free
+Ring rows (framing)              the row's arrival, or a pending       12 a row
+                                 write-back of the slot's connection
+Page addresses (each miss slot)  a possible decision for a free slot   none
+                                 or an invalid page, or a response
+                                 while the page's line is out
+Region copy (each miss slot)     a response while the slot's own       none
+                                 region fetch is out
+Fence queue entries              a possible slot decision, at the      none
+                                 free tail entry
+================================ ===================================== ==============
+
+The held bits of a ring row are the marker fields that the intake reads at any
+time. Ideal-clock timing of the synthesized netlist puts these enables 2 to 6
+gate levels behind their registers, where there were 8 to 15. Synthesis gives
+127,991 cells, against 127,560 before. The hold-queue entries and the framing's
+stripped-beat register keep their exact enables, which failed by 80.1 and
+72.5 ps after r14's clock tree: their holds would take 790 and 565 bits (about
+1,500 and 1,070 cells).
 
 The unit table in the specification gives the sizes of the frozen RTL and of
 the current one side by side.

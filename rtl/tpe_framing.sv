@@ -128,6 +128,8 @@ module tpe_framing
   logic              retire;
   logic [9:0]        retire_conn;
   conn_row_t         retire_row;
+  logic [3:0]        slot_pq_hit;
+  logic [3:0][1:0]   slot_pq_index;
 
   // A descriptor is taken only when its beats can follow at once, so that the hit latency,
   // counted from its acceptance, does not include the previous segment's beats.
@@ -198,24 +200,42 @@ module tpe_framing
 
   // Rows arrive two cycles after the grant; a retiring write-back refreshes rows read before it
   for (genvar i = 0; i < 4; i++) begin : g_ring_row
-    logic row_load;
+    logic row_here;
     logic snoop;
+    logic snoop_possible;
     logic row_clock;
 
+    assign row_here = row_valid && row_slot_2 == 2'(i);
     assign snoop = retire && ring_row_ok[i] && ring_conn[i] == retire_conn;
-    assign row_load = (row_valid && row_slot_2 == 2'(i)) || snoop;
+    assign snoop_possible = ring_row_ok[i] && slot_pq_hit[i];
 
+    // Early enable: slot_pq_hit is set whenever a write-back of the slot's connection is
+    // pending. While it is set the row may take any retiring row, because the preload reads
+    // the ring row only once it has cleared, in the cycle that retires the newest write-back
+    // and loads it. The intake reads the marker fields at any time, so they keep the exact
+    // snoop as a hold.
     tpe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (row_load),
+      .enable      (row_here || snoop_possible),
       .test_enable (scan_en),
       .gclk        (row_clock)
     );
 
     conn_row_t row_q;
+    conn_row_t row_next;
+
+    always_comb begin
+      row_next = ring_row_ok[i] ? retire_row : row;
+      if (!snoop && !row_here) begin
+        row_next.next_marker[8:0] = row_q.next_marker[8:0];
+        row_next.enable = row_q.enable;
+        row_next.markers = row_q.markers;
+        row_next.host = row_q.host;
+      end
+    end
 
     always_ff @(posedge row_clock) begin
-      row_q <= snoop ? retire_row : row;
+      row_q <= row_next;
     end
 
     assign ring_row[i] = row_q;
@@ -562,8 +582,6 @@ module tpe_framing
   logic [1:0]        pq_write;
   logic              fill_event;
   logic [1:0]        fill_index;
-  logic [3:0]        slot_pq_hit;
-  logic [3:0][1:0]   slot_pq_index;
   logic              push_staged;
   logic [1:0]        push_index;
   conn_row_t         push_row;
@@ -1621,9 +1639,12 @@ module tpe_framing
 
   assign hdr_load_go = go && hdr_load;
 
+  // Early enable without a hold: a load needs a free register, and the lookup path reads the
+  // header only while hdr_valid is set, which a cycle that opens the gate without a load
+  // leaves clear
   tpe_clock_gate u_hdr_gate (
     .clk         (clk),
-    .enable      (hdr_load_go),
+    .enable      (sb_valid && hdr_free),
     .test_enable (scan_en),
     .gclk        (hdr_clock)
   );

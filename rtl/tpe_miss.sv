@@ -983,9 +983,11 @@ module tpe_miss
 
     assign write = fence_push && (fence_tail_q == FENCE_BITS'(i));
 
+    // Early enable without a hold: a push needs a slot decision and writes the tail, which is
+    // free unless the queue is full, and a free entry is read by nothing
     tpe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write),
+      .enable      (decide_possible_now && !fence_full && (fence_tail_q == FENCE_BITS'(i))),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );

@@ -438,9 +438,11 @@ module tpe_miss_slot
 
   logic region_clk;
 
+  // Early enable without a hold: a copy needs the slot's own region fetch outstanding, and
+  // until its response the slot has no region, which nothing reads then
   tpe_clock_gate u_region_gate (
     .clk         (clk),
-    .enable      (region_copy),
+    .enable      (response_possible && !response_line && !marked_region_q && waiting && out_region),
     .test_enable (scan_en),
     .gclk        (region_clk)
   );
@@ -467,8 +469,6 @@ module tpe_miss_slot
   // in it; line B holds the second page in its lower half. The other half of each fetched
   // line is kept beside them for its install.
 
-  logic page1_load;
-  logic page2_load;
   logic page1_from_line;
   logic page2_from_line;
   logic page1_clk;
@@ -476,19 +476,31 @@ module tpe_miss_slot
 
   assign page1_from_line = line_copy && !response_index;
   assign page2_from_line = line_copy && (response_index || (crossing && !two_lines));
-  assign page1_load = (decide_here && decide_page1_valid) || page1_from_line;
-  assign page2_load = (decide_here && decide_page2_valid) || page2_from_line;
+
+  // Early enables without a hold. A decision opens the gate of a free slot, or of a page not
+  // yet valid: a replay with a valid page takes that same page again. A line copy opens the
+  // gate while that line is out, and a page fetched by a line stays invalid until the line
+  // returns. A cycle that opens a gate without a load thus leaves its page invalid or its
+  // slot free, and nothing reads the page then.
+  logic page1_possible;
+  logic page2_possible;
+  logic line_possible;
+
+  assign line_possible = response_possible && response_line && waiting;
+  assign page1_possible = (decide_possible && (free || !page1_valid)) || (line_possible && out_line[0]);
+  assign page2_possible = (decide_possible && (free || !page2_valid))
+                       || (line_possible && (out_line[1] || (out_line[0] && crossing && !two_lines)));
 
   tpe_clock_gate u_page1_gate (
     .clk         (clk),
-    .enable      (page1_load),
+    .enable      (page1_possible),
     .test_enable (scan_en),
     .gclk        (page1_clk)
   );
 
   tpe_clock_gate u_page2_gate (
     .clk         (clk),
-    .enable      (page2_load),
+    .enable      (page2_possible),
     .test_enable (scan_en),
     .gclk        (page2_clk)
   );
