@@ -209,8 +209,9 @@ Starting use of the core       51.4%
 Die (2.16 um margin)           312.17 x 209.52 um
 ============================== ==========================
 
-A core sized to 48% for this netlist would be 67,621 um2, over the die limit
-of 65,407 um2, so the starting use stays above its target, which
+A core sized to 48% for this netlist, or for the one with the early enables
+below (127,991 cells, 17,121 um2, 51.5% of the core, run r15), would be over
+67,600 um2, above the die limit of 65,407 um2, so the starting use stays above its target, which
 ``signoff/pending`` lists.
 
 The clock tree of run r14 puts every clock gate at the top of the tree, so a
