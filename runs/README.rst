@@ -701,6 +701,57 @@ area without macros.
      - 0
      - 0 router violations after eight passes; 33,499,468 kB maximum resident
      - 188 touches in the round; SLVT 6.9%
+   * - fn-1
+     - mended (commit 71bca19)
+     - sign-off's lock, design, bench and coverage checks; 242.9 Gb/s, hit
+       latency 12, 2.00 cycles a segment; 98.8% of lines and 98.6% of
+       branches covered
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - mut-11
+     - mended
+     - own mutation test of the bench, seed 1: 24 of 30 and 15 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r14
+     - mended (``make`` from commit bc3721b, empty build folder)
+     - synthesis (255 s), floorplan, power grid (114 s), placement (2,127 s,
+       6 threads); 51.4% starting use of the fixed core
+     - +8.4
+     - 0
+     - -13.2
+     - not run
+     - not run
+     - 17,057 (synthesis); 55.8% utilization placed
+   * - r14
+     - same
+     - clock tree (4,230 s, 6 threads); setup repair stopped on the framing
+       header gate's enable (RSZ-0062)
+     - -216.4
+     - -212.5
+     - +12.0
+     - not run
+     - not run
+     - 3,949 hold cells; 2,573 of 22,966 registers beyond 30 ps of the
+       mean; 58.2% utilization
+   * - r14
+     - same
+     - global route (8 min 12 s, 14 extra iterations); stopped in its
+       repair for the early enables of commit 8d49b09
+     - -268.4 (before repair)
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - 1,707,680 um of global wire
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -714,7 +765,7 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 and r15, the mended RTL). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
