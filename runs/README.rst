@@ -752,6 +752,17 @@ area without macros.
      - 0
      - not run
      - 1,707,680 um of global wire
+   * - r15
+     - mended, with the early enables (``make`` from commit 8d49b09, empty
+       build folder)
+     - synthesis, floorplan, power grid (179 s), placement (2,204 s, 6
+       threads); 51.5% starting use of the fixed core
+     - -48.2
+     - -2.24
+     - -12.7
+     - not run
+     - not run
+     - 17,121 (synthesis); 55.9% utilization placed
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

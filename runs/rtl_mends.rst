@@ -188,7 +188,21 @@ gate levels behind them where there were 8 to 15, for 431 more cells
 keep their exact enables, since their holds would take 790 and 565 bits.
 
 r15 is ``make`` from commit 8d49b09 in an empty build folder: 51.5% starting
-use of the core. __R15__
+use of the core, power grid in 179 s, placement in 2,204 s. Ahead of repair
+placement left -299.0 ps over 5,608 endpoints (the worst into a slot's line
+copy, ``g_slot[2].u_slot.rest2[46]``), and after it:
+
+.. code-block:: text
+
+   setup_worst_slack_ps -48.2
+   setup_tns_ps -2241.3
+   hold_wns_ps -12.7
+   near_zero_endpoints 2003
+   utilization_pct 55.9
+
+That is inside the specification's -50 ps for placement but 56.6 ps below
+r14, from the same floorplan and a netlist that differs only in the enables,
+so placement moves by that much with small changes of the netlist. __R15__
 
 What was not run on r14: the detailed route, the closing stage, finish,
 views and sign-off.

@@ -19,25 +19,39 @@ miss-handling protocol (`doc/protocol.rst`), the design review
 
 ## Status
 
-The block is **not signed off**: sign-off prints SIGNOFF PASS only on a
-whole run, and two of its checks cannot serve this design ('tool:' rows,
-below). The base whose views stand is run r12g (`runs/closure.rst`, "Fourth
-and fifth closing rounds: port-side copies and repeaters (r12e to r12g)"):
-r10b's RTL, synthesis, placement, clock tree and route (115,460 cells after
-synthesis) through the closing stage's five rounds (rounds one to three as
-run for r12c, at commit 4c1a40a with the third's route at 9fa28ed; four and
-five at commit 52eb11d). Sign-off on r12g (sig-r12g, every check but
-the mutant check, with `--record`) passes 26 checks, among them slack (setup
+The block is **not signed off**. At commit 0b63090 the RTL changed to mend
+faults at the ports that the testbench showed with legal input: a window
+command that hung the connection banks, an invalidation that missed a DDP
+header waiting in the framing, message ends that stopped other connections,
+a page-list miss starved by invalidations of other STags, two error events
+for one segment, a cycle lost at each FPDU start, a 16-bit length sum that
+wrapped, register transfers taken after `rst_n` fell, and, from a review of
+the changed miss protocol, a slot's command held back by another
+connection's hits and the event of an FPDU abandoned by a window write. The
+mended RTL passes every run of sign-off's bench (242.9 Gb/s, 12 cycles of
+hit latency, 2.00 cycles a segment) with 98.8% of lines and 98.6% of
+branches covered (run fn-1, `signoff run --only lock,design,bench,coverage`
+on commit 71bca19). Its first layout, run r14 (`make` from commit bc3721b
+in an empty build folder), placed at +8.4 ps and routed globally with no
+overflow, but after the clock tree it missed setup by 216.4 ps (TNS -212.5
+ns) on clock-gate enables that the mends had made deeper
+(`runs/rtl_mends.rst`). Commit 8d49b09 gives five groups of those gates
+early enables, and run r15 (`make` from that commit) __R15_PROGRESS__
+
+The layouts before commit 0b63090, the base r12g and its clock-raise ECO
+eco2-r12i, are of the unmended RTL. The views in `views/`, the release 1.1
+and the routed figures in the table below are theirs, and stand only until
+r14 and its ECO are signed off. Sign-off on r12g (sig-r12g, every check but
+the mutant check, with `--record`) passed 26 checks, among them slack (setup
 +13.4 / +104.3 / +151.5 ps and hold +16.5 / +16.6 / +11.1 ps at SS / TT /
-FF), electrical (no pin over the slew or capacitance limit), clocks (port
-register skew 43.5 / 36.1 / 32.9 ps against 50, clock-pin slew 53.5 ps
-against 60), routing, DRC, LVS, IR drop (1.47%), power (101.85 mW),
-equivalence and gate-level simulation, and `rebuilt` on the committed views
-(sig-r12g-rebuilt). A whole run with no `--only` on r12g (sig-r12g-whole,
-70 min) printed **SIGNOFF OPEN** with 28 checks passed and only the two
-'tool:' rows open: the RTL comparison, and the mutant check, whose one C++
-compile the out-of-memory killer stopped after 2,053 s at 36.4 GB resident
-with the swap full. OPEN is not PASS: the base is not signed off.
+FF), electrical, clocks (port register skew 43.5 / 36.1 / 32.9 ps against
+50, clock-pin slew 53.5 ps against 60), routing, DRC, LVS, IR drop (1.47%),
+power (101.85 mW), equivalence and gate-level simulation, and a whole run on
+r12g (sig-r12g-whole, 70 min) printed **SIGNOFF OPEN** with 28 checks passed
+and only the two 'tool:' rows open. r12g is r10b's synthesis, placement,
+tree and route (115,460 cells after synthesis) through the closing stage's
+five rounds (`runs/closure.rst`, "Fourth and fifth closing rounds:
+port-side copies and repeaters (r12e to r12g)").
 
 The closing stage's fourth round copies the two gates among the miss slots
 that took `ctx_req_ready` 100 um south and back north to the context request
@@ -70,59 +84,75 @@ of 1,140 nm in place of the global router's 570 nm (`flow/router.tcl`;
 `runs/closure.rst`, "The detailed router's gcell grid (gc2, r13)"): its
 workers widen each box by 2 um, which on 570 nm gcells gave each worker
 four times the area that it routes, and the route's peak fell from about
-48.9 GB to 29,973,816 kB resident (r13). The stages from the route on are
-therefore new, and r12g and r12i, routed on 570 nm gcells by the flow of
-commit 42db285, stay the layouts of record until r13 (`make signoff` in a
-clean clone of this flow, from an empty build folder) has run its closing
-rounds, ECO and sign-off.
+48.9 GB to 29,973,816 kB resident (r13, on the unmended RTL, stopped after
+its second closing round). r12g and r12i were routed on 570 nm gcells by the
+flow of commit 42db285; r14 runs the current flow on the mended RTL.
 
 **RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
 109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
 at 48% starting utilization gives a core of 307.85 x 205.20 um (1.50:1) and a
 die of 312.17 x 209.52 um (65,406 um2). The floorplan holds that outline as
-fixed figures. The one change since, the early clock-gate enables, came from
-the enable checks after the tree of r7 and fills the core to 49.0% (115,460
-cells, run r9; `doc/integration.rst`, "RTL freeze").
+fixed figures. The first change since, the early clock-gate enables, came
+from the enable checks after the tree of r7 and filled the core to 49.0%
+(115,460 cells, run r9). The mends of commit 0b63090 and the early enables
+of commit 8d49b09 after r14's tree fill it to 51.5% (127,991 cells, run
+r15), over the 48% target, since a core sized to 48% would pass the die
+limit (`signoff/pending`, `floorplan_utilization`;
+`doc/integration.rst`, "RTL freeze").
+
+Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL, and
+r14, r15, fn-1, mut-11 and prf-14 of the mended one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed | WNS not negative at SS, 5% OCV | setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | sig-r12g, sig-r12c, sig-r12b |
 | Core clock after global route | | -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r10b |
 | Core clock after the tree | | +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r10b |
-| Core clock, placed | WNS no worse than -50 ps at SS | +33.2 ps, TNS 0 (r5: -31.9 ps) | r8 |
+| Core clock, placed | WNS no worse than -50 ps at SS | mended RTL with the early enables: -48.2 ps, TNS -2.24 ns; without them +8.4 ps; unmended: +33.2 ps (r5: -31.9 ps) | r15, r14, r8 |
 | Clock skew at SS | within 60 ps at every register (aim) | core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r10b, sig-r12g |
 | Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.5 / 36.1 / 32.9 ps at SS / TT / FF, pass | sig-r12g |
 | Slew | within Liberty's 320 ps | no pin over at any corner (worst 293.4 ps at SS); r12c: 23 pins, worst 476.3 ps | sig-r12g, sig-r12c |
 | Routing | no violation, no open or short | 0 router violations after the fifth closing round's incremental route; no open or short, DRC and LVS pass | r12g, sig-r12g |
 | Router memory | fits the 47 GiB build machine | 29,973,816 kB maximum resident in r13's route to no violation (12 threads, gcells of 1,140 nm, 1 h 40 min), about 19 GB free beside it; with 570 nm gcells 48,774,936 kB in r12g's incremental route (swap in use), 48,646,996 and 48,775,232 kB in r12's full routes | r13, r12g, r12 |
 | IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r12g |
-| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 237.9 | sig-r12g bench |
-| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | sig-r12g bench |
-| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | sig-r12g bench |
+| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 242.9 (unmended RTL: 237.9) | fn-1 (sig-r12g) |
+| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | fn-1 |
+| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | fn-1 |
+| Receive pace | one beat per cycle on hits, n + 1 cycles a TCP segment of n beats | n + 1 for segments of one FPDU and for FPDU boundaries on beat edges; boundaries inside beats miss max(n, P) + 1, for example 6.31 against 5.00 cycles for 2 FPDUs in 4 beats (`signoff/pending`, `receive_pace`) | fn-1, `make pace` |
 | SLVT share | at most 28% of cells | 7.2% after the closing stage | r12g |
-| Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 48.0% (49.0% with the early enables), die 312.17 x 209.52 um | r8, r9 |
-| Cells | about 50,000 (plan) | 109,580 after synthesis (115,460 with the early enables), 6 miss slots | r5, r9 |
+| Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 51.5% with the mended RTL, over the target and listed (48.0% at freeze, 49.0% with the first early enables), die 312.17 x 209.52 um | r15, r8, r9 |
+| Cells | about 50,000 (plan) | 127,991 after synthesis (109,580 at freeze, 115,460 with the first early enables), 6 miss slots | r15, r5, r9 |
 | `reg_clk` to `core_clk` insertion | within 30 ps | +7.8 / +2.9 / -2.1 ps at SS / TT / FF (mean insertion) | sig-r12g |
 | M7 bands | a third of M7 free | no block shape in the 6 bands | own check on r5 |
-| RTL coverage | 90% lines and branches | 98.6% and 98.5% | sig-r12g |
+| RTL coverage | 90% lines and branches | 98.8% and 98.6% | fn-1 |
 | Gate-level simulation | bench on the final netlist | pass | sig-r12g |
 | Equivalence | final netlist equals synthesis | pass | sig-r12g |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
-Open: the ECO's setup (-37.5 ps at SS and 962 ps over 194 endpoints on
-eco2-r12i, on the framing-to-CRC paths; the framing header gate's clone
-enables, about 25 levels of logic, stay near -21 to -26 ps before routing in
-every attempt, which no ECO move reaches); the router's memory in the
-incremental routes of the closing and ECO rounds on 1,140 nm gcells, not yet
-measured (r13's route 29,973,816 kB and its first two closing rounds' full
-routes 32,007,400 and 33,499,468 kB, against 49,490,100 kB of memory; with 570 nm gcells every
-route held 46.5 to 48.8 GB and needed the machine's swap file); the
-rest of r13's `make signoff` from a clean checkout; the sign-off mutant build, which on an
-idle machine at one job grew past 48.6 GB resident and 35 GB of swap in 33
-min and was stopped (mut-r10c), and in the whole run sig-r12g-whole was
-stopped by the out-of-memory killer after 2,053 s. Two items are faults of
+Open: the layout of the mended RTL (r15: __R15_OPEN__), its
+closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
+sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
+beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
+pass, and taking both ranges of a beat in one cycle was sized at about
+11,000 cells on the paths that bind the clock); the starting use of the core
+(51.5% against 48%); the merge of a segment's CRC and lookup errors, which
+holds four lookup errors and the last 32 verdicts, so that a fifth error
+held at once, or a discard more than 32 segments behind the newest verdict,
+still gives two events for a bad CRC ("Interface of the tagged-placement
+engine", Errors); the fence queue, whose 8 entries let 13 message ends wait
+behind one parked segment before the stream stops, since no finite store
+holds every message end that one TCP segment can carry ("Miss-handling
+protocol", Order); the ECO's setup on the unmended RTL (-37.5 ps at SS and
+962 ps over 194 endpoints on eco2-r12i, on the framing-to-CRC paths); the
+router's memory in the incremental routes of the closing and ECO rounds on
+1,140 nm gcells, not yet measured (r13's route 29,973,816 kB and its first
+two closing rounds' full routes 32,007,400 and 33,499,468 kB, against
+49,490,100 kB of memory); the sign-off mutant build, which on an idle
+machine at one job grew past 48.6 GB resident and 35 GB of swap in 33 min
+and was stopped (mut-r10c), and in the whole run sig-r12g-whole was stopped
+by the out-of-memory killer after 2,053 s. Two items are faults of
 the `signoff` command and stay open as 'tool:' rows with an own check in
 their place: its mutant check cannot build this design, so `scripts/mutants`
 stands in and CI runs it; and its RTL comparison leaves registers that
@@ -133,21 +163,16 @@ sig-retimed1, with no change), so `make rtl-compare` proves the RTL against
 the synthesized netlist, which `equiv` carries to the final one. The block
 is one level, so flat timing is the sign-off timing itself.
 `runs/signoff.csv` holds the figures of sig-r12g and sig-eco-r12i (`--record`).
-`make ci` last passed in 2,290 s (38 min) against its 20-minute aim.
+`make ci` last passed in 2,696 s (45 min, commit 77779d8, in a clean clone with an empty HOME, beside r15's placement) against its 20-minute aim.
 
-**Clean checkout.** r13 is `make signoff` in a clean clone of the flow of
-commit 84d52ac, in an empty build folder. Its synthesis, floorplan, power
-grid, placement, tree and global route came out byte for byte r12g's (MD5,
-under the same stamps; those stages ran in a clone of 0612272, whose flow
-for them is unchanged). Its route, on 1,140 nm gcells, ended with no
-violation after nine passes (1 h 40 min, 29,973,816 kB), and the closing
-stage's first two rounds in 5,349 and 4,431 s (their full routes 1 h 19 min
-and 1 h 7 min, 32,007,400 and 33,499,468 kB; -125.8 ps at SS over 157
-endpoints once extracted after the second, against r12g's -52.4 ps over 179).
-Its other three rounds, finish, views, the ECO's two rounds and both sign-off
-runs are still to run, so no whole sign-off run is yet repeated from a clean
-checkout. `make` takes the build up from the last stage or closing round
-that ended, since each leaves a stamp that holds a hash of its inputs.
+**Clean checkout.** r14 is `make` from commit bc3721b in an empty build
+folder on a new build machine, so it also repeats the flow from a clean
+start. r13, `make signoff` in a clean clone of commit 84d52ac on the
+unmended RTL, repeated r12g's synthesis to global route byte for byte (MD5)
+and ran its route and first two closing rounds before it was stopped. No
+whole sign-off run is yet repeated from a clean checkout. `make` takes the
+build up from the last stage or closing round that ended, since each leaves
+a stamp that holds a hash of its inputs.
 
 ## Tools
 
@@ -178,6 +203,7 @@ holds about as much as a full route.
 | `make` | every stage to GDS and the hand-off views |
 | `make signoff` | both revisions from a clean checkout: the base to its views, its whole sign-off run and the project's own checks, then the ECO rounds to their views, the ECO's whole sign-off run and its own checks (`make signoff-eco`) |
 | `make model` | the Murphi models of the miss protocol (outside CI) |
+| `make pace` | the bench's receive-pace case of TCP segments with FPDU boundaries inside beats, a listed miss (outside CI) |
 | `make mutant-proofs` | the equivalence proofs of the mutation test's survivors (outside CI, about 2 minutes) |
 | `make review` | the figures for the design review's findings 9 to 12 at each stage |
 | `make rtl-compare` | the RTL proved against the synthesized netlist, in place of sign-off's RTL comparison |
