@@ -202,7 +202,27 @@ copy, ``g_slot[2].u_slot.rest2[46]``), and after it:
 
 That is inside the specification's -50 ps for placement but 56.6 ps below
 r14, from the same floorplan and a netlist that differs only in the enables,
-so placement moves by that much with small changes of the netlist. __R15__
+so placement moves by that much with small changes of the netlist.
+
+The tree stage of r15 (started 04:48, 6 threads) read, ahead of its repair:
+
+.. code-block:: text
+
+   tree core_clk slow: 22966 registers, min 361.0 mean 410.5 max 545.3 ps, 2466 beyond 30 ps of the mean
+   tree clock slew slow: 23190 pins read, worst 74.3 ps, 83 over 60 ps
+   [INFO RSZ-0094] Found 8168 endpoints with setup violations.
+          0* | ... | -187.545 |   -96382.1 |  -322651.1 |   8168 | u_lookup.u_miss.u_hold_queue.g_entry[3].u_gate.u_ic...
+
+The header gate no longer leads (r14: -314.7 ps ahead of repair), and the
+holding-queue entries, which kept their exact enables, now do. The repair
+had not ended at this commit, so r15's tree, global route and route are not
+recorded here. What is left for the tree is the same in both
+runs: the gates hang on the top tree and the registers on a register tree
+behind a delay buffer, so gate enables and paths between gated and ungated
+registers lose 130 to 280 ps, and 83 clock pins pass the 60 ps slew limit at
+placement parasitics. The holding-queue entries (790 bits) and the
+stripped-beat register (565 bits) would need holds of about 2,600 cells for
+early enables.
 
 What was not run on r14: the detailed route, the closing stage, finish,
 views and sign-off.

@@ -36,7 +36,11 @@ in an empty build folder), placed at +8.4 ps and routed globally with no
 overflow, but after the clock tree it missed setup by 216.4 ps (TNS -212.5
 ns) on clock-gate enables that the mends had made deeper
 (`runs/rtl_mends.rst`). Commit 8d49b09 gives five groups of those gates
-early enables, and run r15 (`make` from that commit) __R15_PROGRESS__
+early enables, and run r15 (`make` from that commit) placed at -48.2 ps (TNS -2.24 ns), and its tree
+stage had not ended at this commit. Ahead of that stage's repair the worst
+endpoint was a holding-queue entry's gate enable at -187.5 ps over 8,168
+endpoints, against -314.7 ps for r14, and the tree still spread 2,466
+registers beyond 30 ps of the mean. Nothing of r15 is routed yet.
 
 The layouts before commit 0b63090, the base r12g and its clock-raise ECO
 eco2-r12i, are of the unmended RTL. The views in `views/`, the release 1.1
@@ -131,7 +135,7 @@ r14, r15, fn-1, mut-11 and prf-14 of the mended one.
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
-Open: the layout of the mended RTL (r15: __R15_OPEN__), its
+Open: the layout of the mended RTL (r15: its tree stage, global route and route), its
 closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
 sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
 beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
