@@ -226,3 +226,12 @@ early enables.
 
 What was not run on r14: the detailed route, the closing stage, finish,
 views and sign-off.
+
+Not covered by the bench: with the 12-bit hold of the ring rows' marker
+fields removed, every port output stays the same over all runs, so no case
+reaches an intake that reads a ring row while a newer write-back of the same
+connection is pending. The hold stays, since that case was not shown
+unreachable. The early enables were checked by hashing every port output at
+each clock over all 11 runs against the commit before them (equal), and the
+check was seen to fail when the header gate opened on ``sb_valid`` alone (7
+runs differ) and when a page gate lost its ``free`` term (2 runs fail).

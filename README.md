@@ -135,8 +135,10 @@ r14, r15, fn-1, mut-11 and prf-14 of the mended one.
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
-Open: the layout of the mended RTL (r15: its tree stage, global route and route), its
-closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
+Open: the layout of the mended RTL (r15: its tree stage, where the
+holding-queue and stripped-beat gates keep their late enables and gated and
+ungated registers spread 2,466 beyond 30 ps of the mean, then global route
+and route), its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
 sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
 beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
 pass, and taking both ranges of a beat in one cycle was sized at about
