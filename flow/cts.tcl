@@ -129,7 +129,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer_list \
   -distance_between_buffers $clock_buffer_distance_um \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
   -sink_clustering_max_diameter $clock_sink_diameter_um -repair_clock_nets \
-  -clk_nets $clock_roots
+  -clk_nets $clock_roots -no_insertion_delay
 set_propagated_clock [all_clocks]
 
 proc net_driver {net} {
@@ -251,8 +251,8 @@ proc stage_arrival {cell} {
   return [expr {$count ? $total / $count : ""}]
 }
 set stage_sizes {
-  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-  BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+  ICG {ICGx2 ICGx3 ICGx4 ICGx5}
+  BUF {BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
 }
 set root_clock [dict create [lindex $clock_roots 0] core_clk [lindex $clock_roots 1] reg_clk]
 proc stage_targets {} {
@@ -263,8 +263,180 @@ proc stage_targets {} {
   }
   return $targets
 }
+
+# worst slow-corner slew (ps) at the inputs on a cell's output net
+proc output_slew {cell output} {
+  set worst 0.0
+  foreach iterm [[[$cell findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![catch {get_property $pin slew_max} value] && [string is double -strict $value]} {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# One size step towards the target for each cell whose offset passes the
+# dead band. A cell that would step back against its last step is left where
+# it is, so that each pass changes fewer cells and the loop ends; on t16a,
+# without that rule, about 2,300 of 2,658 stage cells changed size in every
+# pass and the worst offset stayed at 78 ps. A cell is not made smaller
+# while its clock slew at its loads is above slew_floor_ps at the slow
+# corner, since the smallest stage cells gave 197 register clock pins above
+# 60 ps there (t16a).
+set slew_floor_ps 45.0
+proc step_size {cell offset sizes pattern last_steps} {
+  upvar $last_steps last
+  global slew_floor_ps
+  regexp $pattern [[$cell getMaster] getName] -> size flavour
+  set index [lsearch $sizes $size]
+  if {$index < 0} {
+    # a size outside the list is left as it is
+    return 0
+  }
+  set step 0
+  if {$offset > 6.0 && $index < [llength $sizes] - 1} {
+    set step 1
+  } elseif {$offset < -6.0 && $index > 0} {
+    set step -1
+  }
+  set name [$cell getName]
+  if {!$step || ([dict exists $last $name] && [dict get $last $name] == -$step)} {
+    return 0
+  }
+  if {$step < 0} {
+    set output [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+    if {[output_slew $cell $output] > $slew_floor_ps} {
+      return 0
+    }
+  }
+  dict set last $name $step
+  $cell swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + $step}]]_ASAP7_75t_$flavour]
+  return 1
+}
+
+# The tree balanced to its stage cells. The tree builder balances its sinks
+# as it sees them: registers and clock gate clones (2.1 fF of clock pin
+# each). Once the ungated registers of a leaf are moved behind one group
+# buffer, a leaf that held mostly registers is left lightly loaded and a
+# leaf of gate clones keeps its load, and each change of a leaf's load moves
+# its parent too. On t16a the leaf nets spread by 95 ps, and a clock gate on
+# a late leaf lost that much of its enable path. Sizing the leaf buffers
+# alone (r16) left the spread at 122 ps: the leaf buffers' inputs already
+# spread by 139 ps, since the 32 buffers of the level above drove 6 to 20
+# leaves each at one size, and each leaf made larger loaded its parent
+# further. So every buffer of the tree is sized against its siblings: its
+# offset is the mean arrival at the stage cells below it less that below its
+# parent, and the buffers under the root against the clock's stage mean.
+set tree_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+proc stage_input {cell} {
+  return [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+}
+# parent of each tree buffer, and the stage cell input pins below each
+proc map_tree {} {
+  global stage_cells tree_parent subtree_pins stage_pin_root
+  set block [ord::get_db_block]
+  set tree_parent [dict create]
+  set subtree_pins [dict create]
+  set stage_pin_root [dict create]
+  foreach {root cell} $stage_cells {
+    if {$root eq ""} {
+      continue
+    }
+    set iterm [stage_input $cell]
+    set pin "[$cell getName]/[[$iterm getMTerm] getName]"
+    dict set stage_pin_root $pin $root
+    set driver [net_driver [$iterm getNet]]
+    while {$driver ne "NULL" && [is_clock_buffer $driver]} {
+      set name [$driver getName]
+      dict lappend subtree_pins $name $pin
+      if {[dict exists $tree_parent $name]} {
+        # the path above is known: add the pin to each ancestor
+        set parent [dict get $tree_parent $name]
+        while {$parent ne ""} {
+          dict lappend subtree_pins $parent $pin
+          set parent [dict get $tree_parent $parent]
+        }
+        break
+      }
+      set parent [net_driver [[$driver findITerm A] getNet]]
+      if {$parent ne "NULL" && [is_clock_buffer $parent]} {
+        dict set tree_parent $name [$parent getName]
+      } else {
+        dict set tree_parent $name ""
+      }
+      set driver $parent
+    }
+  }
+}
+map_tree
+proc tree_offsets {} {
+  global tree_parent subtree_pins stage_pin_root
+  set arrival [dict create]
+  set root_sum [dict create]
+  set root_count [dict create]
+  dict for {pin root} $stage_pin_root {
+    set value [get_property [get_pins $pin] arrival_max_rise]
+    dict set arrival $pin $value
+    dict set root_sum $root [expr {([dict exists $root_sum $root] ? [dict get $root_sum $root] : 0.0) + $value}]
+    dict incr root_count $root
+  }
+  set mean [dict create]
+  dict for {buffer pins} $subtree_pins {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [dict get $arrival $pin]}]
+    }
+    dict set mean $buffer [expr {$total / [llength $pins]}]
+  }
+  set offsets [dict create]
+  dict for {buffer pins} $subtree_pins {
+    set parent [dict get $tree_parent $buffer]
+    if {$parent ne ""} {
+      set reference [dict get $mean $parent]
+    } else {
+      set root [dict get $stage_pin_root [lindex $pins 0]]
+      set reference [expr {[dict get $root_sum $root] / [dict get $root_count $root]}]
+    }
+    dict set offsets $buffer [expr {[dict get $mean $buffer] - $reference}]
+  }
+  return [list $offsets $arrival]
+}
+proc leaf_spread {arrival} {
+  global stage_pin_root
+  set values [dict values $arrival]
+  return [format "stage cell clock inputs %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+proc balance_tree {passes} {
+  global tree_sizes
+  set block [ord::get_db_block]
+  set last [dict create]
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    lassign [tree_offsets] offsets arrival
+    set resized 0
+    set worst 0.0
+    dict for {buffer offset} $offsets {
+      set worst [expr {max($worst, abs($offset))}]
+      incr resized [step_size [$block findInst $buffer] $offset $tree_sizes {^(BUFx[0-9a-z]+)_ASAP7_75t_(.*)$} last]
+    }
+    puts [format "tree balancing pass %d: %d buffers, %d resized, worst offset against siblings %.1f ps, %s" \
+      $pass [dict size $offsets] $resized $worst [leaf_spread $arrival]]
+    if {!$resized} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  lassign [tree_offsets] offsets arrival
+  puts "tree balanced: [leaf_spread $arrival]"
+}
+balance_tree 8
+
+
 proc size_stages {first passes} {
   global stage_cells stage_sizes
+  set last [dict create]
   for {set pass $first} {$pass < $first + $passes} {incr pass} {
     set targets [stage_targets]
     set resized 0
@@ -279,18 +451,9 @@ proc size_stages {first passes} {
       }
       set offset [expr {$arrival - [dict get $targets $root]}]
       set worst [expr {max($worst, abs($offset))}]
-      regexp {^((ICG|BUF)x[0-9a-z]+)_ASAP7_75t_(.*)$} [[$cell getMaster] getName] -> size kind flavour
-      set sizes [dict get $stage_sizes $kind]
-      set index [lsearch $sizes $size]
-      if {$offset > 6.0 && $index < [llength $sizes] - 1} {
-        incr index
-      } elseif {$offset < -6.0 && $index > 0} {
-        incr index -1
-      } else {
-        continue
-      }
-      $cell swapMaster [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$flavour]
-      incr resized
+      regexp {^(ICG|BUF)x} [[$cell getMaster] getName] -> kind
+      incr resized [step_size $cell $offset [dict get $stage_sizes $kind] \
+        {^((?:ICG|BUF)x[0-9a-z]+)_ASAP7_75t_(.*)$} last]
     }
     puts [format "leaf stage sizing pass %d: %d resized, worst offset %.1f ps" $pass $resized $worst]
     if {!$resized} {
@@ -299,7 +462,7 @@ proc size_stages {first passes} {
     estimate_parasitics -placement
   }
 }
-size_stages 0 4
+size_stages 0 6
 proc stage_histogram {label} {
   global stage_cells
   set targets [stage_targets]
