@@ -1,5 +1,6 @@
 # Global routing of tpe
 source flow/common.tcl
+source flow/tree.tcl
 open_stage $build_dir/cts.odb
 set ::clock_tree_built 1
 read_flow_sdc
@@ -24,6 +25,16 @@ foreach {layer adjustment} $layer_adjustment {
 }
 global_route -congestion_iterations $grt_congestion_iterations -allow_congestion \
   -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+# The tree sized again on the router's wires (flow/tree.tcl)
+set block [ord::get_db_block]
+set clock_roots [list [[[$block findBTerm clk] getNet] getName] [[[$block findBTerm reg_clk] getNet] getName]]
+estimate_parasitics -global_routing
+puts "tree ahead of sizing on global-route wires:"
+tree_report
+rebalance_on_global_route $clock_roots 8 6
+puts "tree after sizing on global-route wires:"
+tree_report
 
 # Repair on global-route parasitics
 if {$grt_repair} {

@@ -60,6 +60,29 @@ if {[info exists ::env(VIEW_MODE)]} {
   write_spef $views/tpe_$corner.spef
   read_spef $views/tpe_$corner.spef
 
+  # Paths between the two clocks, timed as synchronous paths inside the
+  # block. A reg_clk pin later than the clk pin by d takes d from the hold
+  # slack of core_clk-to-reg_clk paths and from the setup slack of
+  # reg_clk-to-core_clk paths; an earlier one takes it from the other two.
+  # The allowed skew each way is the least of those two slacks (ps).
+  set cross {}
+  foreach {from to} {core_clk reg_clk reg_clk core_clk} {
+    foreach delay {max min} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+      if {![llength $paths]} {
+        error "no $delay path from $from to $to at the $corner corner"
+      }
+      dict set cross $from.$delay [get_property [lindex $paths 0] slack]
+    }
+  }
+  set late [expr {min([dict get $cross core_clk.min], [dict get $cross reg_clk.max])}]
+  set early [expr {min([dict get $cross core_clk.max], [dict get $cross reg_clk.min])}]
+  file mkdir $build_dir/reports
+  write_text $build_dir/reports/cross_clock_${revision}_$corner.csv [join [list \
+    "corner,core_to_reg_setup_ps,core_to_reg_hold_ps,reg_to_core_setup_ps,reg_to_core_hold_ps,reg_clk_late_allowed_ps,reg_clk_early_allowed_ps" \
+    [format "%s,%.1f,%.1f,%.1f,%.1f,%.1f,%.1f" $kit_corner [dict get $cross core_clk.max] [dict get $cross core_clk.min] \
+      [dict get $cross reg_clk.max] [dict get $cross reg_clk.min] $late $early]] "\n"]\n
+
   set liberty $views/tpe_$corner.lib
   write_timing_model -library_name tpe_$corner -cell_name tpe $liberty
   set text [read_text $liberty]
