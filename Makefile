@@ -33,7 +33,7 @@ FLOORPLAN := $(STAMPS)/floorplan.$(call chain,$(SYNTH),flow/floorplan.tcl $(FLOW
 PDN := $(STAMPS)/pdn.$(call chain,$(FLOORPLAN),flow/pdn.tcl $(FLOW_COMMON))
 PLACE := $(STAMPS)/place.$(call chain,$(PDN),flow/place.tcl $(FLOW_COMMON) $(SDC))
 CTS := $(STAMPS)/cts.$(call chain,$(PLACE),flow/cts.tcl flow/tree.tcl $(FLOW_COMMON) $(SDC))
-GRT := $(STAMPS)/grt.$(call chain,$(CTS),flow/grt_tree.tcl flow/grt.tcl flow/grt_setup.tcl flow/tree.tcl $(FLOW_COMMON) $(SDC))
+GRT := $(STAMPS)/grt.$(call chain,$(CTS),flow/grt.tcl $(FLOW_COMMON) $(SDC))
 ROUTE := $(STAMPS)/route.$(call chain,$(GRT),flow/drt.tcl flow/router.tcl $(FLOW_COMMON) $(SDC))
 CLOSE_FLOW := flow/eco_extract.tcl flow/close.tcl flow/eco.tcl flow/router.tcl $(FLOW_COMMON) $(SDC)
 CLOSE1 := $(STAMPS)/close1.$(call chain,$(ROUTE),$(CLOSE_FLOW))
@@ -118,10 +118,8 @@ $(PLACE): $(PDN)
 $(CTS): $(PLACE)
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
-# Two sessions: the tree sized on the first route's wires, then the route
-# and repair that the flow keeps
 $(GRT): $(CTS)
-	$(call run_stage,grt,{ $(OPENROAD) flow/grt_tree.tcl && $(OPENROAD) flow/grt.tcl; })
+	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
 
 # The detailed router keeps every worker of a quarter of the die until that
 # quarter is done, and each worker's box is widened by 2 um on every side;

@@ -1,7 +1,5 @@
 # Clock tree procedures of tpe: the tree's cells, their stage sizing and the
-# balancing of tree buffers. The tree stage builds and sizes the tree on
-# placement parasitics; the global-route stage sizes it again on the
-# global router's wires (refresh_tree_parasitics).
+# balancing of tree buffers, on placement parasitics.
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -131,21 +129,6 @@ proc step_size {cell offset sizes pattern last_steps} {
   return 1
 }
 
-# Parasitics after a sizing pass: placement estimates in the tree stage;
-# in the global-route stage the resized cells are legalized and their nets
-# routed again incrementally (the caller opens the incremental route).
-set tree_parasitics placement
-proc refresh_tree_parasitics {} {
-  global tree_parasitics
-  if {$tree_parasitics eq "placement"} {
-    estimate_parasitics -placement
-  } else {
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-  }
-}
 
 # The tree balanced to its stage cells. The tree builder balances its sinks
 # as it sees them: registers and clock gate clones (2.1 fF of clock pin
@@ -255,7 +238,7 @@ proc balance_tree {passes} {
     if {!$resized} {
       break
     }
-    refresh_tree_parasitics
+    estimate_parasitics -placement
   }
   lassign [tree_offsets] offsets arrival
   puts "tree balanced: [leaf_spread $arrival]"
@@ -286,75 +269,8 @@ proc size_stages {first passes} {
     if {!$resized} {
       break
     }
-    refresh_tree_parasitics
+    estimate_parasitics -placement
   }
-}
-
-# Stage cells of a built tree, read back from the database: every clock gate
-# and every leaf group buffer, each with the clock root above it ("" for one
-# on no root's tree)
-proc find_stage_cells {clock_roots} {
-  set block [ord::get_db_block]
-  set root_of_net [dict create]
-  foreach root $clock_roots {
-    foreach net [tree_nets [$block findNet $root]] {
-      dict set root_of_net [$net getName] $root
-    }
-  }
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set input CLK
-    } elseif {[string match clkbuf_group_* [$inst getName]]} {
-      set input A
-    } else {
-      continue
-    }
-    set net [[$inst findITerm $input] getNet]
-    set root ""
-    if {$net ne "NULL" && [dict exists $root_of_net [$net getName]]} {
-      set root [dict get $root_of_net [$net getName]]
-    }
-    lappend cells $root $inst
-  }
-  return $cells
-}
-
-# The tree sized again on the global router's wires. The tree stage balances
-# on placement estimates with the clock wires' resistance and capacitance
-# taken from M5; routed on M4 to M7, r17's tree moved from 332.7 to 471.7 ps
-# (mean 418.7, 1,841 registers beyond 30 ps of the mean) to 308.7 to 492.7 ps
-# (mean 451.8) at SS, and its setup slack from -50.9 to -226.8 ps ahead of
-# the global-route repair. The tree buffers' hold from repair is lifted for
-# the sizing and put back after it.
-proc rebalance_on_global_route {clock_roots balance_passes stage_passes} {
-  global stage_cells root_clock tree_parasitics
-  set block [ord::get_db_block]
-  set stage_cells [find_stage_cells $clock_roots]
-  set root_clock [dict create [lindex $clock_roots 0] core_clk [lindex $clock_roots 1] reg_clk]
-  set held {}
-  foreach root $clock_roots {
-    foreach net [tree_nets [$block findNet $root]] {
-      set driver [net_driver $net]
-      if {$driver ne "NULL" && [$driver isDoNotTouch]} {
-        $driver setDoNotTouch 0
-        lappend held $driver
-      }
-    }
-  }
-  set tree_parasitics global_routing
-  estimate_parasitics -global_routing
-  map_tree
-  global_route -start_incremental
-  balance_tree $balance_passes
-  size_stages 0 $stage_passes
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  foreach driver $held {
-    $driver setDoNotTouch 1
-  }
-  puts "tree sized again on global-route wires: [llength [dict keys $stage_cells]] clock roots, [expr {[llength $stage_cells] / 2}] stage cells, [llength $held] tree buffers held again"
 }
 
 # Register clock arrivals by clock and corner, the SRAM clocks against them
