@@ -763,6 +763,82 @@ area without macros.
      - not run
      - not run
      - 17,121 (synthesis); 55.9% utilization placed
+   * - r16
+     - mended, with the early enables (``make`` from commit 1cf6013, empty
+       build folder, on a new build machine)
+     - synthesis (285 s), floorplan (17 s), power grid (151 s), placement
+       (2,258 s, 6 threads); byte for byte r15's figures
+     - -48.2
+     - -2.24
+     - -12.7
+     - not run
+     - not run
+     - 138,615 instances; 55.9% utilization placed
+   * - r16
+     - same; the tree's leaf buffers and gates sized to the clock mean
+     - clock tree: 331.3 to 485.1 ps at SS, 3,540 registers beyond 30 ps of
+       the mean, worst clock-pin slew 68.3 ps (32 over 60); setup -125.1 ps
+       after slew repair, -70.4 ps after setup repair, hold -5.8 ps; stopped
+       with an error since its script was changed while it ran
+     - -70.4
+     - not recorded
+     - -5.8
+     - not run
+     - not run
+     - not recorded
+   * - r17
+     - same; every tree buffer sized against its siblings, then the stage
+       cells against the clock mean (flow of commit 4f4c35b)
+     - clock tree (3,906 s, 6 threads): 332.7 to 471.7 ps at SS, 1,841
+       beyond 30 ps, worst clock-pin slew 66.5 ps (20 over 60); -362.4 ps
+       ahead of repair
+     - -50.9
+     - -7.48
+     - -4.7
+     - not run
+     - not run
+     - 145,691 instances; 58.2% utilization; SLVT 5.2%
+   * - r17
+     - same
+     - global route with repair (2,902 s, 8 threads): no overflow,
+       1,695,903 um; -226.8 ps over 4,966 endpoints ahead of repair
+     - -96.2
+     - -44.96
+     - +12.0
+     - 0
+     - not run
+     - 146,792 instances; 58.5% utilization; SLVT 5.8%
+   * - r18
+     - same; tree procedures in ``flow/tree.tcl`` (commit 5d3711c)
+     - clock tree (3,338 s, 6 threads): ``cts.odb`` byte for byte r17's
+     - -50.9
+     - -7.48
+     - -4.7
+     - not run
+     - not run
+     - as r17
+   * - g17b, g17c
+     - r17's tree; tree sized again on global-route wires, in the
+       global-route session
+     - global route; repair refused (EST-0104); 723 and 519 registers beyond
+       30 ps after the sizing
+     - -389.4 and -296.0 (ahead of repair)
+     - -294.2 and -217.1
+     - -17.1 and -7.5
+     - 0
+     - not run
+     - not kept
+   * - g17d
+     - r17's tree; as g17b, then route and repair in a new session (commit
+       85e719f)
+     - global route with repair (8 threads); 1,522 beyond 30 ps after the
+       second route
+     - -116.6
+     - -65.41
+     - +12.0
+     - 0
+     - not run
+     - 146,381 instances; SLVT 5.4%; not kept
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -776,7 +852,7 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 and r15, the mended RTL). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r19, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 

@@ -1,5 +1,5 @@
-The mended RTL and its layout (fn-1, mut-11, r14)
-=================================================
+The mended RTL and its layout (fn-1, mut-11, r14 to r18)
+========================================================
 
 Ten faults at the ports were mended in the RTL after r12g and eco2-r12i had
 been laid out, eight that the testbench showed with legal input and two that
@@ -235,3 +235,166 @@ unreachable. The early enables were checked by hashing every port output at
 each clock over all 11 runs against the commit before them (equal), and the
 check was seen to fail when the header gate opened on ``sb_valid`` alone (7
 runs differ) and when a page gate lost its ``free`` term (2 runs fail).
+
+One tree for gates and registers (r16, t16a to t16d, r17)
+---------------------------------------------------------
+
+r16 is ``make`` from commit 1cf6013 in an empty build folder on a new build
+machine: synthesis 285 s, floorplan 17 s, power grid 151 s and placement
+2,258 s (6 threads), with r15's figures (-48.2 ps, TNS -2.24 ns, hold
+-12.7 ps, 55.9% utilization, 138,615 instances). Its tree stage puts every
+register one stage below a leaf net, a gated register behind its clock gate
+and an ungated one behind a leaf group buffer of its own, and sized only the
+gates and group buffers to the clock's mean arrival:
+
+.. code-block:: text
+
+   tree core_clk slow: 22966 registers, min 331.3 mean 421.6 max 485.1 ps, 3540 beyond 30 ps of the mean
+   tree clock slew slow: 23190 pins read, worst 68.3 ps, 32 over 60 ps
+
+Its repair reached -125.1 ps over 4,556 endpoints after the slew repair,
+-70.4 ps over 1,585 after the setup repair and -5.8 ps of hold with 16
+buffers, and the run then stopped with an error, since its script had been
+changed while it ran (OpenROAD reads a script as it goes). It is not
+recorded further.
+
+Four trials of the tree stage alone, on r16's placement, found why sizing
+the last stage left that spread:
+
+- t16a sized the gates and group buffers one step a pass with no dead band:
+  about 2,300 of 2,658 stage cells changed size in every pass and the worst
+  offset stayed at 78 ps, and the smallest sizes gave 197 register clock
+  pins over 60 ps at SS. The flow now steps a cell only outside a 6 ps dead
+  band, never back against its last step, and never down while its output
+  slew passes 45 ps at SS.
+- t16b read r16's tree: the leaf buffers' inputs spread from -74 to +65 ps
+  about their mean, and that spread follows the registers' (correlation
+  0.94). The 32 level-5 BUFx8 drive 6 to 20 leaves each at one size, and
+  every leaf made larger loads its parent further.
+- t16c balances every tree buffer against its siblings (BUFx2 to BUFx16f):
+  a buffer's offset is the mean arrival at the stage cells below it less
+  that below its parent, and the buffers under a root are set against the
+  clock's stage mean; the stage cells are sized after it. The tree alone
+  read 332.7 to 471.7 ps (mean 418.6), 1,841 registers beyond 30 ps, worst
+  clock-pin slew 66.5 ps with 20 pins over 60 ps. The registers still late
+  sit behind the largest gates (ICGx5, 42 ps late on average), and the early
+  ones behind group buffers on leaves 71 to 84 ps early.
+- t16d added a mending step to t16c: a buffer still more than 15 ps late
+  splits its loads in two with a copy, and one more than 15 ps early gets up
+  to four BUFx2 ahead of it. It delayed 11 early branches and split none,
+  and left 339.3 to 481.8 ps, 1,511 beyond 30 ps, worst slew 55.0 ps with
+  no pin over 60 ps, worst offset against siblings 14.3 ps. It is not in
+  the flow.
+
+r17 is r16's placement with t16c's tree in the flow (commit 4f4c35b). Its
+tree stage took 3,906 s (6 threads):
+
+.. code-block:: text
+
+   tree core_clk slow: 22966 registers, min 332.7 mean 418.6 max 471.7 ps, 1841 beyond 30 ps of the mean
+   tree reg_clk slow: 224 registers, min 408.9 mean 425.5 max 434.3 ps, 0 beyond 30 ps of the mean
+   tree setup WNS -362.4 ps, TNS -386.3 ns, worst clock-gate enable -362.4 ps, hold WNS -78.6 ps
+   (after repair)
+   setup_wns_ps -50.9
+   setup_tns_ps -7478.2
+   hold_wns_ps -4.7
+   utilization_pct 58.2
+   instances 145691
+
+The worst endpoint is a slot's line copy, ``g_slot[2].u_slot.rest2[51]``, and
+the worst gate enable -47.9 ps. Its global route (2,902 s, 8 threads) ended
+with no overflow after extra iterations, 1,695,903 um of wire and M2 at
+45.8% of its resources. Ahead of its repair the worst slack was -226.8 ps
+over 4,966 endpoints (``u_lookup.rc_result_entry[29]``), and after it
+-96.2 ps, TNS -44.96 ns over 3,179 endpoints, hold met (478 hold buffers),
+146,792 instances, 58.5% utilization, SLVT 5.8%.
+
+Read from ``grt.odb`` in a session of its own (global-route parasitics, SS),
+the worst path is the slot's line copy from the response select
+``u_miss.rsp_select[2]`` (-75.6 ps there; the stage's own report read
+-96.2 ps on the router's state at its end). Its launch clock arrives at
+457.8 ps and its capture clock at 410.3 ps, so 47.5 ps of the loss is skew,
+and its data crosses two wires of 53.9 and 54.4 ps. The worst groups are the
+slots' line copies (289 endpoints, -75.6 ps), the page-list victim pointer
+(-66.2), ``first_page`` and ``next_page`` (64 each, -57.1), the event
+registers (164, -56.1), the slots' first-line gate enables (-56.0) and the
+context request key (16, -55.8). The tree that was balanced on placement
+estimates, with the clock wires' resistance and capacitance taken from M5,
+does not stay balanced on the router's wires:
+
+.. code-block:: text
+
+   r17 grt.odb, core_clk at SS    min     mean    max    beyond 30 ps
+   placement parasitics          332.7   418.7   471.7   1,841
+   global-route parasitics       308.7   451.8   492.7   1,785
+
+On the estimates 14,324 of the 22,966 registers lie in the two 10 ps bins
+next to the mean; on the router's wires 6,262 do, and the rest spread
+evenly from 30 ps early to 30 ps late.
+
+The tree sized again on the router's wires (g17b to g17d, r18, r19)
+--------------------------------------------------------------------
+
+r18 ran the tree stage of commit 5d3711c (the tree procedures moved to
+``flow/tree.tcl``, steps unchanged) on r16's placement: 3,338 s, and a
+``cts.odb`` byte for byte r17's, so the committed text gives r17's tree. Three
+trials of the global-route stage on that database sized the tree buffers
+and stage cells again, with r17's steps, on global-route parasitics (8
+threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - How the sized cells were routed
+     - Beyond 30 ps
+     - Pins over 60 ps
+     - Slack ahead of repair
+     - End
+   * - r17 (no sizing)
+     - one route
+     - 1,988 (fresh session on ``cts.odb``)
+     - 135
+     - -226.8 ps after slew repair
+     - -96.2 ps, TNS -44.96 ns
+   * - g17b
+     - legalized and routed incrementally after each pass
+     - 723
+     - 23
+     - -389.4 ps, TNS -294.2 ns (tree report)
+     - repair refused: EST-0104
+   * - g17c
+     - sized on the first route's wires, legalized, every net routed again
+       in the same session
+     - 519
+     - 20
+     - -296.0 ps, TNS -217.1 ns (tree report)
+     - repair refused: EST-0104
+   * - g17d
+     - as g17b, then every net routed again in a new session (commit
+       85e719f)
+     - 1,522
+     - 20
+     - -372.8 ps, TNS -209.5 ns (tree report); -204.8 ps over 4,652
+       endpoints after slew repair
+     - -116.6 ps, TNS -65.41 ns
+
+The tree report's slack is ahead of the slew repair, and r17's stage did not
+print one. The resizer refuses to repair in a session in which the database
+was edited after its parasitics were estimated (EST-0104), so the repair
+needs a session of its own, as in g17d. There the second route moved the
+clock wires again: of the 2,674 stage cells and 440 tree buffers sized on
+the first route's wires, the spread that they had removed came back to
+1,522 registers beyond 30 ps, and the repair ended 20.4 ps below r17's. In
+every trial some stage cells and tree buffers kept offsets of 67.9 and
+51.9 ps that no further step moved; which cells they are was not read. The
+sizing is not in the flow (commit 5c47afc takes it out again). The clock
+wires of one route are not those of the next; balancing on them would need
+the clock nets routed first and kept, which was not tried.
+
+r19 is the flow of commit 5c47afc. Its stages up to global route are those
+of r16, r18 and r17 by content (the same inputs, scripts and thread counts):
+its build folder took r16's placement, r18's ``cts.odb`` and r17's
+``grt.odb`` with their stamps, and its tree stage was run again from r16's
+placement in a build of its own (r19v) to check that the stamp's text gives
+the same database. Its detailed route started from r17's global route.
