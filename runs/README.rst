@@ -839,6 +839,16 @@ area without macros.
      - 0
      - not run
      - 146,381 instances; SLVT 5.4%; not kept
+   * - r19
+     - same; ``make route`` on r17's global route (flow of commit 5c47afc)
+     - detailed route (4,750 s, 12 threads), 7 iterations; extracted at each
+       corner, ahead of the closing stage
+     - -180.1 (extracted)
+     - -94.01
+     - -25.5 (TT)
+     - 0 (global route)
+     - 0 router violations; 31,430,560 kB peak
+     - 1,395,626 um of wire
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

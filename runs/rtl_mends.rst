@@ -396,5 +396,44 @@ r19 is the flow of commit 5c47afc. Its stages up to global route are those
 of r16, r18 and r17 by content (the same inputs, scripts and thread counts):
 its build folder took r16's placement, r18's ``cts.odb`` and r17's
 ``grt.odb`` with their stamps, and its tree stage was run again from r16's
-placement in a build of its own (r19v) to check that the stamp's text gives
-the same database. Its detailed route started from r17's global route.
+placement in a build of its own (r19v, 3,970 s beside r19's route), which
+gave a ``cts.odb`` byte for byte r17's. Its detailed route started from
+r17's global route.
+
+r19's detailed route (12 threads) ended with no router violation after 7
+iterations in 4,750 s (1 h 19 min), 31,430,560 kB at most resident,
+1,395,626 um of wire and 1,672,589 vias. Its wires were extracted in one
+session per corner (``extract_parasitics`` with the kit's rules, the SPEF
+written and read back, the functional constraints with scan held off), as
+the views do, and read before any closing round:
+
+.. code-block:: text
+
+   corner  setup WNS   setup TNS    hold WNS
+   SS      -180.1 ps   -94.01 ns    -6.1 ps    1,735 violating endpoints
+   TT       +50.0 ps     0          -25.5 ps
+   FF      +107.2 ps     0          -24.8 ps
+
+   paths between the clocks, worst slack (ps)
+   corner  core_clk to reg_clk     reg_clk to core_clk
+           setup     hold          setup     hold
+   SS      210.3     69.8          573.4     40.5
+   TT      304.4     37.8          703.1     25.0
+   FF      340.5     26.5          779.1      6.3
+
+The same slot line copy leads (``rest2``, 384 endpoints, -180.1 ps): its
+launch clock arrives at 459.2 ps and its capture clock at 408.4 ps, and the
+extracted wires add about 100 ps to the data path that global route had at
+-75.6 to -96.2 ps. Then come the page-list cache's write data (102, -143.2),
+the slots' first-line gate enables and their clones (6 each, -96.6 to
+-136.6), ``first_page`` (64, -124.0), the slots' line-fill state (12,
+-119.1), ``next_page`` (64, -115.0) and the page-list walk (-100 to -107).
+The first reading of these sessions, with the extracted parasitics not read
+back into the timer, showed +89.3 ps at SS with clock insertions of about
+220 ps (wires without resistance or capacitance) and is not a result.
+
+r19 is 180 ps short at SS after its route; the closing stage, built for the
+tens of picoseconds that r12's routes left, was not started. On the worst
+path 50.8 ps of the loss is skew between a late launching gate and an early
+capturing one, and about 100 ps is wire that global route underestimated;
+the paths of the other groups were not read.

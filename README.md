@@ -36,16 +36,27 @@ in an empty build folder), placed at +8.4 ps and routed globally with no
 overflow, but after the clock tree it missed setup by 216.4 ps (TNS -212.5
 ns) on clock-gate enables that the mends had made deeper
 (`runs/rtl_mends.rst`). Commit 8d49b09 gives five groups of those gates
-early enables, and run r15 (`make` from that commit) placed at -48.2 ps (TNS -2.24 ns), and its tree
-stage had not ended at this commit. Ahead of that stage's repair the worst
-endpoint was a holding-queue entry's gate enable at -187.5 ps over 8,168
-endpoints, against -314.7 ps for r14, and the tree still spread 2,466
-registers beyond 30 ps of the mean. Nothing of r15 is routed yet.
-
+early enables, and with them placement ends at -48.2 ps (TNS -2.24 ns; runs
+r15 and r16, `make` from commits 8d49b09 and 1cf6013). Since commit 4f4c35b
+the tree stage puts every register one stage below a leaf net, sizes every
+tree buffer against its siblings and then the gates and leaf group buffers
+against the clock's mean (`flow/tree.tcl`): run r17 ended that stage at
+-50.9 ps (TNS -7.48 ns, hold -4.7 ps) with 1,841 of 22,966 registers beyond
+30 ps of the mean, and its global route at -96.2 ps (TNS -44.96 ns, hold
+met, no overflow). r18 (commit 5d3711c) gave r17's tree database byte for
+byte. Run r19 (commit 5c47afc, on r17's global route) routed with no
+router violation in 1 h 19 min (31,430,560 kB at most), and its extracted
+wires miss setup by 180.1 ps at SS (TNS -94.01 ns over 1,735 endpoints),
+with hold -6.1 / -25.5 / -24.8 ps at SS / TT / FF, ahead of any closing
+round. The worst paths run from the miss slots' response select to their
+line copies, 50.8 ps of it clock skew and about 100 ps more wire than
+global route had; the page-list cache's write data, the slots' first-line
+gate enables and the page registers follow. Nothing of the mended RTL is
+closed, finished or signed off.
 The layouts before commit 0b63090, the base r12g and its clock-raise ECO
 eco2-r12i, are of the unmended RTL. The views in `views/`, the release 1.1
 and the routed figures in the table below are theirs, and stand only until
-r14 and its ECO are signed off. Sign-off on r12g (sig-r12g, every check but
+the mended RTL's layout and its ECO are signed off. Sign-off on r12g (sig-r12g, every check but
 the mutant check, with `--record`) passed 26 checks, among them slack (setup
 +13.4 / +104.3 / +151.5 ps and hold +16.5 / +16.6 / +11.1 ps at SS / TT /
 FF), electrical, clocks (port register skew 43.5 / 36.1 / 32.9 ps against
@@ -105,19 +116,20 @@ limit (`signoff/pending`, `floorplan_utilization`;
 `doc/integration.rst`, "RTL freeze").
 
 Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL, and
-r14, r15, fn-1, mut-11 and prf-14 of the mended one.
+r14 to r19, the trials t16a to t16d and g17b to g17d, fn-1, mut-11, mut-16
+and prf-14 of the mended one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | WNS not negative at SS, 5% OCV | setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | sig-r12g, sig-r12c, sig-r12b |
-| Core clock after global route | | -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r10b |
-| Core clock after the tree | | +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r10b |
+| Core clock, routed | WNS not negative at SS, 5% OCV | mended RTL, r19 after detailed route, before the closing stage: -180.1 ps at SS, TNS -94.01 ns over 1,735 endpoints, +50.0 / +107.2 ps at TT / FF, hold -6.1 / -25.5 / -24.8 ps; unmended r12g: setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | r19, sig-r12g, sig-r12c, sig-r12b |
+| Core clock after global route | | mended RTL: -96.2 ps, TNS -44.96 ns (r17); unmended: -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r17, r10b |
+| Core clock after the tree | | mended RTL: -50.9 ps, TNS -7.48 ns, hold -4.7 ps (r17); unmended: +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r17, r10b |
 | Core clock, placed | WNS no worse than -50 ps at SS | mended RTL with the early enables: -48.2 ps, TNS -2.24 ns; without them +8.4 ps; unmended: +33.2 ps (r5: -31.9 ps) | r15, r14, r8 |
-| Clock skew at SS | within 60 ps at every register (aim) | core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r10b, sig-r12g |
+| Clock skew at SS | within 60 ps at every register (aim) | mended RTL: core_clk arrivals 332.7 to 471.7 ps after the tree (placement parasitics), 1,841 of 22,966 beyond 30 ps of the mean, 308.7 to 492.7 ps on global-route parasitics (r17); unmended: core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r17, r10b, sig-r12g |
 | Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.5 / 36.1 / 32.9 ps at SS / TT / FF, pass | sig-r12g |
 | Slew | within Liberty's 320 ps | no pin over at any corner (worst 293.4 ps at SS); r12c: 23 pins, worst 476.3 ps | sig-r12g, sig-r12c |
 | Routing | no violation, no open or short | 0 router violations after the fifth closing round's incremental route; no open or short, DRC and LVS pass | r12g, sig-r12g |
-| Router memory | fits the 47 GiB build machine | 29,973,816 kB maximum resident in r13's route to no violation (12 threads, gcells of 1,140 nm, 1 h 40 min), about 19 GB free beside it; with 570 nm gcells 48,774,936 kB in r12g's incremental route (swap in use), 48,646,996 and 48,775,232 kB in r12's full routes | r13, r12g, r12 |
+| Router memory | fits the 47 GiB build machine | 31,430,560 kB maximum resident in r19's route of the mended RTL (12 threads, 1 h 19 min, no violation after 7 iterations); 29,973,816 kB in r13's route to no violation (12 threads, gcells of 1,140 nm, 1 h 40 min), about 19 GB free beside it; with 570 nm gcells 48,774,936 kB in r12g's incremental route (swap in use), 48,646,996 and 48,775,232 kB in r12's full routes | r19, r13, r12g, r12 |
 | IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r12g |
 | Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 242.9 (unmended RTL: 237.9) | fn-1 (sig-r12g) |
 | Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | fn-1 |
@@ -131,14 +143,13 @@ r14, r15, fn-1, mut-11 and prf-14 of the mended one.
 | RTL coverage | 90% lines and branches | 98.8% and 98.6% | fn-1 |
 | Gate-level simulation | bench on the final netlist | pass | sig-r12g |
 | Equivalence | final netlist equals synthesis | pass | sig-r12g |
-| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
+| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory; tried again on commit 1cf6013, mut-16); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
-Open: the layout of the mended RTL (r15: its tree stage, where the
-holding-queue and stripped-beat gates keep their late enables and gated and
-ungated registers spread 2,466 beyond 30 ps of the mean, then global route
-and route), its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
+Open: the layout of the mended RTL (r19, routed, misses setup by 180.1 ps
+at SS; on its worst path, from a miss slot's response select to its line
+copy, clock skew and wire), its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
 sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
 beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
 pass, and taking both ranges of a beat in one cycle was sized at about
