@@ -180,7 +180,7 @@ sig-retimed1, with no change), so `make rtl-compare` proves the RTL against
 the synthesized netlist, which `equiv` carries to the final one. The block
 is one level, so flat timing is the sign-off timing itself.
 `runs/signoff.csv` holds the figures of sig-r12g and sig-eco-r12i (`--record`).
-`make ci` last passed in 2,696 s (45 min, commit 77779d8, in a clean clone with an empty HOME, beside r15's placement) against its 20-minute aim.
+`make ci` last passed in 2,113 s (35 min, commit 679b08a, in a clean clone with an empty HOME, on an otherwise idle machine) against its 20-minute aim.
 
 **Clean checkout.** r14 is `make` from commit bc3721b in an empty build
 folder on a new build machine, so it also repeats the flow from a clean
