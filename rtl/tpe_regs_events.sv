@@ -66,9 +66,12 @@ module tpe_regs_events
   logic [10:1]                       irq_set;
   logic [10:1]                       irq_keep;
 
-  // Verdicts of the last 32 payload segment numbers up to the newest one seen, each
-  // with bits 6:5 of its number, and the numbers of the last four bad verdicts for
-  // discards that come later than that, after a miss.
+  // Verdicts of the last 32 payload segment numbers up to the newest one seen, and the
+  // numbers of the last four bad verdicts for discards that come later than that, after
+  // a miss. Entry i belongs to the one number of that window whose bits 4:0 are i: as
+  // the newest number moves on, the entries of the numbers that leave the window are
+  // cleared, so that an entry never answers for a number other than its own, however
+  // late the verdicts between come or whether they come at all.
   localparam int RECENT = 32;
   localparam int BAD_DEPTH = 4;
   localparam int HELD_DEPTH = 4;
@@ -78,7 +81,7 @@ module tpe_regs_events
   logic                              verdict_newer;
   logic                              verdict_recent;
   logic [RECENT-1:0]                 recent_valid;
-  logic [RECENT-1:0][1:0]            recent_tag;
+  logic [RECENT-1:0]                 recent_leave;
   logic [RECENT-1:0]                 recent_bad;
   logic [BAD_DEPTH-1:0]              bad_valid;
   logic [BAD_DEPTH-1:0][15:0]        bad_seg;
@@ -112,6 +115,18 @@ module tpe_regs_events
   assign verdict_newer = verdict_distance != 16'd0 && !verdict_distance[15];
   assign verdict_recent = verdict_newer || (16'(newest_seg - verdict_seg) < 16'(RECENT));
 
+  // Entries whose numbers leave the window when a newer verdict moves the newest number
+  // on by verdict_distance: those of the numbers newest_seg + 1 - 32 up to
+  // verdict_seg - 32, every entry for a step of 32 or more
+  always_comb begin
+    logic [4:0] past_newest;
+    for (int i = 0; i < RECENT; i++) begin
+      past_newest = 5'(i) - newest_seg[4:0] - 5'd1;
+      recent_leave[i] = verdict_valid && verdict_newer
+                     && (verdict_distance >= 16'(RECENT) || {11'd0, past_newest} < verdict_distance);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       newest_seg <= 16'hFFFF;
@@ -130,6 +145,11 @@ module tpe_regs_events
         if (verdict_newer) begin
           newest_seg <= verdict_seg;
         end
+        for (int i = 0; i < RECENT; i++) begin
+          if (recent_leave[i]) begin
+            recent_valid[i] <= 1'b0;
+          end
+        end
         if (verdict_recent) begin
           recent_valid[verdict_seg[4:0]] <= 1'b1;
         end
@@ -143,7 +163,6 @@ module tpe_regs_events
 
   always_ff @(posedge clk) begin
     if (verdict_valid && verdict_recent) begin
-      recent_tag[verdict_seg[4:0]] <= verdict_seg[6:5];
       recent_bad[verdict_seg[4:0]] <= verdict_bad;
     end
     if (verdict_valid && verdict_bad) begin
@@ -158,7 +177,7 @@ module tpe_regs_events
   assign discard_index = lookup_err_seg[4:0];
   assign discard_pending = discard_distance[15];
   assign discard_recent = !discard_pending && discard_distance < 16'(RECENT);
-  assign discard_passed = recent_valid[discard_index] && recent_tag[discard_index] == lookup_err_seg[6:5];
+  assign discard_passed = recent_valid[discard_index];
   assign discard_was_bad = recent_bad[discard_index];
   assign discard_same = verdict_valid && verdict_seg == lookup_err_seg;
 
