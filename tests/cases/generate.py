@@ -1061,6 +1061,7 @@ def errors():
         case.drain()
     crc_and_lookup_errors(case)
     orphan_discards(case)
+    stale_verdicts(case)
     return finish(case)
 
 
@@ -2442,6 +2443,96 @@ def orphan_discards(case):
     case.wait(200)
     case.send(splitter)
     case.drain()
+
+
+def stale_verdicts(case):
+    """Held lookup errors of segments whose verdict index last had a verdict 64, 128 or 256
+    numbers earlier, the FPDUs of the numbers 32 apart between them still open, or closed
+    only after the newer verdicts ahead of the discard."""
+    case.ctx_mode(10, 10)
+    sender, target, *openers = fresh_conns(case, 9, 800)
+    for conn in [sender, target] + openers:
+        case.setup(conn, markers=0)
+    case.drain()
+    case.check_errors()
+    case.clear_irq()
+
+    def fill(number):
+        for _ in range(number - case.model.next_number):
+            case.untagged_segment(sender, 8)
+
+    def play(note, distance, modulus, residue, stale_bad=True, held_bad=False, late=False,
+             oversize=False):
+        case.note(note)
+        start = case.model.next_number
+        first = start + (residue - start) % modulus
+
+        # Stale verdict, then FPDUs left open at every 32nd number after it
+        fill(first)
+        case.untagged_segment(sender, 8, crc_error=stale_bad)
+        opened = openers[:distance // 32 - 1]
+        for k, conn in enumerate(opened):
+            fill(first + 32 * (k + 1))
+            case.queue_untagged(conn, 600)
+            case.send(conn, 64)
+        fill(first + distance)
+        case.drain()
+        case.check_errors()
+
+        # Lookup error of the same index, its CRC to come, ten verdicts ahead of its discard.
+        # An oversized segment needs no fetch, so plc_ holds its discard instead.
+        held = case.model.segments[-1].index + 1
+        if oversize:
+            case.queue_untagged(target, m.MAX_DDP_PAYLOAD + 4)
+            case.plc_mode(0, hold=True)
+        else:
+            region = case.region(pages=1, pd=case.pd[target])
+            case.load_ctx()
+            case.ctx_mode(10, 10, hold=True)
+            case.queue_tagged(target, region, region.to(0, 64), 400, stag=region.stag ^ 1,
+                              crc_error=held_bad)
+        case.send(target, 64)
+        for _ in range(10):
+            last = case.untagged_segment(sender, 8)
+        case.op(OP_WAIT_DESC, a=last)
+
+        # Verdicts between, too old now to be kept
+        if late:
+            for conn in opened:
+                case.send(conn)
+        if oversize:
+            case.wait(60)
+            case.plc_mode(100)
+        else:
+            case.wait(560)
+            case.release_key(region.index, line=False)
+            case.ctx_mode(10, 10)
+        case.wait(100)
+        case.reg_read(m.REG_ERR_LOG0, 0)
+
+        # Its verdict, then the open FPDUs
+        case.send(target)
+        if not late:
+            for conn in opened:
+                case.send(conn)
+        case.drain()
+        segment = case.model.segments[held]
+        assert segment.number == (first + distance) & 0xFFFF
+        code, info = segment.stream_error or (segment.lookup_error, segment.event_info)
+        case.reg_read(m.REG_ERR_LOG0, 1 << 31 | target << 16 | code)
+        case.reg_read(m.REG_ERR_LOG1, info)
+        case.check_errors()
+        case.clear_irq()
+
+    # Distance, alignment and outcome of the stale verdict
+    play(11, 128, 128, 0)
+    play(12, 128, 128, 64)
+    play(13, 256, 128, 0)
+    play(14, 128, 128, 37, stale_bad=False, held_bad=True)
+    play(15, 128, 128, 96, stale_bad=False)
+    play(16, 128, 64, 0, late=True)
+    play(17, 64, 64, 0)
+    play(18, 128, 128, 0, oversize=True)
 
 
 def fpdu_pace(case):
