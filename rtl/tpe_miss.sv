@@ -407,7 +407,7 @@ module tpe_miss
   logic [MISS_SLOTS-1:0] response_slot;
   logic [MISS_SLOTS-1:0] response_possible;
   logic                  response_line;
-  logic                  response_index;
+  logic [MISS_SLOTS-1:0] response_index;
   logic [MISS_SLOTS-1:0] region_install_taken;
   logic [MISS_SLOTS-1:0] region_install_done;
   logic [MISS_SLOTS-1:0][1:0] line_install_taken;
@@ -471,7 +471,7 @@ module tpe_miss
       .response                (response_slot[s]),
       .response_possible       (response_possible[s]),
       .response_line           (response_line),
-      .response_index          (response_index),
+      .response_index          (response_index[s]),
       .response_error          (rsp_error_q),
       .response_region         (rsp_data_q[180:0]),
       .response_data           (rsp_data_q[127:0]),
@@ -1526,38 +1526,36 @@ module tpe_miss
     end
   end
 
-  logic        rsp_expected;
-  logic        rsp_region_match;
-  logic        rsp_first_match;
-  logic        rsp_second_match;
-  logic        rsp_accept;
-
-  logic [MISS_SLOTS-1:0] rsp_select;
   logic [MISS_SLOTS-1:0] s_out_first;
   logic [MISS_SLOTS-1:0] s_out_second;
-  logic [23:0]           rsp_stag_index;
+  logic [MISS_SLOTS-1:0] s_rsp_expected;
+  logic [MISS_SLOTS-1:0] s_rsp_region_match;
+  logic [MISS_SLOTS-1:0] s_rsp_first_match;
+  logic [MISS_SLOTS-1:0] s_rsp_second_match;
+  logic [MISS_SLOTS-1:0] s_rsp_accept;
+  logic                  rsp_accept;
 
+  // Each slot compares the key with its own fetches in flight, so that no slot's line is
+  // selected ahead of the compare. Only the slot that the tag names can accept.
   always_comb begin
     for (int k = 0; k < MISS_SLOTS; k++) begin
       s_out_first[k] = s_out_line[k][0];
       s_out_second[k] = s_out_line[k][1];
+      s_rsp_expected[k] = rsp_select_q[k] && (s_waiting[k] || s_command_ready[k] || s_draining[k]);
+      s_rsp_region_match[k] = !rsp_kind_q && s_out_region[k] && (rsp_key_q == {18'd0, s_stag_index[k]});
+      s_rsp_first_match[k] = rsp_kind_q && s_out_first[k] && (rsp_key_q == s_line[k]);
+      s_rsp_second_match[k] = rsp_kind_q && s_out_second[k] && (rsp_key_q == s_line_next[k]);
+      s_rsp_accept[k] = s_rsp_expected[k]
+                     && (s_rsp_region_match[k] || s_rsp_first_match[k] || s_rsp_second_match[k]);
     end
   end
 
-  assign rsp_select = rsp_select_q;
-  assign rsp_stag_index = select_24(s_stag_index, rsp_select);
-  assign rsp_expected = |((s_waiting | s_command_ready | s_draining) & rsp_select);
-  assign rsp_region_match = !rsp_kind_q && (|(s_out_region & rsp_select))
-                         && (rsp_key_q == {18'd0, rsp_stag_index});
-  assign rsp_first_match = rsp_kind_q && (|(s_out_first & rsp_select)) && (rsp_key_q == select_line(s_line, rsp_select));
-  assign rsp_second_match = rsp_kind_q && (|(s_out_second & rsp_select)) && (rsp_key_q == select_line(s_line_next, rsp_select));
-  assign rsp_accept = rsp_valid_q && rsp_slot_ok_q && rsp_expected
-                   && (rsp_region_match || rsp_first_match || rsp_second_match);
+  assign rsp_accept = rsp_valid_q && rsp_slot_ok_q && (|s_rsp_accept);
 
   assign response_line = rsp_kind_q;
-  assign response_index = !rsp_first_match;
+  assign response_index = ~s_rsp_first_match;
 
-  assign response_slot = rsp_accept ? rsp_select_q : '0;
+  assign response_slot = (rsp_valid_q && rsp_slot_ok_q) ? s_rsp_accept : '0;
   assign response_possible = (rsp_valid_q && rsp_slot_ok_q) ? rsp_select_q : '0;
 
   always_ff @(posedge clk) begin
@@ -1603,9 +1601,24 @@ module tpe_miss
 
   assign pl_fill_valid = |s_install_any;
   assign pl_fill_line = line_install_index ? select_line(s_line_next, line_install_select) : select_line(s_line, line_install_select);
-  assign pl_fill_data = line_install_index ? {install_rest2, install_page2}
-                      : install_half ? {install_page1, install_rest1} : {install_rest1, install_page1};
   assign line_pop = pl_fill_valid && pl_fill_ready;
+
+  // The fill's write data is registered here as the cache takes the fill, and held until its
+  // write. The flop stands beside the slots' copies, so that the wire to the macros starts at
+  // a register and not behind the slot select.
+  logic fill_data_clk;
+
+  tpe_clock_gate u_fill_data_gate (
+    .clk         (clk),
+    .enable      (line_pop),
+    .test_enable (scan_en),
+    .gclk        (fill_data_clk)
+  );
+
+  always_ff @(posedge fill_data_clk) begin
+    pl_fill_data <= line_install_index ? {install_rest2, install_page2}
+                  : install_half ? {install_page1, install_rest1} : {install_rest1, install_page1};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || mark) begin

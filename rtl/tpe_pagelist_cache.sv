@@ -56,7 +56,6 @@ module tpe_pagelist_cache (
   logic [1:0]   data_ce_q;
   logic [1:0]   tag_ce_q;
   logic [1:0]   macro_we_q;
-  logic [127:0] data_wdata_q;
   logic [33:0]  tag_wdata_q;
 
   logic [2:0]   op1_q;
@@ -163,7 +162,7 @@ module tpe_pagelist_cache (
     end
   end
 
-  // Write data, loaded once per fill
+  // Tag write data, loaded once per fill. The data's own register is the fill port's driver.
 
   logic wdata_clk;
 
@@ -175,7 +174,6 @@ module tpe_pagelist_cache (
   );
 
   always_ff @(posedge wdata_clk) begin
-    data_wdata_q <= fill_data;
     tag_wdata_q <= fill_line[41:8];
   end
 
@@ -190,7 +188,7 @@ module tpe_pagelist_cache (
       .ce    (data_ce_q[w]),
       .we    (macro_we_q[w]),
       .addr  (macro_addr_q),
-      .wdata (data_wdata_q),
+      .wdata (fill_data),
       .rdata (way_data[w])
     );
 
@@ -205,17 +203,9 @@ module tpe_pagelist_cache (
   end
 
   // Expected tags: the first line from protection, the second from the registered next line
-  // number, which is valid in the cycle of the second compare
-
-  logic [33:0] expected_tag;
-
-  always_comb begin
-    case (op2_q)
-      ACCESS_FIRST:  expected_tag = lookup_line[41:8];
-      ACCESS_SECOND: expected_tag = lookup_line_next[41:8];
-      default:       expected_tag = fill_line_q[41:8];
-    endcase
-  end
+  // number, which is valid in the cycle of the second compare. Each way compares its tag with
+  // all three at once, and the access picks the result, so that the access type is off the
+  // path from the macro.
 
   // Tag compare
 
@@ -232,7 +222,11 @@ module tpe_pagelist_cache (
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      way_hit[w] = row_valid[w] && (way_tag[w] == expected_tag);
+      case (op2_q)
+        ACCESS_FIRST:  way_hit[w] = row_valid[w] && (way_tag[w] == lookup_line[41:8]);
+        ACCESS_SECOND: way_hit[w] = row_valid[w] && (way_tag[w] == lookup_line_next[41:8]);
+        default:       way_hit[w] = row_valid[w] && (way_tag[w] == fill_line_q[41:8]);
+      endcase
     end
   end
 
@@ -425,18 +419,22 @@ module tpe_pagelist_cache (
   // Range walk
   // A range of fewer than 256 lines visits only its own rows; a longer one visits every row.
 
-  // The range is registered first and the walk starts in the next cycle, so that the span is
-  // taken from flops. The walk is done once its last clear has been made.
+  // The range and its span are registered first and the walk starts in the next cycle, so
+  // that the row count is taken from flops. The walk is done once its last clear has been made.
   logic [41:0] walk_span;
+  logic        walk_all_q;
+  logic [7:0]  walk_span_q;
   logic        walk_start_q;
   logic        walk_finish_q;
 
-  assign walk_span = walk_last_q - walk_first_q;
+  assign walk_span = walk_last - walk_first;
 
   always_ff @(posedge clk) begin
     if (walk_valid) begin
       walk_first_q <= walk_first;
       walk_last_q <= walk_last;
+      walk_all_q <= walk_span >= 42'd255;
+      walk_span_q <= walk_span[7:0];
     end
   end
 
@@ -455,14 +453,14 @@ module tpe_pagelist_cache (
       walk_done <= walk_finish_q;
       if (walk_start_q) begin
         walk_active_q <= 1'b1;
-        if (walk_span >= 42'd255) begin
+        if (walk_all_q) begin
           walk_row_q <= 8'd0;
           walk_left_q <= 9'd256;
           walk_compares_q <= 9'd256;
         end else begin
           walk_row_q <= walk_first_q[7:0];
-          walk_left_q <= {1'b0, walk_span[7:0]} + 9'd1;
-          walk_compares_q <= {1'b0, walk_span[7:0]} + 9'd1;
+          walk_left_q <= {1'b0, walk_span_q} + 9'd1;
+          walk_compares_q <= {1'b0, walk_span_q} + 9'd1;
         end
       end else if (walk_active_q) begin
         if (walk_issue) begin
