@@ -353,8 +353,9 @@ read and write.
    * - 79:48
      - ``crc``
      - While ``fpdu_left`` is not 0, the running CRC32c register of the current
-       FPDU (initial value 0xFFFFFFFF, not inverted). 0 while ``split`` is set,
-       and not defined at an FPDU boundary.
+       FPDU, including the CRC bytes received so far (initial value 0xFFFFFFFF,
+       not inverted). 0 while ``split`` is set, and not defined at an FPDU
+       boundary.
    * - 95:80
      - ``pd``
      - Protection domain of the connection.
@@ -402,12 +403,72 @@ Performance
 
 On hits the engine accepts one beat per cycle and one descriptor every 2 cycles.
 The first beat of a segment waits one cycle for its connection state, so a TCP
-segment of n beats takes n + 1 cycles when each of its FPDUs starts on a beat
-edge. A beat in which one FPDU ends and the next begins takes one more cycle,
-and so does a DDP header cut by the end of a beat, because the CRC unit and the
-payload packer take one FPDU a cycle. Each DDP segment starts on a new beat of
-``pay_``, so a TCP segment whose DDP segments need P payload beats takes at
-least P + 1 cycles. The placement command of a hit leaves ``plc_valid`` at most 12 cycles after the
+segment of n beats takes n + 1 cycles when its FPDUs start on beat edges and
+are longer than 32 bytes. Other segments take more, because the framing makes
+a pass of one cycle over each FPDU piece of a beat, the CRC unit takes one
+32-byte block of an FPDU a cycle, with the blocks counted from the FPDU's first
+byte (from the TCP segment's first byte when the FPDU began in an earlier
+segment), and the lookup path takes one DDP header every 2 cycles. A burst of
+back-to-back TCP segments that finds the engine idle, with every ready high,
+takes at most the sum over its segments of n + 1 cycles and one cycle more for
+each of these:
+
+* an FPDU that starts inside a beat,
+* a DDP header, with the MPA length before it, that is cut by the end of a beat,
+* an FPDU other than the segment's last whose CRC blocks are at least two more
+  than the whole blocks in its bytes ahead of its last beat, unless the next DDP
+  header is cut by the end of that beat (with markers off, an FPDU that starts
+  at byte s > 0 of a beat and ends at byte s or later of a later beat),
+* an FPDU other than the segment's last whose DDP header and end are in one
+  beat.
+
+Byte positions count only the bytes of a beat that are left after marker
+removal. A TCP segment that ends inside a DDP header adds one cycle to the next
+TCP segment and one to the segment of its connection that completes the
+header. A TCP segment that continues an FPDU, past its header, from the previous
+TCP segment of its connection waits for that segment's CRC state, which adds up
+to 7 cycles, less n + 1 for each TCP segment of another connection in between.
+Each DDP segment starts on a new beat of ``pay_``, so a TCP segment whose DDP
+segments need P payload beats takes at least P + 1 cycles.
+
+Measured over streams of segments of one shape (markers off, 16 connections in
+rotation), the pace is the bound or up to 2 cycles a segment less, for example
+with tagged FPDUs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FPDU lengths (bytes)
+     - n
+     - Bound (cycles)
+     - Measured (cycles)
+   * - 76, 76, 76, 76, 80
+     - 12
+     - 19
+     - 19
+   * - 76, 76, 76, 76, 76, 68
+     - 14
+     - 23
+     - 23
+   * - 68 (eight)
+     - 17
+     - 31
+     - 31
+   * - 32 (eight)
+     - 8
+     - 16
+     - 16
+   * - 52, 52
+     - 4
+     - 7
+     - 6
+
+In the first row the bound is 13, plus 4 for the FPDUs that start at bytes 76,
+152, 228 and 304, 1 for the header at byte 152, which the end of beat 4 cuts,
+and 1 for the CRC blocks of the FPDU from byte 228 (byte 4 of beat 7) to byte
+303 (byte 15 of beat 9).
+
+The placement command of a hit leaves ``plc_valid`` at most 12 cycles after the
 descriptor's acceptance, counted from the acceptance of the beat that completes
 the DDP header when that is not the first beat, provided that no earlier segment
 of its connection is parked. Replays of parked segments take the region read
@@ -513,7 +574,7 @@ held until it does, and is not reported when the CRC was bad. Four such errors
 can be held at once, and the verdicts of the last 32 segment numbers and of the
 last four bad CRCs are kept. A segment with a bad CRC still gives two events
 when its lookup error comes while four others are held, or when its number is
-more than 32 behind the newest verdict at its discard and its bad CRC is not
+32 or more behind the newest verdict at its discard and its bad CRC is not
 among the last four.
 
 A window write of a connection's row (``WIN_CMD`` = 2) ends the FPDU that was in

@@ -57,10 +57,10 @@ The request tag is ``{generation, slot}``, with the slot number in the low
 ``ceil(log2(MISS_SLOTS))`` bits and the generation in the rest (5 bits at 6 or
 8 slots). The generation is a reset epoch. It changes at every core reset, so
 it must be kept in flip-flops that ``rst_n`` alone does not clear. We keep it on
-``clk``, cleared while ``rst_n`` and ``reg_rst_n`` are low together, and
-otherwise incremented by one in the first cycle of ``rst_n`` low. Because
-a slot is held until all its responses are back, the generation does not need
-to change when a slot is reused.
+``clk``, cleared while ``rst_n`` is low and the last ``reg_clk`` edge sampled
+``reg_rst_n`` low, and otherwise incremented by one in the first cycle of
+``rst_n`` low. Because a slot is held until all its responses are back, the
+generation does not need to change when a slot is reused.
 
 A response is accepted when its slot is not ``FREE``, its generation equals the
 current one, and the slot has an outstanding fetch of the same kind and key.
@@ -249,9 +249,9 @@ the reset is acknowledged once the core is ready, with nothing left to clear.
 
 The generation has 5 bits at 8 slots (4 at 16), so a response would be taken
 wrongly only if it were held over 32 (16) core resets. After a reset of both
-domains together (``rst_n`` and ``reg_rst_n`` low in the same cycle) the
-generation restarts at 0, so the context memory must have no response
-outstanding to the engine when both are asserted.
+domains the generation can restart at 0 (see "Interface of the tagged-placement
+engine", Resets), so the context memory must have no response outstanding to
+the engine when both are asserted.
 
 Models
 ------
@@ -413,7 +413,7 @@ and were decided here.
   replays once it has a slot, rather than keeping its command, so that an
   entry costs a header and not a slot's copies. The replay costs one region
   read issue (2 cycles), which comes out of the latency reserve as any replay
-  does. The queue holds 4 entries.
+  does.
 * A message end of a connection with a queued fence queues as well, also on a
   miss, because a slot's order rule looks at slots only and would let it pass
   the queued fence.
