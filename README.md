@@ -134,7 +134,7 @@ and prf-14 of the mended one.
 | Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 242.9 (unmended RTL: 237.9) | fn-1 (sig-r12g) |
 | Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | fn-1 |
 | Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | fn-1 |
-| Receive pace | one beat per cycle on hits, n + 1 cycles a TCP segment of n beats | n + 1 for segments of one FPDU and for FPDU boundaries on beat edges; boundaries inside beats miss max(n, P) + 1, for example 6.31 against 5.00 cycles for 2 FPDUs in 4 beats (`signoff/pending`, `receive_pace`) | fn-1, `make pace` |
+| Receive pace | one beat per cycle on hits, n + 1 cycles a TCP segment of n beats | n + 1 for FPDUs over 32 bytes that start on beat edges; boundaries inside beats miss max(n, P) + 1, for example 6.31 against 5.00 cycles for 2 FPDUs in 4 beats; FPDUs of 32 bytes or less take 2 cycles each, and one connection whose TCP segments cut FPDUs takes n + 7 (9 cycles for 64-byte segments) (`signoff/pending`, `receive_pace`) | fn-1, `make pace`, pace-32 |
 | SLVT share | at most 28% of cells | 7.2% after the closing stage | r12g |
 | Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 51.5% with the mended RTL, over the target and listed (48.0% at freeze, 49.0% with the first early enables), die 312.17 x 209.52 um | r15, r8, r9 |
 | Cells | about 50,000 (plan) | 127,991 after synthesis (109,580 at freeze, 115,460 with the first early enables), 6 miss slots | r15, r5, r9 |
@@ -156,7 +156,7 @@ pass, and taking both ranges of a beat in one cycle was sized at about
 11,000 cells on the paths that bind the clock); the starting use of the core
 (51.5% against 48%); the merge of a segment's CRC and lookup errors, which
 holds four lookup errors and the last 32 verdicts, so that a fifth error
-held at once, or a discard more than 32 segments behind the newest verdict,
+held at once, or a discard 32 or more segments behind the newest verdict,
 still gives two events for a bad CRC ("Interface of the tagged-placement
 engine", Errors); the fence queue, whose 8 entries let 13 message ends wait
 behind one parked segment before the stream stops, since no finite store
