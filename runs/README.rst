@@ -849,6 +849,38 @@ area without macros.
      - 0 (global route)
      - 0 router violations; 31,430,560 kB peak
      - 1,395,626 um of wire
+   * - r20
+     - mended, the verdict window and the compares ahead of selects (``make``
+       from commit aad15fc, empty build folder)
+     - synthesis (275 s, 129,134 cells), floorplan, power grid, placement
+       (1,927 s, 6 threads); -223.4 ps over 6,387 endpoints ahead of repair
+     - -0.9
+     - -0.001
+     - -16.8
+     - not run
+     - not run
+     - 140,026 instances; 56.0% utilization placed
+   * - r20
+     - same
+     - clock tree (2,805 s, 6 threads): 318.8 to 452.3 ps at SS, 599 beyond
+       30 ps of the mean, worst clock-pin slew 51.7 ps (none over 60); -258.0
+       ps ahead of repair
+     - -43.4
+     - -0.84
+     - +12.0
+     - not run
+     - not run
+     - 147,290 instances; 58.4% utilization; SLVT 6.8%
+   * - r20
+     - same
+     - global route with repair (2,575 s, 8 threads): no overflow,
+       1,678,822 um; -146.3 ps over 3,391 endpoints ahead of repair
+     - -101.1
+     - -21.99
+     - +2.1
+     - 0
+     - not run
+     - 148,842 instances; 58.8% utilization; SLVT 7.1%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -862,7 +894,7 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r19, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r20, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 

@@ -437,3 +437,84 @@ tens of picoseconds that r12's routes left, was not started. On the worst
 path 50.8 ps of the loss is skew between a late launching gate and an early
 capturing one, and about 100 ps is wire that global route underestimated;
 the paths of the other groups were not read.
+
+Compares ahead of selects, and the verdict window (r20)
+-------------------------------------------------------
+
+Two RTL changes go into r20. The first mends the table of recent CRC
+verdicts in the error events: it kept bits 6:5 of each entry's number, so
+an entry left by a bad verdict 128 numbers earlier, whose later numbers of
+the same index had no verdict yet, answered for a new discard within 32 of
+the newest verdict, and a held lookup error of a segment with a good CRC was
+dropped. Each entry now belongs to the one number of the window that its
+index names, and the entries of the numbers that leave the window are
+cleared as the newest number moves on (commit 3071497). The bench case
+``stale_verdicts`` in the ``errors`` run (commit 75c66db) plays the failing
+input and seven variants (stale distances of 64, 128 and 256, a stale good
+verdict with a good and with a bad CRC, late FPDUs, an OVERSIZE discard):
+on the RTL of commit 0c21463 the run stops after 12 failures, the first
+``error event code 6 conn 837 info 1b5978b5 seen 0 times, expected 1``, and
+each variant played alone fails except the distance of 64, which the old
+tag already told apart; on the mended RTL it passes.
+
+The second reworks the four structures that r19 missed by 80 to 180 ps
+after its route (commit aad15fc). Each put a select ahead of a compare or a
+long wire behind a select:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (r19, extracted, SS)
+     - Was
+     - Now
+   * - response select to the slots' line copies, gate enables and install
+       flags (-180.1 ps, about 900 endpoints)
+     - the tag chose the slot's line, the key was compared, and the result
+       went back to every slot
+     - each slot compares the key with its own fetches; only the tagged
+       slot can accept
+   * - page-list fill data (-143.2 ps)
+     - selected among the slots and registered beside the macros
+     - the same register, with the same enable, stands in the miss unit
+   * - page-list hits (``first_page`` -124.0, ``next_page`` -115.0 ps)
+     - the access type selected the expected tag ahead of the compare
+     - each way compares with the three sources and the access type picks
+       the result
+   * - walk row count (-107.1 ps)
+     - a 42-bit difference of the registered range at the walk's start
+     - the difference is registered with the range
+
+The function is unchanged. On commit 8cfe506 sign-off's bench and coverage
+pass (run fn-22: 242.9 Gb/s, 12 cycles of hit latency, 2.00 cycles a
+segment, 98.8% of lines and 98.7% of branches). The own mutation test catches 24 of 30 and 15 of 20, with the same
+survivors by number as mut-11 (run mut-20, gate open on the listed figures),
+and the four survivor proofs pass (run prf-20). r20 is ``make`` from commit aad15fc
+in an empty build folder:
+
+.. code-block:: text
+
+   stage         ahead of repair           end of stage                     spread at SS
+   r19 placement -298.96 ps, 5,608 endp.   -48.2 ps, TNS -2.24 ns, hold -12.7
+   r20 placement -223.43 ps, 6,387 endp.    -0.9 ps, TNS -0.001 ns, hold -16.8
+   r17 tree      -362.4 ps                 -50.9 ps, TNS -7.48 ns, hold -4.7   1,841 beyond 30 ps
+   r20 tree      -258.0 ps, 5,805 endp.    -43.4 ps, TNS -0.84 ns, hold met    599 beyond 30 ps
+   r17 grt       -226.8 ps, 4,966 endp.    -96.2 ps, TNS -44.96 ns, hold met
+   r20 grt       -146.3 ps, 3,391 endp.   -101.1 ps, TNS -21.99 ns, hold met
+
+Placement now ends near where the unmended RTL did (+33.2 ps, r8), and
+the tree's spread fell from 1,841 to 599 registers; why the spread fell was
+not traced. Global route halves the TNS but not the worst slack. A
+session on r20's ``grt.odb`` (global-route parasitics estimated again, so
+some nets lack their routes and the figures are a little optimistic) reads
+the worst paths as:
+
+* ``ctx_req_ready`` to the context request registers (-85.7 ps): the input
+  arrives at 550 ps into the cycle and passes a hold buffer (HB4xp67,
+  174.5 ps) that the repair put on a net shared with a hold-bound path, the
+  case that the fourth closing round's port-side copies were built for;
+* the region entry to the protection limit (-81.9 ps): a 64-bit sum of 28
+  cells whose launching registers, in the region channel, are clocked at
+  492.1 ps and the capturing one at 392.0 ps;
+* ``rx_valid`` to the framing's near-end flag (-63.1 ps), the region cache
+  address from the replay select (-51.5 ps), and the slots' order state
+  (-31 to -44 ps).
