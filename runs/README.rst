@@ -898,6 +898,10 @@ sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r1
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
+``layout_r20.png`` is generated too, by ``make layout-picture
+LAYOUT_DB=<r20>/grt.odb LAYOUT_PNG=runs/layout_r20.png``: the mended RTL's
+placement after the tree and global route of r20, not a final layout.
+
 ``layout.png`` is generated. ``make layout-picture`` drew it from the final
 database of r12g (after the closing stage's five rounds, build r12g), with ``flow/layout_units.py`` and
 ``flow/layout_picture.py``. It outlines the 12 macros, the six reserved M7
