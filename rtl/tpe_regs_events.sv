@@ -119,11 +119,10 @@ module tpe_regs_events
   // on by verdict_distance: those of the numbers newest_seg + 1 - 32 up to
   // verdict_seg - 32, every entry for a step of 32 or more
   always_comb begin
-    logic [4:0] past_newest;
     for (int i = 0; i < RECENT; i++) begin
-      past_newest = 5'(i) - newest_seg[4:0] - 5'd1;
       recent_leave[i] = verdict_valid && verdict_newer
-                     && (verdict_distance >= 16'(RECENT) || {11'd0, past_newest} < verdict_distance);
+                     && (verdict_distance >= 16'(RECENT)
+                         || {11'd0, 5'(5'(i) - newest_seg[4:0] - 5'd1)} < verdict_distance);
     end
   end
 

@@ -144,3 +144,19 @@ and 4 macro inputs that differ, with no counterexample in ``abc.cases``. So
 the setting changes nothing that the check reports (against sig-r12g-whole:
 18,205 of 20,681 registers, 8 outputs, 32 macro inputs), and it is not kept.
 
+
+The stand-in on the mended RTL (rtlc-20, rtlc-21)
+-------------------------------------------------
+
+On r20's synthesis (commit aad15fc) ``make rtl-compare`` failed: 368 of
+26,282 points differ, all in the error events' held entries, verdict table
+and lookup event (run rtlc-20, 988 s on 3 jobs). The netlist had named the
+flop of ``newest_seg[0]`` after ``past_newest[0]``, a variable local to the
+loop that clears the verdict entries, which for odd entries equals that bit.
+The RTL register had no partner, and every point behind it was compared
+against a free input. Writing the entry's offset as an expression, with no
+named variable, leaves the flop its register's name. On that RTL's synthesis
+(255 s, 129,447 cells, run syn21) every one of 26,283 points is proved,
+23,265 registers related and none without a partner (run rtlc-21, 669 s on
+3 jobs). r20's layout is of the RTL before that change, and the next layout
+takes it.
