@@ -521,29 +521,21 @@ module tpe_miss_slot
     end
   end
 
-  logic rest1_clk;
-  logic rest2_clk;
+  logic rest_clk;
 
-  tpe_clock_gate u_rest1_gate (
-    .clk         (clk),
-    .enable      (line_copy && !response_index),
-    .test_enable (scan_en),
-    .gclk        (rest1_clk)
-  );
-
-  // Early enable from the registered response: the key compare selects the load on the data side
-  tpe_clock_gate u_rest2_gate (
+  // Early enable from the registered response: the key compare selects the load on the data
+  // side, so that it never reaches the gate, whose clock comes ahead of its registers'
+  tpe_clock_gate u_rest_gate (
     .clk         (clk),
     .enable      (response_possible && response_line && waiting),
     .test_enable (scan_en),
-    .gclk        (rest2_clk)
+    .gclk        (rest_clk)
   );
 
-  always_ff @(posedge rest1_clk) begin
-    rest1 <= half ? response_data[63:0] : response_data[127:64];
-  end
-
-  always_ff @(posedge rest2_clk) begin
+  always_ff @(posedge rest_clk) begin
+    if (line_copy && !response_index) begin
+      rest1 <= half ? response_data[63:0] : response_data[127:64];
+    end
     if (line_copy && response_index) begin
       rest2 <= response_data[127:64];
     end
