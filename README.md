@@ -29,9 +29,10 @@ wrapped, register transfers taken after `rst_n` fell, and, from a review of
 the changed miss protocol, a slot's command held back by another
 connection's hits and the event of an FPDU abandoned by a window write. The
 mended RTL passes every run of sign-off's bench (242.9 Gb/s, 12 cycles of
-hit latency, 2.00 cycles a segment) with 98.8% of lines and 98.6% of
-branches covered (run fn-1, `signoff run --only lock,design,bench,coverage`
-on commit 71bca19). Its first layout, run r14 (`make` from commit bc3721b
+hit latency, 2.00 cycles a segment) with 98.8% of lines and 98.7% of
+branches covered (run fn-25, `signoff run --only lock,design,bench,coverage`
+on commit 4fc07c3; fn-1 on commit 71bca19 gave the same figures with 98.6%
+of branches). Its first layout, run r14 (`make` from commit bc3721b
 in an empty build folder), placed at +8.4 ps and routed globally with no
 overflow, but after the clock tree it missed setup by 216.4 ps (TNS -212.5
 ns) on clock-gate enables that the mends had made deeper
@@ -40,19 +41,30 @@ early enables, and with them placement ends at -48.2 ps (TNS -2.24 ns; runs
 r15 and r16, `make` from commits 8d49b09 and 1cf6013). Since commit 4f4c35b
 the tree stage puts every register one stage below a leaf net, sizes every
 tree buffer against its siblings and then the gates and leaf group buffers
-against the clock's mean (`flow/tree.tcl`): run r17 ended that stage at
--50.9 ps (TNS -7.48 ns, hold -4.7 ps) with 1,841 of 22,966 registers beyond
-30 ps of the mean, and its global route at -96.2 ps (TNS -44.96 ns, hold
-met, no overflow). r18 (commit 5d3711c) gave r17's tree database byte for
-byte. Run r19 (commit 5c47afc, on r17's global route) routed with no
-router violation in 1 h 19 min (31,430,560 kB at most), and its extracted
-wires miss setup by 180.1 ps at SS (TNS -94.01 ns over 1,735 endpoints),
-with hold -6.1 / -25.5 / -24.8 ps at SS / TT / FF, ahead of any closing
-round. The worst paths run from the miss slots' response select to their
-line copies, 50.8 ps of it clock skew and about 100 ps more wire than
-global route had; the page-list cache's write data, the slots' first-line
-gate enables and the page registers follow. Nothing of the mended RTL is
-closed, finished or signed off.
+against the clock's mean (`flow/tree.tcl`). With it the mended RTL's run r19
+(commit 5c47afc) routed and missed setup by 180.1 ps at SS after extraction
+(TNS -94.01 ns), on paths that put a select ahead of a compare or a long
+wire behind a select. Commit aad15fc reworks four of them (each miss slot
+compares a context response's key with its own fetches, the page-list fill
+data is registered beside the slots, the page-list tags are compared with
+every source at once, the walk's span is registered with its range), and
+commit 3071497 mends the verdict table of the error events, whose entries
+answered for numbers 128 apart. Run r20 (`make` from commit aad15fc in an
+empty build folder) places at -0.9 ps (TNS -1.3 ps), ends the tree at
+-43.4 ps (TNS -0.84 ns, hold met) with 599 of 22,911 registers beyond 30 ps
+of the mean (r17: 1,841), global route at -101.1 ps (TNS -21.99 ns, no
+overflow), and routes with no router violation in 4,361 s (31,663,412 kB at
+most, 1,380,660 um). Its extracted wires miss setup by 135.7 ps at SS (TNS
+-54.76 ns over 1,634 endpoints) and meet it at TT and FF (+56.3 / +136.1
+ps), with hold +10.8 / +10.7 / -2.8 ps at SS / TT / FF, ahead of any closing
+round. The worst paths are the slots' first-line gate enables, which
+commit 4fc07c3 takes off the key compare, the region cache's write data
+behind two hold buffers, the slots' second-line copies, the protection
+limit from the region channel's late-clocked result registers and
+`ctx_req_ready` into the request registers. r20 is of the RTL before
+commits d8506ac (a register name that the RTL comparison needs) and
+4fc07c3, so it is a trial and not a layout of record. Nothing of the mended
+RTL is closed, finished or signed off.
 The layouts before commit 0b63090, the base r12g and its clock-raise ECO
 eco2-r12i, are of the unmended RTL. The views in `views/`, the release 1.1
 and the routed figures in the table below are theirs, and stand only until
@@ -116,40 +128,40 @@ limit (`signoff/pending`, `floorplan_utilization`;
 `doc/integration.rst`, "RTL freeze").
 
 Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL, and
-r14 to r19, the trials t16a to t16d and g17b to g17d, fn-1, mut-11, mut-16
+r14 to r20, the trials t16a to t16d and g17b to g17d, fn-1, fn-21 to fn-25, mut-11, mut-16, mut-20, mut-25
 and prf-14 of the mended one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | WNS not negative at SS, 5% OCV | mended RTL, r19 after detailed route, before the closing stage: -180.1 ps at SS, TNS -94.01 ns over 1,735 endpoints, +50.0 / +107.2 ps at TT / FF, hold -6.1 / -25.5 / -24.8 ps; unmended r12g: setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | r19, sig-r12g, sig-r12c, sig-r12b |
-| Core clock after global route | | mended RTL: -96.2 ps, TNS -44.96 ns (r17); unmended: -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r17, r10b |
-| Core clock after the tree | | mended RTL: -50.9 ps, TNS -7.48 ns, hold -4.7 ps (r17); unmended: +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r17, r10b |
-| Core clock, placed | WNS no worse than -50 ps at SS | mended RTL with the early enables: -48.2 ps, TNS -2.24 ns; without them +8.4 ps; unmended: +33.2 ps (r5: -31.9 ps) | r15, r14, r8 |
-| Clock skew at SS | within 60 ps at every register (aim) | mended RTL: core_clk arrivals 332.7 to 471.7 ps after the tree (placement parasitics), 1,841 of 22,966 beyond 30 ps of the mean, 308.7 to 492.7 ps on global-route parasitics (r17); unmended: core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r17, r10b, sig-r12g |
+| Core clock, routed | WNS not negative at SS, 5% OCV | mended RTL, r20 (a trial) after detailed route, before the closing stage: -135.7 ps at SS, TNS -54.76 ns over 1,634 endpoints, +56.3 / +136.1 ps at TT / FF, hold +10.8 / +10.7 / -2.8 ps (r19: -180.1 ps, TNS -94.01 ns); unmended r12g: setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | r20, r19, sig-r12g, sig-r12c, sig-r12b |
+| Core clock after global route | | mended RTL: -101.1 ps, TNS -21.99 ns (r20; r17: -96.2 ps, TNS -44.96 ns); unmended: -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r20, r17, r10b |
+| Core clock after the tree | | mended RTL: -43.4 ps, TNS -0.84 ns, hold met (r20; r17: -50.9 ps, TNS -7.48 ns); unmended: +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r20, r17, r10b |
+| Core clock, placed | WNS no worse than -50 ps at SS | mended RTL with the compares ahead of selects: -0.9 ps, TNS -1.3 ps (r20); with the early enables alone -48.2 ps, TNS -2.24 ns (r15); without them +8.4 ps (r14); unmended: +33.2 ps (r5: -31.9 ps) | r20, r15, r14, r8 |
+| Clock skew at SS | within 60 ps at every register (aim) | mended RTL: core_clk arrivals 318.8 to 452.3 ps after the tree (placement parasitics), 599 of 22,911 beyond 30 ps of the mean (r20; r17: 1,841 of 22,966); unmended: core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r20, r17, r10b, sig-r12g |
 | Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.5 / 36.1 / 32.9 ps at SS / TT / FF, pass | sig-r12g |
 | Slew | within Liberty's 320 ps | no pin over at any corner (worst 293.4 ps at SS); r12c: 23 pins, worst 476.3 ps | sig-r12g, sig-r12c |
 | Routing | no violation, no open or short | 0 router violations after the fifth closing round's incremental route; no open or short, DRC and LVS pass | r12g, sig-r12g |
 | Router memory | fits the 47 GiB build machine | 31,430,560 kB maximum resident in r19's route of the mended RTL (12 threads, 1 h 19 min, no violation after 7 iterations); 29,973,816 kB in r13's route to no violation (12 threads, gcells of 1,140 nm, 1 h 40 min), about 19 GB free beside it; with 570 nm gcells 48,774,936 kB in r12g's incremental route (swap in use), 48,646,996 and 48,775,232 kB in r12's full routes | r19, r13, r12g, r12 |
 | IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r12g |
-| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 242.9 (unmended RTL: 237.9) | fn-1 (sig-r12g) |
-| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | fn-1 |
-| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | fn-1 |
+| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 242.9 (unmended RTL: 237.9) | fn-25 (sig-r12g) |
+| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | fn-25 |
+| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | fn-25 |
 | Receive pace | one beat per cycle on hits, n + 1 cycles a TCP segment of n beats | n + 1 for FPDUs over 32 bytes that start on beat edges; boundaries inside beats miss max(n, P) + 1, for example 6.31 against 5.00 cycles for 2 FPDUs in 4 beats; FPDUs of 32 bytes or less take 2 cycles each, and one connection whose TCP segments cut FPDUs takes n + 7 (9 cycles for 64-byte segments) (`signoff/pending`, `receive_pace`) | fn-1, `make pace`, pace-32 |
 | SLVT share | at most 28% of cells | 7.2% after the closing stage | r12g |
 | Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 51.5% with the mended RTL, over the target and listed (48.0% at freeze, 49.0% with the first early enables), die 312.17 x 209.52 um | r15, r8, r9 |
-| Cells | about 50,000 (plan) | 127,991 after synthesis (109,580 at freeze, 115,460 with the first early enables), 6 miss slots | r15, r5, r9 |
+| Cells | about 50,000 (plan) | 129,134 after synthesis of the mended RTL with the compares ahead of selects (r20; 127,991 in r15; 109,580 at freeze, 115,460 with the first early enables), 6 miss slots | r20, r15, r5, r9 |
 | `reg_clk` to `core_clk` insertion | within 30 ps | +7.8 / +2.9 / -2.1 ps at SS / TT / FF (mean insertion) | sig-r12g |
 | M7 bands | a third of M7 free | no block shape in the 6 bands | own check on r5 |
-| RTL coverage | 90% lines and branches | 98.8% and 98.6% | fn-1 |
+| RTL coverage | 90% lines and branches | 98.8% and 98.7% | fn-25 |
 | Gate-level simulation | bench on the final netlist | pass | sig-r12g |
 | Equivalence | final netlist equals synthesis | pass | sig-r12g |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory; tried again on commit 1cf6013, mut-16); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
-Open: the layout of the mended RTL (r19, routed, misses setup by 180.1 ps
-at SS; on its worst path, from a miss slot's response select to its line
-copy, clock skew and wire), its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
+Open: the layout of the mended RTL (the trial r20 routed and misses setup
+by 135.7 ps at SS ahead of the closing stage; a run of the current RTL is
+not yet laid out), its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
 sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
 beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
 pass, and taking both ranges of a beat in one cycle was sized at about
