@@ -881,6 +881,16 @@ area without macros.
      - 0
      - not run
      - 148,842 instances; 58.8% utilization; SLVT 7.1%
+   * - r20
+     - same
+     - detailed route (4,361 s, 12 threads); extracted at each corner ahead
+       of the closing stage
+     - -135.7 (extracted)
+     - -54.76
+     - -2.8 (FF)
+     - 0 (global route)
+     - 0 router violations; 31,663,412 kB peak
+     - 1,380,660 um of wire
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

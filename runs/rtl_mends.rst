@@ -518,3 +518,36 @@ the worst paths as:
 * ``rx_valid`` to the framing's near-end flag (-63.1 ps), the region cache
   address from the replay select (-51.5 ps), and the slots' order state
   (-31 to -44 ps).
+
+r20's detailed route (12 threads) ended with no router violation in 4,361 s,
+31,663,412 kB at most resident and 1,380,660 um of wire. Its extraction,
+read at each corner as for r19, before any closing round:
+
+.. code-block:: text
+
+   corner  setup WNS   setup TNS    hold WNS
+   SS      -135.7 ps   -54.76 ns    +10.8 ps    1,634 violating endpoints
+   TT       +56.3 ps    0           +10.7 ps
+   FF      +136.1 ps    0            -2.8 ps
+
+   paths between the clocks, worst slack (ps)
+   corner  core_clk to reg_clk     reg_clk to core_clk
+           setup     hold          setup     hold
+   SS      145.5     39.1          552.0     54.8
+   TT      254.0     24.8          670.8     32.6
+   FF      315.5     13.9          739.1     16.6
+
+From global route to the extracted route the worst slack fell by 34.6 ps
+(r19: 83.9 ps). The worst groups are the slots' first-line gate enables
+(-135.7 ps: the per-slot compare reaches a gate clocked at 327.9 ps from
+response registers clocked at 442.0 ps), the region cache's write data
+(-127.8 ps, behind two hold buffers of 78.9 and 193.9 ps), the second-line
+copies (343 endpoints, -118.8 ps), the protection limit (-108.8 ps),
+``ctx_req_key`` from ``ctx_req_ready`` (-107.1 ps), the page-list fill data
+(-94.9 ps) and the slots' ``to_low`` (-92.6 ps). Commit 4fc07c3 hangs the
+first-line copy on the second-line copy's early gate, opened by the
+registered response alone, and lets the compare select each copy's load at
+its registers; the bench passes with the same coverage (fn-25: 98.8% of
+lines, 98.7% of branches) and the own mutation test catches the same
+mutants (mut-25). r20 itself keeps the RTL of commit aad15fc.
+
