@@ -891,6 +891,17 @@ area without macros.
      - 0 (global route)
      - 0 router violations; 31,663,412 kB peak
      - 1,380,660 um of wire
+   * - r20
+     - same; closing stage's first round (flow of commit aad15fc)
+     - Vt swaps (1,269), re-tap, 40 detour clones, 28 gate delay buffers,
+       repair and hold repair on the route's extraction; stopped 20 min into
+       its route to free the cores for r21
+     - -77.8 (ahead of routing)
+     - -2.93
+     - met
+     - not run
+     - not run
+     - 90 violating endpoints; not routed
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

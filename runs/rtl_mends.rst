@@ -551,3 +551,16 @@ its registers; the bench passes with the same coverage (fn-25: 98.8% of
 lines, 98.7% of branches) and the own mutation test catches the same
 mutants (mut-25). r20 itself keeps the RTL of commit aad15fc.
 
+The closing stage's first round ran on r20's route (``make`` of its stamp):
+Vt swaps on the extraction took the TNS from -54.76 to -32.76 ns (1,269
+swaps) and the re-tap of late port registers the worst slack to -125.5 ps;
+its 40 detour clones left -190.1 ps, which the 28 delay buffers ahead of
+clock gates and the repair brought to -77.8 ps and -2.93 ns over 90
+endpoints ahead of routing, with hold met. It was stopped 20 minutes into
+its route, to give the cores to r21, so no routed figure of it exists.
+
+r21 is ``make`` from commit b1b14ec (the RTL of commits d8506ac and
+4fc07c3). Its synthesis is that of run syn22, whose stamp it shares by
+content (128,739 cells); it carries the layout on toward the closing
+stage.
+

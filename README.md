@@ -159,9 +159,10 @@ and prf-14 of the mended one.
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
-Open: the layout of the mended RTL (the trial r20 routed and misses setup
-by 135.7 ps at SS ahead of the closing stage; a run of the current RTL is
-not yet laid out), its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
+Open: the layout of the mended RTL (the trial r20 routed and missed setup
+by 135.7 ps at SS ahead of the closing stage, and its first closing round
+reached -77.8 ps ahead of routing; run r21 of the current RTL is under way),
+its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
 sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
 beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
 pass, and taking both ranges of a beat in one cycle was sized at about
