@@ -209,8 +209,8 @@ Starting use of the core       51.4%
 Die (2.16 um margin)           312.17 x 209.52 um
 ============================== ==========================
 
-A core sized to 48% for this netlist, or for the one with the early enables
-below (127,991 cells, 17,121 um2, 51.5% of the core, run r15), would be over
+A core sized to 48% for this netlist, or for the mended one (128,739 cells,
+17,174 um2, 51.6% of the core, run r21), would be over
 67,600 um2, above the die limit of 65,407 um2, so the starting use stays above its target, which
 ``signoff/pending`` lists.
 

@@ -123,7 +123,8 @@ fixed figures. The first change since, the early clock-gate enables, came
 from the enable checks after the tree of r7 and filled the core to 49.0%
 (115,460 cells, run r9). The mends of commit 0b63090 and the early enables
 of commit 8d49b09 after r14's tree fill it to 51.5% (127,991 cells, run
-r15), over the 48% target, since a core sized to 48% would pass the die
+r15), and the RTL of commit 4fc07c3 to 51.6% (128,739 cells, run r21), over
+the 48% target, since a core sized to 48% would pass the die
 limit (`signoff/pending`, `floorplan_utilization`;
 `doc/integration.rst`, "RTL freeze").
 
@@ -148,7 +149,7 @@ and prf-14 of the mended one.
 | Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | fn-25 |
 | Receive pace | one beat per cycle on hits, n + 1 cycles a TCP segment of n beats | n + 1 for FPDUs over 32 bytes that start on beat edges; boundaries inside beats miss max(n, P) + 1, for example 6.31 against 5.00 cycles for 2 FPDUs in 4 beats; FPDUs of 32 bytes or less take 2 cycles each, and one connection whose TCP segments cut FPDUs takes n + 7 (9 cycles for 64-byte segments) (`signoff/pending`, `receive_pace`) | fn-1, `make pace`, pace-32 |
 | SLVT share | at most 28% of cells | 7.2% after the closing stage | r12g |
-| Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 51.5% with the mended RTL, over the target and listed (48.0% at freeze, 49.0% with the first early enables), die 312.17 x 209.52 um | r15, r8, r9 |
+| Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 51.6% with the mended RTL (51.5% in r15), over the target and listed (48.0% at freeze, 49.0% with the first early enables), die 312.17 x 209.52 um | r21, r15, r8, r9 |
 | Cells | about 50,000 (plan) | 129,134 after synthesis of the mended RTL with the compares ahead of selects (r20; 127,991 in r15; 109,580 at freeze, 115,460 with the first early enables), 6 miss slots | r20, r15, r5, r9 |
 | `reg_clk` to `core_clk` insertion | within 30 ps | +7.8 / +2.9 / -2.1 ps at SS / TT / FF (mean insertion) | sig-r12g |
 | M7 bands | a third of M7 free | no block shape in the 6 bands | own check on r5 |
@@ -167,7 +168,7 @@ sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
 beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
 pass, and taking both ranges of a beat in one cycle was sized at about
 11,000 cells on the paths that bind the clock); the starting use of the core
-(51.5% against 48%); the merge of a segment's CRC and lookup errors, which
+(51.6% against 48%); the merge of a segment's CRC and lookup errors, which
 holds four lookup errors and the last 32 verdicts, so that a fifth error
 held at once, or a discard 32 or more segments behind the newest verdict,
 still gives two events for a bad CRC ("Interface of the tagged-placement
