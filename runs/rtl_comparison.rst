@@ -159,4 +159,6 @@ named variable, leaves the flop its register's name. On that RTL's synthesis
 (255 s, 129,447 cells, run syn21) every one of 26,283 points is proved,
 23,265 registers related and none without a partner (run rtlc-21, 669 s on
 3 jobs). r20's layout is of the RTL before that change, and the next layout
-takes it.
+takes it. On the synthesis of commit 4fc07c3's RTL (run syn22, which r21
+takes), all 26,265 points are proved, none without a partner (run rtlc-22,
+810 s on 2 jobs).
