@@ -902,6 +902,18 @@ area without macros.
      - not run
      - not run
      - 90 violating endpoints; not routed
+   * - r21
+     - mended, first-line copy on the early gate, register name for the RTL
+       comparison (``make`` from commit b1b14ec; synthesis of syn22, 128,739
+       cells)
+     - floorplan, power grid, placement (1,945 s, 6 threads); -120.1 ps over
+       5,005 endpoints ahead of repair
+     - +23.6
+     - 0
+     - -13.9
+     - not run
+     - not run
+     - 139,241 instances; 55.4% utilization placed
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

@@ -562,5 +562,9 @@ its route, to give the cores to r21, so no routed figure of it exists.
 r21 is ``make`` from commit b1b14ec (the RTL of commits d8506ac and
 4fc07c3). Its synthesis is that of run syn22, whose stamp it shares by
 content (128,739 cells); it carries the layout on toward the closing
-stage.
+stage. Its placement (1,945 s) ends with setup met, +23.6 ps (-120.1 ps
+over 5,005 endpoints ahead of repair, r20: -223.4 ps over 6,387), hold
+-13.9 ps and 55.4% utilization. On that database the floorplan check passes
+with the utilization open at its listed 51.6%, and sign-off's early run
+passes lock, placement, exceptions, constrained and sdc (run early21).
 

@@ -137,7 +137,7 @@ and prf-14 of the mended one.
 | Core clock, routed | WNS not negative at SS, 5% OCV | mended RTL, r20 (a trial) after detailed route, before the closing stage: -135.7 ps at SS, TNS -54.76 ns over 1,634 endpoints, +56.3 / +136.1 ps at TT / FF, hold +10.8 / +10.7 / -2.8 ps (r19: -180.1 ps, TNS -94.01 ns); unmended r12g: setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | r20, r19, sig-r12g, sig-r12c, sig-r12b |
 | Core clock after global route | | mended RTL: -101.1 ps, TNS -21.99 ns (r20; r17: -96.2 ps, TNS -44.96 ns); unmended: -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r20, r17, r10b |
 | Core clock after the tree | | mended RTL: -43.4 ps, TNS -0.84 ns, hold met (r20; r17: -50.9 ps, TNS -7.48 ns); unmended: +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r20, r17, r10b |
-| Core clock, placed | WNS no worse than -50 ps at SS | mended RTL with the compares ahead of selects: -0.9 ps, TNS -1.3 ps (r20); with the early enables alone -48.2 ps, TNS -2.24 ns (r15); without them +8.4 ps (r14); unmended: +33.2 ps (r5: -31.9 ps) | r20, r15, r14, r8 |
+| Core clock, placed | WNS no worse than -50 ps at SS | mended RTL of commit 4fc07c3: +23.6 ps, setup met (r21); with the compares ahead of selects alone -0.9 ps, TNS -1.3 ps (r20); with the early enables alone -48.2 ps, TNS -2.24 ns (r15); without them +8.4 ps (r14); unmended: +33.2 ps (r5: -31.9 ps) | r21, r20, r15, r14, r8 |
 | Clock skew at SS | within 60 ps at every register (aim) | mended RTL: core_clk arrivals 318.8 to 452.3 ps after the tree (placement parasitics), 599 of 22,911 beyond 30 ps of the mean (r20; r17: 1,841 of 22,966); unmended: core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r20, r17, r10b, sig-r12g |
 | Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.5 / 36.1 / 32.9 ps at SS / TT / FF, pass | sig-r12g |
 | Slew | within Liberty's 320 ps | no pin over at any corner (worst 293.4 ps at SS); r12c: 23 pins, worst 476.3 ps | sig-r12g, sig-r12c |
@@ -162,7 +162,8 @@ and prf-14 of the mended one.
 
 Open: the layout of the mended RTL (the trial r20 routed and missed setup
 by 135.7 ps at SS ahead of the closing stage, and its first closing round
-reached -77.8 ps ahead of routing; run r21 of the current RTL is under way),
+reached -77.8 ps ahead of routing; run r21 of the current RTL placed with
+setup met, +23.6 ps, and its tree and global route are running),
 its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
 sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
 beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
