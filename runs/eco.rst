@@ -739,7 +739,7 @@ figure and no sign-off, and was not taken further: the step's fix in the
 next section starts both rounds again.
 
 First buffer kept beside its gate (eco1-r12i, eco2-r12i)
--------------------------------------------------------
+--------------------------------------------------------
 
 The detour step now takes a chain's first buffer apart (commit 6d799c8,
 ``flow/eco_steps.tcl``): it moves beside its gate, 5 um toward the leaves,

@@ -77,6 +77,31 @@ the unread and constant ports that the interface defines were listed under
    * - sdc, constrained, exceptions
      - pass
      - 21, 19 and 3 items
+   * - routing
+     - fail
+     - 4 of 32 items: router markers left after 3 iterations, most of them
+       end-of-line keep-out on M2 to M4 (114, 83, 126) and cut spacing on V3
+       and V4 (47, 19), in the region channel's top (x 160 to 184 um, y 160
+       to 204 um); listed in the run's ``routing/violations.txt``
+   * - rtl
+     - fail
+     - 8 of 597 outputs (``pay_bytes``), 18,210 of 20,681 register next
+       states and 32 of 1,984 macro inputs (the region ways' ``we_in`` and
+       ``addr_in``) differ from the RTL, with 391 RTL and 237 netlist
+       registers left without a partner; compared with ``scan_en`` = 0. The
+       same netlist passes equiv (against synthesis) and gatesim (the bench);
+       traced to the comparison itself in the run record "Sign-off's RTL
+       comparison on r5"
+   * - goals
+     - pass
+     - throughput, hit latency and segment interval
+   * - record
+     - open
+     - ``runs/signoff.csv`` has no row: a run with ``--record`` needs the
+       whole set, mutants included
+   * - levels, faults, frozen, rebuilt
+     - not applicable
+     - one level, no planted fault, nothing frozen, no rebuilt view
 
 Own checks on the same database (``make own-checks`` with
 ``INSERTION_ODB=build/tpe/final.odb INSERTION_SPEF_DIR=build/tpe/views``):
@@ -108,31 +133,6 @@ The scan-shift check first failed on this netlist for want of models of the
 SLVT fill and decap cells, which the flow now places beside SLVT cells; the
 check's physical-cell models gained them and it passed. The clock-slew check
 now reports the slew when the SDC sets no limit, in place of a bare pass.
-   * - routing
-     - fail
-     - 4 of 32 items: router markers left after 3 iterations, most of them
-       end-of-line keep-out on M2 to M4 (114, 83, 126) and cut spacing on V3
-       and V4 (47, 19), in the region channel's top (x 160 to 184 um, y 160
-       to 204 um); listed in the run's ``routing/violations.txt``
-   * - rtl
-     - fail
-     - 8 of 597 outputs (``pay_bytes``), 18,210 of 20,681 register next
-       states and 32 of 1,984 macro inputs (the region ways' ``we_in`` and
-       ``addr_in``) differ from the RTL, with 391 RTL and 237 netlist
-       registers left without a partner; compared with ``scan_en`` = 0. The
-       same netlist passes equiv (against synthesis) and gatesim (the bench);
-       traced to the comparison itself in the run record "Sign-off's RTL
-       comparison on r5"
-   * - goals
-     - pass
-     - throughput, hit latency and segment interval
-   * - record
-     - open
-     - ``runs/signoff.csv`` has no row: a run with ``--record`` needs the
-       whole set, mutants included
-   * - levels, faults, frozen, rebuilt
-     - not applicable
-     - one level, no planted fault, nothing frozen, no rebuilt view
 
 Figures of the run: synthesis 109,570 cells; die 65,407 um2, core 63,172
 um2; cell area 19,643 um2; wire length 1.33 m; power 95.1 mW at 1.00 GHz on
