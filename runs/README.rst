@@ -914,6 +914,18 @@ area without macros.
      - not run
      - not run
      - 139,241 instances; 55.4% utilization placed
+   * - r21
+     - same
+     - clock tree (2,475 s, 6 threads; resumed from placement after the
+       session that started it ended): 332.8 to 462.7 ps at SS, 1,378 beyond
+       30 ps of the mean, worst clock-pin slew 55.7 ps (none over 60);
+       -123.4 ps over 5,293 endpoints ahead of repair; 13 hold buffers
+     - -14.8
+     - -0.09
+     - +12.0
+     - not run
+     - not run
+     - 146,120 instances; 57.7% utilization; SLVT 5.6%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to

@@ -568,3 +568,17 @@ over 5,005 endpoints ahead of repair, r20: -223.4 ps over 6,387), hold
 with the utilization open at its listed 51.6%, and sign-off's early run
 passes lock, placement, exceptions, constrained and sdc (run early21).
 
+
+r21's clock tree (2,475 s) was taken up again from its placement, since the
+session that started it ended first; the stage is repeatable from its
+stamp. It ends at -14.8 ps (TNS -87.2 ps, r20: -43.4 ps and -0.84 ns) from
+-123.4 ps over 5,293 endpoints ahead of repair, with hold met (+12.0 ps) by
+13 hold buffers. The core_clk registers take their clock between 332.8 and
+462.7 ps at SS, 1,378 of 22,911 beyond 30 ps of the mean (r20: 599), and
+no clock pin passes 60 ps of slew (worst 55.7 ps).
+
+Sign-off's mutant check was tried again on commit 47e4c2f (run sig-mut26,
+``signoff run --only mutants``, signoff 1.6d), beside r21's clock-tree run
+of 3.4 GB: the compile of the instrumented model took the machine from 45.9
+to 4.9 GB available in 25 minutes (42.1 GB in use at its peak) and was
+stopped there by a memory watch, as on every try before.

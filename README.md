@@ -129,14 +129,14 @@ limit (`signoff/pending`, `floorplan_utilization`;
 `doc/integration.rst`, "RTL freeze").
 
 Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL, and
-r14 to r20, the trials t16a to t16d and g17b to g17d, fn-1, fn-21 to fn-25, mut-11, mut-16, mut-20, mut-25
-and prf-14 of the mended one.
+r14 to r21, the trials t16a to t16d and g17b to g17d, fn-1, fn-21 to fn-25, mut-11, mut-16, mut-20, mut-25,
+sig-mut26 and prf-14 of the mended one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, routed | WNS not negative at SS, 5% OCV | mended RTL, r20 (a trial) after detailed route, before the closing stage: -135.7 ps at SS, TNS -54.76 ns over 1,634 endpoints, +56.3 / +136.1 ps at TT / FF, hold +10.8 / +10.7 / -2.8 ps (r19: -180.1 ps, TNS -94.01 ns); unmended r12g: setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | r20, r19, sig-r12g, sig-r12c, sig-r12b |
 | Core clock after global route | | mended RTL: -101.1 ps, TNS -21.99 ns (r20; r17: -96.2 ps, TNS -44.96 ns); unmended: -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r20, r17, r10b |
-| Core clock after the tree | | mended RTL: -43.4 ps, TNS -0.84 ns, hold met (r20; r17: -50.9 ps, TNS -7.48 ns); unmended: +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r20, r17, r10b |
+| Core clock after the tree | | mended RTL of commit 4fc07c3: -14.8 ps, TNS -0.09 ns, hold met (r21); r20: -43.4 ps, TNS -0.84 ns (r17: -50.9 ps, TNS -7.48 ns); unmended: +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r21, r20, r17, r10b |
 | Core clock, placed | WNS no worse than -50 ps at SS | mended RTL of commit 4fc07c3: +23.6 ps, setup met (r21); with the compares ahead of selects alone -0.9 ps, TNS -1.3 ps (r20); with the early enables alone -48.2 ps, TNS -2.24 ns (r15); without them +8.4 ps (r14); unmended: +33.2 ps (r5: -31.9 ps) | r21, r20, r15, r14, r8 |
 | Clock skew at SS | within 60 ps at every register (aim) | mended RTL: core_clk arrivals 318.8 to 452.3 ps after the tree (placement parasitics), 599 of 22,911 beyond 30 ps of the mean (r20; r17: 1,841 of 22,966); unmended: core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r20, r17, r10b, sig-r12g |
 | Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.5 / 36.1 / 32.9 ps at SS / TT / FF, pass | sig-r12g |
@@ -156,7 +156,7 @@ and prf-14 of the mended one.
 | RTL coverage | 90% lines and branches | 98.8% and 98.7% | fn-25 |
 | Gate-level simulation | bench on the final netlist | pass | sig-r12g |
 | Equivalence | final netlist equals synthesis | pass | sig-r12g |
-| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory; tried again on commit 1cf6013, mut-16); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
+| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory; tried again on commits 1cf6013 and 47e4c2f, mut-16 and sig-mut26); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
