@@ -582,3 +582,13 @@ Sign-off's mutant check was tried again on commit 47e4c2f (run sig-mut26,
 of 3.4 GB: the compile of the instrumented model took the machine from 45.9
 to 4.9 GB available in 25 minutes (42.1 GB in use at its peak) and was
 stopped there by a memory watch, as on every try before.
+
+Sign-off's RTL comparison was tried again on the mended RTL (run
+sig-rtl26, ``signoff run --only rtl`` from commit 47e4c2f, 2,160 s), with
+r21's placed database standing for the final netlist, since no final one of
+the mended RTL exists yet. It failed as on the unmended RTL: 8 of 597
+outputs (``pay_bytes[5:0]`` and ``pay_status``), 20,211 of 22,818
+registers and 32 macro inputs (the region cache's write enables and their
+addresses) differ, 427 RTL registers and 272 netlist registers are left
+without a partner, among them the page-list cache's ``op1_q`` and the hold
+queue's ``count_q`` and ``issued_q``.

@@ -130,7 +130,7 @@ limit (`signoff/pending`, `floorplan_utilization`;
 
 Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL, and
 r14 to r21, the trials t16a to t16d and g17b to g17d, fn-1, fn-21 to fn-25, mut-11, mut-16, mut-20, mut-25,
-sig-mut26 and prf-14 of the mended one.
+sig-mut26, sig-rtl26 and prf-14 of the mended one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -183,14 +183,15 @@ router's memory in the incremental routes of the closing and ECO rounds on
 two closing rounds' full routes 32,007,400 and 33,499,468 kB, against
 49,490,100 kB of memory); the sign-off mutant build, which on an idle
 machine at one job grew past 48.6 GB resident and 35 GB of swap in 33 min
-and was stopped (mut-r10c), and in the whole run sig-r12g-whole was stopped
+and was stopped (mut-r10c), and on the mended RTL reached 42.1 GB in 25 min
+and was stopped (sig-mut26), and in the whole run sig-r12g-whole was stopped
 by the out-of-memory killer after 2,053 s. Two items are faults of
 the `signoff` command and stay open as 'tool:' rows with an own check in
 their place: its mutant check cannot build this design, so `scripts/mutants`
 stands in and CI runs it; and its RTL comparison leaves registers that
 synthesis merged, recoded or held constant without a partner
 (`runs/rtl_comparison.rst`; tried again on r9, r10c, r12c and r12g with the
-same result, and on r12g with those registers listed under `[[retimed]]`,
+same result, on the mended RTL with r21's placed netlist, sig-rtl26, and on r12g with those registers listed under `[[retimed]]`,
 sig-retimed1, with no change), so `make rtl-compare` proves the RTL against
 the synthesized netlist, which `equiv` carries to the final one. The block
 is one level, so flat timing is the sign-off timing itself.
