@@ -796,6 +796,68 @@ proc port_path_registers {} {
   return $names
 }
 
+# Hold buffers that hold no longer needs (closing round). The tree and the
+# global route stages repair hold on the clocks and wires of their time, and
+# the route moves both: on r21's global route the hold buffers on the worst
+# setup paths had 85 to 130 ps of hold slack at FF, while at SS each drove
+# its long wire at 150 to 195 ps (an HB4xp67 into a slot's response
+# register from ctx_rsp_data, -116.1 ps; one into the region cache's write
+# data, -77.5 ps, as on r20's route, -127.8 ps). Each hold buffer on a path
+# under slack_ps whose hold slack, less its own delay at the fast corner,
+# leaves keep_ps is taken off, one at a time, its loads joining its input's
+# net, and the slack read again before the next. Returns the buffers taken
+# off, with the hold slack that each left.
+proc remove_spare_hold_buffers {slack_ps keep_ps} {
+  set block [ord::get_db_block]
+  # The paths are read before any change, which leaves them unreadable
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $slack_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  set removed {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[$inst isDoNotTouch] || [$input isDoNotTouch] || [$output isDoNotTouch] || [llength [$output getBTerms]]} {
+      continue
+    }
+    set in_pin [get_pins $name/A]
+    set out_pin [get_pins $name/Y]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property $out_pin arrival_min_$edge] - [get_property $in_pin arrival_min_$edge])}]
+    }
+    set hold [get_property $out_pin slack_min]
+    if {$hold - $delay < $keep_ps} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    lappend removed [format "%s:%.1f" $name [expr {$hold - $delay}]]
+  }
+  return $removed
+}
+
 # Useful skew for capture registers that sizing and buffering cannot reach:
 # the page-list cache's first_page and next_page registers, which end paths
 # of two long wires from its op2 registers (-48.3 ps at sign-off on r12b),
@@ -1116,6 +1178,18 @@ if {!$resume_route} {
   # driver, which skips one stage of the branch (r10c). Arrivals and the mean
   # are read as late arrivals (the SDC's mean_clock_arrival takes each
   # register midway between its early and late arrival, 6% lower here).
+  # Hold buffers that hold no longer needs, closing round only, on the
+  # route's extracted wires: setup paths under the round's margin on
+  # placement estimates (10 + 15 ps), and a hold slack left of the hold
+  # margin and 35 ps, since the placement estimates that follow read hold
+  # up to 28 ps lower than the extraction (the slots' response registers
+  # from ctx_rsp_data in a trial of this step on r20's closing start)
+  set spare_hold {}
+  if {$round eq "close"} {
+    set spare_hold [remove_spare_hold_buffers 25.0 [expr {$hold_margin_ps + 35.0}]]
+    report_lines [list "spare_hold_buffers [llength $spare_hold]" "spare_hold $spare_hold"]
+  }
+
   if {$round eq "close"} {
     set port_retap_ps 55.0
     set block [ord::get_db_block]
@@ -1177,13 +1251,14 @@ if {!$resume_route} {
       [format "port_registers_late %d over %.0f ps" $late $port_retap_ps] \
       "retapped_leaves [lsort [dict keys $retap_leaves]]"]
 
-    # A re-tapped net keeps its extracted parasitics without the moved pins,
-    # which then read as wireless: r10c's round saw its context request
+    # A re-tapped net, or one that took a removed hold buffer's loads, keeps
+    # its extracted parasitics without the moved pins, which then read as
+    # wireless: r10c's round saw its context request
     # registers about 40 ps too early and repaired setup and hold misses that
     # were not there. Every net is estimated from placement instead, and the
     # setup margin grows by placement's optimism against extraction (15 ps
     # on r10b's closing database).
-    if {[dict size $retap_leaves]} {
+    if {[dict size $retap_leaves] || [llength $spare_hold]} {
       estimate_parasitics -placement
       set placement_margin_ps 15
       report_lines [timing_figures retapped]
