@@ -4,11 +4,13 @@
 source flow/common.tcl
 source flow/router.tcl
 set round $::env(ECO_ROUND)
-# The closing stage has three rounds: "close" on the Vt-swapped route,
+# The closing stage has five rounds: "close" on the Vt-swapped route, which
+# also takes off hold buffers that hold no longer needs and delays the
+# clocks of capture registers that repair cannot reach (useful skew),
 # "close2" on the route that the first wrote, after its own Vt swaps, with
 # that route's extracted parasitics (see the second round's margin below),
 # "close3" likewise on the second's route, which also delays the clocks of
-# capture registers that repair cannot reach (useful skew, see below), and
+# capture registers (see below), and
 # "close4" on the third's route, which ahead of the third's steps splits the
 # nets over the slew limit on their extracted wires, takes off buffer chains
 # that add stages and no wire, and copies the gates that take an input
@@ -1440,10 +1442,15 @@ if {!$resume_route} {
       report_lines [timing_figures split_detour]
     }
     set steps 0
-    # Useful skew, third round only: the capture registers that the two
-    # rounds before could not mend take their clocks later, ahead of the
-    # repair, which then works on what is left
-    if {$round in {close3 close4}} {
+    # Useful skew, first, third and fourth rounds: capture registers that
+    # repair has not mended take their clocks later, ahead of the repair,
+    # which then works on what is left. The first round takes them too,
+    # since the tree leaves some capture registers well before the
+    # registers that launch their deep paths: on r21's global route the
+    # protection unit's p2 registers took their clock 74 to 90 ps before the
+    # region channel's result registers, across 22 levels of logic (-97.1
+    # ps; r20's route: -108.8 ps), which the stages' repair could not mend.
+    if {$round in {close close3 close4}} {
       set delayed [delay_capture_clocks $setup_margin_eco_ps 18.0 4 [port_path_registers]]
       report_lines [list "capture_delay_chains [llength $delayed]" "capture_delays $delayed"]
       report_lines [timing_figures capture_delay]
