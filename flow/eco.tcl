@@ -864,23 +864,23 @@ proc remove_spare_hold_buffers {slack_ps keep_ps} {
 # the page-list cache's first_page and next_page registers, which end paths
 # of two long wires from its op2 registers (-48.3 ps at sign-off on r12b),
 # launch paths with about 560 ps to spare. Each core_clk register whose
-# setup slack is under margin_ps takes its clock through a chain of delay
-# buffers hung from its own clock net, one for each step_ps of its
-# shortfall, up to max_buffers, and no more than the slack of the paths it
+# setup slack is under select_ps (margin_ps if not given) takes its clock
+# through a chain of delay buffers hung from its own clock net, one for each
+# step_ps of its shortfall against margin_ps, up to max_buffers, and no more than the slack of the paths it
 # launches allows with the same margin. Port-path registers keep their
 # clocks. The registers of one clock net that need the same count share a
 # chain, whose last buffer sits at their centroid. The buffers and nets join
 # the held clock tree; hold repair follows. Returns net:count:registers.
-proc delay_capture_clocks {margin_ps step_ps max_buffers excluded} {
-  global tree_insts tree_nets
+proc delay_capture_clocks {margin_ps step_ps max_buffers excluded {select_ps ""}} {
   set block [ord::get_db_block]
-  set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  if {$select_ps eq ""} {
+    set select_ps $margin_ps
+  }
   set buckets [dict create]
   set seen [dict create]
   # The paths are read before any other query, which leaves them unreadable
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin_ps] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $select_ps] {
     lappend ends [get_property $path endpoint] [get_property $path slack]
   }
   foreach {pin slack} $ends {
@@ -916,6 +916,18 @@ proc delay_capture_clocks {margin_ps step_ps max_buffers excluded} {
     set iterm [sta::sta_to_db_pin $clock_pin]
     dict lappend buckets [list [[$iterm getNet] getName] $count] $iterm
   }
+  return [hang_clock_chains $buckets capture_delay]
+}
+
+# Chains of delay buffers hung from clock nets. buckets maps {net count} to
+# the register clock pins that move below a chain of count buffers hung from
+# that net, whose last buffer sits at their centroid. The buffers and nets
+# join the held clock tree. Returns net:count:registers.
+proc hang_clock_chains {buckets prefix} {
+  global tree_insts tree_nets
+  set block [ord::get_db_block]
+  set chain_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set delayed {}
   set index 0
   dict for {key iterms} $buckets {
@@ -935,11 +947,11 @@ proc delay_capture_clocks {margin_ps step_ps max_buffers excluded} {
     for {set k 1} {$k <= $count} {incr k} {
       set master [expr {$k == $count && [llength $iterms] > 4 ? $leaf_master : $chain_master}]
       # Names that an earlier round has not taken
-      while {[$block findInst capture_delay_$index] ne "NULL" || [$block findNet capture_delay_net_$index] ne "NULL"} {
+      while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
         incr index
       }
-      set buffer [odb::dbInst_create $block $master capture_delay_$index]
-      set new_net [odb::dbNet_create $block capture_delay_net_$index]
+      set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+      set new_net [odb::dbNet_create $block ${prefix}_net_$index]
       incr index
       $new_net setSigType CLOCK
       [$buffer findITerm A] connect $upper
@@ -956,7 +968,7 @@ proc delay_capture_clocks {margin_ps step_ps max_buffers excluded} {
       $iterm connect $upper
     }
     $net setDoNotTouch $touch
-    foreach held [dict keys $tree_nets capture_delay_net_*] {
+    foreach held [dict keys $tree_nets ${prefix}_net_*] {
       [dict get $tree_nets $held] setDoNotTouch 1
     }
     lappend delayed "$net_name:$count:[llength $iterms]"
@@ -1226,6 +1238,34 @@ if {!$resume_route} {
         set net [[$driver findITerm A] getNet]
       }
     }
+    # Early port registers. The tree also leaves some port registers well
+    # before the mean: on r21's global route the slots' response registers,
+    # which take ctx_rsp_data, about 65 ps before it, on r20's route 3 over
+    # 50 ps (sign-off allows 50 either way). Each whose clock comes more
+    # than port_early_ps before the mean takes it through a chain of delay
+    # buffers hung from its own clock net, one for each step of 18 ps that
+    # brings it to 10 ps before the mean, up to 4, and no more than the
+    # slack of the paths that it launches allows with the round's first
+    # margin (10 + 15 ps). Arrivals are read before the re-tap below.
+    set port_early_ps 40.0
+    set early_buckets [dict create]
+    set early 0
+    foreach pin [dict values $port_registers] {
+      set offset [expr {$clock_mean - [get_property $pin arrival_max_rise]}]
+      if {$offset <= $port_early_ps} {
+        continue
+      }
+      incr early
+      set launch 1e9
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+        set launch [expr {min($launch, [get_property $output slack_max])}]
+      }
+      set count [expr {min(4, int(ceil(($offset - 10.0) / 18.0)), int(floor(($launch - 25.0) / 18.0)))}]
+      if {$count >= 1} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early_buckets [list [[$iterm getNet] getName] $count] $iterm
+      }
+    }
     foreach leaf [dict values $retap_leaves] {
       set input [$leaf findITerm A]
       set upper ""
@@ -1249,9 +1289,12 @@ if {!$resume_route} {
         $object setDoNotTouch $flag
       }
     }
+    set early_chains [hang_clock_chains $early_buckets port_delay]
     report_lines [list "port_registers [dict size $port_registers]" \
       [format "port_registers_late %d over %.0f ps" $late $port_retap_ps] \
-      "retapped_leaves [lsort [dict keys $retap_leaves]]"]
+      "retapped_leaves [lsort [dict keys $retap_leaves]]" \
+      [format "port_registers_early %d over %.0f ps" $early $port_early_ps] \
+      "port_delay_chains $early_chains"]
 
     # A re-tapped net, or one that took a removed hold buffer's loads, keeps
     # its extracted parasitics without the moved pins, which then read as
@@ -1260,7 +1303,7 @@ if {!$resume_route} {
     # were not there. Every net is estimated from placement instead, and the
     # setup margin grows by placement's optimism against extraction (15 ps
     # on r10b's closing database).
-    if {[dict size $retap_leaves] || [llength $spare_hold]} {
+    if {[dict size $retap_leaves] || [llength $early_chains] || [llength $spare_hold]} {
       estimate_parasitics -placement
       set placement_margin_ps 15
       report_lines [timing_figures retapped]
@@ -1450,8 +1493,12 @@ if {!$resume_route} {
     # protection unit's p2 registers took their clock 74 to 90 ps before the
     # region channel's result registers, across 22 levels of logic (-97.1
     # ps; r20's route: -108.8 ps), which the stages' repair could not mend.
+    # There it takes only registers that miss by more than 40 ps: with the
+    # round's margin it hung 133 chains on r20's closing start, where repair
+    # is still to come.
     if {$round in {close close3 close4}} {
-      set delayed [delay_capture_clocks $setup_margin_eco_ps 18.0 4 [port_path_registers]]
+      set delayed [delay_capture_clocks $setup_margin_eco_ps 18.0 4 [port_path_registers] \
+        [expr {$round eq "close" ? -40.0 : $setup_margin_eco_ps}]]
       report_lines [list "capture_delay_chains [llength $delayed]" "capture_delays $delayed"]
       report_lines [timing_figures capture_delay]
     }
