@@ -926,6 +926,38 @@ area without macros.
      - not run
      - not run
      - 146,120 instances; 57.7% utilization; SLVT 5.6%
+   * - r21
+     - same
+     - global route with repair (2,400 s, 8 threads): no overflow,
+       1,629,802 um; -122.2 ps over 3,817 endpoints ahead of repair; 200
+       hold buffers
+     - -46.5
+     - -0.25
+     - +12.0
+     - 0
+     - not run
+     - 147,146 instances; 58.0% utilization; SLVT 6.5%
+   * - r21
+     - same
+     - detailed route (5,125 s, 12 threads); extracted at each corner ahead
+       of the closing stage (ana21r)
+     - -112.3 (extracted)
+     - -4.65
+     - -9.0 (FF)
+     - 0 (global route)
+     - 0 router violations; 31,144,584 kB peak
+     - 1,339,518 um of wire; 384 violating endpoints
+   * - r21
+     - same; closing stage's first round (flow of commit 5480f6d)
+     - Vt swaps, 1 spare hold buffer taken off, 13 detour clones, 19 capture
+       delay chains, repair and hold repair on the route's extraction;
+       then routed from the guides
+     - -9.6 (ahead of routing)
+     - -0.07
+     - met
+     - not run
+     - not run
+     - 10 violating endpoints; 607 cells touched (0.41%); SLVT 6.8%
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -939,13 +971,17 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r20, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r21, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
 ``layout_r20.png`` is generated too, by ``make layout-picture
 LAYOUT_DB=<r20>/grt.odb LAYOUT_PNG=runs/layout_r20.png``: the mended RTL's
 placement after the tree and global route of r20, not a final layout.
+
+``layout_r21.png`` is generated the same way from r21's detailed route
+(``LAYOUT_DB=<r21>/routed.odb``), ahead of its closing stage: not a final
+layout.
 
 ``layout.png`` is generated. ``make layout-picture`` drew it from the final
 database of r12g (after the closing stage's five rounds, build r12g), with ``flow/layout_units.py`` and

@@ -592,3 +592,46 @@ registers and 32 macro inputs (the region cache's write enables and their
 addresses) differ, 427 RTL registers and 272 netlist registers are left
 without a partner, among them the page-list cache's ``op1_q`` and the hold
 queue's ``count_q`` and ``issued_q``.
+
+r21's global route (2,400 s) ends at -46.5 ps (TNS -0.25 ns; r20: -101.1
+ps and -21.99 ns) with no overflow and 1,629,802 um of global wire, and its
+detailed route (5,125 s, 12 threads) with no router violation at
+31,144,584 kB and 1,339,518 um of wire. Extracted at each corner ahead of
+the closing stage (run ana21r, one corner a session), it misses setup by
+112.3 ps at SS over 384 endpoints (TNS -4.65 ns; r20: -135.7 ps, -54.76 ns
+over 1,634) and meets it at TT and FF (+91.3 / +154.4 ps), with hold +15.4 /
++11.3 / -9.0 ps at SS / TT / FF. Between the clocks, core_clk to reg_clk
+has 181.6 / 282.1 / 342.4 ps of setup and 33.2 / 20.1 / 13.2 ps of hold,
+and reg_clk to core_clk 551.0 / 680.2 / 753.1 and 46.9 / 26.8 / 11.9 ps.
+The worst groups are the region cache's write data (-112.3 ps, one
+endpoint, behind a hold buffer at 172.3 ps on 11.4 fF of wire), the
+page-list fill data (-74.9 ps), the protection limit (-67.0 ps), the
+page-list cache's first_page and next_page (-39.4 and -33.4 ps),
+``plc_addr`` (-38.5 ps) and the slots' second-line copies (105 endpoints,
+-28.9 ps). ``layout_r21.png`` draws this route.
+
+Three steps join the closing stage's first round for what r20 and r21
+showed (commits b5d273c, 2d993c6 and 5480f6d). Hold buffers on setup paths
+under the round's margin whose hold slack, less their own delay at FF,
+leaves the hold margin and 35 ps are taken off: the tree and global-route
+stages repair hold on the clocks of their time, and on r21's global route
+the hold buffers on the worst setup paths, each driving a long wire at 150
+to 195 ps at SS, had 85 to 130 ps of hold slack at FF (run ana21h). Port
+registers whose clock comes more than 40 ps before the mean take it
+through delay chains as far as their launch paths allow (r20's route: 3
+beyond 50 ps), next to the re-tap of late ones. And the useful skew of the
+later rounds acts in the first round on registers that miss by more than
+40 ps (the protection unit's p2 registers, clocked 74 to 90 ps before the
+result registers that launch their 22 levels of logic). A trial of the
+first two on r20's closing start (a truncated copy of the round) took off
+10 hold buffers and hung 1 port chain and 6 capture chains.
+
+On r21's route the first round starts at -112.4 ps (TNS -2.62 ns over 189
+endpoints after its Vt swaps). It takes off 1 hold buffer; no port register
+lies beyond the re-tap's 55 ps or the new 40 ps on the extracted wires. Its
+detour step then makes timing worse, as on r20 (from -41.8 ps and TNS -0.28
+ns after the re-estimate to -164.4 ps and -66.0 ns with 13 clones); the 19
+capture chains and the repair take it to -9.6 ps, TNS -72 ps over 10
+endpoints, with hold met, ahead of its route (607 cells touched, 0.41%).
+The detour step's loss is an open weakness of the round: on both runs its
+clones cost more than the rest of the round won back before repair.

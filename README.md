@@ -63,8 +63,16 @@ behind two hold buffers, the slots' second-line copies, the protection
 limit from the region channel's late-clocked result registers and
 `ctx_req_ready` into the request registers. r20 is of the RTL before
 commits d8506ac (a register name that the RTL comparison needs) and
-4fc07c3, so it is a trial and not a layout of record. Nothing of the mended
-RTL is closed, finished or signed off.
+4fc07c3, so it is a trial and not a layout of record. Run r21 (`make` from
+commit b1b14ec, the current RTL, with the closing stage of commit 5480f6d)
+places with setup met (+23.6 ps), ends the tree at -14.8 ps (TNS -0.09 ns,
+hold met) and global route at -46.5 ps (TNS -0.25 ns, no overflow), and
+routes with no router violation in 5,125 s (31,144,584 kB). Its extracted
+wires miss setup by 112.3 ps at SS (TNS -4.65 ns over 384 endpoints) and meet
+it at TT and FF (+91.3 / +154.4 ps), hold +15.4 / +11.3 / -9.0 ps, ahead of
+any closing round (`runs/layout_r21.png`); its first closing round reaches
+-9.6 ps (TNS -72 ps over 10 endpoints, hold met) ahead of its own route.
+Nothing of the mended RTL is closed, finished or signed off.
 The layouts before commit 0b63090, the base r12g and its clock-raise ECO
 eco2-r12i, are of the unmended RTL. The views in `views/`, the release 1.1
 and the routed figures in the table below are theirs, and stand only until
@@ -129,13 +137,13 @@ limit (`signoff/pending`, `floorplan_utilization`;
 `doc/integration.rst`, "RTL freeze").
 
 Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL, and
-r14 to r21, the trials t16a to t16d and g17b to g17d, fn-1, fn-21 to fn-25, mut-11, mut-16, mut-20, mut-25,
+r14 to r21, ana21r, ana21h, the trials t16a to t16d and g17b to g17d, fn-1, fn-21 to fn-25, mut-11, mut-16, mut-20, mut-25,
 sig-mut26, sig-rtl26 and prf-14 of the mended one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed | WNS not negative at SS, 5% OCV | mended RTL, r20 (a trial) after detailed route, before the closing stage: -135.7 ps at SS, TNS -54.76 ns over 1,634 endpoints, +56.3 / +136.1 ps at TT / FF, hold +10.8 / +10.7 / -2.8 ps (r19: -180.1 ps, TNS -94.01 ns); unmended r12g: setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | r20, r19, sig-r12g, sig-r12c, sig-r12b |
-| Core clock after global route | | mended RTL: -101.1 ps, TNS -21.99 ns (r20; r17: -96.2 ps, TNS -44.96 ns); unmended: -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r20, r17, r10b |
+| Core clock, routed | WNS not negative at SS, 5% OCV | mended RTL of commit 4fc07c3, r21 after detailed route, before the closing stage: -112.3 ps at SS, TNS -4.65 ns over 384 endpoints, +91.3 / +154.4 ps at TT / FF, hold +15.4 / +11.3 / -9.0 ps; its first closing round -9.6 ps (TNS -72 ps) ahead of routing; r20 (a trial): -135.7 ps, TNS -54.76 ns (r19: -180.1 ps, TNS -94.01 ns); unmended r12g: setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | ana21r, r21, r20, r19, sig-r12g, sig-r12c, sig-r12b |
+| Core clock after global route | | mended RTL of commit 4fc07c3: -46.5 ps, TNS -0.25 ns, no overflow (r21); r20: -101.1 ps, TNS -21.99 ns (r17: -96.2 ps, TNS -44.96 ns); unmended: -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r21, r20, r17, r10b |
 | Core clock after the tree | | mended RTL of commit 4fc07c3: -14.8 ps, TNS -0.09 ns, hold met (r21); r20: -43.4 ps, TNS -0.84 ns (r17: -50.9 ps, TNS -7.48 ns); unmended: +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r21, r20, r17, r10b |
 | Core clock, placed | WNS no worse than -50 ps at SS | mended RTL of commit 4fc07c3: +23.6 ps, setup met (r21); with the compares ahead of selects alone -0.9 ps, TNS -1.3 ps (r20); with the early enables alone -48.2 ps, TNS -2.24 ns (r15); without them +8.4 ps (r14); unmended: +33.2 ps (r5: -31.9 ps) | r21, r20, r15, r14, r8 |
 | Clock skew at SS | within 60 ps at every register (aim) | mended RTL: core_clk arrivals 318.8 to 452.3 ps after the tree (placement parasitics), 599 of 22,911 beyond 30 ps of the mean (r20; r17: 1,841 of 22,966); unmended: core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r20, r17, r10b, sig-r12g |
