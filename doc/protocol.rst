@@ -393,9 +393,10 @@ Decisions
 These points were left open by the specification and the interface document,
 and were decided here.
 
-* The generation is a reset epoch kept across ``rst_n`` (cleared while
-  ``rst_n`` and ``reg_rst_n`` are low together), not a per-slot count that ``rst_n`` would clear. A slot is
-  held until its responses return, so reuse needs no new generation.
+* The generation is a reset epoch kept across ``rst_n`` (it restarts as
+  "Resets" in "Interface of the tagged-placement engine" states), not a
+  per-slot count that ``rst_n`` would clear. A slot is held until its
+  responses return, so reuse needs no new generation.
 * The invalidation compare covers the holding queue, so a segment whose header
   was accepted before the invalidation is a discard even if it had not yet
   read the region.
