@@ -1326,13 +1326,36 @@ if {!$resume_route} {
   # nets that a clone changes would need estimates of their own, and
   # est::estimate_parasitic_net on them stopped the session with a
   # segmentation fault (trial on r12's first route).
+  #
+  # The clones are kept only when neither the worst slack nor the total
+  # negative slack gets worse, both read on placement estimates. r20's and
+  # r21's rounds cloned 13 gates each and fell from -41.8 ps to -164.4 ps
+  # (r21, TNS -0.28 to -66.0 ns) before their repair, which then had the
+  # clones' new loads to buffer as well. The change is journalled in odb and
+  # taken back as a whole.
   if {$round eq "close"} {
+    if {![info exists placement_margin_ps]} {
+      estimate_parasitics -placement
+      set placement_margin_ps 15
+    }
+    set detour_before [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
+    odb::dbDatabase_beginEco $block
     set clones [detour_clones 25.0 60.0 40]
     report_lines [list "detour_clones [llength $clones]" "detour_gates $clones"]
     if {[llength $clones]} {
       estimate_parasitics -placement
-      set placement_margin_ps 15
       report_lines [timing_figures detour]
+      set detour_after [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max]]
+      if {[lindex $detour_after 0] < [lindex $detour_before 0] || [lindex $detour_after 1] < [lindex $detour_before 1]} {
+        odb::dbDatabase_undoEco $block
+        estimate_parasitics -placement
+        report_lines [list "detour_clones_taken_back [llength $clones]"]
+        report_lines [timing_figures detour_back]
+      } else {
+        odb::dbDatabase_endEco $block
+      }
+    } else {
+      odb::dbDatabase_endEco $block
     }
   }
 
