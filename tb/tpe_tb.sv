@@ -170,6 +170,7 @@ module tpe_tb;
   // Run state
   longint cycle;
   int     failures;
+  int     pace_misses;
   bit     judge_core;
   bit     judge_reg;
   logic   rst_q;
@@ -213,6 +214,12 @@ module tpe_tb;
       $display("BENCH FAIL %s: stopped after %0d failures", test, failures);
       $finish;
     end
+  endtask
+
+  // A pace miss does not count toward the stop, so that every set of a run is measured
+  task automatic pace_miss(input string message);
+    pace_misses++;
+    $display("BENCH FAIL %s t=%0t cycle=%0d: %s", test, $time, cycle, message);
   endtask
 
   // Segment state
@@ -1584,7 +1591,7 @@ module tpe_tb;
         OP_WAIT_BEAT: wait_beat(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_FINAL_BY: final_by(int'(op_a(op)), longint'(op_b(op)));
         OP_FINAL_AFTER_FILL: final_after_fill(int'(op_a(op)), longint'(op_b(op)), op_w(op)[64], op_w(op)[41:0]);
-        OP_PACE: pace(int'(op_a(op)), int'(op_b(op)));
+        OP_PACE: pace(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_MEASURE: measure(int'(op_a(op)), int'(op_b(op)), int'(op_c(op)));
         OP_CTX_DUP: begin
           if (ctx_have_last) begin
@@ -1743,7 +1750,9 @@ module tpe_tb;
   // of n beats whose DDP segments need P beats on pay_ may take max(n, P) + 1 cycles, since
   // every DDP segment starts a new pay_ beat and one without payload still takes its verdict
   // beat. Where no segment of the set has P > n, no beat but the first of a segment may wait.
-  task automatic pace(input int first, input int last);
+  // The span runs from the first beat or the first descriptor to the last beat, or from the
+  // first descriptor to the last, which judges every segment but the last.
+  task automatic pace(input int first, input int last, input int span_kind);
     longint span;
     longint allowed;
     real    mean;
@@ -1751,30 +1760,50 @@ module tpe_tb;
     int     stalls;
     int     over;
     int     beats;
+    int     judged;
     int     pay_beats [int];
+    int     piece_bytes [longint];
+    bit     piece_verdict [longint];
     string  where;
+    string  basis;
 
-    // pay_ beats of each TCP segment
-    for (int g = 0; g < seg_total; g++) begin
+    // pay_ beats of each TCP segment, counted for each DDP segment's bytes in it
+    for (int i = 0; i < pay_total; i++) begin
+      pay_rec_t item;
+      int       t;
+      longint   piece;
+      item = pay_item(i);
+      t = int'(item.tcp);
+      piece = longint'(item.segment) << 20 | longint'(t);
+      if (t >= first && t <= last && segs[int'(item.segment)].kind != 2'd2) begin
+        if (!piece_bytes.exists(piece)) begin
+          piece_bytes[piece] = 0;
+          piece_verdict[piece] = 1'b0;
+        end
+        if (item.kind == 2'd0)
+          piece_bytes[piece] += int'(item.length);
+        else if (item.kind == 2'd2)
+          piece_verdict[piece] = 1'b1;
+      end
+    end
+    foreach (piece_bytes[piece]) begin
       int t;
-      int bytes;
-      t = int'(segs[g].start_tcp);
-      bytes = int'(segs[g].pay_bytes);
-      if (t >= first && t <= last && segs[g].kind != 2'd2)
-        pay_beats[t] = (pay_beats.exists(t) ? pay_beats[t] : 0) + (bytes == 0 ? 1 : (bytes + 31) / 32);
+      t = int'(piece[19:0]);
+      pay_beats[t] = (pay_beats.exists(t) ? pay_beats[t] : 0) + (piece_bytes[piece] + 31) / 32 +
+                     int'(piece_verdict[piece]);
     end
 
+    judged = span_kind == PACE_DESCRIPTORS ? last - first : last - first + 1;
     allowed = 0;
     over = 0;
     for (int t = first; t <= last; t++) begin
       int need;
       beats = beats_of(tcp_len[t]);
       need = pay_beats.exists(t) ? pay_beats[t] : 0;
-      if (need > beats) begin
+      if (need > beats)
         over++;
-        allowed += need + 1;
-      end else
-        allowed += beats + 1;
+      if (t < first + judged)
+        allowed += (need > beats ? need : beats) + 1;
     end
 
     stalls = 0;
@@ -1790,16 +1819,29 @@ module tpe_tb;
           end
 
     beats = beats_of(tcp_len[last]);
-    span = beat_time[tcp_word[last] + beats - 1] - beat_time[tcp_word[first]] + 1;
-    mean = real'(span) / real'(last - first + 1);
-    bound = real'(allowed) / real'(last - first + 1);
-    $display("pace: TCP segments %0d to %0d, %0d with more pay_ beats than beats, %0d cycles, %0.2f cycles a segment, at most %0.2f",
-             first, last, over, span, mean, bound);
+    case (span_kind)
+      PACE_FROM_DESCRIPTOR: begin
+        span = beat_time[tcp_word[last] + beats - 1] - desc_time[first] + 1;
+        basis = "first descriptor to last beat";
+      end
+      PACE_DESCRIPTORS: begin
+        span = desc_time[last] - desc_time[first];
+        basis = "first descriptor to last descriptor";
+      end
+      default: begin
+        span = beat_time[tcp_word[last] + beats - 1] - beat_time[tcp_word[first]] + 1;
+        basis = "first beat to last beat";
+      end
+    endcase
+    mean = real'(span) / real'(judged);
+    bound = real'(allowed) / real'(judged);
+    $display("pace: TCP segments %0d to %0d, %0d with more pay_ beats than beats, %0d cycles from %s, %0d allowed, %0.2f cycles a segment, at most %0.2f",
+             first, last, over, span, basis, allowed, mean, bound);
     if (span > allowed || stalls != 0)
-      fail($sformatf("pace of TCP segments %0d to %0d on hits: %0.2f cycles a segment, at most %0.2f allowed; %s",
-                     first, last, mean, bound, over != 0 ?
-                     $sformatf("beat waits not judged, since %0d segments need more pay_ beats than beats", over) :
-                     $sformatf("rx_ready low ahead of %0d beats that are not the first of their segment%s", stalls, where)));
+      pace_miss($sformatf("pace of TCP segments %0d to %0d on hits: %0.2f cycles a segment, at most %0.2f allowed; %s",
+                          first, last, mean, bound, over != 0 ?
+                          $sformatf("beat waits not judged, since %0d segments need more pay_ beats than beats", over) :
+                          $sformatf("rx_ready low ahead of %0d beats that are not the first of their segment%s", stalls, where)));
   endtask
 
   // Watchdog
@@ -1851,6 +1893,7 @@ module tpe_tb;
     axil_rready = 1'b0;
     cycle = 0;
     failures = 0;
+    pace_misses = 0;
     judge_core = 1'b0;
     judge_reg = 1'b0;
     core_fall = 0;
@@ -1937,10 +1980,10 @@ module tpe_tb;
     if (latency_count != 0)
       $display("FIGURE hit_latency_cycles %0d", latency_max);
     $display("%s: %0d cycles, %0d hits timed, %0d payload segments", test, cycle, latency_count, seg_total);
-    if (failures == 0)
+    if (failures == 0 && pace_misses == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d failures", test, failures);
+      $display("BENCH FAIL %s: %0d failures", test, failures + pace_misses);
     running = 1'b0;
   end
 

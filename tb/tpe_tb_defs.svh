@@ -144,3 +144,8 @@ localparam int OP_WAIT_BEAT = 'h30;
 localparam int OP_FINAL_BY  = 'h31;
 localparam int OP_PACE      = 'h32;
 localparam int OP_FINAL_AFTER_FILL = 'h33;
+
+// Span of a pace measurement
+localparam int PACE_FROM_BEAT       = 0;
+localparam int PACE_FROM_DESCRIPTOR = 1;
+localparam int PACE_DESCRIPTORS     = 2;

@@ -73,6 +73,11 @@ OP_FINAL_BY = 0x31
 OP_PACE = 0x32
 OP_FINAL_AFTER_FILL = 0x33
 
+# Span of a pace measurement
+PACE_FROM_BEAT = 0
+PACE_FROM_DESCRIPTOR = 1
+PACE_DESCRIPTORS = 2
+
 COUNTER_REGS = {
     "segments": m.REG_CTR_SEGMENTS, "ddp": m.REG_CTR_DDP, "crc_err": m.REG_CTR_CRC_ERR,
     "rc_hit": m.REG_CTR_RC_HIT, "rc_miss": m.REG_CTR_RC_MISS, "pl_hit": m.REG_CTR_PL_HIT,
@@ -2657,11 +2662,105 @@ def fpdu_pace_inside(case):
     case.no_latency = False
 
 
+def pace_write_sets(case):
+    """64 back-to-back hits of tagged Writes without pad on 16 connections, boundaries inside beats."""
+    rng = case.rng
+    case.note(6)
+    conns = fresh_conns(case, 16, 700)
+    pds = [rng.randrange(1 << 16) for _ in range(4)]
+    for k, conn in enumerate(conns):
+        case.setup(conn, markers=0, pd=pds[k % 4])
+    regions = [case.region(pages=4, pd=pd) for pd in pds]
+    case.load_ctx()
+    case.no_latency = True
+    for conn, region in zip(conns, regions):
+        warm(case, conn, region)
+    case.drain()
+
+    # FPDU lengths with MPA length, DDP header and CRC
+    for lengths in ((52, 76), (60, 72, 60), (84, 88, 84), (76, 76, 76, 76, 80),
+                    (76, 76, 76, 76, 76, 68), (740, 732)):
+        assert all(length % 4 == 0 for length in lengths) and sum(lengths) % 32 == 0
+        first = case.model.tcp_count
+        for k in range(64):
+            conn = conns[k % len(conns)]
+            region = regions[k % len(regions)]
+            for length in lengths:
+                payload = length - 20
+                to = region.to(rng.randrange(4), rng.randrange(4096 - payload))
+                case.queue_tagged(conn, region, to, payload, last=rng.randrange(2))
+            case.send(conn)
+        last = case.model.tcp_count - 1
+        case.drain()
+        case.op(OP_PACE, a=first, b=last, c=PACE_DESCRIPTORS)
+    case.no_latency = False
+
+
+def cut_lengths(length, wire, count):
+    """TCP segment lengths over FPDUs of one length, each segment wire bytes or cut shorter so that
+    it ends at an FPDU start rather than inside the 16 bytes of MPA length and DDP header."""
+    fpdus = -(-wire * count // length)
+    sizes = []
+    position = 0
+    while position < fpdus * length:
+        end = min(position + wire, fpdus * length)
+        start = end - end % length
+        if start < end < start + 16:
+            end = start
+        sizes.append(end - position)
+        position = end
+    return fpdus, sizes
+
+
+def pace_cut_fpdus(case):
+    """Back-to-back TCP segments that continue tagged Writes of one connection, or of two in turn."""
+    rng = case.rng
+    case.note(7)
+    conns = fresh_conns(case, 2, 760)
+    for conn in conns:
+        case.setup(conn, markers=0)
+    regions = {conn: case.region(pages=4, pd=case.pd[conn]) for conn in conns}
+    case.load_ctx()
+    case.no_latency = True
+    for conn in conns:
+        warm(case, conn, regions[conn])
+    case.drain()
+
+    # FPDU length, TCP segment length, measured segments, connections in turn
+    for length, wire, count, users in ((1024, 64, 48, 1), (1024, 256, 48, 1), (4000, 1460, 48, 1),
+                                       (1024, 64, 128, 2)):
+        plans = []
+        for conn in conns[:users]:
+            region = regions[conn]
+            fpdus, sizes = cut_lengths(length, wire, count // users)
+            for _ in range(fpdus):
+                payload = length - 20
+                to = region.to(rng.randrange(4), rng.randrange(4096 - payload))
+                case.queue_tagged(conn, region, to, payload, last=rng.randrange(2))
+            plans.append((conn, sizes))
+
+        # segments past the measured ones close the last FPDU
+        first = case.model.tcp_count
+        for k in range(max(len(sizes) for _, sizes in plans)):
+            for conn, sizes in plans:
+                if k < len(sizes):
+                    case.send(conn, sizes[k])
+            if k == count // users - 1:
+                last = case.model.tcp_count - 1
+        assert last - first + 1 == count
+        case.drain()
+        case.op(OP_PACE, a=first, b=last, c=PACE_FROM_DESCRIPTOR)
+    case.no_latency = False
+
+
 def pace():
     case = Case("pace", 1313)
     case.bring_up()
     case.ctx_mode(20, 60)
     fpdu_pace_inside(case)
+    case.ctx_mode(10, 10)
+    pace_write_sets(case)
+    pace_cut_fpdus(case)
     return finish(case)
 
 
