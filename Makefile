@@ -299,8 +299,9 @@ mutants-standin-open:
 	@mkdir -p build; python3 scripts/mutants/mutants.py --work build/mutants | tee build/mutants.log; \
 	  python3 scripts/mutants/gate.py build/mutants.log
 
-# Receive pace of TCP segments whose FPDU boundaries fall inside beats, a
-# miss listed in signoff/pending (receive_pace), outside sign-off's bench
+# Receive pace of hits with FPDU boundaries inside beats and of TCP segments
+# that cut FPDUs, a miss listed in signoff/pending (receive_pace), outside
+# sign-off's bench
 PACE := $(BUILD)/pace
 pace:
 	@mkdir -p $(PACE)
