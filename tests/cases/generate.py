@@ -2662,6 +2662,10 @@ def fpdu_pace_inside(case):
     case.no_latency = False
 
 
+def all_hits(segments):
+    return all(s.final is not None and not s.may_park and not s.lookup_error for s in segments)
+
+
 def pace_write_sets(case):
     """64 back-to-back hits of tagged Writes without pad on 16 connections, boundaries inside beats."""
     rng = case.rng
@@ -2681,7 +2685,9 @@ def pace_write_sets(case):
     for lengths in ((52, 76), (60, 72, 60), (84, 88, 84), (76, 76, 76, 76, 80),
                     (76, 76, 76, 76, 76, 68), (740, 732)):
         assert all(length % 4 == 0 for length in lengths) and sum(lengths) % 32 == 0
+        assert all(sum(lengths[:k]) % 32 for k in range(1, len(lengths)))
         first = case.model.tcp_count
+        segments = len(case.model.segments)
         for k in range(64):
             conn = conns[k % len(conns)]
             region = regions[k % len(regions)]
@@ -2691,6 +2697,7 @@ def pace_write_sets(case):
                 case.queue_tagged(conn, region, to, payload, last=rng.randrange(2))
             case.send(conn)
         last = case.model.tcp_count - 1
+        assert all_hits(case.model.segments[segments:])
         case.drain()
         case.op(OP_PACE, a=first, b=last, c=PACE_DESCRIPTORS)
     case.no_latency = False
@@ -2730,6 +2737,7 @@ def pace_cut_fpdus(case):
     for length, wire, count, users in ((1024, 64, 48, 1), (1024, 256, 48, 1), (4000, 1460, 48, 1),
                                        (1024, 64, 128, 2)):
         plans = []
+        segments = len(case.model.segments)
         for conn in conns[:users]:
             region = regions[conn]
             fpdus, sizes = cut_lengths(length, wire, count // users)
@@ -2747,7 +2755,7 @@ def pace_cut_fpdus(case):
                     case.send(conn, sizes[k])
             if k == count // users - 1:
                 last = case.model.tcp_count - 1
-        assert last - first + 1 == count
+        assert last - first + 1 == count and all_hits(case.model.segments[segments:])
         case.drain()
         case.op(OP_PACE, a=first, b=last, c=PACE_FROM_DESCRIPTOR)
     case.no_latency = False
