@@ -1,14 +1,18 @@
 // CRC32c of FPDUs, 32 bytes a cycle
 //
 // Byte ranges of one FPDU arrive in order with any alignment. We pack them into blocks
-// that start at the FPDU's first byte (or at the first byte of a TCP segment when the FPDU
-// continues), so every block but the last of a run is full and the running state only ever
-// steps by 256 bits. The initial value is folded into the FPDU's first four bytes and the
-// check runs over the CRC bytes as well, so a good FPDU leaves a fixed residue. The last
-// block of a run is left-aligned with t trailing zero bytes: an FPDU end is compared with the
-// residue stepped forward by t bytes, and a segment end is stepped back by t bytes to give
-// the state that the connection row keeps.
-module tpe_crc32c (
+// that start at the FPDU's first byte, so every block but the last of a run is full and the
+// running state only ever steps by 256 bits. The initial value is folded into the FPDU's
+// first four bytes and the check runs over the CRC bytes as well, so a good FPDU leaves a
+// fixed residue. The last block of a run is left-aligned with t trailing zero bytes: an FPDU
+// end is compared with the residue stepped forward by t bytes, and a segment end is stepped
+// back by t bytes to give the state that the connection row keeps. A segment end also keeps
+// its open block and the state ahead of it in one of CRC_KEPT entries, which the framing
+// names, so that the next segment of the connection continues the run from there at once
+// instead of waiting for the stepped-back state.
+module tpe_crc32c
+  import tpe_pkg::CRC_KEPT;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -23,6 +27,8 @@ module tpe_crc32c (
   input  logic         in_end,
   input  logic         in_flush,
   input  logic         in_abort,
+  input  logic         in_merge,
+  input  logic [1:0]   in_entry,
   input  logic [41:0]  in_tag,
   output logic         verdict_valid,
   output logic         verdict_bad,
@@ -99,12 +105,25 @@ module tpe_crc32c (
   logic [255:0] held;
   logic         first_pending;
   logic         resume_pending;
+  logic         kept_pending;
   logic [31:0]  resume_state;
+  logic [1:0]   entry;
   logic [41:0]  tag;
   logic         pend_valid;
   logic         pend_flush;
 
+  // kept runs
+  logic [CRC_KEPT-1:0][255:0] kept_held;
+  logic [CRC_KEPT-1:0][4:0]   kept_fill;
+  logic [CRC_KEPT-1:0]        kept_first;
+  logic [CRC_KEPT-1:0][31:0]  kept_base;
+
   logic         take;
+  logic [4:0]   fill_in;
+  logic [255:0] held_in;
+  logic         first_in;
+  logic         resume_in;
+  logic         kept_in;
   logic [4:0]   shift;
   logic [255:0] rotated;
   logic [6:0]   total;
@@ -113,18 +132,26 @@ module tpe_crc32c (
   logic [6:0]   over;
   logic         closing;
 
+  // A merge job continues the kept run of its entry in place of the packer's own, which is
+  // empty after the segment end that kept it
+  assign fill_in = in_merge ? kept_fill[in_entry] : fill;
+  assign held_in = in_merge ? kept_held[in_entry] : held;
+  assign first_in = in_merge ? kept_first[in_entry] : first_pending;
+  assign resume_in = in_merge ? 1'b1 : resume_pending;
+  assign kept_in = in_merge || kept_pending;
+
   assign in_ready = !pend_valid;
   assign take = in_valid && in_ready;
-  assign shift = in_first - fill;
+  assign shift = in_first - fill_in;
   assign rotated = rotate_bytes(in_data, shift);
-  assign total = {2'b00, fill} + {1'b0, in_count};
+  assign total = {2'b00, fill_in} + {1'b0, in_count};
   assign over = total - 7'd32;
   assign closing = in_end || in_flush;
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      if (k < fill) begin
-        merged[8*k +: 8] = held[8*k +: 8];
+      if (k < fill_in) begin
+        merged[8*k +: 8] = held_in[8*k +: 8];
       end else if (k < total) begin
         merged[8*k +: 8] = rotated[8*k +: 8];
       end else begin
@@ -146,6 +173,8 @@ module tpe_crc32c (
   logic         emit_first;
   logic         emit_hold;
   logic         emit_resume;
+  logic         emit_kept;
+  logic [1:0]   emit_entry;
   logic [31:0]  emit_state;
   logic [41:0]  emit_tag;
 
@@ -159,9 +188,11 @@ module tpe_crc32c (
     emit_data = merged;
     emit_kind = KIND_MID;
     emit_trail = 5'd0;
-    emit_first = first_pending || (take && in_start);
+    emit_first = first_in || (take && in_start);
     emit_hold = 1'b0;
-    emit_resume = resume_pending || (take && in_resume);
+    emit_resume = resume_in || (take && in_resume);
+    emit_kept = kept_in;
+    emit_entry = in_entry;
     emit_state = (take && in_resume) ? in_state : resume_state;
     emit_tag = (take && in_end) ? in_tag : tag;
     fill_next = fill;
@@ -173,6 +204,10 @@ module tpe_crc32c (
       emit_data = held;
       emit_kind = pend_flush ? KIND_FLUSH : KIND_END;
       emit_trail = 5'd0 - fill;
+      emit_first = 1'b0;
+      emit_resume = 1'b0;
+      emit_kept = 1'b0;
+      emit_entry = entry;
       fill_next = 5'd0;
       pend_next = 1'b0;
     end else if (take && in_abort) begin
@@ -217,15 +252,18 @@ module tpe_crc32c (
       fill <= 5'd0;
       first_pending <= 1'b0;
       resume_pending <= 1'b0;
+      kept_pending <= 1'b0;
       pend_valid <= 1'b0;
       pend_flush <= 1'b0;
       resume_state <= 32'd0;
+      entry <= 2'd0;
       tag <= 42'd0;
     end else begin
       fill <= fill_next;
       pend_valid <= pend_next;
       if (take) begin
         pend_flush <= in_flush;
+        entry <= in_entry;
       end
       if (take && in_end) begin
         tag <= in_tag;
@@ -236,10 +274,33 @@ module tpe_crc32c (
       if (emit || (take && in_abort)) begin
         first_pending <= 1'b0;
         resume_pending <= 1'b0;
+        kept_pending <= 1'b0;
       end else if (take) begin
-        first_pending <= first_pending || in_start;
-        resume_pending <= resume_pending || in_resume;
+        first_pending <= first_in || in_start;
+        resume_pending <= resume_in || in_resume;
+        kept_pending <= kept_in;
       end
+    end
+  end
+
+  // The open block of a segment end, kept as it stood ahead of the block's emission
+  for (genvar e = 0; e < CRC_KEPT; e++) begin : g_kept
+    logic keep;
+    logic keep_clock;
+
+    assign keep = emit && emit_kind == KIND_FLUSH && emit_entry == 2'(e);
+
+    tpe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (keep),
+      .test_enable (scan_en),
+      .gclk        (keep_clock)
+    );
+
+    always_ff @(posedge keep_clock) begin
+      kept_held[e] <= emit_data;
+      kept_fill[e] <= 5'd0 - emit_trail;
+      kept_first[e] <= emit_first && emit_trail != 5'd0;
     end
   end
 
@@ -251,6 +312,8 @@ module tpe_crc32c (
   logic         block_first;
   logic         block_hold;
   logic         block_resume;
+  logic         block_kept;
+  logic [1:0]   block_entry;
   logic [31:0]  block_state;
   logic [41:0]  block_tag;
   logic         block_clock;
@@ -269,6 +332,8 @@ module tpe_crc32c (
     block_first <= emit_first;
     block_hold <= emit_hold;
     block_resume <= emit_resume;
+    block_kept <= emit_kept;
+    block_entry <= emit_entry;
     block_state <= emit_state;
     block_tag <= emit_tag;
   end
@@ -290,6 +355,8 @@ module tpe_crc32c (
   logic             sum_first;
   logic             sum_hold;
   logic             sum_resume;
+  logic             sum_kept;
+  logic [1:0]       sum_entry;
   logic [31:0]      sum_state;
   logic [41:0]      sum_tag;
 
@@ -309,6 +376,8 @@ module tpe_crc32c (
     sum_first <= block_first;
     sum_hold <= block_hold;
     sum_resume <= block_resume;
+    sum_kept <= block_kept;
+    sum_entry <= block_entry;
     sum_state <= block_state;
     sum_tag <= block_tag;
   end
@@ -334,7 +403,15 @@ module tpe_crc32c (
 
   logic [31:0] step_block;
 
-  assign base = sum_resume ? sum_state : running;
+  always_comb begin
+    if (!sum_resume) begin
+      base = running;
+    end else if (sum_kept) begin
+      base = kept_base[sum_entry];
+    end else begin
+      base = sum_state;
+    end
+  end
 
   for (genvar i = 0; i < 32; i++) begin : g_step_row
     localparam logic [31:0] ROW = zero_bits_row(5'(i), 256, 1'b0);
@@ -361,6 +438,15 @@ module tpe_crc32c (
       word_valid <= sum_valid;
       if (sum_valid && sum_kind == KIND_MID) begin
         running <= whole;
+      end
+    end
+  end
+
+  // State ahead of a kept open block, or after a segment end's whole block
+  for (genvar e = 0; e < CRC_KEPT; e++) begin : g_kept_base
+    always_ff @(posedge clk) begin
+      if (sum_valid && sum_kind == KIND_FLUSH && sum_entry == 2'(e)) begin
+        kept_base[e] <= (sum_trail == 5'd0) ? whole : base;
       end
     end
   end

@@ -10,7 +10,7 @@
 // segment through a small queue, which also serves later segments of that connection until
 // every read that could have missed the write has returned.
 module tpe_framing
-  import tpe_pkg::conn_row_t, tpe_pkg::ddp_hdr_t, tpe_pkg::err_event_t, tpe_pkg::ERR_CRC, tpe_pkg::ERR_FRAMING, tpe_pkg::ERR_SPLIT_FULL;
+  import tpe_pkg::conn_row_t, tpe_pkg::ddp_hdr_t, tpe_pkg::CRC_KEPT, tpe_pkg::err_event_t, tpe_pkg::ERR_CRC, tpe_pkg::ERR_FRAMING, tpe_pkg::ERR_SPLIT_FULL;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,6 +51,8 @@ module tpe_framing
   output logic         crc_end,
   output logic         crc_flush,
   output logic         crc_abort,
+  output logic         crc_merge,
+  output logic [1:0]   crc_entry,
   output logic [41:0]  crc_tag,
   input  logic         verdict_valid,
   input  logic         verdict_bad,
@@ -553,6 +555,13 @@ module tpe_framing
   logic [8:0]   sb_mark_end;
   logic [16:0]  sb_start_back;
   logic [1:0]   sb_phase;
+
+  // CRC runs kept by the CRC unit after a segment end, one entry per connection
+  logic                      sb_kept_hit;
+  logic [1:0]                sb_kept_entry;
+  logic                      seg_kept_hit;
+  logic [1:0]                seg_entry;
+  logic                      cj_merge;
 
   logic         t_advance;
   logic         sb_load;
@@ -1321,7 +1330,7 @@ module tpe_framing
   assign need_resume = load && !host_start && es_phase == BODY;
   assign pq_room = pq_fill != 3'd4;
   assign go = sb_valid && job_free && (!may_header || hdr_free) && (!f_cap || !terr_valid)
-           && (!sb_last || pq_room) && (!need_resume || cx_crc_ok);
+           && (!sb_last || pq_room) && (!need_resume || cx_crc_ok || sb_kept_hit);
   assign t_advance = go && adv;
   assign seg_end = t_advance && sb_last;
   assign mid_fpdu = nx_phase != BOUNDARY && !nx_host;
@@ -1572,6 +1581,8 @@ module tpe_framing
     crc_end <= cj_end;
     crc_flush <= cj_flush;
     crc_abort <= cj_abort;
+    crc_merge <= cj_merge;
+    crc_entry <= seg_entry;
     crc_tag <= {cx_conn, seq_here};
     job_pay_first <= pj_first;
     job_pay_count <= pj_count;
@@ -1630,6 +1641,85 @@ module tpe_framing
     .pay_last      (pay_last),
     .pay_status    (pay_status)
   );
+
+  // ---------------------------------------------------------------------------------------
+  // Kept CRC runs
+
+  // The CRC unit keeps the open block of every segment end in the entry that the job names,
+  // and a resuming segment whose connection still has its entry continues from there, so it
+  // never waits for the stepped-back state. A segment uses its connection's entry throughout,
+  // else the victim's, and its flush takes that entry. The table follows the jobs in the
+  // order in which the CRC unit takes them.
+  logic [CRC_KEPT-1:0]       kept_valid;
+  logic [CRC_KEPT-1:0][9:0]  kept_conn;
+  logic [1:0]                kept_victim;
+  logic                      t_kept_hit;
+  logic [1:0]                t_kept_entry;
+  logic                      kept_write;
+  logic                      pre_kept_hit;
+  logic [1:0]                pre_kept_entry;
+
+  assign seg_kept_hit = load ? sb_kept_hit : t_kept_hit;
+  assign seg_entry = !seg_kept_hit ? kept_victim : (load ? sb_kept_entry : t_kept_entry);
+  assign cj_merge = need_resume && sb_kept_hit;
+  assign kept_write = go && cj_v && cj_flush;
+
+  // The preload meets at most the last pass of the segment ahead, whose flush may take or
+  // free the entry
+  always_comb begin
+    pre_kept_hit = 1'b0;
+    pre_kept_entry = 2'd0;
+    for (int e = 0; e < CRC_KEPT; e++) begin
+      if (kept_valid[e] && kept_conn[e] == pre_conn) begin
+        pre_kept_hit = 1'b1;
+        pre_kept_entry = 2'(e);
+      end
+    end
+    if (kept_write && cx_conn == pre_conn) begin
+      pre_kept_hit = 1'b1;
+      pre_kept_entry = seg_entry;
+    end else if (kept_write && pre_kept_entry == seg_entry) begin
+      pre_kept_hit = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sb_kept_hit <= 1'b0;
+      sb_kept_entry <= 2'd0;
+      t_kept_hit <= 1'b0;
+      t_kept_entry <= 2'd0;
+    end else begin
+      if (sb_first_load) begin
+        sb_kept_hit <= pre_kept_hit;
+        sb_kept_entry <= pre_kept_entry;
+      end
+      if (go && load) begin
+        t_kept_hit <= sb_kept_hit;
+        t_kept_entry <= sb_kept_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid <= '0;
+      kept_victim <= 2'd0;
+    end else if (win_cleared) begin
+      kept_valid <= '0;
+    end else if (kept_write) begin
+      kept_valid[seg_entry] <= 1'b1;
+      if (!seg_kept_hit) begin
+        kept_victim <= kept_victim + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kept_write) begin
+      kept_conn[seg_entry] <= cx_conn;
+    end
+  end
 
   // ---------------------------------------------------------------------------------------
   // DDP header register

@@ -36,6 +36,10 @@ package tpe_pkg;
 
   localparam int MAX_DDP_PAYLOAD = 4096;
 
+  // FPDU runs that the CRC unit keeps after a segment end, for the next segment of their
+  // connection
+  localparam int CRC_KEPT = 4;
+
   // Connection state row
   typedef struct packed {
     logic [8:0]  reserved;

@@ -73,6 +73,8 @@ module tpe_stream
   logic         crc_end;
   logic         crc_flush;
   logic         crc_abort;
+  logic         crc_merge;
+  logic [1:0]   crc_entry;
   logic [41:0]  crc_tag;
   logic         verdict_valid;
   logic         verdict_bad;
@@ -143,6 +145,8 @@ module tpe_stream
     .crc_end         (crc_end),
     .crc_flush       (crc_flush),
     .crc_abort       (crc_abort),
+    .crc_merge       (crc_merge),
+    .crc_entry       (crc_entry),
     .crc_tag         (crc_tag),
     .verdict_valid   (verdict_valid),
     .verdict_bad     (verdict_bad),
@@ -185,6 +189,8 @@ module tpe_stream
     .in_end        (crc_end),
     .in_flush      (crc_flush),
     .in_abort      (crc_abort),
+    .in_merge      (crc_merge),
+    .in_entry      (crc_entry),
     .in_tag        (crc_tag),
     .verdict_valid (verdict_valid),
     .verdict_bad   (verdict_bad),
