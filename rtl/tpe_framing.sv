@@ -87,6 +87,11 @@ module tpe_framing
   localparam logic [1:0] HEADER   = 2'd1;
   localparam logic [1:0] BODY     = 2'd2;
 
+  // Pending write-backs. An entry that waits for its CRC state lives about 12 cycles, so 8
+  // entries keep up with a segment every 2 cycles.
+  localparam int PQ_DEPTH = 8;
+  localparam int PQ_BITS = 3;
+
   localparam logic [1:0] WIN_NEXT    = 2'd0;
   localparam logic [1:0] WIN_CAPTURE = 2'd1;
   localparam logic [1:0] WIN_SAME    = 2'd2;
@@ -130,8 +135,8 @@ module tpe_framing
   logic              retire;
   logic [9:0]        retire_conn;
   conn_row_t         retire_row;
-  logic [3:0]        slot_pq_hit;
-  logic [3:0][1:0]   slot_pq_index;
+  logic [3:0]              slot_pq_hit;
+  logic [3:0][PQ_BITS-1:0] slot_pq_index;
 
   // A descriptor is taken only when its beats can follow at once, so that the hit latency,
   // counted from its acceptance, does not include the previous segment's beats.
@@ -547,7 +552,7 @@ module tpe_framing
   logic [31:0]  sb_crc;
   logic         sb_crc_ok;
   logic         sb_pq_hit;
-  logic [1:0]   sb_pq_index;
+  logic [PQ_BITS-1:0] sb_pq_index;
   logic [2:0]   sb_split_index;
   logic [4:0]   sb_split_count;
   logic         sb_same;
@@ -573,7 +578,7 @@ module tpe_framing
   logic [31:0]  pre_end;
   conn_row_t    pre_row;
   logic         pre_pq_hit;
-  logic [1:0]   pre_pq_index;
+  logic [PQ_BITS-1:0] pre_pq_index;
   logic         pre_crc_ok;
   logic [2:0]   pre_split_index;
   logic [4:0]   pre_split_count;
@@ -583,16 +588,16 @@ module tpe_framing
   logic [31:0]  c_seq;
 
   // pending queue contents, for the preload
-  logic [3:0]        pq_used;
-  logic [3:0][9:0]   pq_conn;
-  conn_row_t [3:0]   pq_row;
-  logic [3:0]        pq_need;
-  logic [3:0]        pq_have;
-  logic [1:0]        pq_write;
+  logic [PQ_DEPTH-1:0]       pq_used;
+  logic [PQ_DEPTH-1:0][9:0]  pq_conn;
+  conn_row_t [PQ_DEPTH-1:0]  pq_row;
+  logic [PQ_DEPTH-1:0]       pq_need;
+  logic [PQ_DEPTH-1:0]       pq_have;
+  logic [PQ_BITS-1:0]        pq_write;
   logic              fill_event;
-  logic [1:0]        fill_index;
+  logic [PQ_BITS-1:0] fill_index;
   logic              push_staged;
-  logic [1:0]        push_index;
+  logic [PQ_BITS-1:0] push_index;
   conn_row_t         push_row;
 
   assign s0_pop = s0_used[s0_read] && (!sb_valid || t_advance);
@@ -802,7 +807,7 @@ module tpe_framing
   logic         t_host;
   logic [15:0]  t_host_seg;
   logic         t_wb;
-  logic [1:0]   t_wb_index;
+  logic [PQ_BITS-1:0] t_wb_index;
   logic         t_wb_wait;
   logic         t_resume_ok;
   logic [31:0]  t_resume_crc;
@@ -1319,7 +1324,7 @@ module tpe_framing
   logic [31:0] terr_info;
   logic        may_header;
   logic        need_resume;
-  logic [2:0]  pq_fill;
+  logic [PQ_BITS:0] pq_fill;
   logic        pq_room;
   logic        seg_end;
   logic        mid_fpdu;
@@ -1328,7 +1333,7 @@ module tpe_framing
   assign hdr_free = !hdr_valid;
   assign may_header = !cx_host && es_phase != BODY && (!f_cap || f_prep);
   assign need_resume = load && !host_start && es_phase == BODY;
-  assign pq_room = pq_fill != 3'd4;
+  assign pq_room = pq_fill != (PQ_BITS+1)'(PQ_DEPTH);
   assign go = sb_valid && job_free && (!may_header || hdr_free) && (!f_cap || !terr_valid)
            && (!sb_last || pq_room) && (!need_resume || cx_crc_ok || sb_kept_hit);
   assign t_advance = go && adv;
@@ -1466,7 +1471,7 @@ module tpe_framing
       t_host <= 1'b0;
       t_host_seg <= 16'd0;
       t_wb <= 1'b0;
-      t_wb_index <= 2'd0;
+      t_wb_index <= '0;
       t_wb_wait <= 1'b0;
       t_resume_ok <= 1'b0;
       t_resume_crc <= 32'd0;
@@ -1646,12 +1651,15 @@ module tpe_framing
   // Kept CRC runs
 
   // The CRC unit keeps the open block of every segment end in the entry that the job names,
-  // and a resuming segment whose connection still has its entry continues from there, so it
-  // never waits for the stepped-back state. A segment uses its connection's entry throughout,
-  // else the victim's, and its flush takes that entry. The table follows the jobs in the
-  // order in which the CRC unit takes them.
+  // and a resuming segment whose connection still has its entry continues from there instead
+  // of waiting for the stepped-back state. A segment uses its connection's entry throughout,
+  // else the least recently used one, and its flush takes that entry. A connection therefore
+  // loses its entry only after four other connections' segments, at least 8 cycles, by which
+  // time its state has come back. The table follows the jobs in the order in which the CRC
+  // unit takes them.
   logic [CRC_KEPT-1:0]       kept_valid;
   logic [CRC_KEPT-1:0][9:0]  kept_conn;
+  logic [CRC_KEPT-1:0][1:0]  kept_age;
   logic [1:0]                kept_victim;
   logic                      t_kept_hit;
   logic [1:0]                t_kept_entry;
@@ -1701,16 +1709,31 @@ module tpe_framing
     end
   end
 
+  always_comb begin
+    kept_victim = 2'd0;
+    for (int e = 0; e < CRC_KEPT; e++) begin
+      if (kept_age[e] == 2'(CRC_KEPT - 1)) begin
+        kept_victim = 2'(e);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kept_valid <= '0;
-      kept_victim <= 2'd0;
+      for (int e = 0; e < CRC_KEPT; e++) begin
+        kept_age[e] <= 2'(e);
+      end
     end else if (win_cleared) begin
       kept_valid <= '0;
     end else if (kept_write) begin
       kept_valid[seg_entry] <= 1'b1;
-      if (!seg_kept_hit) begin
-        kept_victim <= kept_victim + 2'd1;
+      for (int e = 0; e < CRC_KEPT; e++) begin
+        if (e == int'(seg_entry)) begin
+          kept_age[e] <= 2'd0;
+        end else if (kept_age[e] < kept_age[seg_entry]) begin
+          kept_age[e] <= kept_age[e] + 2'd1;
+        end
       end
     end
   end
@@ -1802,10 +1825,10 @@ module tpe_framing
   // ---------------------------------------------------------------------------------------
   // Pending write-backs
 
-  logic [3:0]  pq_written;
-  logic [3:0][1:0] pq_age;
-  logic [1:0]  pq_send;
-  logic [1:0]  pq_oldest;
+  logic [PQ_DEPTH-1:0]       pq_written;
+  logic [PQ_DEPTH-1:0][1:0]  pq_age;
+  logic [PQ_BITS-1:0]        pq_send;
+  logic [PQ_BITS-1:0]        pq_oldest;
   logic        pq_push;
   logic        pq_send_ok;
 
@@ -1822,12 +1845,12 @@ module tpe_framing
   // CRC states return in the order of the flushes that asked for them
   always_comb begin
     fill_event = 1'b0;
-    fill_index = 2'd0;
-    for (int age = 3; age >= 0; age--) begin
-      if (state_valid && pq_used[pq_oldest + 2'(age)] && pq_need[pq_oldest + 2'(age)]
-          && !pq_have[pq_oldest + 2'(age)]) begin
+    fill_index = '0;
+    for (int age = PQ_DEPTH - 1; age >= 0; age--) begin
+      if (state_valid && pq_used[pq_oldest + PQ_BITS'(age)] && pq_need[pq_oldest + PQ_BITS'(age)]
+          && !pq_have[pq_oldest + PQ_BITS'(age)]) begin
         fill_event = 1'b1;
-        fill_index = pq_oldest + 2'(age);
+        fill_index = pq_oldest + PQ_BITS'(age);
       end
     end
   end
@@ -1855,22 +1878,22 @@ module tpe_framing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_staged <= 1'b0;
-      push_index <= 2'd0;
+      push_index <= '0;
     end else begin
       push_staged <= pq_push;
       push_index <= pq_write;
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_pending
+  for (genvar i = 0; i < PQ_DEPTH; i++) begin : g_pending
     logic entry_push;
     logic entry_load;
     logic entry_fill;
     logic entry_clock;
 
-    assign entry_push = pq_push && pq_write == 2'(i);
-    assign entry_load = push_staged && push_index == 2'(i);
-    assign entry_fill = fill_event && fill_index == 2'(i);
+    assign entry_push = pq_push && pq_write == PQ_BITS'(i);
+    assign entry_load = push_staged && push_index == PQ_BITS'(i);
+    assign entry_fill = fill_event && fill_index == PQ_BITS'(i);
 
     tpe_clock_gate u_gate (
       .clk         (clk),
@@ -1912,13 +1935,13 @@ module tpe_framing
           pq_need[i] <= mid_fpdu && nx_phase == BODY;
           pq_have[i] <= 1'b0;
           pq_written[i] <= 1'b0;
-        end else if (retire && pq_oldest == 2'(i)) begin
+        end else if (retire && pq_oldest == PQ_BITS'(i)) begin
           pq_used[i] <= 1'b0;
         end
         if (entry_fill) begin
           pq_have[i] <= 1'b1;
         end
-        if (write_ready && pq_send == 2'(i)) begin
+        if (write_ready && pq_send == PQ_BITS'(i)) begin
           pq_written[i] <= 1'b1;
           pq_age[i] <= 2'd2;
         end else if (pq_written[i] && pq_age[i] != 2'd0) begin
@@ -1930,21 +1953,21 @@ module tpe_framing
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pq_write <= 2'd0;
-      pq_send <= 2'd0;
-      pq_oldest <= 2'd0;
-      pq_fill <= 3'd0;
+      pq_write <= '0;
+      pq_send <= '0;
+      pq_oldest <= '0;
+      pq_fill <= '0;
     end else begin
       if (pq_push) begin
-        pq_write <= pq_write + 2'd1;
+        pq_write <= pq_write + PQ_BITS'(1);
       end
       if (write_ready) begin
-        pq_send <= pq_send + 2'd1;
+        pq_send <= pq_send + PQ_BITS'(1);
       end
       if (retire) begin
-        pq_oldest <= pq_oldest + 2'd1;
+        pq_oldest <= pq_oldest + PQ_BITS'(1);
       end
-      pq_fill <= pq_fill + 3'(pq_push) - 3'(retire);
+      pq_fill <= pq_fill + (PQ_BITS+1)'(pq_push) - (PQ_BITS+1)'(retire);
     end
   end
 
@@ -1953,19 +1976,19 @@ module tpe_framing
   // and retirement, so the preload only selects it. The first beat reaches the preload two
   // cycles later at the earliest.
   logic       alloc_pq_hit;
-  logic [1:0] alloc_pq_index;
+  logic [PQ_BITS-1:0] alloc_pq_index;
   logic [9:0] alloc_conn;
 
   assign alloc_conn = ring_conn[take_slot];
 
   always_comb begin
     alloc_pq_hit = 1'b0;
-    alloc_pq_index = 2'd0;
-    for (int age = 3; age >= 0; age--) begin
-      if (pq_used[pq_write - 2'd1 - 2'(age)] && !(retire && pq_oldest == pq_write - 2'd1 - 2'(age))
-          && pq_conn[pq_write - 2'd1 - 2'(age)] == alloc_conn) begin
+    alloc_pq_index = '0;
+    for (int age = PQ_DEPTH - 1; age >= 0; age--) begin
+      if (pq_used[pq_write - PQ_BITS'(1) - PQ_BITS'(age)] && !(retire && pq_oldest == pq_write - PQ_BITS'(1) - PQ_BITS'(age))
+          && pq_conn[pq_write - PQ_BITS'(1) - PQ_BITS'(age)] == alloc_conn) begin
         alloc_pq_hit = 1'b1;
-        alloc_pq_index = pq_write - 2'd1 - 2'(age);
+        alloc_pq_index = pq_write - PQ_BITS'(1) - PQ_BITS'(age);
       end
     end
     if (pq_push && cx_conn == alloc_conn) begin
@@ -1978,7 +2001,7 @@ module tpe_framing
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_pq_hit[i] <= 1'b0;
-        slot_pq_index[i] <= 2'd0;
+        slot_pq_index[i] <= '0;
       end else if (rx_hdr_ready && take_slot == 2'(i)) begin
         slot_pq_hit[i] <= alloc_pq_hit;
         slot_pq_index[i] <= alloc_pq_index;
@@ -1991,7 +2014,7 @@ module tpe_framing
     end
   end
 
-  assign quiet = ring_count == 3'd0 && s0_fill == 2'd0 && !sb_valid && pq_fill == 3'd0;
+  assign quiet = ring_count == 3'd0 && s0_fill == 2'd0 && !sb_valid && pq_fill == '0;
 
   // Beats taken on rx_ that the tracker has not yet passed, for the invalidation's count
   assign beats_held = s0_fill + 2'(sb_valid);
