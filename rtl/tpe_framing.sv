@@ -1244,6 +1244,16 @@ module tpe_framing
         split_insert = sb_last;
         adv = 1'b1;
         win_source = WIN_HOLD;
+        // Cut by the beat end with the next beat at hand: the window is joined with that beat
+        // now, so the next pass finds the header complete without a capture pass, and the CRC
+        // starts here from the header bytes of this beat. A bad header aborts it there.
+        if (boundary && !sb_last && next_ok) begin
+          cj_v = 1'b1;
+          cj_start = 1'b1;
+          cj_resume = 1'b0;
+          nx_cap = 1'b1;
+          nx_prep = 1'b1;
+        end
       end else begin
         err_load = 1'b1;
         err_code_n = ERR_SPLIT_FULL;
@@ -1290,6 +1300,8 @@ module tpe_framing
       end else if (cap_phase == BODY) begin
         data_source = 2'd0;
       end else if (complete && framing_ok) begin
+        data_source = 2'd0;
+      end else if (cap_phase == BOUNDARY && !complete && !sb_last) begin
         data_source = 2'd0;
       end else if (cap_phase == BOUNDARY) begin
         data_source = 2'd1;
@@ -1400,6 +1412,20 @@ module tpe_framing
   assign same_amount = (es_phase == BODY) ? es_rem[4:0] : end_h[4:0];
   assign same_window = 152'(rotate_bytes(sb_data, same_amount));
 
+  // A held header keeps its bytes and takes the rest of the window from the next beat
+  logic [4:0]   join_amount;
+  logic [255:0] join_rot;
+  logic [151:0] join_window;
+
+  assign join_amount = 5'd0 - known_held[4:0];
+  assign join_rot = rotate_bytes(stripped, join_amount);
+
+  always_comb begin
+    for (int j = 0; j < 19; j++) begin
+      join_window[8*j +: 8] = (5'(j) < known_held[4:0]) ? f_hdr[j] : join_rot[8*j +: 8];
+    end
+  end
+
   // A segment's first beat that reaches an idle tracker is registered as the window unless
   // the window holds a header that continues in the next segment of its connection
   assign idle_first = !sb_valid && sb_first_possible;
@@ -1421,7 +1447,7 @@ module tpe_framing
       case (win_source)
         WIN_CAPTURE: f_hdr <= fb_c[18:0];
         WIN_SAME:    f_hdr <= same_window;
-        WIN_HOLD:    f_hdr <= f_hdr;
+        WIN_HOLD:    f_hdr <= join_window;
         default:     f_hdr <= stripped[151:0];
       endcase
     end
