@@ -408,7 +408,8 @@ are longer than 32 bytes. Other segments take more, because the framing makes
 a pass of one cycle over each FPDU piece of a beat, the CRC unit takes one
 32-byte block of an FPDU a cycle, with the blocks counted from the FPDU's first
 byte (from the TCP segment's first byte when the FPDU began in an earlier
-segment), and the lookup path takes one DDP header every 2 cycles. A burst of
+segment, or from the point where the previous segment of its connection
+stopped), and the lookup path takes one DDP header every 2 cycles. A burst of
 back-to-back TCP segments that finds the engine idle, with every ready high,
 takes at most the sum over its segments of n + 1 cycles and one cycle more for
 each of these:
@@ -423,17 +424,25 @@ each of these:
   beat.
 
 Byte positions count only the bytes of a beat that are left after marker
-removal. A TCP segment that ends inside a DDP header adds one cycle to the next
-TCP segment and one to the segment of its connection that completes the
-header. A TCP segment that continues an FPDU, past its header, from the previous
-TCP segment of its connection waits for that segment's CRC state, which adds up
-to 7 cycles, less n + 1 for each TCP segment of another connection in between.
-Each DDP segment starts on a new beat of ``pay_``, so a TCP segment whose DDP
-segments need P payload beats takes at least P + 1 cycles.
+removal. The framing spends no pass of its own on a DDP header cut by the end
+of a beat when the next beat of the segment has already reached it, as it has
+in such a burst, but the CRC unit then often takes that cycle, so the second
+item stays in the bound. A TCP segment that ends inside a DDP header adds one
+cycle to the next TCP segment and one to the segment of its connection that
+completes the header. A TCP segment that continues an FPDU, past its header,
+from the previous TCP segment of its connection does not wait for that
+segment's CRC state. The CRC unit keeps the open CRC block of the last four
+connections whose segments ended inside an FPDU, and such a segment continues
+from there. A connection loses its entry only after segments of four other
+connections, by which time its stepped-back state has come back for the row.
+Up to 8 write-backs can wait for their CRC states, so such segments can follow
+each other every 2 cycles. Each DDP segment starts on a new beat of ``pay_``,
+so a TCP segment whose DDP segments need P payload beats takes at least P + 1
+cycles.
 
-Measured over streams of segments of one shape (markers off, 16 connections in
-rotation), the pace is the bound or up to 2 cycles a segment less, for example
-with tagged FPDUs:
+Measured by the testbench's pace task over 64 segments of one shape (markers
+off, 16 connections in rotation, descriptor to descriptor), the pace is the
+bound or up to 2 cycles a segment less, for example with tagged FPDUs:
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +470,7 @@ with tagged FPDUs:
    * - 52, 52
      - 4
      - 7
-     - 6
+     - 5
 
 In the first row the bound is 13, plus 4 for the FPDUs that start at bytes 76,
 152, 228 and 304, 1 for the header at byte 152, which the end of beat 4 cuts,
