@@ -1283,7 +1283,75 @@ def split():
     case.drain()
     case.pay_mode(100)
     longest_fpdus(case)
+    kept_run_evictions(case)
     return finish(case)
+
+
+def body_cuts(rng, length, count, tail=128):
+    """Stream lengths of TCP segments over count FPDUs of length bytes, each cut inside an FPDU
+    body. Every FPDU but the first starts inside the last beat of a tail-byte segment that ends 20
+    bytes into it, and the other cuts are 64 to 160 bytes apart."""
+    sizes = []
+    position = 0
+    for k in range(count):
+        closing = k + 1 == count
+        end = (k + 1) * length + (0 if closing else 20)
+        stop = end if closing else end - tail
+        while stop - position > 160:
+            piece = min(4 * rng.randrange(16, 41), stop - position - 64)
+            sizes.append(piece)
+            position += piece
+        sizes.append(stop - position)
+        if not closing:
+            sizes.append(tail)
+        position = end
+    return sizes
+
+
+def kept_run_evictions(case):
+    """Back-to-back TCP segments that cut tagged Writes of 5 to 8 connections, in turn or in a
+    random order, markers off and on, so that the segment just ahead often takes the kept CRC run
+    of the next segment's connection as that segment's state is read."""
+    rng = case.rng
+    case.note(6)
+    plain = fresh_conns(case, 8, 300)
+    for conn in plain:
+        case.setup(conn, markers=0)
+    marked = fresh_conns(case, 8, 340)
+    for conn in marked:
+        aligned_setup(case, conn)
+    regions = {conn: case.region(pages=4, pd=case.pd[conn]) for conn in plain + marked}
+    case.load_ctx()
+    case.no_latency = True
+    for conn in plain + marked:
+        warm(case, conn, regions[conn])
+    case.drain()
+    case.no_latency = False
+
+    # A 128-byte segment whose last beat holds an FPDU start takes a second pass over that beat,
+    # so the next segment's first beat is already waiting and looks up its connection's kept run
+    # in the cycle of the flush.
+    length = 1000
+    for markers, shuffled in ((0, False), (0, True), (1, False), (1, True)):
+        for users in (5, 6, 7, 8):
+            conns = (marked if markers else plain)[:users]
+            plans = {}
+            for conn in conns:
+                region = regions[conn]
+                for _ in range(3):
+                    payload = length - 20
+                    to = region.to(rng.randrange(4), rng.randrange(4096 - payload))
+                    case.queue_tagged(conn, region, to, payload, last=rng.randrange(2),
+                                      crc_error=rng.randrange(4) == 0)
+                plans[conn] = body_cuts(rng, length, 3)
+            order = list(conns)
+            while any(plans.values()):
+                if shuffled:
+                    rng.shuffle(order)
+                for conn in order:
+                    if plans[conn]:
+                        case.send(conn, case.senders[conn].wire_for(plans[conn].pop(0)))
+            case.drain()
 
 
 def longest_fpdus(case):
