@@ -155,10 +155,10 @@ sig-mut26, sig-rtl26 and prf-14 of the mended one.
 | Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 242.9 (unmended RTL: 237.9) | fn-25 (sig-r12g) |
 | Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | fn-25 |
 | Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | fn-25 |
-| Receive pace | one beat per cycle on hits, n + 1 cycles a TCP segment of n beats | n + 1 for FPDUs over 32 bytes that start on beat edges; boundaries inside beats miss max(n, P) + 1, for example 6.31 against 5.00 cycles for 2 FPDUs in 4 beats; FPDUs of 32 bytes or less take 2 cycles each, and one connection whose TCP segments cut FPDUs takes n + 7 (9 cycles for 64-byte segments) (`signoff/pending`, `receive_pace`) | fn-1, `make pace`, pace-32 |
+| Receive pace | one beat per cycle on hits, max(n, P) + 1 cycles a TCP segment of n beats and P payload beats | met by segments whose FPDUs start on beat edges and by one or two connections' segments that continue FPDUs (1,024-byte FPDUs in 64-byte segments 3.00 against 3.00); FPDU boundaries inside beats miss, for example 5.97 against 5.00 cycles for FPDUs of 52 and 76 bytes and 22.97 against 15.00 for five of 76 and one of 68 (`signoff/pending`, `receive_pace`) | pace-27 (`make pace`) |
 | SLVT share | at most 28% of cells | 7.2% after the closing stage | r12g |
-| Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 51.6% with the mended RTL (51.5% in r15), over the target and listed (48.0% at freeze, 49.0% with the first early enables), die 312.17 x 209.52 um | r21, r15, r8, r9 |
-| Cells | about 50,000 (plan) | 129,134 after synthesis of the mended RTL with the compares ahead of selects (r20; 127,991 in r15; 109,580 at freeze, 115,460 with the first early enables), 6 miss slots | r20, r15, r5, r9 |
+| Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 54.5% with the current RTL (51.6% in r21), over the target and listed (48.0% at freeze), die 312.17 x 209.52 um | r23, r21, r8, r9 |
+| Cells | about 50,000 (plan) | 144,992 after synthesis of the current RTL (r23; 128,739 in r21 before the kept CRC runs; 109,580 at freeze), 6 miss slots | r23, r21, r5 |
 | `reg_clk` to `core_clk` insertion | within 30 ps | +7.8 / +2.9 / -2.1 ps at SS / TT / FF (mean insertion) | sig-r12g |
 | M7 bands | a third of M7 free | no block shape in the 6 bands | own check on r5 |
 | RTL coverage | 90% lines and branches | 98.8% and 98.7% | fn-25 |
