@@ -372,9 +372,11 @@ if {[info exists ::env(FLOW_CTS_TREE_ONLY)]} {
 # on r7). Each chain keeps its flops and is reordered so that the flops of one
 # clock driver follow each other, the groups in the order of their first flop
 # along the old chain.
+# A scan link can pass through long buffer chains: on r23 the placement's
+# long-wire repair left 41 buffers between two slot registers of chain 11.
 proc scan_source {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [list port [$bterm getName] $net]
     }
