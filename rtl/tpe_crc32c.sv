@@ -1,15 +1,15 @@
 // CRC32c of FPDUs, 32 bytes a cycle
 //
-// Byte ranges of one FPDU arrive in order with any alignment. We pack them into blocks
-// that start at the FPDU's first byte, so every block but the last of a run is full and the
-// running state only ever steps by 256 bits. The initial value is folded into the FPDU's
-// first four bytes and the check runs over the CRC bytes as well, so a good FPDU leaves a
-// fixed residue. The last block of a run is left-aligned with t trailing zero bytes: an FPDU
-// end is compared with the residue stepped forward by t bytes, and a segment end is stepped
-// back by t bytes to give the state that the connection row keeps. A segment end also keeps
-// its open block and the state ahead of it in one of CRC_KEPT entries, which the framing
-// names, so that the next segment of the connection continues the run from there at once
-// instead of waiting for the stepped-back state.
+// Byte ranges arrive in order with any alignment and are packed into 32-byte blocks. A run
+// normally starts a block at its FPDU's first byte, but a job that ends one FPDU and starts
+// the next (a split job) keeps packing, so one block can hold the end of one FPDU below a
+// cut and the start of the next above it. Each block is reduced twice, once over the bytes
+// below the cut and once over those above it, and the initial value of an FPDU that starts
+// at byte k of a block is added as a constant. An FPDU end is compared with the residue
+// stepped forward by the zero bytes that follow it in its block, and a segment end is stepped
+// back by them to give the state that the connection row keeps. A segment end also keeps its
+// open block and the state ahead of it in one of CRC_KEPT entries, which the framing names,
+// so that the next segment of the connection continues the run from there at once.
 module tpe_crc32c
   import tpe_pkg::CRC_KEPT;
 (
@@ -27,6 +27,8 @@ module tpe_crc32c
   input  logic         in_end,
   input  logic         in_flush,
   input  logic         in_abort,
+  input  logic         in_split,
+  input  logic [5:0]   in_cut,
   input  logic         in_merge,
   input  logic [1:0]   in_entry,
   input  logic [41:0]  in_tag,
@@ -45,6 +47,7 @@ module tpe_crc32c
   localparam logic [1:0] KIND_MID   = 2'd0;
   localparam logic [1:0] KIND_END   = 2'd1;
   localparam logic [1:0] KIND_FLUSH = 2'd2;
+  localparam logic [1:0] KIND_NONE  = 2'd3;
 
   function automatic logic [31:0] step_forward(input logic [31:0] r);
     step_forward = r[0] ? ((r >> 1) ^ POLY) : (r >> 1);
@@ -100,10 +103,22 @@ module tpe_crc32c
     return r;
   endfunction
 
+  // Register after the rest of a block for an FPDU that starts at byte k of it, from its
+  // initial value alone
+  function automatic logic [31:0] initial_term(input int k);
+    logic [31:0] v;
+    v = 32'hFFFFFFFF;
+    for (int s = 0; s < 8 * (32 - k); s++) begin
+      v = step_forward(v);
+    end
+    return v;
+  endfunction
+
   // Packer
   logic [4:0]   fill;
   logic [255:0] held;
   logic         first_pending;
+  logic [4:0]   lead;
   logic         resume_pending;
   logic         kept_pending;
   logic [31:0]  resume_state;
@@ -111,40 +126,52 @@ module tpe_crc32c
   logic [41:0]  tag;
   logic         pend_valid;
   logic         pend_flush;
+  logic         pend_low;
+  logic         split_done;
 
   // kept runs
   logic [CRC_KEPT-1:0][255:0] kept_held;
   logic [CRC_KEPT-1:0][4:0]   kept_fill;
   logic [CRC_KEPT-1:0]        kept_first;
+  logic [CRC_KEPT-1:0][4:0]   kept_lead;
   logic [CRC_KEPT-1:0][31:0]  kept_base;
 
   logic         take;
   logic [4:0]   fill_in;
   logic [255:0] held_in;
   logic         first_in;
+  logic [4:0]   lead_in;
   logic         resume_in;
   logic         kept_in;
   logic [4:0]   shift;
   logic [255:0] rotated;
   logic [6:0]   total;
+  logic [6:0]   cut_total;
   logic [255:0] merged;
   logic [255:0] remainder;
   logic [6:0]   over;
   logic         closing;
+  logic         split_late;
 
   // A merge job continues the kept run of its entry in place of the packer's own, which is
   // empty after the segment end that kept it
   assign fill_in = in_merge ? kept_fill[in_entry] : fill;
   assign held_in = in_merge ? kept_held[in_entry] : held;
   assign first_in = in_merge ? kept_first[in_entry] : first_pending;
+  assign lead_in = in_merge ? kept_lead[in_entry] : lead;
   assign resume_in = in_merge ? 1'b1 : resume_pending;
   assign kept_in = in_merge || kept_pending;
 
-  assign in_ready = !pend_valid;
+  // A split job whose ending FPDU started inside the open block ends it in a cycle of its
+  // own, because the block then holds three runs; the job is taken in the next cycle
+  assign split_late = in_split && !split_done && first_in && lead_in != 5'd0 && cut_total < 7'd32;
+
+  assign in_ready = !pend_valid && !(in_valid && split_late);
   assign take = in_valid && in_ready;
   assign shift = in_first - fill_in;
   assign rotated = rotate_bytes(in_data, shift);
   assign total = {2'b00, fill_in} + {1'b0, in_count};
+  assign cut_total = {2'b00, fill_in} + {1'b0, in_cut};
   assign over = total - 7'd32;
   assign closing = in_end || in_flush;
 
@@ -165,12 +192,17 @@ module tpe_crc32c
     end
   end
 
-  // Block emission
+  // Block emission. The upper run takes the bytes from the cut up to the top, and the lower
+  // run (an FPDU that ends at the cut) the bytes below the cut.
   logic         emit;
   logic [255:0] emit_data;
   logic [1:0]   emit_kind;
   logic [4:0]   emit_trail;
   logic         emit_first;
+  logic         emit_low;
+  logic         emit_low_first;
+  logic [4:0]   emit_cut;
+  logic [5:0]   emit_top;
   logic         emit_hold;
   logic         emit_resume;
   logic         emit_kept;
@@ -182,6 +214,12 @@ module tpe_crc32c
   logic [255:0] held_next;
   logic         held_load;
   logic         pend_next;
+  logic         pend_low_next;
+  logic         split_done_next;
+  logic         runs_clear;
+  logic         runs_keep;
+  logic         first_next;
+  logic [4:0]   lead_next;
 
   always_comb begin
     emit = 1'b0;
@@ -189,29 +227,126 @@ module tpe_crc32c
     emit_kind = KIND_MID;
     emit_trail = 5'd0;
     emit_first = first_in || (take && in_start);
+    emit_low = 1'b0;
+    emit_low_first = first_in;
+    emit_cut = lead_in;
+    emit_top = 6'd32;
     emit_hold = 1'b0;
     emit_resume = resume_in || (take && in_resume);
     emit_kept = kept_in;
     emit_entry = in_entry;
     emit_state = (take && in_resume) ? in_state : resume_state;
-    emit_tag = (take && in_end) ? in_tag : tag;
+    emit_tag = (in_valid && in_end) ? in_tag : tag;
     fill_next = fill;
     held_next = merged;
     held_load = 1'b0;
     pend_next = pend_valid;
-    if (pend_valid) begin
+    pend_low_next = pend_low;
+    split_done_next = split_done;
+    runs_clear = 1'b0;
+    runs_keep = 1'b0;
+    first_next = first_pending;
+    lead_next = lead;
+    if (pend_valid && pend_low) begin
+      // end of the lower FPDU of a split job that filled a block ahead of its cut
+      emit = 1'b1;
+      emit_data = held;
+      emit_kind = KIND_NONE;
+      emit_low = 1'b1;
+      emit_low_first = 1'b0;
+      emit_cut = lead;
+      emit_first = 1'b0;
+      emit_resume = 1'b0;
+      emit_kept = 1'b0;
+      emit_tag = tag;
+      pend_next = 1'b0;
+      pend_low_next = 1'b0;
+    end else if (pend_valid) begin
       emit = 1'b1;
       emit_data = held;
       emit_kind = pend_flush ? KIND_FLUSH : KIND_END;
       emit_trail = 5'd0 - fill;
       emit_first = 1'b0;
+      emit_cut = 5'd0;
       emit_resume = 1'b0;
       emit_kept = 1'b0;
       emit_entry = entry;
+      emit_tag = tag;
       fill_next = 5'd0;
       pend_next = 1'b0;
+    end else if (in_valid && split_late) begin
+      // the lower FPDU alone, up to the cut, in place of the job
+      emit = 1'b1;
+      emit_kind = KIND_END;
+      emit_trail = 5'd0 - cut_total[4:0];
+      emit_top = cut_total[5:0];
+      split_done_next = 1'b1;
     end else if (take && in_abort) begin
       fill_next = 5'd0;
+      runs_clear = 1'b1;
+      first_next = 1'b0;
+      lead_next = 5'd0;
+    end else if (take && in_split && split_done) begin
+      // the upper FPDU of a split job whose lower one has ended
+      split_done_next = 1'b0;
+      runs_clear = 1'b1;
+      first_next = 1'b0;
+      lead_next = 5'd0;
+      if (total >= 7'd32) begin
+        emit = 1'b1;
+        emit_first = 1'b1;
+        emit_cut = cut_total[4:0];
+        fill_next = over[4:0];
+        held_next = remainder;
+        held_load = 1'b1;
+      end else begin
+        fill_next = total[4:0];
+        held_load = 1'b1;
+        first_next = 1'b1;
+        lead_next = cut_total[4:0];
+      end
+    end else if (take && in_split && cut_total < 7'd32) begin
+      // the lower FPDU ends inside the open block and the upper one starts at the cut
+      emit = 1'b1;
+      emit_kind = KIND_NONE;
+      emit_low = 1'b1;
+      emit_first = 1'b1;
+      emit_cut = cut_total[4:0];
+      runs_clear = 1'b1;
+      first_next = 1'b0;
+      lead_next = 5'd0;
+      if (total >= 7'd32) begin
+        emit_kind = KIND_MID;
+        fill_next = over[4:0];
+        held_next = remainder;
+        held_load = 1'b1;
+      end else begin
+        fill_next = total[4:0];
+        held_load = 1'b1;
+        first_next = 1'b1;
+        lead_next = cut_total[4:0];
+      end
+    end else if (take && in_split && cut_total == 7'd32) begin
+      // the lower FPDU fills the block, and the upper one starts the next
+      emit = 1'b1;
+      emit_kind = KIND_END;
+      fill_next = over[4:0];
+      held_next = remainder;
+      held_load = 1'b1;
+      runs_clear = 1'b1;
+      first_next = 1'b1;
+      lead_next = 5'd0;
+    end else if (take && in_split) begin
+      // the lower FPDU ends in the next block, whose emission follows
+      emit = 1'b1;
+      fill_next = over[4:0];
+      held_next = remainder;
+      held_load = 1'b1;
+      pend_next = 1'b1;
+      pend_low_next = 1'b1;
+      runs_clear = 1'b1;
+      first_next = 1'b1;
+      lead_next = 5'(cut_total - 7'd32);
     end else if (take && total >= 7'd32) begin
       emit = 1'b1;
       if (total == 7'd32 && closing) begin
@@ -221,6 +356,9 @@ module tpe_crc32c
       held_next = remainder;
       held_load = 1'b1;
       pend_next = closing && total != 7'd32;
+      runs_clear = 1'b1;
+      first_next = 1'b0;
+      lead_next = 5'd0;
     end else if (take && closing) begin
       // A flush with nothing packed (a segment of marker bytes only) passes the state through
       emit = 1'b1;
@@ -228,9 +366,15 @@ module tpe_crc32c
       emit_trail = 5'd0 - total[4:0];
       emit_hold = total == 7'd0;
       fill_next = 5'd0;
+      runs_clear = 1'b1;
+      first_next = 1'b0;
+      lead_next = 5'd0;
     end else if (take) begin
       fill_next = total[4:0];
       held_load = 1'b1;
+      runs_keep = 1'b1;
+      first_next = first_in || in_start;
+      lead_next = in_start ? fill_in : lead_in;
     end
   end
 
@@ -251,16 +395,23 @@ module tpe_crc32c
     if (!rst_n) begin
       fill <= 5'd0;
       first_pending <= 1'b0;
+      lead <= 5'd0;
       resume_pending <= 1'b0;
       kept_pending <= 1'b0;
       pend_valid <= 1'b0;
       pend_flush <= 1'b0;
+      pend_low <= 1'b0;
+      split_done <= 1'b0;
       resume_state <= 32'd0;
       entry <= 2'd0;
       tag <= 42'd0;
     end else begin
       fill <= fill_next;
       pend_valid <= pend_next;
+      pend_low <= pend_low_next;
+      split_done <= split_done_next;
+      first_pending <= first_next;
+      lead <= lead_next;
       if (take) begin
         pend_flush <= in_flush;
         entry <= in_entry;
@@ -271,12 +422,10 @@ module tpe_crc32c
       if (take && in_resume) begin
         resume_state <= in_state;
       end
-      if (emit || (take && in_abort)) begin
-        first_pending <= 1'b0;
+      if (runs_clear) begin
         resume_pending <= 1'b0;
         kept_pending <= 1'b0;
-      end else if (take) begin
-        first_pending <= first_in || in_start;
+      end else if (runs_keep) begin
         resume_pending <= resume_in || in_resume;
         kept_pending <= kept_in;
       end
@@ -301,15 +450,20 @@ module tpe_crc32c
       kept_held[e] <= emit_data;
       kept_fill[e] <= 5'd0 - emit_trail;
       kept_first[e] <= emit_first && emit_trail != 5'd0;
+      kept_lead[e] <= emit_cut;
     end
   end
 
-  // Block register, initial value folded into the FPDU's first bytes
+  // Block register
   logic         block_valid;
   logic [255:0] block_data;
   logic [1:0]   block_kind;
   logic [4:0]   block_trail;
   logic         block_first;
+  logic         block_low;
+  logic         block_low_first;
+  logic [4:0]   block_cut;
+  logic [5:0]   block_top;
   logic         block_hold;
   logic         block_resume;
   logic         block_kept;
@@ -326,10 +480,14 @@ module tpe_crc32c
   );
 
   always_ff @(posedge block_clock) begin
-    block_data <= emit_data ^ {224'd0, {32{emit_first}}};
+    block_data <= emit_data;
     block_kind <= emit_kind;
     block_trail <= emit_trail;
     block_first <= emit_first;
+    block_low <= emit_low;
+    block_low_first <= emit_low_first;
+    block_cut <= emit_cut;
+    block_top <= emit_top;
     block_hold <= emit_hold;
     block_resume <= emit_resume;
     block_kept <= emit_kept;
@@ -346,39 +504,70 @@ module tpe_crc32c
     end
   end
 
-  // Partial CRCs of the four quarters of the block
-  logic [3:0][31:0] quarter;
-  logic [3:0][31:0] quarter_q;
+  // Partial CRCs of the four quarters of the block, below the cut and from the cut to the top
+  logic [255:0]     low_data;
+  logic [255:0]     high_data;
+  logic [3:0][31:0] low_quarter;
+  logic [3:0][31:0] high_quarter;
+  logic [3:0][31:0] low_quarter_q;
+  logic [3:0][31:0] high_quarter_q;
+  logic [31:0]      start_term;
   logic             sum_valid;
   logic [1:0]       sum_kind;
   logic [4:0]       sum_trail;
+  logic [4:0]       sum_cut;
   logic             sum_first;
+  logic             sum_low;
+  logic             sum_low_first;
   logic             sum_hold;
   logic             sum_resume;
   logic             sum_kept;
   logic [1:0]       sum_entry;
   logic [31:0]      sum_state;
+  logic [31:0]      sum_start;
   logic [41:0]      sum_tag;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      low_data[8*k +: 8] = (5'(k) < block_cut) ? block_data[8*k +: 8] : 8'h00;
+      high_data[8*k +: 8] = (5'(k) >= block_cut && 6'(k) < block_top) ? block_data[8*k +: 8] : 8'h00;
+    end
+  end
 
   for (genvar i = 0; i < 32; i++) begin : g_block_row
     localparam logic [255:0] ROW = block_row(5'(i));
 
     for (genvar q = 0; q < 4; q++) begin : g_quarter
-      assign quarter[q][i] = ^(ROW[64*q +: 64] & block_data[64*q +: 64]);
+      assign low_quarter[q][i] = ^(ROW[64*q +: 64] & low_data[64*q +: 64]);
+      assign high_quarter[q][i] = ^(ROW[64*q +: 64] & high_data[64*q +: 64]);
     end
   end
 
+  logic [31:0] start_table [32];
+
+  for (genvar k = 0; k < 32; k++) begin : g_start
+    localparam logic [31:0] VALUE = initial_term(k);
+
+    assign start_table[k] = VALUE;
+  end
+
+  assign start_term = start_table[block_cut];
 
   always_ff @(posedge clk) begin
-    quarter_q <= quarter;
+    low_quarter_q <= low_quarter;
+    high_quarter_q <= high_quarter;
     sum_kind <= block_kind;
     sum_trail <= block_trail;
+    sum_cut <= block_cut;
     sum_first <= block_first;
+    sum_low <= block_low;
+    sum_low_first <= block_low_first;
     sum_hold <= block_hold;
     sum_resume <= block_resume;
     sum_kept <= block_kept;
     sum_entry <= block_entry;
     sum_state <= block_state;
+    sum_start <= start_term;
     sum_tag <= block_tag;
   end
 
@@ -391,10 +580,13 @@ module tpe_crc32c
   end
 
   // Running state
+  localparam logic [31:0] START_AT_ZERO = initial_term(0);
+
   logic [31:0] running;
   logic [31:0] base;
   logic [31:0] stepped;
   logic [31:0] whole;
+  logic [31:0] low_whole;
   logic        word_valid;
   logic [1:0]  word_kind;
   logic [4:0]  word_trail;
@@ -419,16 +611,11 @@ module tpe_crc32c
     assign step_block[i] = ^(ROW & base);
   end
 
-  always_comb begin
-    if (sum_first) begin
-      stepped = 32'd0;
-    end else if (sum_hold) begin
-      stepped = base;
-    end else begin
-      stepped = step_block;
-    end
-  end
-  assign whole = stepped ^ quarter_q[0] ^ quarter_q[1] ^ quarter_q[2] ^ quarter_q[3];
+  assign stepped = sum_hold ? base : step_block;
+  assign whole = (sum_first ? sum_start : stepped)
+               ^ high_quarter_q[0] ^ high_quarter_q[1] ^ high_quarter_q[2] ^ high_quarter_q[3];
+  assign low_whole = (sum_low_first ? START_AT_ZERO : stepped)
+                   ^ low_quarter_q[0] ^ low_quarter_q[1] ^ low_quarter_q[2] ^ low_quarter_q[3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -451,10 +638,12 @@ module tpe_crc32c
     end
   end
 
+  // The lower run's end is the word whenever the block has one, since the upper run then only
+  // starts or continues
   always_ff @(posedge clk) begin
-    word <= whole;
-    word_kind <= sum_kind;
-    word_trail <= sum_trail;
+    word <= sum_low ? low_whole : whole;
+    word_kind <= sum_low ? KIND_END : sum_kind;
+    word_trail <= sum_low ? 5'd0 - sum_cut : sum_trail;
     word_tag <= sum_tag;
   end
 

@@ -51,6 +51,8 @@ module tpe_framing
   output logic         crc_end,
   output logic         crc_flush,
   output logic         crc_abort,
+  output logic         crc_split,
+  output logic [5:0]   crc_cut,
   output logic         crc_merge,
   output logic [1:0]   crc_entry,
   output logic [41:0]  crc_tag,
@@ -891,7 +893,7 @@ module tpe_framing
   assign es_seg = fresh ? sb_row.pay_seg : f_seg;
   assign es_seq = fresh ? sb_seq - 32'(sb_start_back) : f_seq;
   assign es_here = fresh ? 1'b0 : f_here;
-  assign es_rot = fresh ? 5'd0 - sb_split_count : f_rot;
+  assign es_rot = !fresh ? f_rot : ((sb_phase == BODY) ? sb_row.fpdu_left[4:0] : 5'd0 - sb_split_count);
   assign es_kmf = fresh ? {2'b00, sb_split_count} : f_kmf;
   assign es_off = load ? 6'd0 : f_off;
 
@@ -1008,6 +1010,37 @@ module tpe_framing
     end
   end
 
+  // Header window of an FPDU that starts where the pass's FPDU ends inside the beat. The end
+  // offset is taken as es_rem (equal to rem_b whenever the FPDU ends) or end_h, so the rotation
+  // does not wait for the subtraction.
+  logic [4:0]   same_amount;
+  logic [151:0] same_window;
+  logic [5:0]   next_known;
+  logic         next_cut;
+  logic [5:0]   next_raw;
+  logic         split_pass;
+
+  assign same_amount = (es_phase == BODY) ? es_rem[4:0] : end_h[4:0];
+  assign same_window = 152'(rotate_bytes(sb_data, same_amount));
+
+  // An FPDU body that ends inside a beat whose next beat is at hand, followed by a header that
+  // the beat end cuts, takes one pass for both: the window keeps the header bytes and joins
+  // the next beat, and the CRC unit gets one split job.
+  assign next_known = sb_count - {1'b0, es_rem[4:0]};
+  assign next_cut = next_known < 6'd16 || (next_known < 6'd20 && !same_window[23]);
+  // In a body pass the capture window is rotated to the FPDU's end, so fb_c holds the next
+  // FPDU's header. A complete header whose payload goes on past the beat is handed on in the
+  // same pass, and its first payload bytes join the payload job.
+  logic [5:0]  next_hlen2;
+  logic        next_whole;
+  logic [16:0] next_rem;
+  logic        split_head;
+
+  assign next_hlen2 = tagged_c ? 6'd16 : 6'd20;
+  assign next_whole = next_known >= next_hlen2 && framing_ok_c && 17'(ulen_c) + 17'd2 > 17'(next_known);
+  assign next_rem = {{1'b0, ulen_c[15:2]} + 15'(ulen_c[1:0] == 2'b11), 2'b00} + 17'd8 - 17'(next_known);
+  assign next_raw = {1'b0, es_rem[4:0]} + (((es_rem[4:0] >= sb_mpos) && sb_mlen != 3'd0) ? 6'(sb_mlen) : 6'd0);
+
   // raw position of the pass's first byte and the sequence number there
   logic [5:0]  raw_first;
   logic [31:0] seq_first;
@@ -1040,6 +1073,8 @@ module tpe_framing
   logic         cj_end;
   logic         cj_flush;
   logic         cj_abort;
+  logic         cj_split;
+  logic [5:0]   cj_cut;
   logic         pj_v;
   logic [4:0]   pj_first;
   logic [5:0]   pj_count;
@@ -1047,6 +1082,7 @@ module tpe_framing
   logic         pj_host;
   logic         pj_last;
   logic         pj_flush;
+  logic         pj_split;
   logic [1:0]   data_source;
   logic         hdr_load;
   logic         err_load;
@@ -1104,6 +1140,8 @@ module tpe_framing
     cj_end = 1'b0;
     cj_flush = 1'b0;
     cj_abort = 1'b0;
+    cj_split = 1'b0;
+    pj_split = 1'b0;
     pj_v = 1'b0;
     pj_first = 5'd0;
     pj_count = 6'd0;
@@ -1154,6 +1192,31 @@ module tpe_framing
         nx_cap = !adv || next_ok;
         nx_prep = !adv || next_ok;
         win_source = adv ? WIN_NEXT : WIN_SAME;
+        if (split_pass || split_head) begin
+          cj_split = 1'b1;
+          seg_take = 1'b1;
+          nx_seg = g_seg;
+          nx_seq = sb_beat_seq + 32'(next_raw);
+          nx_here = 1'b1;
+          nx_rstart = next_raw;
+          adv = 1'b1;
+        end
+        if (split_pass) begin
+          nx_phase = HEADER;
+          nx_hk = next_known[4:0];
+          win_source = WIN_HOLD;
+        end
+        if (split_head) begin
+          hdr_load = 1'b1;
+          ddp_pulse = 1'b1;
+          pj_split = 1'b1;
+          nx_phase = BODY;
+          nx_rem = next_rem;
+          nx_pad = 2'd2 - ulen_c[1:0];
+          nx_in_tail = 1'b0;
+          nx_hk = 5'd0;
+          win_source = WIN_NEXT;
+        end
       end else begin
         nx_rem = rem_c;
         nx_in_tail = es_in_tail || pay_end_b;
@@ -1285,8 +1348,14 @@ module tpe_framing
 
   // CRC byte range. Only passes that hand the CRC unit bytes need it, and an abort's range is
   // dropped, so the choice follows the phase alone.
+  logic split_any;
+
+  assign split_any = !cx_host && es_phase == BODY && term_b && rem_b != sb_count && !sb_last;
+  assign split_pass = split_any && s0_used[s0_read] && next_cut;
+  assign split_head = split_any && next_whole && !hdr_valid;
+  assign cj_cut = {1'b0, es_rem[4:0]};
   assign cj_first = (f_cap && cap_phase != BODY) ? f_off[4:0] : 5'd0;
-  assign cj_count = (es_phase == BODY) ? (term_b ? rem_b : sb_count)
+  assign cj_count = (es_phase == BODY) ? ((term_b && !split_pass && !split_head) ? rem_b : sb_count)
                   : (!f_cap ? {1'b0, es_kmf[4:0]} : crc_end_h - f_off);
 
   // Job data source. Only the passes that load the job register need the right source, so
@@ -1389,7 +1458,7 @@ module tpe_framing
         next_kmask[j] = 5'(j) < nx_hk;
       end
     end else begin
-      next_rot = next_off[4:0];
+      next_rot = (nx_phase == BODY) ? nx_rem[4:0] : next_off[4:0];
       next_kmf = 7'd0 - {1'b0, next_off};
       next_kmask = 20'd0;
     end
@@ -1401,28 +1470,29 @@ module tpe_framing
   // takes a capture pass, and a header cut by the beat end keeps its bytes here. The end offset
   // inside the beat is taken as es_rem (equal to rem_b whenever the FPDU ends) or end_h, so the
   // rotation does not wait for the subtraction.
-  logic [4:0]   same_amount;
-  logic [151:0] same_window;
   logic         idle_first;
   logic         idle_clean;
   logic         hdr_keep_clock;
   logic         hdr_keep;
   logic         prev_clock;
 
-  assign same_amount = (es_phase == BODY) ? es_rem[4:0] : end_h[4:0];
-  assign same_window = 152'(rotate_bytes(sb_data, same_amount));
-
   // A held header keeps its bytes and takes the rest of the window from the next beat
   logic [4:0]   join_amount;
   logic [255:0] join_rot;
   logic [151:0] join_window;
 
-  assign join_amount = 5'd0 - known_held[4:0];
+  logic [4:0]   join_known;
+  logic [151:0] join_held;
+
+  // A body pass holds the bytes of the header that starts after its FPDU
+  assign join_known = (es_phase == BODY) ? next_known[4:0] : known_held[4:0];
+  assign join_held = (es_phase == BODY) ? same_window : f_hdr;
+  assign join_amount = 5'd0 - join_known;
   assign join_rot = rotate_bytes(stripped, join_amount);
 
   always_comb begin
     for (int j = 0; j < 19; j++) begin
-      join_window[8*j +: 8] = (5'(j) < known_held[4:0]) ? f_hdr[j] : join_rot[8*j +: 8];
+      join_window[8*j +: 8] = (5'(j) < join_known) ? join_held[8*j +: 8] : join_rot[8*j +: 8];
     end
   end
 
@@ -1586,6 +1656,10 @@ module tpe_framing
   logic         job_pay_host;
   logic         job_pay_last;
   logic         job_pay_flush;
+  logic         job_pay_split;
+  logic [4:0]   job_pay_first2;
+  logic [5:0]   job_pay_count2;
+  logic [15:0]  job_pay_seg2;
   logic         job_clock;
 
   // Early enable without a hold: the CRC unit and the packer read the job only while
@@ -1612,6 +1686,8 @@ module tpe_framing
     crc_end <= cj_end;
     crc_flush <= cj_flush;
     crc_abort <= cj_abort;
+    crc_split <= cj_split;
+    crc_cut <= cj_cut;
     crc_merge <= cj_merge;
     crc_entry <= seg_entry;
     crc_tag <= {cx_conn, seq_here};
@@ -1622,6 +1698,10 @@ module tpe_framing
     job_pay_host <= pj_host;
     job_pay_last <= pj_last;
     job_pay_flush <= pj_flush;
+    job_pay_split <= pj_split;
+    job_pay_first2 <= es_rem[4:0] + next_hlen2[4:0];
+    job_pay_count2 <= next_known - next_hlen2;
+    job_pay_seg2 <= g_seg;
   end
 
   always_ff @(posedge clk) begin
@@ -1661,6 +1741,10 @@ module tpe_framing
     .in_host       (job_pay_host),
     .in_last       (job_pay_last),
     .in_flush      (job_pay_flush),
+    .in_split      (job_pay_split),
+    .in_first2     (job_pay_first2),
+    .in_count2     (job_pay_count2),
+    .in_seg2       (job_pay_seg2),
     .verdict_valid (verdict_valid),
     .verdict_bad   (verdict_bad),
     .pay_valid     (pay_valid),
@@ -1790,7 +1874,7 @@ module tpe_framing
 
   always_ff @(posedge hdr_clock) begin
     hdr.conn <= cx_conn;
-    hdr.seg <= seg_here;
+    hdr.seg <= split_head ? g_seg : seg_here;
     hdr.is_tagged <= tagged_c;
     hdr.last <= fb_c[2][6];
     hdr.opcode <= fb_c[3][3:0];

@@ -2,8 +2,11 @@
 //
 // Byte ranges of one payload segment are packed from byte 0 of a new beat. A beat that has
 // filled up is held until more bytes of its segment arrive, so that the last beat of a DDP
-// segment can still take pay_last. At the output, the last beat of a DDP segment waits for
-// its FPDU's verdict, which the CRC unit delivers in FPDU order.
+// segment can still take pay_last. A split job carries the last range of one segment and the
+// first range of the next: the second range is rotated on a lane of its own and held while the
+// first one leaves, or takes a second cycle when the first one fills two beats. At the output,
+// the last beat of a DDP segment waits for its FPDU's verdict, which the CRC unit delivers in
+// FPDU order.
 module tpe_pay_pack
   import tpe_pkg::PAY_GOOD, tpe_pkg::PAY_CRC_BAD, tpe_pkg::PAY_HOST;
 (
@@ -21,6 +24,10 @@ module tpe_pay_pack
   input  logic         in_host,
   input  logic         in_last,
   input  logic         in_flush,
+  input  logic         in_split,
+  input  logic [4:0]   in_first2,
+  input  logic [5:0]   in_count2,
+  input  logic [15:0]  in_seg2,
   input  logic         verdict_valid,
   input  logic         verdict_bad,
   output logic         pay_valid,
@@ -56,20 +63,44 @@ module tpe_pay_pack
 
   logic         room;
   logic         take;
+  logic         split_done;
+  logic         second;
+  logic         both_fit;
+  logic         part_ready;
+  logic         part_take;
+  logic [4:0]   part_first;
+  logic [5:0]   part_count;
+  logic [15:0]  part_seg;
+  logic         part_last;
+  logic         part_flush;
   logic [5:0]   fill_base;
   logic [4:0]   shift;
   logic [255:0] rotated;
+  logic [255:0] rotated_second;
   logic [6:0]   total;
   logic [255:0] merged;
 
+  // The range in work: the job's own, or the second range of a split job once the first has
+  // been taken
+  assign second = in_split && split_done;
+  assign part_first = second ? in_first2 : in_first;
+  assign part_count = second ? in_count2 : in_count;
+  assign part_seg = second ? in_seg2 : in_seg;
+  assign part_last = !second && in_last;
+  assign part_flush = !second && in_flush;
+
   // A pending beat leaves while the next segment's first range is taken, unless that range
   // must leave at once too
-  assign in_ready = room && (!pend_valid || !(in_last || in_flush));
+  assign part_ready = room && (!pend_valid || !(part_last || part_flush));
+  assign part_take = in_valid && part_ready;
+  assign both_fit = in_split && !split_done && !pend_valid && {1'b0, fill} + {1'b0, in_count} <= 7'd32;
+  assign in_ready = part_ready && (!in_split || split_done || both_fit);
   assign take = in_valid && in_ready;
   assign fill_base = pend_valid ? 6'd0 : fill;
-  assign shift = in_first - fill_base[4:0];
+  assign shift = part_first - fill_base[4:0];
   assign rotated = rotate_bytes(in_data, shift);
-  assign total = {1'b0, fill_base} + {1'b0, in_count};
+  assign rotated_second = rotate_bytes(in_data, in_first2);
+  assign total = {1'b0, fill_base} + {1'b0, part_count};
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
@@ -94,9 +125,9 @@ module tpe_pay_pack
     emit_data = merged;
     emit_bytes = 6'd32;
     emit_last = 1'b0;
-    emit_seg = take ? in_seg : held_seg;
-    emit_conn = take ? in_conn : held_conn;
-    emit_host = take ? in_host : held_host;
+    emit_seg = part_take ? part_seg : held_seg;
+    emit_conn = part_take ? in_conn : held_conn;
+    emit_host = part_take ? in_host : held_host;
     fill_next = fill;
     held_next = merged;
     held_load = 1'b0;
@@ -113,23 +144,28 @@ module tpe_pay_pack
         fill_next = 6'd0;
         pend_next = 1'b0;
       end
-      if (take) begin
+      if (part_take) begin
         held_next = rotated;
         held_load = 1'b1;
         fill_next = total[5:0];
       end
-    end else if (take && total > 7'd32) begin
+    end else if (part_take && total > 7'd32) begin
       emit = 1'b1;
       held_next = rotated;
       held_load = 1'b1;
       fill_next = 6'(total - 7'd32);
-      pend_next = in_last || in_flush;
-    end else if (take && (in_last || (in_flush && total != 7'd0))) begin
+      pend_next = part_last || part_flush;
+    end else if (part_take && (part_last || (part_flush && total != 7'd0))) begin
       emit = 1'b1;
       emit_bytes = total[5:0];
-      emit_last = in_last;
+      emit_last = part_last;
       fill_next = 6'd0;
-    end else if (take) begin
+      if (both_fit) begin
+        held_next = rotated_second;
+        held_load = 1'b1;
+        fill_next = in_count2;
+      end
+    end else if (part_take) begin
       held_load = 1'b1;
       fill_next = total[5:0];
     end
@@ -156,21 +192,27 @@ module tpe_pay_pack
       held_seg <= 16'd0;
       held_conn <= 10'd0;
       held_host <= 1'b0;
+      split_done <= 1'b0;
     end else begin
       fill <= fill_next;
       pend_valid <= pend_next;
-      if (take) begin
-        pend_last <= in_last;
-        held_seg <= in_seg;
+      if (part_take) begin
+        pend_last <= part_last;
+        held_seg <= both_fit ? in_seg2 : part_seg;
         held_conn <= in_conn;
         held_host <= in_host;
+      end
+      if (take) begin
+        split_done <= 1'b0;
+      end else if (part_take && in_split) begin
+        split_done <= 1'b1;
       end
     end
   end
 
   // Beat queue, deep enough to cover the wait for a verdict
-  localparam int DEPTH = 4;
-  localparam int PW = 2;
+  localparam int DEPTH = 5;
+  localparam int PW = 3;
 
   logic [DEPTH-1:0]        queue_used;
   logic [DEPTH-1:0][255:0] queue_data;

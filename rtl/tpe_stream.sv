@@ -73,6 +73,8 @@ module tpe_stream
   logic         crc_end;
   logic         crc_flush;
   logic         crc_abort;
+  logic         crc_split;
+  logic [5:0]   crc_cut;
   logic         crc_merge;
   logic [1:0]   crc_entry;
   logic [41:0]  crc_tag;
@@ -145,6 +147,8 @@ module tpe_stream
     .crc_end         (crc_end),
     .crc_flush       (crc_flush),
     .crc_abort       (crc_abort),
+    .crc_split       (crc_split),
+    .crc_cut         (crc_cut),
     .crc_merge       (crc_merge),
     .crc_entry       (crc_entry),
     .crc_tag         (crc_tag),
@@ -189,6 +193,8 @@ module tpe_stream
     .in_end        (crc_end),
     .in_flush      (crc_flush),
     .in_abort      (crc_abort),
+    .in_split      (crc_split),
+    .in_cut        (crc_cut),
     .in_merge      (crc_merge),
     .in_entry      (crc_entry),
     .in_tag        (crc_tag),
