@@ -143,6 +143,8 @@ module tpe_crc32c
   logic [4:0]   lead_in;
   logic         resume_in;
   logic         kept_in;
+  logic         first_job;
+  logic [4:0]   lead_job;
   logic [4:0]   shift;
   logic [255:0] rotated;
   logic [6:0]   total;
@@ -152,21 +154,31 @@ module tpe_crc32c
   logic [6:0]   over;
   logic         closing;
   logic         split_late;
+  logic         overlap;
 
   // A merge job continues the kept run of its entry in place of the packer's own, which is
   // empty after the segment end that kept it
-  assign fill_in = in_merge ? kept_fill[in_entry] : fill;
+  // A job taken while a segment end's last block leaves starts an empty block
+  assign fill_in = in_merge ? kept_fill[in_entry] : ((pend_valid && !pend_low) ? 5'd0 : fill);
   assign held_in = in_merge ? kept_held[in_entry] : held;
   assign first_in = in_merge ? kept_first[in_entry] : first_pending;
   assign lead_in = in_merge ? kept_lead[in_entry] : lead;
   assign resume_in = in_merge ? 1'b1 : resume_pending;
   assign kept_in = in_merge || kept_pending;
 
+  // run of the job's first byte, which starts there for a start job
+  assign first_job = first_in || in_start;
+  assign lead_job = in_start ? fill_in : lead_in;
+
   // A split job whose ending FPDU started inside the open block ends it in a cycle of its
   // own, because the block then holds three runs; the job is taken in the next cycle
-  assign split_late = in_split && !split_done && first_in && lead_in != 5'd0 && cut_total < 7'd32;
+  assign split_late = in_split && !split_done && first_job && lead_job != 5'd0 && cut_total < 7'd32;
 
-  assign in_ready = !pend_valid && !(in_valid && split_late);
+  // A pending block leaves while a job is taken, as long as the job has no block of its own
+  // to emit, or (after a split job) only the block that the pending one is part of
+  assign overlap = !in_split && !in_abort && !in_end && !in_flush
+                && (pend_low ? !in_merge && !in_start && !in_resume : total < 7'd32);
+  assign in_ready = (!pend_valid || overlap) && !(in_valid && split_late);
   assign take = in_valid && in_ready;
   assign shift = in_first - fill_in;
   assign rotated = rotate_bytes(in_data, shift);
@@ -226,10 +238,10 @@ module tpe_crc32c
     emit_data = merged;
     emit_kind = KIND_MID;
     emit_trail = 5'd0;
-    emit_first = first_in || (take && in_start);
+    emit_first = first_job;
     emit_low = 1'b0;
-    emit_low_first = first_in;
-    emit_cut = lead_in;
+    emit_low_first = first_job;
+    emit_cut = lead_job;
     emit_top = 6'd32;
     emit_hold = 1'b0;
     emit_resume = resume_in || (take && in_resume);
@@ -248,7 +260,8 @@ module tpe_crc32c
     first_next = first_pending;
     lead_next = lead;
     if (pend_valid && pend_low) begin
-      // end of the lower FPDU of a split job that filled a block ahead of its cut
+      // end of the lower FPDU of a split job that filled a block ahead of its cut, together
+      // with the block of a job that fills it
       emit = 1'b1;
       emit_data = held;
       emit_kind = KIND_NONE;
@@ -261,6 +274,19 @@ module tpe_crc32c
       emit_tag = tag;
       pend_next = 1'b0;
       pend_low_next = 1'b0;
+      if (take && total >= 7'd32) begin
+        emit_data = merged;
+        emit_kind = KIND_MID;
+        emit_first = 1'b1;
+        fill_next = over[4:0];
+        held_next = remainder;
+        held_load = 1'b1;
+        first_next = 1'b0;
+        lead_next = 5'd0;
+      end else if (take) begin
+        fill_next = total[4:0];
+        held_load = 1'b1;
+      end
     end else if (pend_valid) begin
       emit = 1'b1;
       emit_data = held;
@@ -274,6 +300,13 @@ module tpe_crc32c
       emit_tag = tag;
       fill_next = 5'd0;
       pend_next = 1'b0;
+      if (take) begin
+        fill_next = total[4:0];
+        held_load = 1'b1;
+        runs_keep = 1'b1;
+        first_next = first_in || in_start;
+        lead_next = in_start ? fill_in : lead_in;
+      end
     end else if (in_valid && split_late) begin
       // the lower FPDU alone, up to the cut, in place of the job
       emit = 1'b1;

@@ -1026,7 +1026,7 @@ module tpe_framing
   // An FPDU body that ends inside a beat whose next beat is at hand, followed by a header that
   // the beat end cuts, takes one pass for both: the window keeps the header bytes and joins
   // the next beat, and the CRC unit gets one split job.
-  assign next_known = sb_count - {1'b0, es_rem[4:0]};
+  assign next_known = sb_count - {1'b0, same_amount};
   assign next_cut = next_known < 6'd16 || (next_known < 6'd20 && !same_window[23]);
   // In a body pass the capture window is rotated to the FPDU's end, so fb_c holds the next
   // FPDU's header. A complete header whose payload goes on past the beat is handed on in the
@@ -1034,12 +1034,16 @@ module tpe_framing
   logic [5:0]  next_hlen2;
   logic        next_whole;
   logic [16:0] next_rem;
+  logic        next_pay_all;
+  logic [5:0]  next_pay_count;
   logic        split_head;
 
   assign next_hlen2 = tagged_c ? 6'd16 : 6'd20;
-  assign next_whole = next_known >= next_hlen2 && framing_ok_c && 17'(ulen_c) + 17'd2 > 17'(next_known);
   assign next_rem = {{1'b0, ulen_c[15:2]} + 15'(ulen_c[1:0] == 2'b11), 2'b00} + 17'd8 - 17'(next_known);
-  assign next_raw = {1'b0, es_rem[4:0]} + (((es_rem[4:0] >= sb_mpos) && sb_mlen != 3'd0) ? 6'(sb_mlen) : 6'd0);
+  assign next_whole = next_known >= next_hlen2 && framing_ok_c && !next_rem[16] && next_rem != 17'd0;
+  assign next_pay_all = 17'(ulen_c) + 17'd2 <= 17'(next_known);
+  assign next_pay_count = next_pay_all ? pay_len_c[5:0] : next_known - next_hlen2;
+  assign next_raw = {1'b0, same_amount} + (((same_amount >= sb_mpos) && sb_mlen != 3'd0) ? 6'(sb_mlen) : 6'd0);
 
   // raw position of the pass's first byte and the sequence number there
   logic [5:0]  raw_first;
@@ -1091,6 +1095,7 @@ module tpe_framing
   logic         split_insert;
   logic         split_release;
   logic         seg_take;
+  logic         seg_take_second;
   logic         ddp_pulse;
   logic         host_pulse;
   logic         split_full;
@@ -1156,6 +1161,7 @@ module tpe_framing
     split_insert = 1'b0;
     split_release = load && !host_start && es_phase == HEADER;
     seg_take = 1'b0;
+    seg_take_second = 1'b0;
     ddp_pulse = 1'b0;
     host_pulse = 1'b0;
 
@@ -1213,7 +1219,7 @@ module tpe_framing
           nx_phase = BODY;
           nx_rem = next_rem;
           nx_pad = 2'd2 - ulen_c[1:0];
-          nx_in_tail = 1'b0;
+          nx_in_tail = next_pay_all;
           nx_hk = 5'd0;
           win_source = WIN_NEXT;
         end
@@ -1294,6 +1300,19 @@ module tpe_framing
           nx_cap = !adv || next_ok;
           nx_prep = !adv || next_ok;
           win_source = adv ? WIN_NEXT : WIN_SAME;
+          if (split_pass) begin
+            cj_split = 1'b1;
+            seg_take = 1'b1;
+            seg_take_second = boundary;
+            nx_seg = boundary ? g_seg + 16'd1 : g_seg;
+            nx_seq = sb_beat_seq + 32'(next_raw);
+            nx_here = 1'b1;
+            nx_rstart = next_raw;
+            nx_phase = HEADER;
+            nx_hk = next_known[4:0];
+            adv = 1'b1;
+            win_source = WIN_HOLD;
+          end
         end else begin
           nx_phase = BODY;
           nx_rem = rem_h;
@@ -1349,14 +1368,17 @@ module tpe_framing
   // CRC byte range. Only passes that hand the CRC unit bytes need it, and an abort's range is
   // dropped, so the choice follows the phase alone.
   logic split_any;
+  logic split_header;
 
   assign split_any = !cx_host && es_phase == BODY && term_b && rem_b != sb_count && !sb_last;
-  assign split_pass = split_any && s0_used[s0_read] && next_cut;
-  assign split_head = split_any && next_whole && !hdr_valid;
-  assign cj_cut = {1'b0, es_rem[4:0]};
+  assign split_header = !cx_host && es_phase != BODY && f_cap && !(boundary && es_off == sb_count)
+                     && complete && framing_ok && term_h && end_h != sb_count && !sb_last;
+  assign split_pass = (split_any || split_header) && s0_used[s0_read] && next_cut;
+  assign split_head = split_any && next_whole && (!hdr_valid || hdr_ready);
+  assign cj_cut = (es_phase == BODY) ? {1'b0, es_rem[4:0]} : end_h - f_off;
   assign cj_first = (f_cap && cap_phase != BODY) ? f_off[4:0] : 5'd0;
   assign cj_count = (es_phase == BODY) ? ((term_b && !split_pass && !split_head) ? rem_b : sb_count)
-                  : (!f_cap ? {1'b0, es_kmf[4:0]} : crc_end_h - f_off);
+                  : (!f_cap ? {1'b0, es_kmf[4:0]} : (split_pass ? sb_count : crc_end_h) - f_off);
 
   // Job data source. Only the passes that load the job register need the right source, so
   // the select leaves out the header and split-table checks: a capture pass takes the header
@@ -1411,7 +1433,7 @@ module tpe_framing
   logic        mid_fpdu;
 
   assign job_free = (!job_crc || crc_ready) && (!job_pay || pay_in_ready);
-  assign hdr_free = !hdr_valid;
+  assign hdr_free = !hdr_valid || hdr_ready;
   assign may_header = !cx_host && es_phase != BODY && (!f_cap || f_prep);
   assign need_resume = load && !host_start && es_phase == BODY;
   assign pq_room = pq_fill != (PQ_BITS+1)'(PQ_DEPTH);
@@ -1484,9 +1506,9 @@ module tpe_framing
   logic [4:0]   join_known;
   logic [151:0] join_held;
 
-  // A body pass holds the bytes of the header that starts after its FPDU
-  assign join_known = (es_phase == BODY) ? next_known[4:0] : known_held[4:0];
-  assign join_held = (es_phase == BODY) ? same_window : f_hdr;
+  // A pass that ends its FPDU holds the bytes of the header that starts after it
+  assign join_known = (es_phase == BODY || term_h) ? next_known[4:0] : known_held[4:0];
+  assign join_held = (es_phase == BODY || term_h) ? same_window : f_hdr;
   assign join_amount = 5'd0 - join_known;
   assign join_rot = rotate_bytes(stripped, join_amount);
 
@@ -1610,7 +1632,7 @@ module tpe_framing
         t_host_seg <= nx_host_seg;
         t_wb <= cx_wb;
         if (seg_take) begin
-          g_seg <= g_seg + 16'd1;
+          g_seg <= g_seg + (seg_take_second ? 16'd2 : 16'd1);
         end
         if (split_insert) begin
           t_split_index <= split_insert_index;
@@ -1700,7 +1722,7 @@ module tpe_framing
     job_pay_flush <= pj_flush;
     job_pay_split <= pj_split;
     job_pay_first2 <= es_rem[4:0] + next_hlen2[4:0];
-    job_pay_count2 <= next_known - next_hlen2;
+    job_pay_count2 <= next_pay_count;
     job_pay_seg2 <= g_seg;
   end
 
