@@ -2,7 +2,7 @@
 //
 // Byte ranges arrive in order with any alignment and are packed into 32-byte blocks. A run
 // normally starts a block at its FPDU's first byte, but a job that ends one FPDU and starts
-// the next (a split job) keeps packing, so one block can hold the end of one FPDU below a
+// the next (a crossing job) keeps packing, so one block can hold the end of one FPDU below a
 // cut and the start of the next above it. Each block is reduced twice, once over the bytes
 // below the cut and once over those above it, and the initial value of an FPDU that starts
 // at byte k of a block is added as a constant. An FPDU end is compared with the residue
@@ -27,8 +27,10 @@ module tpe_crc32c
   input  logic         in_end,
   input  logic         in_flush,
   input  logic         in_abort,
-  input  logic         in_split,
+  input  logic         in_cross,
   input  logic [5:0]   in_cut,
+  input  logic         in_next_end,
+  input  logic [31:0]  in_next_seq,
   input  logic         in_merge,
   input  logic [1:0]   in_entry,
   input  logic [41:0]  in_tag,
@@ -127,7 +129,9 @@ module tpe_crc32c
   logic         pend_valid;
   logic         pend_flush;
   logic         pend_low;
-  logic         split_done;
+  logic         pend_first;
+  logic         pend_both;
+  logic [31:0]  low_seq;
 
   // kept runs
   logic [CRC_KEPT-1:0][255:0] kept_held;
@@ -153,13 +157,20 @@ module tpe_crc32c
   logic [255:0] remainder;
   logic [6:0]   over;
   logic         closing;
-  logic         split_late;
   logic         overlap;
+  logic         joined;
+  logic         pair_busy;
+  logic [41:0]  next_tag;
+
+  // A job taken while a segment end's last block leaves starts an empty block, unless it
+  // starts an FPDU (joined), which then takes that block from the cut on, so that the block's
+  // emission also ends the pending FPDU below the cut
+  assign joined = pend_valid && !pend_low && !pend_flush && in_start && !in_cross && !in_merge
+               && !in_resume && !in_abort && !in_flush && !in_end;
 
   // A merge job continues the kept run of its entry in place of the packer's own, which is
   // empty after the segment end that kept it
-  // A job taken while a segment end's last block leaves starts an empty block
-  assign fill_in = in_merge ? kept_fill[in_entry] : ((pend_valid && !pend_low) ? 5'd0 : fill);
+  assign fill_in = in_merge ? kept_fill[in_entry] : ((pend_valid && !pend_low && !joined) ? 5'd0 : fill);
   assign held_in = in_merge ? kept_held[in_entry] : held;
   assign first_in = in_merge ? kept_first[in_entry] : first_pending;
   assign lead_in = in_merge ? kept_lead[in_entry] : lead;
@@ -170,15 +181,18 @@ module tpe_crc32c
   assign first_job = first_in || in_start;
   assign lead_job = in_start ? fill_in : lead_in;
 
-  // A split job whose ending FPDU started inside the open block ends it in a cycle of its
-  // own, because the block then holds three runs; the job is taken in the next cycle
-  assign split_late = in_split && !split_done && first_job && lead_job != 5'd0 && cut_total < 7'd32;
-
   // A pending block leaves while a job is taken, as long as the job has no block of its own
-  // to emit, or (after a split job) only the block that the pending one is part of
-  assign overlap = !in_split && !in_abort && !in_end && !in_flush
-                && (pend_low ? !in_merge && !in_start && !in_resume : total < 7'd32);
-  assign in_ready = (!pend_valid || overlap) && !(in_valid && split_late);
+  // to emit, or only the block that the pending one is part of. in_ready reaches every
+  // tracker pass, so it looks at the job's flags and count only.
+  assign overlap = pend_low ? (!pend_both && !in_cross && !in_abort && !in_flush && !in_merge
+                               && !in_start && !in_resume && (!in_end || !pair_busy))
+                            : (joined || (!in_cross && !in_abort && !in_end && !in_flush && !in_merge
+                                          && in_count != 6'd32));
+
+  // A block in which two FPDUs end gives two verdicts, and the verdict stage passes the second
+  // one a cycle later. A job that can make such a block waits while another pair is on its way.
+  assign next_tag = {in_tag[41:32], in_next_seq};
+  assign in_ready = (!pend_valid || overlap) && !(in_cross && in_next_end && pair_busy);
   assign take = in_valid && in_ready;
   assign shift = in_first - fill_in;
   assign rotated = rotate_bytes(in_data, shift);
@@ -204,8 +218,8 @@ module tpe_crc32c
     end
   end
 
-  // Block emission. The upper run takes the bytes from the cut up to the top, and the lower
-  // run (an FPDU that ends at the cut) the bytes below the cut.
+  // Block emission. The upper run takes the bytes from the cut on, and the lower run (an FPDU
+  // that ends at the cut) those from its own lead up to the cut.
   logic         emit;
   logic [255:0] emit_data;
   logic [1:0]   emit_kind;
@@ -213,21 +227,23 @@ module tpe_crc32c
   logic         emit_first;
   logic         emit_low;
   logic         emit_low_first;
+  logic [4:0]   emit_low_lead;
   logic [4:0]   emit_cut;
-  logic [5:0]   emit_top;
   logic         emit_hold;
   logic         emit_resume;
   logic         emit_kept;
   logic [1:0]   emit_entry;
   logic [31:0]  emit_state;
   logic [41:0]  emit_tag;
+  logic [31:0]  emit_low_seq;
+  logic         pend_first_next;
+  logic         pend_both_next;
 
   logic [4:0]   fill_next;
   logic [255:0] held_next;
   logic         held_load;
   logic         pend_next;
   logic         pend_low_next;
-  logic         split_done_next;
   logic         runs_clear;
   logic         runs_keep;
   logic         first_next;
@@ -241,40 +257,63 @@ module tpe_crc32c
     emit_first = first_job;
     emit_low = 1'b0;
     emit_low_first = first_job;
+    emit_low_lead = lead_job;
     emit_cut = lead_job;
-    emit_top = 6'd32;
     emit_hold = 1'b0;
     emit_resume = resume_in || (take && in_resume);
     emit_kept = kept_in;
     emit_entry = in_entry;
     emit_state = (take && in_resume) ? in_state : resume_state;
     emit_tag = (in_valid && in_end) ? in_tag : tag;
+    emit_low_seq = in_tag[31:0];
+    pend_first_next = pend_first;
+    pend_both_next = pend_both;
     fill_next = fill;
     held_next = merged;
     held_load = 1'b0;
     pend_next = pend_valid;
     pend_low_next = pend_low;
-    split_done_next = split_done;
     runs_clear = 1'b0;
     runs_keep = 1'b0;
     first_next = first_pending;
     lead_next = lead;
     if (pend_valid && pend_low) begin
-      // end of the lower FPDU of a split job that filled a block ahead of its cut, together
+      // end of the lower FPDU of a crossing job that filled a block ahead of its cut, together
       // with the block of a job that fills it
       emit = 1'b1;
       emit_data = held;
       emit_kind = KIND_NONE;
       emit_low = 1'b1;
       emit_low_first = 1'b0;
+      emit_low_lead = 5'd0;
       emit_cut = lead;
       emit_first = 1'b0;
       emit_resume = 1'b0;
       emit_kept = 1'b0;
       emit_tag = tag;
+      emit_low_seq = low_seq;
       pend_next = 1'b0;
       pend_low_next = 1'b0;
-      if (take && total >= 7'd32) begin
+      pend_both_next = 1'b0;
+      if (pend_both) begin
+        // the upper FPDU ends in the same block
+        emit_kind = KIND_END;
+        emit_first = 1'b1;
+        emit_trail = 5'd0 - fill;
+        fill_next = 5'd0;
+        first_next = 1'b0;
+        lead_next = 5'd0;
+      end else if (take && in_end && total <= 7'd32) begin
+        // the upper FPDU ends in the block too: two verdicts
+        emit_data = merged;
+        emit_kind = KIND_END;
+        emit_first = 1'b1;
+        emit_trail = 5'd0 - total[4:0];
+        emit_tag = in_tag;
+        fill_next = 5'd0;
+        first_next = 1'b0;
+        lead_next = 5'd0;
+      end else if (take && total >= 7'd32) begin
         emit_data = merged;
         emit_kind = KIND_MID;
         emit_first = 1'b1;
@@ -283,62 +322,63 @@ module tpe_crc32c
         held_load = 1'b1;
         first_next = 1'b0;
         lead_next = 5'd0;
+        pend_next = in_end;
       end else if (take) begin
         fill_next = total[4:0];
         held_load = 1'b1;
       end
     end else if (pend_valid) begin
+      // last block of a range that ended its FPDU or segment past a full block
       emit = 1'b1;
       emit_data = held;
       emit_kind = pend_flush ? KIND_FLUSH : KIND_END;
       emit_trail = 5'd0 - fill;
-      emit_first = 1'b0;
+      emit_first = pend_first;
       emit_cut = 5'd0;
+      pend_first_next = 1'b0;
       emit_resume = 1'b0;
       emit_kept = 1'b0;
       emit_entry = entry;
       emit_tag = tag;
       fill_next = 5'd0;
       pend_next = 1'b0;
-      if (take) begin
+      if (take && joined) begin
+        // the next FPDU starts in the pending block and fills it
+        emit_data = merged;
+        emit_kind = KIND_NONE;
+        emit_low = 1'b1;
+        emit_low_first = pend_first;
+        emit_low_lead = 5'd0;
+        emit_low_seq = tag[31:0];
+        emit_cut = fill;
+        emit_first = 1'b1;
+        runs_clear = 1'b1;
+        if (total >= 7'd32) begin
+          emit_kind = KIND_MID;
+          fill_next = over[4:0];
+          held_next = remainder;
+          held_load = 1'b1;
+          first_next = 1'b0;
+          lead_next = 5'd0;
+        end else begin
+          fill_next = total[4:0];
+          held_load = 1'b1;
+          first_next = 1'b1;
+          lead_next = fill;
+        end
+      end else if (take) begin
         fill_next = total[4:0];
         held_load = 1'b1;
         runs_keep = 1'b1;
         first_next = first_in || in_start;
         lead_next = in_start ? fill_in : lead_in;
       end
-    end else if (in_valid && split_late) begin
-      // the lower FPDU alone, up to the cut, in place of the job
-      emit = 1'b1;
-      emit_kind = KIND_END;
-      emit_trail = 5'd0 - cut_total[4:0];
-      emit_top = cut_total[5:0];
-      split_done_next = 1'b1;
     end else if (take && in_abort) begin
       fill_next = 5'd0;
       runs_clear = 1'b1;
       first_next = 1'b0;
       lead_next = 5'd0;
-    end else if (take && in_split && split_done) begin
-      // the upper FPDU of a split job whose lower one has ended
-      split_done_next = 1'b0;
-      runs_clear = 1'b1;
-      first_next = 1'b0;
-      lead_next = 5'd0;
-      if (total >= 7'd32) begin
-        emit = 1'b1;
-        emit_first = 1'b1;
-        emit_cut = cut_total[4:0];
-        fill_next = over[4:0];
-        held_next = remainder;
-        held_load = 1'b1;
-      end else begin
-        fill_next = total[4:0];
-        held_load = 1'b1;
-        first_next = 1'b1;
-        lead_next = cut_total[4:0];
-      end
-    end else if (take && in_split && cut_total < 7'd32) begin
+    end else if (take && in_cross && cut_total < 7'd32) begin
       // the lower FPDU ends inside the open block and the upper one starts at the cut
       emit = 1'b1;
       emit_kind = KIND_NONE;
@@ -348,18 +388,25 @@ module tpe_crc32c
       runs_clear = 1'b1;
       first_next = 1'b0;
       lead_next = 5'd0;
-      if (total >= 7'd32) begin
+      if (in_next_end && total <= 7'd32) begin
+        // the upper FPDU ends in the block too: two verdicts
+        emit_kind = KIND_END;
+        emit_trail = 5'd0 - total[4:0];
+        emit_tag = next_tag;
+        fill_next = 5'd0;
+      end else if (total >= 7'd32) begin
         emit_kind = KIND_MID;
         fill_next = over[4:0];
         held_next = remainder;
         held_load = 1'b1;
+        pend_next = in_next_end;
       end else begin
         fill_next = total[4:0];
         held_load = 1'b1;
         first_next = 1'b1;
         lead_next = cut_total[4:0];
       end
-    end else if (take && in_split && cut_total == 7'd32) begin
+    end else if (take && in_cross && cut_total == 7'd32) begin
       // the lower FPDU fills the block, and the upper one starts the next
       emit = 1'b1;
       emit_kind = KIND_END;
@@ -367,9 +414,11 @@ module tpe_crc32c
       held_next = remainder;
       held_load = 1'b1;
       runs_clear = 1'b1;
-      first_next = 1'b1;
+      first_next = !in_next_end;
       lead_next = 5'd0;
-    end else if (take && in_split) begin
+      pend_next = in_next_end;
+      pend_first_next = in_next_end;
+    end else if (take && in_cross) begin
       // the lower FPDU ends in the next block, whose emission follows
       emit = 1'b1;
       fill_next = over[4:0];
@@ -377,6 +426,7 @@ module tpe_crc32c
       held_load = 1'b1;
       pend_next = 1'b1;
       pend_low_next = 1'b1;
+      pend_both_next = in_next_end;
       runs_clear = 1'b1;
       first_next = 1'b1;
       lead_next = 5'(cut_total - 7'd32);
@@ -434,7 +484,9 @@ module tpe_crc32c
       pend_valid <= 1'b0;
       pend_flush <= 1'b0;
       pend_low <= 1'b0;
-      split_done <= 1'b0;
+      pend_first <= 1'b0;
+      pend_both <= 1'b0;
+      low_seq <= 32'd0;
       resume_state <= 32'd0;
       entry <= 2'd0;
       tag <= 42'd0;
@@ -442,15 +494,19 @@ module tpe_crc32c
       fill <= fill_next;
       pend_valid <= pend_next;
       pend_low <= pend_low_next;
-      split_done <= split_done_next;
+      pend_first <= pend_first_next;
+      pend_both <= pend_both_next;
       first_pending <= first_next;
       lead <= lead_next;
       if (take) begin
         pend_flush <= in_flush;
         entry <= in_entry;
       end
+      // a pending end is the upper FPDU's where it ends too, and the lower one's keeps its
+      // sequence number apart
       if (take && in_end) begin
-        tag <= in_tag;
+        tag <= (in_cross && in_next_end) ? next_tag : in_tag;
+        low_seq <= in_tag[31:0];
       end
       if (take && in_resume) begin
         resume_state <= in_state;
@@ -470,7 +526,11 @@ module tpe_crc32c
     logic keep;
     logic keep_clock;
 
-    assign keep = emit && emit_kind == KIND_FLUSH && emit_entry == 2'(e);
+    // Early enable: a flush job or a pending flush block opens the gate. A flush job whose
+    // range fills a block loads that block here first, and the pending block that follows in
+    // the next cycle, which no merge job can meet, replaces it.
+    assign keep = (!pend_valid && in_valid && in_flush && !in_abort && in_entry == 2'(e))
+               || (pend_valid && !pend_low && pend_flush && entry == 2'(e));
 
     tpe_clock_gate u_gate (
       .clk         (clk),
@@ -495,14 +555,15 @@ module tpe_crc32c
   logic         block_first;
   logic         block_low;
   logic         block_low_first;
+  logic [4:0]   block_low_lead;
   logic [4:0]   block_cut;
-  logic [5:0]   block_top;
   logic         block_hold;
   logic         block_resume;
   logic         block_kept;
   logic [1:0]   block_entry;
   logic [31:0]  block_state;
   logic [41:0]  block_tag;
+  logic [31:0]  block_low_seq;
   logic         block_clock;
 
   tpe_clock_gate u_block_gate (
@@ -519,14 +580,15 @@ module tpe_crc32c
     block_first <= emit_first;
     block_low <= emit_low;
     block_low_first <= emit_low_first;
+    block_low_lead <= emit_low_lead;
     block_cut <= emit_cut;
-    block_top <= emit_top;
     block_hold <= emit_hold;
     block_resume <= emit_resume;
     block_kept <= emit_kept;
     block_entry <= emit_entry;
     block_state <= emit_state;
     block_tag <= emit_tag;
+    block_low_seq <= emit_low_seq;
   end
 
   always_ff @(posedge clk) begin
@@ -537,7 +599,7 @@ module tpe_crc32c
     end
   end
 
-  // Partial CRCs of the four quarters of the block, below the cut and from the cut to the top
+  // Partial CRCs of the four quarters of the block, below the cut and from the cut on
   logic [255:0]     low_data;
   logic [255:0]     high_data;
   logic [3:0][31:0] low_quarter;
@@ -545,6 +607,8 @@ module tpe_crc32c
   logic [3:0][31:0] low_quarter_q;
   logic [3:0][31:0] high_quarter_q;
   logic [31:0]      start_term;
+  logic [31:0]      low_start_term;
+  logic [31:0]      sum_low_start;
   logic             sum_valid;
   logic [1:0]       sum_kind;
   logic [4:0]       sum_trail;
@@ -559,11 +623,12 @@ module tpe_crc32c
   logic [31:0]      sum_state;
   logic [31:0]      sum_start;
   logic [41:0]      sum_tag;
+  logic [31:0]      sum_low_seq;
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      low_data[8*k +: 8] = (5'(k) < block_cut) ? block_data[8*k +: 8] : 8'h00;
-      high_data[8*k +: 8] = (5'(k) >= block_cut && 6'(k) < block_top) ? block_data[8*k +: 8] : 8'h00;
+      low_data[8*k +: 8] = (5'(k) >= block_low_lead && 5'(k) < block_cut) ? block_data[8*k +: 8] : 8'h00;
+      high_data[8*k +: 8] = (5'(k) >= block_cut) ? block_data[8*k +: 8] : 8'h00;
     end
   end
 
@@ -585,6 +650,7 @@ module tpe_crc32c
   end
 
   assign start_term = start_table[block_cut];
+  assign low_start_term = start_table[block_low_lead];
 
   always_ff @(posedge clk) begin
     low_quarter_q <= low_quarter;
@@ -601,7 +667,9 @@ module tpe_crc32c
     sum_entry <= block_entry;
     sum_state <= block_state;
     sum_start <= start_term;
+    sum_low_start <= low_start_term;
     sum_tag <= block_tag;
+    sum_low_seq <= block_low_seq;
   end
 
   always_ff @(posedge clk) begin
@@ -613,8 +681,6 @@ module tpe_crc32c
   end
 
   // Running state
-  localparam logic [31:0] START_AT_ZERO = initial_term(0);
-
   logic [31:0] running;
   logic [31:0] base;
   logic [31:0] stepped;
@@ -625,6 +691,10 @@ module tpe_crc32c
   logic [4:0]  word_trail;
   logic [31:0] word;
   logic [41:0] word_tag;
+  logic        word_low;
+  logic [31:0] word_low_value;
+  logic [4:0]  word_cut;
+  logic [31:0] word_low_seq;
 
   logic [31:0] step_block;
 
@@ -647,7 +717,7 @@ module tpe_crc32c
   assign stepped = sum_hold ? base : step_block;
   assign whole = (sum_first ? sum_start : stepped)
                ^ high_quarter_q[0] ^ high_quarter_q[1] ^ high_quarter_q[2] ^ high_quarter_q[3];
-  assign low_whole = (sum_low_first ? START_AT_ZERO : stepped)
+  assign low_whole = (sum_low_first ? sum_low_start : stepped)
                    ^ low_quarter_q[0] ^ low_quarter_q[1] ^ low_quarter_q[2] ^ low_quarter_q[3];
 
   always_ff @(posedge clk) begin
@@ -671,16 +741,19 @@ module tpe_crc32c
     end
   end
 
-  // The lower run's end is the word whenever the block has one, since the upper run then only
-  // starts or continues
   always_ff @(posedge clk) begin
-    word <= sum_low ? low_whole : whole;
-    word_kind <= sum_low ? KIND_END : sum_kind;
-    word_trail <= sum_low ? 5'd0 - sum_cut : sum_trail;
+    word <= whole;
+    word_kind <= sum_kind;
+    word_trail <= sum_trail;
     word_tag <= sum_tag;
+    word_low <= sum_low;
+    word_low_value <= low_whole;
+    word_cut <= sum_cut;
+    word_low_seq <= sum_low_seq;
   end
 
-  // Verdict at an FPDU end
+  // Verdicts at FPDU ends, the lower run's first. A block with two ends passes the upper one
+  // through the spare register a cycle later.
   logic [31:0] check [32];
 
   for (genvar t = 0; t < 32; t++) begin : g_check
@@ -689,15 +762,52 @@ module tpe_crc32c
     assign check[t] = VALUE;
   end
 
+  logic        high_end;
+  logic        low_end;
+  logic        high_bad;
+  logic        low_bad;
+  logic        spare_valid;
+  logic        spare_bad;
+  logic [41:0] spare_tag;
+
+  assign high_end = word_valid && word_kind == KIND_END;
+  assign low_end = word_valid && word_low;
+  assign high_bad = word != check[word_trail];
+  assign low_bad = word_low_value != check[5'd0 - word_cut];
+
+  assign pair_busy = spare_valid
+                  || (block_valid && block_low && block_kind == KIND_END)
+                  || (sum_valid && sum_low && sum_kind == KIND_END)
+                  || (word_valid && word_low && word_kind == KIND_END);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_valid <= 1'b0;
       verdict_bad <= 1'b0;
       verdict_tag <= 42'd0;
+      spare_valid <= 1'b0;
+      spare_bad <= 1'b0;
+      spare_tag <= 42'd0;
     end else begin
-      verdict_valid <= word_valid && word_kind == KIND_END;
-      verdict_bad <= word != check[word_trail];
-      verdict_tag <= word_tag;
+      verdict_valid <= spare_valid || low_end || high_end;
+      spare_valid <= spare_valid ? (low_end || high_end) : (low_end && high_end);
+      if (spare_valid) begin
+        verdict_bad <= spare_bad;
+        verdict_tag <= spare_tag;
+      end else if (low_end) begin
+        verdict_bad <= low_bad;
+        verdict_tag <= {word_tag[41:32], word_low_seq};
+      end else begin
+        verdict_bad <= high_bad;
+        verdict_tag <= word_tag;
+      end
+      if (low_end && (spare_valid || !high_end)) begin
+        spare_bad <= low_bad;
+        spare_tag <= {word_tag[41:32], word_low_seq};
+      end else begin
+        spare_bad <= high_bad;
+        spare_tag <= word_tag;
+      end
     end
   end
 

@@ -2,10 +2,12 @@
 //
 // Descriptors take a ring slot when their row read is granted, one cycle before they are
 // accepted. Each beat gets its marker run from the connection's marker phase at intake, is
-// stripped in the next stage and then walked by the tracker, which makes one pass per FPDU
-// piece in the beat: it checks headers, hands DDP headers to the lookup path, and issues byte
-// ranges to the CRC unit and to the payload packer. Each pass also registers the header window
-// of the next one, so an FPDU start costs no pass of its own. The tracker holds the FPDU
+// stripped in the next stage and then walked by the tracker, which checks headers, hands DDP
+// headers to the lookup path, and issues byte ranges to the CRC unit and to the payload packer.
+// A pass that ends an FPDU inside the beat also starts the next one (a crossing pass) when that
+// FPDU's header is cut by the beat end, goes on past the beat, or ends with it; otherwise the
+// beat takes a pass per FPDU piece. Each pass also registers the header window of the next
+// one, so an FPDU start costs no pass of its own. The tracker holds the FPDU
 // state of the connection it is working on and writes the row back at the end of each
 // segment through a small queue, which also serves later segments of that connection until
 // every read that could have missed the write has returned.
@@ -51,8 +53,10 @@ module tpe_framing
   output logic         crc_end,
   output logic         crc_flush,
   output logic         crc_abort,
-  output logic         crc_split,
+  output logic         crc_cross,
   output logic [5:0]   crc_cut,
+  output logic         crc_next_end,
+  output logic [31:0]  crc_next_seq,
   output logic         crc_merge,
   output logic [1:0]   crc_entry,
   output logic [41:0]  crc_tag,
@@ -562,6 +566,7 @@ module tpe_framing
   logic [8:0]   sb_mark_end;
   logic [16:0]  sb_start_back;
   logic [1:0]   sb_phase;
+  logic [4:0]   sb_rot;
 
   // CRC runs kept by the CRC unit after a segment end, one entry per connection
   logic                      sb_kept_hit;
@@ -570,6 +575,7 @@ module tpe_framing
   logic [1:0]                seg_entry;
   logic                      cj_merge;
 
+  logic         go;
   logic         t_advance;
   logic         sb_load;
   logic [255:0] stripped;
@@ -675,9 +681,11 @@ module tpe_framing
   assign sb_first_possible = s0_used[s0_read] && head_first;
   assign pre_same = last_known && last_conn == pre_conn;
 
+  // Early enable: the pass outcome comes too late for the gate, so the gate opens whenever
+  // a beat waits and the exact load is selected on the data side
   tpe_clock_gate u_sb_gate (
     .clk         (clk),
-    .enable      (sb_load),
+    .enable      (s0_used[s0_read]),
     .test_enable (scan_en),
     .gclk        (sb_clock)
   );
@@ -691,14 +699,16 @@ module tpe_framing
   );
 
   always_ff @(posedge sb_clock) begin
-    sb_data <= stripped;
-    sb_raw <= s0_raw[s0_read];
-    sb_count <= head_count;
-    sb_nraw <= s0_nraw[s0_read];
-    sb_mpos <= head_mpos;
-    sb_mlen <= head_mlen;
-    sb_last <= s0_last[s0_read];
-    sb_beat_seq <= head_seq;
+    if (sb_load) begin
+      sb_data <= stripped;
+      sb_raw <= s0_raw[s0_read];
+      sb_count <= head_count;
+      sb_nraw <= s0_nraw[s0_read];
+      sb_mpos <= head_mpos;
+      sb_mlen <= head_mlen;
+      sb_last <= s0_last[s0_read];
+      sb_beat_seq <= head_seq;
+    end
   end
 
   always_ff @(posedge sb_first_clock) begin
@@ -713,6 +723,7 @@ module tpe_framing
       sb_seg_end <= pre_end;
       sb_mark_end <= pre_row.next_marker[8:0] - pre_end[8:0];
       sb_start_back <= pre_seq[16:0] - pre_row.next_marker[25:9];
+      sb_rot <= (pre_split_count != 5'd0) ? 5'd0 - pre_split_count : pre_row.fpdu_left[4:0];
       if (pre_split_count != 5'd0) begin
         sb_phase <= HEADER;
       end else if (pre_row.fpdu_left != 16'd0) begin
@@ -893,7 +904,7 @@ module tpe_framing
   assign es_seg = fresh ? sb_row.pay_seg : f_seg;
   assign es_seq = fresh ? sb_seq - 32'(sb_start_back) : f_seq;
   assign es_here = fresh ? 1'b0 : f_here;
-  assign es_rot = !fresh ? f_rot : ((sb_phase == BODY) ? sb_row.fpdu_left[4:0] : 5'd0 - sb_split_count);
+  assign es_rot = fresh ? sb_rot : f_rot;
   assign es_kmf = fresh ? {2'b00, sb_split_count} : f_kmf;
   assign es_off = load ? 6'd0 : f_off;
 
@@ -1012,37 +1023,62 @@ module tpe_framing
 
   // Header window of an FPDU that starts where the pass's FPDU ends inside the beat. The end
   // offset is taken as es_rem (equal to rem_b whenever the FPDU ends) or end_h, so the rotation
-  // does not wait for the subtraction.
+  // does not wait for the subtraction. In a body pass the capture window (fb_c) is rotated by
+  // the same amount, so the next FPDU's header fields come from there.
   logic [4:0]   same_amount;
   logic [151:0] same_window;
   logic [5:0]   next_known;
   logic         next_cut;
   logic [5:0]   next_raw;
-  logic         split_pass;
+  logic [31:0]  next_seq;
+  logic         cross_cut;
 
   assign same_amount = (es_phase == BODY) ? es_rem[4:0] : end_h[4:0];
   assign same_window = 152'(rotate_bytes(sb_data, same_amount));
 
-  // An FPDU body that ends inside a beat whose next beat is at hand, followed by a header that
-  // the beat end cuts, takes one pass for both: the window keeps the header bytes and joins
-  // the next beat, and the CRC unit gets one split job.
   assign next_known = sb_count - {1'b0, same_amount};
-  assign next_cut = next_known < 6'd16 || (next_known < 6'd20 && !same_window[23]);
-  // In a body pass the capture window is rotated to the FPDU's end, so fb_c holds the next
-  // FPDU's header. A complete header whose payload goes on past the beat is handed on in the
-  // same pass, and its first payload bytes join the payload job.
+
+  // The next FPDU's first four bytes, for the crossing decisions. Both rotations start from
+  // registers, and only the choice between them waits for the tracker's state.
+  logic [31:0] head_fresh;
+  logic [31:0] head_kept;
+  logic [31:0] next_head;
+  logic [15:0] next_ulen;
+  logic        next_tagged;
+  logic        next_ok_hdr;
+  logic        next_big;
+  logic [6:0]  next_small;
+
+  assign head_fresh = 32'(rotate_bytes(sb_data, sb_rot));
+  assign head_kept = 32'(rotate_bytes(sb_data, f_rot));
+  assign next_head = fresh ? head_fresh : head_kept;
+  assign next_ulen = {next_head[7:0], next_head[15:8]};
+  assign next_tagged = next_head[23];
+  assign next_ok_hdr = next_head[17:16] == 2'b01 && next_head[31:30] == 2'b01
+                    && next_ulen >= (next_tagged ? 16'd14 : 16'd18);
+  assign next_big = next_ulen[15:6] != 10'd0;
+  assign next_small = {next_ulen[5:2] + 4'(next_ulen[1:0] == 2'b11), 2'b00} + 7'd8;
+
+  // A header pass takes only a header that the beat end cuts for either kind
+  assign next_cut = (es_phase == BODY) ? (next_known < 6'd16 || (next_known < 6'd20 && !next_tagged))
+                                       : next_known < 6'd16;
+
   logic [5:0]  next_hlen2;
   logic        next_whole;
+  logic        next_ends;
   logic [16:0] next_rem;
   logic        next_pay_all;
   logic [5:0]  next_pay_count;
-  logic        split_head;
+  logic        cross_open;
+  logic        cross_whole;
 
-  assign next_hlen2 = tagged_c ? 6'd16 : 6'd20;
-  assign next_rem = {{1'b0, ulen_c[15:2]} + 15'(ulen_c[1:0] == 2'b11), 2'b00} + 17'd8 - 17'(next_known);
-  assign next_whole = next_known >= next_hlen2 && framing_ok_c && !next_rem[16] && next_rem != 17'd0;
-  assign next_pay_all = 17'(ulen_c) + 17'd2 <= 17'(next_known);
-  assign next_pay_count = next_pay_all ? pay_len_c[5:0] : next_known - next_hlen2;
+  assign next_hlen2 = next_tagged ? 6'd16 : 6'd20;
+  assign next_ends = !next_big && next_small <= {1'b0, next_known};
+  assign next_whole = next_known >= next_hlen2 && next_ok_hdr && !next_ends;
+  assign next_rem = {{1'b0, next_ulen[15:2]} + 15'(next_ulen[1:0] == 2'b11), 2'b00} + 17'd8 - 17'(next_known);
+  assign next_pay_all = next_ulen[15:5] == 11'd0 && {1'b0, next_ulen[4:0]} + 6'd2 <= next_known;
+  assign next_seq = sb_beat_seq + 32'(next_raw);
+  assign next_pay_count = next_pay_all ? next_ulen[5:0] - 6'(next_hlen2 - 6'd2) : next_known - next_hlen2;
   assign next_raw = {1'b0, same_amount} + (((same_amount >= sb_mpos) && sb_mlen != 3'd0) ? 6'(sb_mlen) : 6'd0);
 
   // raw position of the pass's first byte and the sequence number there
@@ -1053,7 +1089,6 @@ module tpe_framing
   assign seq_first = sb_beat_seq + 32'(raw_first);
 
   // pass outcome
-  logic         go;
   logic         adv;
   logic [5:0]   off_n;
   logic [1:0]   nx_phase;
@@ -1077,7 +1112,7 @@ module tpe_framing
   logic         cj_end;
   logic         cj_flush;
   logic         cj_abort;
-  logic         cj_split;
+  logic         cj_cross;
   logic [5:0]   cj_cut;
   logic         pj_v;
   logic [4:0]   pj_first;
@@ -1086,7 +1121,8 @@ module tpe_framing
   logic         pj_host;
   logic         pj_last;
   logic         pj_flush;
-  logic         pj_split;
+  logic         pj_next;
+  logic         pj_next_last;
   logic [1:0]   data_source;
   logic         hdr_load;
   logic         err_load;
@@ -1095,7 +1131,7 @@ module tpe_framing
   logic         split_insert;
   logic         split_release;
   logic         seg_take;
-  logic         seg_take_second;
+  logic         seg_take_two;
   logic         ddp_pulse;
   logic         host_pulse;
   logic         split_full;
@@ -1145,8 +1181,9 @@ module tpe_framing
     cj_end = 1'b0;
     cj_flush = 1'b0;
     cj_abort = 1'b0;
-    cj_split = 1'b0;
-    pj_split = 1'b0;
+    cj_cross = 1'b0;
+    pj_next = 1'b0;
+    pj_next_last = 1'b0;
     pj_v = 1'b0;
     pj_first = 5'd0;
     pj_count = 6'd0;
@@ -1161,7 +1198,7 @@ module tpe_framing
     split_insert = 1'b0;
     split_release = load && !host_start && es_phase == HEADER;
     seg_take = 1'b0;
-    seg_take_second = 1'b0;
+    seg_take_two = 1'b0;
     ddp_pulse = 1'b0;
     host_pulse = 1'b0;
 
@@ -1198,27 +1235,40 @@ module tpe_framing
         nx_cap = !adv || next_ok;
         nx_prep = !adv || next_ok;
         win_source = adv ? WIN_NEXT : WIN_SAME;
-        if (split_pass || split_head) begin
-          cj_split = 1'b1;
+        // next FPDU in the same pass
+        if (cross_cut || cross_open) begin
+          cj_cross = 1'b1;
           seg_take = 1'b1;
           nx_seg = g_seg;
-          nx_seq = sb_beat_seq + 32'(next_raw);
+          nx_seq = next_seq;
           nx_here = 1'b1;
           nx_rstart = next_raw;
           adv = 1'b1;
         end
-        if (split_pass) begin
+        if (cross_whole) begin
+          cj_cross = 1'b1;
+          seg_take = 1'b1;
+          hdr_load = 1'b1;
+          ddp_pulse = 1'b1;
+          pj_next = 1'b1;
+          pj_next_last = 1'b1;
+          adv = 1'b1;
+          nx_cap = next_ok;
+          nx_prep = next_ok;
+          win_source = WIN_NEXT;
+        end
+        if (cross_cut) begin
           nx_phase = HEADER;
           nx_hk = next_known[4:0];
           win_source = WIN_HOLD;
         end
-        if (split_head) begin
+        if (cross_open) begin
           hdr_load = 1'b1;
           ddp_pulse = 1'b1;
-          pj_split = 1'b1;
+          pj_next = 1'b1;
           nx_phase = BODY;
           nx_rem = next_rem;
-          nx_pad = 2'd2 - ulen_c[1:0];
+          nx_pad = 2'd2 - next_ulen[1:0];
           nx_in_tail = next_pay_all;
           nx_hk = 5'd0;
           win_source = WIN_NEXT;
@@ -1300,12 +1350,12 @@ module tpe_framing
           nx_cap = !adv || next_ok;
           nx_prep = !adv || next_ok;
           win_source = adv ? WIN_NEXT : WIN_SAME;
-          if (split_pass) begin
-            cj_split = 1'b1;
+          if (cross_cut) begin
+            cj_cross = 1'b1;
             seg_take = 1'b1;
-            seg_take_second = boundary;
+            seg_take_two = boundary;
             nx_seg = boundary ? g_seg + 16'd1 : g_seg;
-            nx_seq = sb_beat_seq + 32'(next_raw);
+            nx_seq = next_seq;
             nx_here = 1'b1;
             nx_rstart = next_raw;
             nx_phase = HEADER;
@@ -1365,20 +1415,32 @@ module tpe_framing
     end
   end
 
+  // Crossing passes. The CRC unit takes both FPDUs' bytes as one job cut at the end of the
+  // first, and the packer the last payload range of one DDP segment with the first of the
+  // next. A header cut by the beat end (cross_cut) keeps its bytes in the window, which joins
+  // the next beat, so that beat must be at hand. A complete header is handed on in the same
+  // pass when the header register is free, if the FPDU goes on past the beat (cross_open, not
+  // in a segment's last beat) or ends with it (cross_whole). After a header pass only the cut
+  // header is taken, since the pass hands its own header on.
+  logic cross_inside;
+  logic cross_body;
+  logic cross_header;
+
+  assign cross_body = !cx_host && es_phase == BODY && term_b && rem_b != sb_count;
+  assign cross_inside = cross_body && !sb_last;
+  assign cross_header = !cx_host && es_phase != BODY && f_cap && !(boundary && es_off == sb_count)
+                     && complete && framing_ok && term_h && end_h != sb_count && !sb_last;
+  assign cross_cut = (cross_inside || cross_header) && s0_used[s0_read] && next_cut;
+  assign cross_open = cross_inside && next_whole && (!hdr_valid || hdr_ready);
+  assign cross_whole = cross_body && next_known >= next_hlen2 && next_ok_hdr && !next_big
+                   && next_small == {1'b0, next_known} && (!hdr_valid || hdr_ready);
+
   // CRC byte range. Only passes that hand the CRC unit bytes need it, and an abort's range is
   // dropped, so the choice follows the phase alone.
-  logic split_any;
-  logic split_header;
-
-  assign split_any = !cx_host && es_phase == BODY && term_b && rem_b != sb_count && !sb_last;
-  assign split_header = !cx_host && es_phase != BODY && f_cap && !(boundary && es_off == sb_count)
-                     && complete && framing_ok && term_h && end_h != sb_count && !sb_last;
-  assign split_pass = (split_any || split_header) && s0_used[s0_read] && next_cut;
-  assign split_head = split_any && next_whole && (!hdr_valid || hdr_ready);
   assign cj_cut = (es_phase == BODY) ? {1'b0, es_rem[4:0]} : end_h - f_off;
   assign cj_first = (f_cap && cap_phase != BODY) ? f_off[4:0] : 5'd0;
-  assign cj_count = (es_phase == BODY) ? ((term_b && !split_pass && !split_head) ? rem_b : sb_count)
-                  : (!f_cap ? {1'b0, es_kmf[4:0]} : (split_pass ? sb_count : crc_end_h) - f_off);
+  assign cj_count = (es_phase == BODY) ? ((term_b && !cross_cut && !cross_open && !cross_whole) ? rem_b : sb_count)
+                  : (!f_cap ? {1'b0, es_kmf[4:0]} : (cross_cut ? sb_count : crc_end_h) - f_off);
 
   // Job data source. Only the passes that load the job register need the right source, so
   // the select leaves out the header and split-table checks: a capture pass takes the header
@@ -1489,9 +1551,7 @@ module tpe_framing
   // Header window of the next pass. After an FPDU that ends inside the beat it is the same beat
   // from the FPDU's end, and after one that ends with the beat it is the next beat from byte 0.
   // A segment that starts at an FPDU boundary gets its first beat from byte 0. Any other start
-  // takes a capture pass, and a header cut by the beat end keeps its bytes here. The end offset
-  // inside the beat is taken as es_rem (equal to rem_b whenever the FPDU ends) or end_h, so the
-  // rotation does not wait for the subtraction.
+  // takes a capture pass, and a header cut by the beat end keeps its bytes here.
   logic         idle_first;
   logic         idle_clean;
   logic         hdr_keep_clock;
@@ -1562,16 +1622,19 @@ module tpe_framing
     end
   end
 
+  // Early enable, exact load on the data side
   tpe_clock_gate u_prev_gate (
     .clk         (clk),
-    .enable      (t_advance),
+    .enable      (sb_valid),
     .test_enable (scan_en),
     .gclk        (prev_clock)
   );
 
   always_ff @(posedge prev_clock) begin
-    raw_prev <= sb_raw;
-    nraw_prev <= sb_nraw;
+    if (t_advance) begin
+      raw_prev <= sb_raw;
+      nraw_prev <= sb_nraw;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1632,7 +1695,7 @@ module tpe_framing
         t_host_seg <= nx_host_seg;
         t_wb <= cx_wb;
         if (seg_take) begin
-          g_seg <= g_seg + (seg_take_second ? 16'd2 : 16'd1);
+          g_seg <= g_seg + (seg_take_two ? 16'd2 : 16'd1);
         end
         if (split_insert) begin
           t_split_index <= split_insert_index;
@@ -1678,10 +1741,11 @@ module tpe_framing
   logic         job_pay_host;
   logic         job_pay_last;
   logic         job_pay_flush;
-  logic         job_pay_split;
-  logic [4:0]   job_pay_first2;
-  logic [5:0]   job_pay_count2;
-  logic [15:0]  job_pay_seg2;
+  logic         job_pay_next;
+  logic         job_pay_next_last;
+  logic [4:0]   job_pay_next_first;
+  logic [5:0]   job_pay_next_count;
+  logic [15:0]  job_pay_next_seg;
   logic         job_clock;
 
   // Early enable without a hold: the CRC unit and the packer read the job only while
@@ -1708,8 +1772,10 @@ module tpe_framing
     crc_end <= cj_end;
     crc_flush <= cj_flush;
     crc_abort <= cj_abort;
-    crc_split <= cj_split;
+    crc_cross <= cj_cross;
     crc_cut <= cj_cut;
+    crc_next_end <= cross_whole;
+    crc_next_seq <= next_seq;
     crc_merge <= cj_merge;
     crc_entry <= seg_entry;
     crc_tag <= {cx_conn, seq_here};
@@ -1720,10 +1786,11 @@ module tpe_framing
     job_pay_host <= pj_host;
     job_pay_last <= pj_last;
     job_pay_flush <= pj_flush;
-    job_pay_split <= pj_split;
-    job_pay_first2 <= es_rem[4:0] + next_hlen2[4:0];
-    job_pay_count2 <= next_pay_count;
-    job_pay_seg2 <= g_seg;
+    job_pay_next <= pj_next;
+    job_pay_next_last <= pj_next_last;
+    job_pay_next_first <= es_rem[4:0] + next_hlen2[4:0];
+    job_pay_next_count <= next_pay_count;
+    job_pay_next_seg <= g_seg;
   end
 
   always_ff @(posedge clk) begin
@@ -1763,10 +1830,11 @@ module tpe_framing
     .in_host       (job_pay_host),
     .in_last       (job_pay_last),
     .in_flush      (job_pay_flush),
-    .in_split      (job_pay_split),
-    .in_first2     (job_pay_first2),
-    .in_count2     (job_pay_count2),
-    .in_seg2       (job_pay_seg2),
+    .in_cross      (job_pay_next),
+    .in_next_last      (job_pay_next_last),
+    .in_next_first     (job_pay_next_first),
+    .in_next_count     (job_pay_next_count),
+    .in_next_seg       (job_pay_next_seg),
     .verdict_valid (verdict_valid),
     .verdict_bad   (verdict_bad),
     .pay_valid     (pay_valid),
@@ -1896,7 +1964,7 @@ module tpe_framing
 
   always_ff @(posedge hdr_clock) begin
     hdr.conn <= cx_conn;
-    hdr.seg <= split_head ? g_seg : seg_here;
+    hdr.seg <= (cross_open || cross_whole) ? g_seg : seg_here;
     hdr.is_tagged <= tagged_c;
     hdr.last <= fb_c[2][6];
     hdr.opcode <= fb_c[3][3:0];

@@ -2,11 +2,11 @@
 //
 // Byte ranges of one payload segment are packed from byte 0 of a new beat. A beat that has
 // filled up is held until more bytes of its segment arrive, so that the last beat of a DDP
-// segment can still take pay_last. A split job carries the last range of one segment and the
+// segment can still take pay_last. A crossing job carries the last range of one segment and the
 // first range of the next: the second range is rotated on a lane of its own and held while the
-// first one leaves, or takes a second cycle when the first one fills two beats. At the output,
-// the last beat of a DDP segment waits for its FPDU's verdict, which the CRC unit delivers in
-// FPDU order.
+// first one leaves. The queue takes two beats in a cycle, so a range that ends its segment
+// leaves beside a pending beat or the full beat ahead of it. At the output, the last beat of a
+// DDP segment waits for its FPDU's verdict, which the CRC unit delivers in FPDU order.
 module tpe_pay_pack
   import tpe_pkg::PAY_GOOD, tpe_pkg::PAY_CRC_BAD, tpe_pkg::PAY_HOST;
 (
@@ -24,10 +24,11 @@ module tpe_pay_pack
   input  logic         in_host,
   input  logic         in_last,
   input  logic         in_flush,
-  input  logic         in_split,
-  input  logic [4:0]   in_first2,
-  input  logic [5:0]   in_count2,
-  input  logic [15:0]  in_seg2,
+  input  logic         in_cross,
+  input  logic         in_next_last,
+  input  logic [4:0]   in_next_first,
+  input  logic [5:0]   in_next_count,
+  input  logic [15:0]  in_next_seg,
   input  logic         verdict_valid,
   input  logic         verdict_bad,
   output logic         pay_valid,
@@ -60,47 +61,35 @@ module tpe_pay_pack
   logic         held_host;
   logic         pend_valid;
   logic         pend_last;
+  logic [5:0]   space;
 
   logic         room;
+  logic         room_two;
   logic         take;
-  logic         split_done;
-  logic         second;
-  logic         both_fit;
-  logic         part_ready;
-  logic         part_take;
-  logic [4:0]   part_first;
-  logic [5:0]   part_count;
-  logic [15:0]  part_seg;
-  logic         part_last;
-  logic         part_flush;
+  logic         closes;
+  logic         overflow;
+  logic         needs_two;
   logic [5:0]   fill_base;
   logic [4:0]   shift;
   logic [255:0] rotated;
-  logic [255:0] rotated_second;
+  logic [255:0] next_rotated;
   logic [6:0]   total;
   logic [255:0] merged;
 
-  // The range in work: the job's own, or the second range of a split job once the first has
-  // been taken
-  assign second = in_split && split_done;
-  assign part_first = second ? in_first2 : in_first;
-  assign part_count = second ? in_count2 : in_count;
-  assign part_seg = second ? in_seg2 : in_seg;
-  assign part_last = !second && in_last;
-  assign part_flush = !second && in_flush;
-
-  // A pending beat leaves while the next segment's first range is taken, unless that range
-  // must leave at once too
-  assign part_ready = room && (!pend_valid || !(part_last || part_flush));
-  assign part_take = in_valid && part_ready;
-  assign both_fit = in_split && !split_done && !pend_valid && {1'b0, fill} + {1'b0, in_count} <= 7'd32;
-  assign in_ready = part_ready && (!in_split || split_done || both_fit);
+  // A job whose range ends its segment gives a beat at once. A pending beat leaves beside it,
+  // and so does the first beat of a range that fills two; the queue then takes both. in_ready
+  // reaches every tracker pass, so it compares the job's count with the registered room left
+  // in the open beat (space) rather than adding it to the fill.
+  assign closes = in_last || (in_flush && total != 7'd0);
+  assign overflow = !pend_valid && total > 7'd32;
+  assign needs_two = (pend_valid && (in_last || in_flush)) || (in_cross && !pend_valid && in_count > space);
+  assign in_ready = needs_two ? room_two : room;
   assign take = in_valid && in_ready;
   assign fill_base = pend_valid ? 6'd0 : fill;
-  assign shift = part_first - fill_base[4:0];
+  assign shift = in_first - fill_base[4:0];
   assign rotated = rotate_bytes(in_data, shift);
-  assign rotated_second = rotate_bytes(in_data, in_first2);
-  assign total = {1'b0, fill_base} + {1'b0, part_count};
+  assign next_rotated = rotate_bytes(in_data, in_next_first);
+  assign total = {1'b0, fill_base} + {1'b0, in_count};
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
@@ -115,59 +104,79 @@ module tpe_pay_pack
   logic [15:0]  emit_seg;
   logic [9:0]   emit_conn;
   logic         emit_host;
+  logic         emit_extra;
+  logic [5:0]   extra_bytes;
   logic [5:0]   fill_next;
   logic [255:0] held_next;
   logic         held_load;
   logic         pend_next;
+  logic         pend_last_next;
+  logic [15:0]  held_seg_next;
 
   always_comb begin
     emit = 1'b0;
     emit_data = merged;
     emit_bytes = 6'd32;
     emit_last = 1'b0;
-    emit_seg = part_take ? part_seg : held_seg;
-    emit_conn = part_take ? in_conn : held_conn;
-    emit_host = part_take ? in_host : held_host;
+    emit_seg = take ? in_seg : held_seg;
+    emit_conn = take ? in_conn : held_conn;
+    emit_host = take ? in_host : held_host;
+    emit_extra = 1'b0;
+    extra_bytes = total[5:0];
     fill_next = fill;
     held_next = merged;
     held_load = 1'b0;
     pend_next = pend_valid;
-    if (pend_valid) begin
-      if (room) begin
-        emit = 1'b1;
-        emit_data = held;
-        emit_bytes = fill;
-        emit_last = pend_last;
-        emit_seg = held_seg;
-        emit_conn = held_conn;
-        emit_host = held_host;
-        fill_next = 6'd0;
-        pend_next = 1'b0;
-      end
-      if (part_take) begin
+    pend_last_next = pend_last;
+    held_seg_next = take ? in_seg : held_seg;
+    if (pend_valid && room) begin
+      emit = 1'b1;
+      emit_data = held;
+      emit_bytes = fill;
+      emit_last = pend_last;
+      emit_seg = held_seg;
+      emit_conn = held_conn;
+      emit_host = held_host;
+      fill_next = 6'd0;
+      pend_next = 1'b0;
+    end
+    if (take) begin
+      if (pend_valid) begin
+        // the range starts a new beat beside the pending one
         held_next = rotated;
         held_load = 1'b1;
         fill_next = total[5:0];
-      end
-    end else if (part_take && total > 7'd32) begin
-      emit = 1'b1;
-      held_next = rotated;
-      held_load = 1'b1;
-      fill_next = 6'(total - 7'd32);
-      pend_next = part_last || part_flush;
-    end else if (part_take && (part_last || (part_flush && total != 7'd0))) begin
-      emit = 1'b1;
-      emit_bytes = total[5:0];
-      emit_last = part_last;
-      fill_next = 6'd0;
-      if (both_fit) begin
-        held_next = rotated_second;
+        emit_extra = closes;
+      end else if (overflow) begin
+        emit = 1'b1;
+        held_next = rotated;
         held_load = 1'b1;
-        fill_next = in_count2;
+        fill_next = 6'(total - 7'd32);
+        extra_bytes = 6'(total - 7'd32);
+        emit_extra = in_cross || (closes && room_two);
+        pend_next = closes && !emit_extra;
+        pend_last_next = in_last;
+      end else if (closes) begin
+        emit = 1'b1;
+        emit_bytes = total[5:0];
+        emit_last = in_last;
+        fill_next = 6'd0;
+      end else begin
+        held_load = 1'b1;
+        fill_next = total[5:0];
       end
-    end else if (part_take) begin
-      held_load = 1'b1;
-      fill_next = total[5:0];
+      if (emit_extra) begin
+        fill_next = 6'd0;
+      end
+      // the second range of a crossing job opens its segment's first beat
+      if (in_cross) begin
+        held_next = next_rotated;
+        held_load = 1'b1;
+        fill_next = in_next_count;
+        pend_next = in_next_last;
+        pend_last_next = 1'b1;
+        held_seg_next = in_next_seg;
+      end
     end
   end
 
@@ -187,25 +196,21 @@ module tpe_pay_pack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= 6'd0;
+      space <= 6'd32;
       pend_valid <= 1'b0;
       pend_last <= 1'b0;
       held_seg <= 16'd0;
       held_conn <= 10'd0;
       held_host <= 1'b0;
-      split_done <= 1'b0;
     end else begin
       fill <= fill_next;
+      space <= 6'd32 - fill_next;
       pend_valid <= pend_next;
-      if (part_take) begin
-        pend_last <= part_last;
-        held_seg <= both_fit ? in_seg2 : part_seg;
+      pend_last <= pend_last_next;
+      if (take) begin
+        held_seg <= held_seg_next;
         held_conn <= in_conn;
         held_host <= in_host;
-      end
-      if (take) begin
-        split_done <= 1'b0;
-      end else if (part_take && in_split) begin
-        split_done <= 1'b1;
       end
     end
   end
@@ -226,17 +231,26 @@ module tpe_pay_pack
   logic [PW:0]             queue_count;
   logic                    pop;
 
+  logic [PW-1:0] queue_write_extra;
+
   assign room = queue_count != (PW+1)'(DEPTH);
+  assign room_two = queue_count < (PW+1)'(DEPTH - 1);
+  assign queue_write_extra = (queue_write == PW'(DEPTH - 1)) ? '0 : queue_write + 1'b1;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_queue
     logic entry_clock;
     logic entry_load;
+    logic entry_extra;
 
-    assign entry_load = emit && queue_write == PW'(i);
+    assign entry_extra = emit_extra && queue_write_extra == PW'(i);
+    assign entry_load = (emit && queue_write == PW'(i)) || entry_extra;
 
+    // Early enable: the entries that the next one or two beats would take are free, so they
+    // may load in any cycle with a job or a pending beat, and queue_used follows the exact load
     tpe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      ((pend_valid || in_valid)
+                    && ((room && queue_write == PW'(i)) || (room_two && queue_write_extra == PW'(i)))),
       .test_enable (scan_en),
       .gclk        (entry_clock)
     );
@@ -249,12 +263,21 @@ module tpe_pay_pack
     logic         host_q;
 
     always_ff @(posedge entry_clock) begin
-      data_q <= emit_data;
-      bytes_q <= emit_bytes;
-      seg_q <= emit_seg;
-      conn_q <= emit_conn;
-      last_q <= emit_last;
-      host_q <= emit_host;
+      if (entry_extra) begin
+        data_q <= rotated;
+        bytes_q <= extra_bytes;
+        seg_q <= in_seg;
+        conn_q <= in_conn;
+        last_q <= in_last;
+        host_q <= in_host;
+      end else begin
+        data_q <= emit_data;
+        bytes_q <= emit_bytes;
+        seg_q <= emit_seg;
+        conn_q <= emit_conn;
+        last_q <= emit_last;
+        host_q <= emit_host;
+      end
     end
 
     assign queue_data[i] = data_q;
@@ -281,13 +304,15 @@ module tpe_pay_pack
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      if (emit) begin
-        queue_write <= (queue_write == PW'(DEPTH - 1)) ? '0 : queue_write + 1'b1;
+      if (emit_extra) begin
+        queue_write <= (queue_write_extra == PW'(DEPTH - 1)) ? '0 : queue_write_extra + 1'b1;
+      end else if (emit) begin
+        queue_write <= queue_write_extra;
       end
       if (pop) begin
         queue_read <= (queue_read == PW'(DEPTH - 1)) ? '0 : queue_read + 1'b1;
       end
-      queue_count <= queue_count + (PW+1)'(emit) - (PW+1)'(pop);
+      queue_count <= queue_count + (PW+1)'(emit) + (PW+1)'(emit_extra) - (PW+1)'(pop);
     end
   end
 

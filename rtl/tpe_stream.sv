@@ -73,8 +73,10 @@ module tpe_stream
   logic         crc_end;
   logic         crc_flush;
   logic         crc_abort;
-  logic         crc_split;
+  logic         crc_cross;
   logic [5:0]   crc_cut;
+  logic         crc_next_end;
+  logic [31:0]  crc_next_seq;
   logic         crc_merge;
   logic [1:0]   crc_entry;
   logic [41:0]  crc_tag;
@@ -147,8 +149,10 @@ module tpe_stream
     .crc_end         (crc_end),
     .crc_flush       (crc_flush),
     .crc_abort       (crc_abort),
-    .crc_split       (crc_split),
+    .crc_cross       (crc_cross),
     .crc_cut         (crc_cut),
+    .crc_next_end        (crc_next_end),
+    .crc_next_seq        (crc_next_seq),
     .crc_merge       (crc_merge),
     .crc_entry       (crc_entry),
     .crc_tag         (crc_tag),
@@ -193,8 +197,10 @@ module tpe_stream
     .in_end        (crc_end),
     .in_flush      (crc_flush),
     .in_abort      (crc_abort),
-    .in_split      (crc_split),
+    .in_cross      (crc_cross),
     .in_cut        (crc_cut),
+    .in_next_end       (crc_next_end),
+    .in_next_seq       (crc_next_seq),
     .in_merge      (crc_merge),
     .in_entry      (crc_entry),
     .in_tag        (crc_tag),
