@@ -239,10 +239,31 @@ Fence queue entries              a possible slot decision, at the      none
 The held bits of a ring row are the marker fields that the intake reads at any
 time. Ideal-clock timing of the synthesized netlist puts these enables 2 to 6
 gate levels behind their registers, where there were 8 to 15. Synthesis gives
-127,991 cells, against 127,560 before. The hold-queue entries and the framing's
-stripped-beat register keep their exact enables, which failed by 80.1 and
-72.5 ps after r14's clock tree: their holds would take 790 and 565 bits (about
-1,500 and 1,070 cells).
+127,991 cells, against 127,560 before. The hold-queue entries keep their exact
+enable, which failed by 80.1 ps after r14's clock tree: its hold would take 790
+bits (about 1,500 cells).
+
+The passes that end one FPDU and start the next in the same beat
+("Specification of the tagged-placement engine", section "Pipeline") put the
+tracker's pass outcome further behind its registers, so four more groups open
+early:
+
+================================ ===================================== ==============
+Gate                             Opens on                              Held bits
+================================ ===================================== ==============
+Stripped beat (framing)          a beat at the head of the intake      565
+                                 queue
+Previous raw beat (framing)      a beat at the tracker                 262
+Kept CRC runs (CRC unit)         a flush job or a pending flush block  none
+                                 of the run's entry
+``pay_`` queue entries (framing) a job or a pending beat while the     none
+                                 entry is free
+================================ ===================================== ==============
+
+A flush job whose range fills a block loads that block into its kept run first,
+and the pending block replaces it in the next cycle, in which no merge job is
+taken. The stripped-beat register had kept its exact enable until then, which
+failed by 72.5 ps after r14's clock tree.
 
 The unit table in the specification gives the sizes of the frozen RTL and of
 the current one side by side.

@@ -402,80 +402,99 @@ Performance
 -----------
 
 On hits the engine accepts one beat per cycle and one descriptor every 2 cycles.
-The first beat of a segment waits one cycle for its connection state, so a TCP
-segment of n beats takes n + 1 cycles when its FPDUs start on beat edges and
-are longer than 32 bytes. Other segments take more, because the framing makes
-a pass of one cycle over each FPDU piece of a beat, the CRC unit takes one
-32-byte block of an FPDU a cycle, with the blocks counted from the FPDU's first
-byte (from the TCP segment's first byte when the FPDU began in an earlier
-segment, or from the point where the previous segment of its connection
-stopped), and the lookup path takes one DDP header every 2 cycles. A burst of
-back-to-back TCP segments that finds the engine idle, with every ready high,
-takes at most the sum over its segments of n + 1 cycles and one cycle more for
-each of these:
+The first beat of a segment waits one cycle for its connection state, and each
+DDP segment starts on a new beat of ``pay_``, so a TCP segment of n beats whose
+DDP segments need P payload beats takes at least max(n, P) + 1 cycles. P counts,
+for each DDP segment with bytes in the TCP segment, those payload bytes / 32
+rounded up, and one beat for a verdict that comes without payload (an empty DDP
+segment, or a CRC that arrives after the last payload byte).
 
-* an FPDU that starts inside a beat,
-* a DDP header, with the MPA length before it, that is cut by the end of a beat,
-* an FPDU other than the segment's last whose CRC blocks are at least two more
-  than the whole blocks in its bytes ahead of its last beat, unless the next DDP
-  header is cut by the end of that beat (with markers off, an FPDU that starts
-  at byte s > 0 of a beat and ends at byte s or later of a later beat),
-* an FPDU other than the segment's last whose DDP header and end are in one
-  beat.
+The framing makes one pass over each beat. Where an FPDU that began in an
+earlier beat ends inside the beat, the same pass also starts the next FPDU when
+that FPDU's DDP header is cut by the end of the beat, or is complete in the beat
+and the FPDU goes on past it (not in the TCP segment's last beat) or ends with
+it. Where an FPDU's DDP header and end are both in the beat, the pass starts the
+next FPDU only when fewer than 16 of its bytes are in the beat. The CRC unit and
+the payload packer take both FPDUs' bytes of such a beat in one cycle. A burst
+of back-to-back TCP segments that finds the engine idle, with every ready high,
+then takes max(n, P) + 1 cycles a segment, except that each beat that holds one
+of these can cost one cycle more:
 
-Byte positions count only the bytes of a beat that are left after marker
-removal. The framing spends no pass of its own on a DDP header cut by the end
-of a beat when the next beat of the segment has already reached it, as it has
-in such a burst, but the CRC unit then often takes that cycle, so the second
-item stays in the bound. A TCP segment that ends inside a DDP header adds one
-cycle to the next TCP segment and one to the segment of its connection that
-completes the header. A TCP segment that continues an FPDU, past its header,
+* an FPDU that starts after the end of another one and ends before the end of
+  the beat, so that a third FPDU piece follows,
+* the end of an FPDU whose DDP header is in the same beat, followed by an FPDU
+  with 16 or more of its bytes in the beat,
+* the end of an FPDU inside the last beat of a TCP segment, followed by an FPDU
+  that goes on past that beat,
+* an FPDU end while the payload packer's queue of 5 beats is still held by
+  beats that wait for earlier verdicts, or, with markers on, an FPDU end whose
+  last bytes fill a second CRC block, because the 4 bytes that a marker takes
+  out of a beat move the CRC unit's 32-byte blocks against the beats.
+
+The lookup path takes one DDP header a cycle into its holding queue while that
+has room, and starts a lookup every 2 cycles. A TCP segment that ends inside a
+DDP header adds one cycle to the next TCP segment and one to the segment of its
+connection that completes the header. A TCP segment that continues an FPDU, past its header,
 from the previous TCP segment of its connection does not wait for that
 segment's CRC state. The CRC unit keeps the open CRC block of the last four
 connections whose segments ended inside an FPDU, and such a segment continues
 from there. A connection loses its entry only after segments of four other
 connections, by which time its stepped-back state has come back for the row.
 Up to 8 write-backs can wait for their CRC states, so such segments can follow
-each other every 2 cycles. Each DDP segment starts on a new beat of ``pay_``,
-so a TCP segment whose DDP segments need P payload beats takes at least P + 1
-cycles.
+each other every 2 cycles.
 
-Measured by the testbench's pace task over 64 segments of one shape (markers
-off, 16 connections in rotation, descriptor to descriptor), the pace is the
-bound or up to 2 cycles a segment less, for example with tagged FPDUs:
+The testbench's pace run (``make pace``) measures tagged Writes without pad
+whose FPDU boundaries fall inside beats, 64 TCP segments of each shape on 16
+connections in rotation with markers off, from the first descriptor to the
+last:
 
 .. list-table::
    :header-rows: 1
 
    * - FPDU lengths (bytes)
      - n
+     - P
      - Bound (cycles)
      - Measured (cycles)
+   * - 52, 76
+     - 4
+     - 3
+     - 5
+     - 5.00
+   * - 60, 72, 60
+     - 6
+     - 6
+     - 7
+     - 7.00
+   * - 84, 88, 84
+     - 8
+     - 7
+     - 9
+     - 9.00
    * - 76, 76, 76, 76, 80
      - 12
-     - 19
-     - 19
+     - 10
+     - 13
+     - 13.00
    * - 76, 76, 76, 76, 76, 68
      - 14
-     - 23
-     - 23
-   * - 68 (eight)
-     - 17
-     - 31
-     - 31
-   * - 32 (eight)
-     - 8
-     - 16
-     - 16
-   * - 52, 52
-     - 4
-     - 7
-     - 5
+     - 12
+     - 15
+     - 15.00
+   * - 740, 732
+     - 46
+     - 46
+     - 47
+     - 47.00
 
-In the first row the bound is 13, plus 4 for the FPDUs that start at bytes 76,
-152, 228 and 304, 1 for the header at byte 152, which the end of beat 4 cuts,
-and 1 for the CRC blocks of the FPDU from byte 228 (byte 4 of beat 7) to byte
-303 (byte 15 of beat 9).
+In the fourth row the FPDUs start at bytes 76, 152, 228 and 304, inside beats
+2, 4, 7 and 9. The header at byte 152 is cut by the end of beat 4, and the
+others are complete in their beats, so every one of these beats takes one pass.
+The same run's sets of 32 TCP segments of one connection, each cut into 2, 3 or
+5 FPDUs at random 4-byte positions with some DDP segments empty, hold the
+bound with 2 FPDUs (in 4 and 6 beats, and in 6 beats with markers) and with 3
+FPDUs in 6 beats. With 3 FPDUs in 8 beats and with 5 FPDUs they take 0.06 to
+0.69 cycles a segment more than the bound, from the items above.
 
 The placement command of a hit leaves ``plc_valid`` at most 12 cycles after the
 descriptor's acceptance, counted from the acceptance of the beat that completes
