@@ -539,11 +539,13 @@ module tpe_crc32c
       .gclk        (keep_clock)
     );
 
+    // A block that leaves full keeps an empty run, which the merge job starts at byte 0 and
+    // not at the cut of the FPDU that started inside the full block
     always_ff @(posedge keep_clock) begin
       kept_held[e] <= emit_data;
       kept_fill[e] <= 5'd0 - emit_trail;
       kept_first[e] <= emit_first && emit_trail != 5'd0;
-      kept_lead[e] <= emit_cut;
+      kept_lead[e] <= (emit_trail != 5'd0) ? emit_cut : 5'd0;
     end
   end
 
