@@ -417,8 +417,9 @@ it. Where an FPDU's DDP header and end are both in the beat, the pass starts the
 next FPDU only when fewer than 16 of its bytes are in the beat. The CRC unit and
 the payload packer take both FPDUs' bytes of such a beat in one cycle. A burst
 of back-to-back TCP segments that finds the engine idle, with every ready high,
-then takes max(n, P) + 1 cycles a segment, except that each beat that holds one
-of these can cost one cycle more:
+must take max(n, P) + 1 cycles a segment. The current RTL misses that bound,
+since each beat that holds one of these can cost one cycle more (listed as the
+miss ``receive_pace``):
 
 * an FPDU that starts after the end of another one and ends before the end of
   the beat, so that a third FPDU piece follows,
