@@ -19,126 +19,70 @@ miss-handling protocol (`doc/protocol.rst`), the design review
 
 ## Status
 
-The block is **not signed off**. At commit 0b63090 the RTL changed to mend
-faults at the ports that the testbench showed with legal input: a window
-command that hung the connection banks, an invalidation that missed a DDP
-header waiting in the framing, message ends that stopped other connections,
-a page-list miss starved by invalidations of other STags, two error events
-for one segment, a cycle lost at each FPDU start, a 16-bit length sum that
-wrapped, register transfers taken after `rst_n` fell, and, from a review of
-the changed miss protocol, a slot's command held back by another
-connection's hits and the event of an FPDU abandoned by a window write. The
-mended RTL passes every run of sign-off's bench (242.9 Gb/s, 12 cycles of
-hit latency, 2.00 cycles a segment) with 98.8% of lines and 98.7% of
-branches covered (run fn-25, `signoff run --only lock,design,bench,coverage`
-on commit 4fc07c3; fn-1 on commit 71bca19 gave the same figures with 98.6%
-of branches). Its first layout, run r14 (`make` from commit bc3721b
-in an empty build folder), placed at +8.4 ps and routed globally with no
-overflow, but after the clock tree it missed setup by 216.4 ps (TNS -212.5
-ns) on clock-gate enables that the mends had made deeper
-(`runs/rtl_mends.rst`). Commit 8d49b09 gives five groups of those gates
-early enables, and with them placement ends at -48.2 ps (TNS -2.24 ns; runs
-r15 and r16, `make` from commits 8d49b09 and 1cf6013). Since commit 4f4c35b
-the tree stage puts every register one stage below a leaf net, sizes every
-tree buffer against its siblings and then the gates and leaf group buffers
-against the clock's mean (`flow/tree.tcl`). With it the mended RTL's run r19
-(commit 5c47afc) routed and missed setup by 180.1 ps at SS after extraction
-(TNS -94.01 ns), on paths that put a select ahead of a compare or a long
-wire behind a select. Commit aad15fc reworks four of them (each miss slot
-compares a context response's key with its own fetches, the page-list fill
-data is registered beside the slots, the page-list tags are compared with
-every source at once, the walk's span is registered with its range), and
-commit 3071497 mends the verdict table of the error events, whose entries
-answered for numbers 128 apart. Run r20 (`make` from commit aad15fc in an
-empty build folder) places at -0.9 ps (TNS -1.3 ps), ends the tree at
--43.4 ps (TNS -0.84 ns, hold met) with 599 of 22,911 registers beyond 30 ps
-of the mean (r17: 1,841), global route at -101.1 ps (TNS -21.99 ns, no
-overflow), and routes with no router violation in 4,361 s (31,663,412 kB at
-most, 1,380,660 um). Its extracted wires miss setup by 135.7 ps at SS (TNS
--54.76 ns over 1,634 endpoints) and meet it at TT and FF (+56.3 / +136.1
-ps), with hold +10.8 / +10.7 / -2.8 ps at SS / TT / FF, ahead of any closing
-round. The worst paths are the slots' first-line gate enables, which
-commit 4fc07c3 takes off the key compare, the region cache's write data
-behind two hold buffers, the slots' second-line copies, the protection
-limit from the region channel's late-clocked result registers and
-`ctx_req_ready` into the request registers. r20 is of the RTL before
-commits d8506ac (a register name that the RTL comparison needs) and
-4fc07c3, so it is a trial and not a layout of record. Run r21 (`make` from
-commit b1b14ec, the current RTL, with the closing stage of commit 5480f6d)
-places with setup met (+23.6 ps), ends the tree at -14.8 ps (TNS -0.09 ns,
-hold met) and global route at -46.5 ps (TNS -0.25 ns, no overflow), and
-routes with no router violation in 5,125 s (31,144,584 kB). Its extracted
-wires miss setup by 112.3 ps at SS (TNS -4.65 ns over 384 endpoints) and meet
-it at TT and FF (+91.3 / +154.4 ps), hold +15.4 / +11.3 / -9.0 ps, ahead of
-any closing round (`runs/layout_r21.png`); its first closing round reaches
--9.6 ps (TNS -72 ps over 10 endpoints, hold met) ahead of its own route.
-Nothing of the mended RTL is closed, finished or signed off.
-The layouts before commit 0b63090, the base r12g and its clock-raise ECO
-eco2-r12i, are of the unmended RTL. The views in `views/`, the release 1.1
-and the routed figures in the table below are theirs, and stand only until
-the mended RTL's layout and its ECO are signed off. Sign-off on r12g (sig-r12g, every check but
-the mutant check, with `--record`) passed 26 checks, among them slack (setup
-+13.4 / +104.3 / +151.5 ps and hold +16.5 / +16.6 / +11.1 ps at SS / TT /
-FF), electrical, clocks (port register skew 43.5 / 36.1 / 32.9 ps against
-50, clock-pin slew 53.5 ps against 60), routing, DRC, LVS, IR drop (1.47%),
-power (101.85 mW), equivalence and gate-level simulation, and a whole run on
-r12g (sig-r12g-whole, 70 min) printed **SIGNOFF OPEN** with 28 checks passed
-and only the two 'tool:' rows open. r12g is r10b's synthesis, placement,
-tree and route (115,460 cells after synthesis) through the closing stage's
-five rounds (`runs/closure.rst`, "Fourth and fifth closing rounds:
-port-side copies and repeaters (r12e to r12g)").
+The block is **not signed off**, and no layout of the current RTL is
+finished.
 
-The closing stage's fourth round copies the two gates among the miss slots
-that took `ctx_req_ready` 100 um south and back north to the context request
-registers, placing each copy at the port for the cells near it, takes off
-buffer chains that drive no wire, and splits the scan-enable net that missed
-the slew limit; its hold repair keeps the round's setup margin. The fifth
-puts repeaters on the nets whose extracted slew passes 95% of the limit.
-Both route incrementally. r12c's -20.8 ps over 7 endpoints and 23 slew pins
-are gone.
+**RTL.** Since release 1.1 the RTL has been mended for faults at the ports
+that the testbench showed with legal input: a window command that hung the
+connection banks, an invalidation that missed a DDP header waiting in the
+framing, message ends that stopped other connections, a page-list miss
+starved by invalidations of other STags, lost and doubled error events, a
+16-bit length sum that wrapped, register transfers taken after `rst_n` fell,
+and the receive pace of several FPDUs in a TCP segment and of one
+connection's segments that continue an FPDU. Each has a bench case that
+failed before its mend (the commit messages give the cases and figures).
+The current RTL (commit 2ff8111) passes every run of sign-off's bench (242.9
+Gb/s, 12 cycles of hit latency, 2.00 cycles a segment) with 97.4% of lines
+and 98.0% of branches covered (run fn-27, `signoff run --only
+lock,design,bench,coverage`). The bench's pace run (`make pace`, pace-27b)
+holds 14 of its 19 sets to max(n, P) + 1 cycles a segment, and the five
+mixed sets that still miss are listed (`receive_pace`). Synthesis gives
+162,682 cells, which fill the fixed core to 57.4%.
 
-The clock-raise ECO runs two rounds on r12g's final database, each routed
-incrementally, with views and sign-off (`runs/eco.rst`, "First buffer kept
-beside its gate (eco1-r12i, eco2-r12i)"). Ahead of repair, each round feeds
-buffer branches that failing paths reach by a detour from a new buffer
-beside their gate, keeping a chain's first buffer beside its gate. Sign-off
-on the second round (sig-eco-r12i, every check but the mutant check and the
-RTL comparison) passes 27 checks, among them `frozen`, the touched-cell goal
-(597 against 5,314), port register skew (43.6 ps against 48.1), electrical
-(no pin over), hold, routing, DRC and LVS; it misses setup by 37.5 ps at SS
-over 194 endpoints (-2.15 ns), on the framing-to-CRC paths. Each round
-repairs to -21 to -25 ps before routing and its route gives 10 to 15 ps
-back; a third round, tried and stopped before routing (eco3-t1), reached
--23.3 ps. The earlier ECO of record, eco1-r12g (one round, scripts of
-commit 52eb11d), missed by 38.1 ps over 262 endpoints (-2.84 ns). Release 1.1 (`doc/release.rst`, commit fd7cc2b, tag `v1.1`)
-carries both revisions, the ECO as eco1-r12g: **neither revision is signed off**; release 1.0
-(commit 63b6cc5, tag `v1.0`) carried the r12c base and its ECO.
+**Layouts of the mended RTL.** Run r24 (`make` from commit 2ff8111, the
+current RTL) is being placed. Run r23 (RTL of commit 63d0d79, before the
+passes that end one FPDU and start the next) placed at +18.9 ps and ended
+the tree at -8.3 ps (TNS -0.10 ns, hold +12.0 ps, 61.7% of the core). Run
+r21 (RTL of commit 4fc07c3, before the receive-pace mends) routed with no
+router violation and missed setup by 112.3 ps at SS once extracted (TNS
+-4.65 ns over 384 endpoints, `runs/layout_r21.png`); its first closing round
+reached -9.6 ps ahead of its route, which did not finish. The run records
+are in `runs/rtl_mends.rst` and `runs/receive_pace.rst`.
 
-**Flow after r12g.** Since commit 84d52ac the detailed router runs on gcells
-of 1,140 nm in place of the global router's 570 nm (`flow/router.tcl`;
-`runs/closure.rst`, "The detailed router's gcell grid (gc2, r13)"): its
-workers widen each box by 2 um, which on 570 nm gcells gave each worker
-four times the area that it routes, and the route's peak fell from about
-48.9 GB to 29,973,816 kB resident (r13, on the unmended RTL, stopped after
-its second closing round). r12g and r12i were routed on 570 nm gcells by the
-flow of commit 42db285; r14 runs the current flow on the mended RTL.
+**Last finished layout.** The last finished layouts are the base r12g and
+its clock-raise ECO eco2-r12i, both of the RTL of release 1.1 (commit
+fd7cc2b), before the mends. The views in `views/`, release 1.1 and the
+routed, sign-off and ECO figures in the table below are theirs. Sign-off on
+r12g (sig-r12g, every check but the mutant check) passed 26 checks, among
+them slack (setup +13.4 / +104.3 / +151.5 ps and hold +16.5 / +16.6 / +11.1
+ps at SS / TT / FF), clocks, routing, DRC, LVS, IR drop, power, equivalence
+and gate-level simulation, and a whole run (sig-r12g-whole) printed
+**SIGNOFF OPEN** with only the two 'tool:' rows open. The ECO's second round
+(sig-eco-r12i) misses setup by 37.5 ps at SS over 194 endpoints at 962 ps,
+on the framing-to-CRC paths, and passes every other check that ran.
 
-**RTL freeze.** The RTL was frozen at commit 44c07ac (`rtl/`, `design.json`):
-109,580 cells and 14,920 um2 after synthesis, with 15,401 um2 of SRAM, which
-at 48% starting utilization gives a core of 307.85 x 205.20 um (1.50:1) and a
-die of 312.17 x 209.52 um (65,406 um2). The floorplan holds that outline as
-fixed figures. The first change since, the early clock-gate enables, came
-from the enable checks after the tree of r7 and filled the core to 49.0%
-(115,460 cells, run r9). The mends of commit 0b63090 and the early enables
-of commit 8d49b09 after r14's tree fill it to 51.5% (127,991 cells, run
-r15), and the RTL of commit 4fc07c3 to 51.6% (128,739 cells, run r21), over
-the 48% target, since a core sized to 48% would pass the die
-limit (`signoff/pending`, `floorplan_utilization`;
-`doc/integration.rst`, "RTL freeze").
+**Scripts kept for those layouts.** r12g was built by the flow of commit
+42db285 through its third closing round and by that of commit 52eb11d for
+the fourth and fifth (`runs/closure.rst`); eco1-r12g ran the ECO scripts of
+commit 52eb11d and eco1-r12i and eco2-r12i those of commit 6d799c8
+(`runs/eco.rst`). The current flow differs from them in the detailed
+router's gcells (1,140 nm since commit 84d52ac), the closing stage's first
+round and the clock tree's scan reorder; the ECO scripts stay in the tree
+(`flow/eco_round.tcl`, `flow/eco_steps.tcl`) and run on a new base as `make
+eco`, outside CI.
 
-Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL, and
-r14 to r21, ana21r, ana21h, the trials t16a to t16d and g17b to g17d, fn-1, fn-21 to fn-25, mut-11, mut-16, mut-20, mut-25,
-sig-mut26, sig-rtl26 and prf-14 of the mended one.
+**RTL freeze.** The outline was fixed at the RTL freeze (commit 44c07ac,
+109,580 cells): a core of 307.85 x 205.20 um and a die of 312.17 x 209.52
+um (65,406 um2) at 48% starting utilization. The changes since fill it to
+57.4%, and a core sized to 48% would no longer fit the die limit
+(`signoff/pending`, `floorplan_utilization`; `doc/integration.rst`, "RTL
+freeze").
+
+Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL;
+r14 to r24, ana21r, ana21h, the trials t16a to t16d and g17b to g17d, fn-1,
+fn-21 to fn-27, pace-27a, pace-27 and pace-27b, mut-11, mut-16, mut-20,
+mut-25, mut-27, sig-mut26, sig-rtl26, prf-14 and ci27 are of the mended
+one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -152,32 +96,27 @@ sig-mut26, sig-rtl26 and prf-14 of the mended one.
 | Routing | no violation, no open or short | 0 router violations after the fifth closing round's incremental route; no open or short, DRC and LVS pass | r12g, sig-r12g |
 | Router memory | fits the 47 GiB build machine | 31,430,560 kB maximum resident in r19's route of the mended RTL (12 threads, 1 h 19 min, no violation after 7 iterations); 29,973,816 kB in r13's route to no violation (12 threads, gcells of 1,140 nm, 1 h 40 min), about 19 GB free beside it; with 570 nm gcells 48,774,936 kB in r12g's incremental route (swap in use), 48,646,996 and 48,775,232 kB in r12's full routes | r19, r13, r12g, r12 |
 | IR drop | 3% per rail | VDD 1.45%, VSS 1.47% | sig-r12g |
-| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 242.9 (unmended RTL: 237.9) | fn-25 (sig-r12g) |
-| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | fn-25 |
-| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | fn-25 |
-| Receive pace | one beat per cycle on hits, max(n, P) + 1 cycles a TCP segment of n beats and P payload beats | met by segments whose FPDUs start on beat edges and by one or two connections' segments that continue FPDUs (1,024-byte FPDUs in 64-byte segments 3.00 against 3.00); FPDU boundaries inside beats miss, for example 5.97 against 5.00 cycles for FPDUs of 52 and 76 bytes and 22.97 against 15.00 for five of 76 and one of 68 (`signoff/pending`, `receive_pace`) | pace-27 (`make pace`) |
+| Payload throughput (`throughput_gbps`) | at least 200 Gb/s | 242.9 (unmended RTL: 237.9) | fn-27 (sig-r12g) |
+| Hit latency (`hit_latency_cycles`) | at most 12 cycles | 12 | fn-27 |
+| Segment interval (`segment_cycles`) | at most 2 cycles | 2.00 | fn-27 |
+| Receive pace | one beat per cycle on hits, max(n, P) + 1 cycles a TCP segment of n beats and P payload beats | 14 of the pace run's 19 sets at the bound, among them every Write set whose FPDU boundaries lie inside beats (52 and 76 bytes 5.00 against 5.00) and every set of segments that continue FPDUs (64-byte segments 3.00 against 3.00); the five mixed sets miss by 0.06 to 0.69 cycles a segment, for example 13.69 against 13.00 with markers (`signoff/pending`, `receive_pace`) | pace-27b (`make pace`) |
 | SLVT share | at most 28% of cells | 7.2% after the closing stage | r12g |
-| Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 54.5% with the current RTL (51.6% in r21), over the target and listed (48.0% at freeze), die 312.17 x 209.52 um | r23, r21, r8, r9 |
-| Cells | about 50,000 (plan) | 144,992 after synthesis of the current RTL (r23; 128,739 in r21 before the kept CRC runs; 109,580 at freeze), 6 miss slots | r23, r21, r5 |
+| Starting utilization, outline | 48%, 1.5:1, die at most 65,407 um2 | 57.4% with the current RTL (51.6% in r21), over the target and listed (48.0% at freeze); a 48% core would no longer fit the die limit; die 312.17 x 209.52 um | r24, r21, r8, r9 |
+| Cells | about 50,000 (plan) | 162,682 after synthesis of the current RTL (r24; 128,739 in r21 before the receive-pace mends; 109,580 at freeze), 6 miss slots | r24, r21, r5 |
 | `reg_clk` to `core_clk` insertion | within 30 ps | +7.8 / +2.9 / -2.1 ps at SS / TT / FF (mean insertion) | sig-r12g |
 | M7 bands | a third of M7 free | no block shape in the 6 bands | own check on r5 |
-| RTL coverage | 90% lines and branches | 98.8% and 98.7% | fn-25 |
+| RTL coverage | 90% lines and branches | 97.4% and 98.0% (fn-25 before the receive-pace mends: 98.8% and 98.7%) | fn-27 |
 | Gate-level simulation | bench on the final netlist | pass | sig-r12g |
 | Equivalence | final netlist equals synthesis | pass | sig-r12g |
 | Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory; tried again on commits 1cf6013 and 47e4c2f, mut-16 and sig-mut26); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
-Open: the layout of the mended RTL (the trial r20 routed and missed setup
-by 135.7 ps at SS ahead of the closing stage, and its first closing round
-reached -77.8 ps ahead of routing; run r21 of the current RTL placed with
-setup met, +23.6 ps, and its tree and global route are running),
-its closing rounds, views, whole sign-off run, clock-raise ECO and the ECO's
-sign-off; the receive pace of TCP segments whose FPDU boundaries fall inside
-beats (`receive_pace`: the CRC unit and the payload packer take one FPDU a
-pass, and taking both ranges of a beat in one cycle was sized at about
-11,000 cells on the paths that bind the clock); the starting use of the core
-(51.6% against 48%); the merge of a segment's CRC and lookup errors, which
+Open: the layout of the current RTL, its closing rounds, views, whole
+sign-off run, clock-raise ECO and the ECO's sign-off; the receive pace of the
+five mixed sets (`receive_pace`); the starting use of the core (57.4%
+against 48%); the mutation test's control-logic figure after the RTL
+changes redrew its sample (`mutants_standin`); the merge of a segment's CRC and lookup errors, which
 holds four lookup errors and the last 32 verdicts, so that a fifth error
 held at once, or a discard 32 or more segments behind the newest verdict,
 still gives two events for a bad CRC ("Interface of the tagged-placement
@@ -186,7 +125,9 @@ behind one parked segment before the stream stops, since no finite store
 holds every message end that one TCP segment can carry ("Miss-handling
 protocol", Order); the ECO's setup on the unmended RTL (-37.5 ps at SS and
 962 ps over 194 endpoints on eco2-r12i, on the framing-to-CRC paths); the
-router's memory in the incremental routes of the closing and ECO rounds on
+skew allowed between the `clk` and `reg_clk` pins, which must come from the
+layout of record, whose database is no longer at hand (r12g) or not yet
+finished; the router's memory in the incremental routes of the closing and ECO rounds on
 1,140 nm gcells, not yet measured (r13's route 29,973,816 kB and its first
 two closing rounds' full routes 32,007,400 and 33,499,468 kB, against
 49,490,100 kB of memory); the sign-off mutant build, which on an idle
@@ -204,7 +145,7 @@ sig-retimed1, with no change), so `make rtl-compare` proves the RTL against
 the synthesized netlist, which `equiv` carries to the final one. The block
 is one level, so flat timing is the sign-off timing itself.
 `runs/signoff.csv` holds the figures of sig-r12g and sig-eco-r12i (`--record`).
-`make ci` last passed in 2,113 s (35 min, commit 679b08a, in a clean clone with an empty HOME, on an otherwise idle machine) against its 20-minute aim.
+`make ci` last passed in 2,976 s (50 min, run ci27 on commit 4228df6, in a clean clone with an empty HOME, beside a placement run) against its 20-minute aim; on an otherwise idle machine it took 2,113 s (commit 679b08a).
 
 **Clean checkout.** r14 is `make` from commit bc3721b in an empty build
 folder on a new build machine, so it also repeats the flow from a clean
