@@ -951,13 +951,55 @@ area without macros.
      - same; closing stage's first round (flow of commit 5480f6d)
      - Vt swaps, 1 spare hold buffer taken off, 13 detour clones, 19 capture
        delay chains, repair and hold repair on the route's extraction;
-       then routed from the guides
+       its route from the guides did not finish (the session ended with it)
      - -9.6 (ahead of routing)
      - -0.07
      - met
      - not run
      - not run
      - 10 violating endpoints; 607 cells touched (0.41%); SLVT 6.8%
+   * - r22
+     - r21's (``make`` from commit 39c83d1 in an empty folder on a new
+       machine)
+     - clock tree (2,148 s), the same figures as r21 through it; stopped in
+       global route for r23
+     - -14.8
+     - -0.09
+     - +12.0
+     - not run
+     - not run
+     - 146,120 instances; 57.7% utilization
+   * - r23
+     - kept CRC runs, 8-deep write-back queue, header cut by a beat end
+       (``make`` from commit 63d0d79; 144,992 cells)
+     - placement (2,364 s, 6 threads), 54.5% at floorplan
+     - +18.9
+     - 0
+     - -13.9
+     - not run
+     - not run
+     - 155,533 instances; 59.1% utilization placed
+   * - r23
+     - same
+     - clock tree: stopped at the scan reorder (41 buffers on one link of
+       chain 11); with commit 831f0b1 ended (3,529 s), 898 of 24,712
+       registers beyond 30 ps of the mean at SS
+     - -8.3
+     - -0.10
+     - +12.0
+     - not run
+     - not run
+     - 162,992 instances; 61.7% utilization; SLVT 5.8%
+   * - r24
+     - current: passes that end one FPDU and start the next, kept-run fix
+       (``make`` from commit 2ff8111; 162,682 cells)
+     - floorplan at 57.4%; placement running
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 20,856 um2 after synthesis
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -971,7 +1013,7 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r21, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r21, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL) and ``receive_pace.rst`` (pace-27a to pace-27b, fn-27, r21's first closing round, r22 to r24). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
