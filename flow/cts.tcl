@@ -373,7 +373,7 @@ if {[info exists ::env(FLOW_CTS_TREE_ONLY)]} {
 # clock driver follow each other, the groups in the order of their first flop
 # along the old chain.
 # A scan link can pass through long buffer chains: on r23 the placement's
-# long-wire repair left 41 buffers between two slot registers of chain 11.
+# repair left 41 buffers in series between two slot registers of chain 11.
 proc scan_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
