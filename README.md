@@ -81,8 +81,8 @@ freeze").
 Runs r5 to r13, the sig-* runs and the ECO runs are of the unmended RTL;
 r14 to r24, ana21r, ana21h, the trials t16a to t16d and g17b to g17d, fn-1,
 fn-21 to fn-27, pace-27a, pace-27 and pace-27b, mut-11, mut-16, mut-20,
-mut-25, mut-27, sig-mut26, sig-rtl26, prf-14 and ci27 are of the mended
-one.
+mut-25, mut-27, sig-mut26, sig-rtl26, prf-14, prf-27, prf-28, prf-29 and
+ci27 are of the mended one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -108,7 +108,7 @@ one.
 | RTL coverage | 90% lines and branches | 97.4% and 98.0% (fn-25 before the receive-pace mends: 98.8% and 98.7%) | fn-27 |
 | Gate-level simulation | bench on the final netlist | pass | sig-r12g |
 | Equivalence | final netlist equals synthesis | pass | sig-r12g |
-| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory; tried again on commits 1cf6013 and 47e4c2f, mut-16 and sig-mut26); own stand-in 24 of 30 and 15 of 20, of whose 6 survivors over all modules 3 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 1 of the 5 control survivors is proved; its gate passes, open, on the figures listed in `signoff/pending` | mut-11, prf-14 |
+| Mutants | 26 of 30 and 14 of 20 | sign-off's check cannot build (out of memory; tried again on commits 1cf6013 and 47e4c2f, mut-16 and sig-mut26); own stand-in 25 of 30 and 14 of 20, of whose 5 survivors over all modules 2 are proved to change no output, 1 changes a row field that the interface leaves undefined and 2 are open; 3 of the 6 control survivors are proved and the other 3 change only what the interface leaves open; its gate passes, open, on the figures listed in `signoff/pending` | mut-27, prf-27 |
 | Four-state check | no control output unknown after reset | pass | `make xcheck` |
 | Clock-raise ECO | 0.962 ns, at most 4% of instances | two rounds on r12g, routed, views and sign-off: setup -37.5 ps at SS over 194 endpoints (-2.15 ns), met at TT (+89.6 ps) and FF (+135.4 ps), hold met (+12.0 ps at FF), port skew 43.6 ps against 48.1, no slew pin over, 597 touches (511 instances, goal 5,314), frozen, DRC and LVS pass; eco1-r12g: -38.1 ps over 262 | eco2-r12i, sig-eco-r12i, sig-eco-r12g |
 
