@@ -1000,6 +1000,17 @@ area without macros.
      - not run
      - not run
      - 20,856 um2 after synthesis
+   * - mut-27
+     - crossing passes (commit 912a1d1)
+     - own mutation test of the bench, seed 1: 25 of 30 and 14 of 20, on a
+       draw that the new framing and CRC sites renumbered; survivor proofs
+       prf-27 (5 of 5 proved) and prf-28 (7 of 7 seen to fail)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records: ``place_trial.rst`` (place-1 and place-2), ``cts_grt_trial.rst``
 (cts-1), ``ci_placement.rst`` (ci-1), ``timing_closure.rst`` (timing-1 to
@@ -1013,7 +1024,7 @@ on r10b's and r10c's closing databases, the closing stage and its detour
 clones, gate delays and second round (t12, r12, r12b), the third round with
 useful skew and the incremental route (t13, t14, r12c), the fourth round's
 trial (r12d), the fourth and fifth rounds (r12e, r12f, r12g), sig-r9vt,
-sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r21, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL) and ``receive_pace.rst`` (pace-27a to pace-27b, fn-27, r21's first closing round, r22 to r24). Slack in the r1 and r6 global-route
+sig-r10bvt, sig-r10c, sig-r12, sig-r12b, sig-r12c, sig-r12g the whole run sig-r12g-whole, memtest, gc2 and r13; the ECO runs are in ``eco.rst``), and ``rtl_mends.rst`` (fn-1, mut-11, r14 to r21, the tree trials t16a to t16d and the global-route trials g17b to g17d, on the mended RTL), ``receive_pace.rst`` (pace-27a to pace-27b, fn-27, r21's first closing round, r22 to r24) and ``mutant_redraw.rst`` (mut-27 and prf-27 to prf-29). Slack in the r1 and r6 global-route
 rows is without any repair after the clock tree's, since that repair did not
 end in 16 minutes at this size on r1.
 
