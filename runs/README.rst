@@ -990,6 +990,17 @@ area without macros.
      - not run
      - not run
      - 162,992 instances; 61.7% utilization; SLVT 5.8%
+   * - r23
+     - same
+     - global route with repair (3,829 s, 8 threads): no overflow,
+       1,961,393 um; -239.9 ps over 6,041 endpoints ahead of repair; 336
+       hold buffers
+     - -130.1
+     - -136.78
+     - +12.0
+     - 0
+     - not run
+     - 165,000 instances; 62.2% utilization; SLVT 6.2%
    * - r24
      - current: passes that end one FPDU and start the next, kept-run fix
        (``make`` from commit 2ff8111; 162,682 cells)

@@ -109,6 +109,19 @@ core_clk 360.4 to 483.4 ps at SS with 898 of 24,712 registers beyond 30 ps
 of the mean, worst clock-pin slew 62.3 ps at SS (16 pins over 60 ps, a limit
 that holds at TT).
 
+Global route then finds no overflow but 1,961,393 um of wire (r21:
+1,629,802 um) and -239.9 ps over 6,041 endpoints ahead of its repair (r21:
+-122.2 ps over 3,817), and its repair ends at -130.1 ps, TNS -136.78 ns, with
+5,878 endpoints within 50 ps (r21: -46.5 ps, TNS -0.25 ns). The worst
+endpoints at each step of that repair are the region cache's way 0 and the
+miss slots' registers, not the framing. Our reading, not yet checked by a
+path report on the global route, is that the 16,253 cells that the first two
+steps added around the framing and the CRC unit make the lookup units'
+wires longer.
+The tree's -8.3 ps on placement estimates hid this, and the next layout of
+the current RTL, 17,690 cells larger again, has to be judged at its global
+route before any detailed route.
+
 r24 is ``make`` from commit 2ff8111, the current RTL: 162,682 cells,
 57.4% of the core at floorplan.
 
