@@ -1004,13 +1004,14 @@ area without macros.
    * - r24
      - current: passes that end one FPDU and start the next, kept-run fix
        (``make`` from commit 2ff8111; 162,682 cells)
-     - floorplan at 57.4%; placement running
-     - not reached
-     - not reached
-     - not reached
+     - placement (3,652 s, 6 threads, beside other runs), 57.4% at
+       floorplan; 8,181 endpoints violating ahead of repair
+     - -10.6
+     - -0.08
+     - -13.8
      - not run
      - not run
-     - 20,856 um2 after synthesis
+     - 173,682 instances; 62.3% utilization placed
    * - mut-27
      - crossing passes (commit 912a1d1)
      - own mutation test of the bench, seed 1: 25 of 30 and 14 of 20, on a

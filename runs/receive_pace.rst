@@ -123,7 +123,10 @@ the current RTL, 17,690 cells larger again, has to be judged at its global
 route before any detailed route.
 
 r24 is ``make`` from commit 2ff8111, the current RTL: 162,682 cells,
-57.4% of the core at floorplan.
+57.4% of the core at floorplan. Placement (3,652 s beside the other runs)
+ends at -10.6 ps (TNS -80.5 ps, 8,181 endpoints violating ahead of repair),
+hold -13.8 ps, 173,682 instances, 62.3% of the core. Its tree and global
+route were started at the end of the session and are not recorded.
 
 The closing stage's first round keeps its detour clones only when neither
 the worst nor the total negative slack gets worse on placement estimates

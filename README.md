@@ -40,7 +40,8 @@ mixed sets that still miss are listed (`receive_pace`). Synthesis gives
 162,682 cells, which fill the fixed core to 57.4%.
 
 **Layouts of the mended RTL.** Run r24 (`make` from commit 2ff8111, the
-current RTL) is being placed. Run r23 (RTL of commit 63d0d79, before the
+current RTL) placed at -10.6 ps (TNS -0.08 ns, 62.3% of the core); its tree
+and global route are not yet run. Run r23 (RTL of commit 63d0d79, before the
 passes that end one FPDU and start the next) placed at +18.9 ps, ended the
 tree at -8.3 ps (TNS -0.10 ns, hold +12.0 ps, 61.7% of the core) and global
 route at -130.1 ps (TNS -136.78 ns, no overflow, 20% more wire than r21), so
@@ -91,7 +92,7 @@ ci27 are of the mended one.
 | Core clock, routed | WNS not negative at SS, 5% OCV | mended RTL of commit 4fc07c3, r21 after detailed route, before the closing stage: -112.3 ps at SS, TNS -4.65 ns over 384 endpoints, +91.3 / +154.4 ps at TT / FF, hold +15.4 / +11.3 / -9.0 ps; its first closing round -9.6 ps (TNS -72 ps) ahead of routing; r20 (a trial): -135.7 ps, TNS -54.76 ns (r19: -180.1 ps, TNS -94.01 ns); unmended r12g: setup met at every corner: +13.4 / +104.3 / +151.5 ps at SS / TT / FF in func; hold met at every corner (+16.5 / +16.6 / +11.1 ps); r12c: -20.8 ps (7 of 45,662 endpoints); r12b: -48.3 ps (164) | ana21r, r21, r20, r19, sig-r12g, sig-r12c, sig-r12b |
 | Core clock after global route | | current RTL before the last receive-pace step: -130.1 ps, TNS -136.78 ns, no overflow (r23); mended RTL of commit 4fc07c3: -46.5 ps, TNS -0.25 ns, no overflow (r21); r20: -101.1 ps, TNS -21.99 ns (r17: -96.2 ps, TNS -44.96 ns); unmended: -14.2 ps, TNS -0.13 ns (r9: -69.9 ps, -36.5 ns) | r23, r21, r20, r17, r10b |
 | Core clock after the tree | | current RTL before the last receive-pace step: -8.3 ps, TNS -0.10 ns, hold met (r23); mended RTL of commit 4fc07c3: -14.8 ps, TNS -0.09 ns, hold met (r21); r20: -43.4 ps, TNS -0.84 ns (r17: -50.9 ps, TNS -7.48 ns); unmended: +1.3 ps, hold met, 3,632 hold cells (r9: -52.3 ps, 3,567) | r23, r21, r20, r17, r10b |
-| Core clock, placed | WNS no worse than -50 ps at SS | current RTL before the last receive-pace step: +18.9 ps (r23); mended RTL of commit 4fc07c3: +23.6 ps, setup met (r21); with the compares ahead of selects alone -0.9 ps, TNS -1.3 ps (r20); with the early enables alone -48.2 ps, TNS -2.24 ns (r15); without them +8.4 ps (r14); unmended: +33.2 ps (r5: -31.9 ps) | r23, r21, r20, r15, r14, r8 |
+| Core clock, placed | WNS no worse than -50 ps at SS | current RTL: -10.6 ps, TNS -0.08 ns (r24); current RTL before the last receive-pace step: +18.9 ps (r23); mended RTL of commit 4fc07c3: +23.6 ps, setup met (r21); with the compares ahead of selects alone -0.9 ps, TNS -1.3 ps (r20); with the early enables alone -48.2 ps, TNS -2.24 ns (r15); without them +8.4 ps (r14); unmended: +33.2 ps (r5: -31.9 ps) | r24, r23, r21, r20, r15, r14, r8 |
 | Clock skew at SS | within 60 ps at every register (aim) | mended RTL: core_clk arrivals 318.8 to 452.3 ps after the tree (placement parasitics), 599 of 22,911 beyond 30 ps of the mean (r20; r17: 1,841 of 22,966); unmended: core_clk arrivals 367.3 to 487.7 ps after the tree (placement parasitics), 763 of 20,749 beyond 30 ps of the mean (r9: 2,004); sign-off's skew figure 152.7 ps on r12g with the closing rounds' useful skew (sig-r10c: 88.1 ps) | r20, r17, r10b, sig-r12g |
 | Clock slew, port skew | 60 ps at TT at every register clock pin; port registers within 50 ps of the mean | clock slew 53.5 ps, pass; port skew 43.5 / 36.1 / 32.9 ps at SS / TT / FF, pass | sig-r12g |
 | Slew | within Liberty's 320 ps | no pin over at any corner (worst 293.4 ps at SS); r12c: 23 pins, worst 476.3 ps | sig-r12g, sig-r12c |
