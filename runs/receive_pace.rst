@@ -125,7 +125,10 @@ route before any detailed route.
 r24 is ``make`` from commit 2ff8111, the current RTL: 162,682 cells,
 57.4% of the core at floorplan. Placement (3,652 s beside the other runs)
 ends at -10.6 ps (TNS -80.5 ps, 8,181 endpoints violating ahead of repair),
-hold -13.8 ps, 173,682 instances, 62.3% of the core. Its tree and global
+hold -13.8 ps, 173,682 instances, 62.3% of the core. Ahead of repair it
+stood at -223.7 ps, and the worst endpoints through repair are the framing's
+header window (``f_hdr[144]``, ``f_hdr[37]``) and segment sequence register
+(``c_seq[21]``), which the crossing passes feed. Its tree and global
 route were started at the end of the session and are not recorded.
 
 The closing stage's first round keeps its detour clones only when neither
